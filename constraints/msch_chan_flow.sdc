@@ -75,8 +75,13 @@ set spine_inputs [get_ports {rst_n div_clear dn_* up_ready up_credit cfg_*}]
 set spine_outputs [get_ports {up_valid up_kind* up_bank* up_tag* up_slot* up_half up_status up_data* up_rd_credit up_fetch_* sts_*}]
 set core_outside [at_mean_arrival clk_core]
 
-set_input_delay  {*}$core_outside -max 450.0 $spine_inputs
-set_input_delay  {*}$core_outside -min 0.0   $spine_inputs
+# A spine input changes no earlier than the top register's clock-to-output.
+# The kit's fastest at FF is 26.0 ps (DFFHQNx1_ASAP7_75t_L, 5 ps slew,
+# 0.72 fF), 24.7 ps with the early derate, and the minimum is rounded down.
+set spine_hold_delay 20.0
+
+set_input_delay  {*}$core_outside -max 450.0             $spine_inputs
+set_input_delay  {*}$core_outside -min $spine_hold_delay $spine_inputs
 set_output_delay {*}$core_outside -max 450.0 $spine_outputs
 set_output_delay {*}$core_outside -min 0.0   $spine_outputs
 

@@ -55,12 +55,20 @@ set_load 10.0 [all_outputs]
 # Scan and spine ports on clk_core
 # ------------------------------------------------------------------------------
 
-set core_inputs  [get_ports {rst_n div_clear test_mode scan_en scan_in* dn_* up_ready up_credit cfg_*}]
+set spine_inputs [get_ports {rst_n div_clear dn_* up_ready up_credit cfg_*}]
+set test_inputs  [get_ports {test_mode scan_en scan_in*}]
 set core_outputs [get_ports {scan_out* up_valid up_kind* up_bank* up_tag* up_slot* up_half up_status up_data* up_rd_credit up_fetch_* sts_*}]
 set core_outside [at_mean_arrival clk_core]
 
-set_input_delay  {*}$core_outside -max $port_budget $core_inputs
-set_input_delay  {*}$core_outside -min 0.0          $core_inputs
+# A spine input changes no earlier than the top register's clock-to-output.
+# The kit's fastest at FF is 26.0 ps (DFFHQNx1_ASAP7_75t_L, 5 ps slew,
+# 0.72 fF), 24.7 ps with the early derate, and the minimum is rounded down.
+set spine_hold_delay 20.0
+
+set_input_delay  {*}$core_outside -max $port_budget      $spine_inputs
+set_input_delay  {*}$core_outside -min $spine_hold_delay $spine_inputs
+set_input_delay  {*}$core_outside -max $port_budget      $test_inputs
+set_input_delay  {*}$core_outside -min 0.0               $test_inputs
 set_output_delay {*}$core_outside -max $port_budget $core_outputs
 set_output_delay {*}$core_outside -min 0.0          $core_outputs
 

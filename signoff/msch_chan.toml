@@ -38,6 +38,13 @@ modes     = ["func"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Spine inputs change no earlier than a top register's clock-to-output at FF
+[[timing.port]]
+name      = ["rst_n", "div_clear", "dn_*", "up_ready", "up_credit", "cfg_*"]
+input_ns  = [0.02, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 # Spine side: a top register one short wire away on each side
 [[timing.port]]
 name      = ["*"]

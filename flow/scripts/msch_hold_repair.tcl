@@ -21,6 +21,13 @@ foreach flavour {LVT RVT SLVT} {
 read_db $::env(CHAN_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CHAN_SDC)
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# in shift mode the gated registers' scan paths would go untimed. With
+# scan_en free, both their D and SI paths are timed.
+if {[string match *_shift.sdc $::env(CHAN_SDC)]} {
+  unset_case_analysis [get_ports scan_en]
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 

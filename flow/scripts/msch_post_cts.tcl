@@ -1,5 +1,5 @@
 # ==============================================================================
-# msch_post_cts.tcl : clock balance, port budgets against the tree, setup repair
+# msch_post_cts.tcl : clock balance, chain order, setup repair
 # ==============================================================================
 
 set ::clock_tree_built 1
@@ -9,6 +9,8 @@ source $::env(CHAN_FLOW_DIR)/scripts/msch_clock_balance.tcl
 # only once the tree is built and balanced, so the SDC is read again before
 # repair.
 read_sdc $::env(CHAN_SDC)
+
+source $::env(CHAN_FLOW_DIR)/scripts/msch_scan_restitch.tcl
 
 # Setup only. With both corners loaded, a divided clock takes the slow
 # corner's latency up to its divider at the fast one too, so hold is repaired
