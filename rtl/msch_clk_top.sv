@@ -28,7 +28,7 @@ module msch_clk_top
   logic                div_clear_src;
   logic [NUM_CHAN:0]   div_clear_dist;
   logic                div_clear_q;
-  logic [3:0]          div_clear_delay;
+  logic [7:0]          div_clear_delay;
   logic [4:0]          stretch;
   logic                stretch_done;
   logic                core_rst_src;
@@ -64,11 +64,13 @@ module msch_clk_top
   // A power-on stops the dividers only after eight cycles, so that every
   // divided-clock register sees at least one edge with its reset asserted
   // before its clock stops.
+  // A shift register rather than a counter, so that a power-on from an
+  // unknown start state still reaches a known value.
   always_ff @(posedge clk_core) begin
     if (!power_on) begin
-      div_clear_delay <= 4'd0;
-    end else if (!div_clear_delay[3]) begin
-      div_clear_delay <= div_clear_delay + 4'd1;
+      div_clear_delay <= 8'd0;
+    end else begin
+      div_clear_delay <= {div_clear_delay[6:0], 1'b1};
     end
   end
 
@@ -76,7 +78,7 @@ module msch_clk_top
   // its own input register, so all nine counters clear and release in the
   // same clk_core cycle. These registers stay out of the scan chains.
   always_ff @(posedge clk_core) begin
-    div_clear_src  <= (power_on && div_clear_delay[3]) || scan_en;
+    div_clear_src  <= (power_on && div_clear_delay[7]) || scan_en;
     div_clear_dist <= {(NUM_CHAN + 1){div_clear_src}};
   end
 
