@@ -690,8 +690,8 @@ There are 73 chains, numbered as in the following table. Chain ``k`` uses
 
 The ``div_clear`` registers, the divider counters and the reset synchronizers
 are not in any chain. In the RTL the ``scan_out`` bits are tied low, and the
-chains are stitched at synthesis. In functional use ``test_mode`` and
-``scan_en`` are held at 0.
+chains are stitched after placement. In functional use ``test_mode`` and
+``scan_en`` are held at 0, and the value of ``scan_out`` is not specified.
 
 Reset behaviour
 ===============

@@ -1345,8 +1345,9 @@ are in one phase after the first power-on reset, and that they stop only
 around a power-on reset. The runs also check that writes to one bank complete
 in order, that a write's credit returns no later than its completion, that
 each write is suspended at most ``SUSPEND_LIMIT`` times and resumed as often,
-that ``wvalid`` beats outside a LOAD or PULSE come only during the ABORT wait,
-and that ``scan_out`` stays 0 in the RTL. The die model checks the held
+and that ``wvalid`` beats outside a LOAD or PULSE come only during the ABORT
+wait. The testbench does not check ``scan_out``, which carries the chains on
+the final netlists. The die model checks the held
 ``phy_wdata`` and the PULSE beats against the rules of the interface
 specification, section 5.5. The RTL's own assertions are on in every run.
 

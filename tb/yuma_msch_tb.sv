@@ -439,9 +439,6 @@ module yuma_msch_tb;
     end
 
     if (monitors_on) begin
-      if (scan_out != '0) begin
-        tb_error("scan_out is not zero before scan insertion");
-      end
       if (core_low_cycles >= HIR_RISE_LIMIT && !host_in_reset) begin
         tb_error($sformatf("host_in_reset low %0d cycles into a core reset", core_low_cycles));
       end
