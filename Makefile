@@ -8,8 +8,10 @@ SIGNOFF ?= signoff
 
 include flow/chan.mk
 include flow/top.mk
+include flow/sim.mk
+include flow/checks.mk
 
-.PHONY: all model test lock function mutants early ci
+.PHONY: all model test lock function mutants early ci views signoff signoff-chan signoff-top checks-bad sim-bad
 
 all: ci
 
@@ -39,8 +41,65 @@ mutants:
 	$(SIGNOFF) run signoff/msch_chan.toml --only mutants --out build/ci/mutants_msch_chan
 	$(SIGNOFF) run signoff/yuma_msch.toml --only mutants --out build/ci/mutants_yuma_msch
 
+# The reset and divider simulations on the RTL, and each simulation check's
+# failing case.
+sim-rtl:
+	$(MAKE) --no-print-directory sim-reset sim-dividers SIM_DESIGNS=rtl SIM_SEEDS=1
+
+sim-bad: sim-reset-bad sim-dividers-bad
+
 early: chan-place top-chan-views top-synth
 	$(SIGNOFF) run signoff/msch_chan.toml --early $(CHAN_RESULTS)/3_place.odb --out build/ci/early_msch_chan
 	$(SIGNOFF) run signoff/yuma_msch.toml --early $(TOP_BUILD)/synth.v --out build/ci/early_yuma_msch
 
-ci: lock test function mutants chan-ci chan-check-floorplan-bad early
+ci: lock test function mutants sim-rtl sim-bad chan-ci chan-check-floorplan-bad early
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS          := $(ROOT)/build/views
+CHAN_VIEWS_DIR := $(VIEWS)/msch_chan
+TOP_VIEWS_DIR  := $(VIEWS)/yuma_msch
+
+# The partition's LEF and Liberty are the ones the top was built with, written
+# from the routed partition and its SPEF.
+views:
+	mkdir -p $(CHAN_VIEWS_DIR) $(TOP_VIEWS_DIR)
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(CHAN_RESULTS)/6_final.spef $(CHAN_VIEWS_DIR)/
+	cp $(CHAN_ABSTRACT)/msch_chan.lef $(CHAN_ABSTRACT)/msch_chan_slow.lib \
+		$(CHAN_ABSTRACT)/msch_chan_typical.lib $(CHAN_ABSTRACT)/msch_chan_fast.lib $(CHAN_VIEWS_DIR)/
+	cp constraints/msch_chan_func.sdc constraints/msch_chan_shift.sdc constraints/msch_chan_flow.sdc $(CHAN_VIEWS_DIR)/
+	for corner in slow typical fast; do \
+		TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_CORNER=$$corner \
+			CHAN_VIEWS=$(CHAN_ABSTRACT) VIEWS_OUT=$(TOP_VIEWS_DIR) \
+			openroad -exit -no_init -threads $(TOP_CORES) flow/scripts/handoff_top_views.tcl \
+			> $(TOP_VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/
+	cp constraints/yuma_msch_func.sdc constraints/yuma_msch_shift.sdc constraints/yuma_msch_flow.sdc $(TOP_VIEWS_DIR)/
+	ls -l $(CHAN_VIEWS_DIR) $(TOP_VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CORES ?= 6
+
+# Both levels from their sources, the command at each level, then the own
+# checks and simulations on the final databases. Every step runs, and any
+# failure fails the target at the end.
+signoff-chan: chan-final
+	$(SIGNOFF) run signoff/msch_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/msch_chan
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/yuma_msch.toml -j $(SIGNOFF_CORES) --out build/signoff/yuma_msch
+
+signoff:
+	status=0; \
+	for step in chan-final top-chan-views top-final signoff-chan signoff-top views checks sim checks-bad sim-scan-bad; do \
+		echo "signoff: make $$step"; \
+		$(MAKE) --no-print-directory $$step TOP_CHAN_ODB=$(CHAN_RESULTS)/6_final.odb \
+			TOP_CHAN_SPEF=$(CHAN_RESULTS)/6_final.spef || { status=1; echo "signoff: FAILED make $$step"; }; \
+	done; \
+	exit $$status
