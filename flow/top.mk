@@ -1,5 +1,5 @@
 # ==============================================================================
-# top.mk : yuma_msch synthesis, floorplan and placement
+# top.mk : yuma_msch flow from synthesis to GDS
 # ==============================================================================
 
 TOP_HOME      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -7,8 +7,11 @@ FLOW_HOME     ?= /opt/orfs/flow
 TOP_BUILD     ?= $(TOP_HOME)/build/yuma_msch
 TOP_CORES     ?= 4
 PYTHON_EXE    ?= python3
+TOP_ROUTE_CORES ?= 6
 CHAN_ABSTRACT ?= $(TOP_HOME)/build/msch_chan/views
+CHAN_GDS      ?= $(TOP_HOME)/build/msch_chan/results/asap7/msch_chan/base/6_final.gds
 TOP_CHAN_ODB  ?= $(TOP_HOME)/build/msch_chan/results/asap7/msch_chan/base/3_place.odb
+TOP_CHAN_SPEF ?=
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, and the platform resets
 # this list, so it is given on the command line.
@@ -19,6 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_BUILD)/work \
   TOP_HOME=$(TOP_HOME) \
   CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
+  CHAN_GDS=$(CHAN_GDS) \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)")
@@ -31,15 +35,17 @@ TOP_RESULTS = $(TOP_BUILD)/work/results/asap7/yuma_msch/base
 
 .PHONY: top-chan-views top-synth top-floorplan top-place top-report top-congestion top-picture top-clean
 
-# Partition views from its placed database, one session a corner. The LEF
-# is written in the slow session.
+# Partition views, one session a corner. The LEF is written in the slow
+# session. TOP_CHAN_ODB may be the placed or the routed partition, the latter
+# with its extracted TOP_CHAN_SPEF.
 TOP_VIEW_STAMP = $(CHAN_ABSTRACT)/msch_chan_slow.lib
 
-$(TOP_VIEW_STAMP): $(TOP_CHAN_ODB) $(TOP_HOME)/flow/scripts/top_chan_views.tcl \
+$(TOP_VIEW_STAMP): $(TOP_CHAN_ODB) $(TOP_CHAN_SPEF) $(TOP_HOME)/flow/scripts/top_chan_views.tcl \
     $(TOP_HOME)/constraints/msch_chan_func.sdc $(TOP_HOME)/constraints/msch_chan_flow.sdc
 	mkdir -p $(CHAN_ABSTRACT)
 	for corner in fast typical slow; do \
-	  cd $(TOP_HOME) && CHAN_ODB=$(TOP_CHAN_ODB) CHAN_CORNER=$$corner CHAN_VIEWS=$(CHAN_ABSTRACT) \
+	  cd $(TOP_HOME) && CHAN_ODB=$(TOP_CHAN_ODB) CHAN_SPEF=$(TOP_CHAN_SPEF) CHAN_CORNER=$$corner \
+	    CHAN_VIEWS=$(CHAN_ABSTRACT) \
 	    openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_chan_views.tcl \
 	    > $(CHAN_ABSTRACT)/views_$$corner.log || exit 1; \
 	done
@@ -76,6 +82,85 @@ top-congestion: top-place
 top-picture: top-place
 	cd $(TOP_HOME) && TOP_BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/scripts/top_picture.tcl
 	$(PYTHON_EXE) $(TOP_HOME)/flow/scripts/top_picture.py $(TOP_BUILD)/placed_outlines.txt $(TOP_BUILD)/placed.png
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: top-cts top-grt top-route top-final top-clocks top-timing top-image-routed
+
+# Each stage starts from the previous stage's database as it stands, and a
+# missing one is built first.
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -C $(TOP_HOME) top-place
+
+# Tree and setup repair in the flow, then hold repair with the fast corner
+# alone, once for each mode.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	for mode in func shift; do \
+	  cd $(TOP_HOME) && TOP_ODB=$@ TOP_SDC=constraints/yuma_msch_$$mode.sdc CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
+	    openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_hold_repair.tcl \
+	    > $(TOP_BUILD)/hold_repair_$$mode.log || { rm -f $@; exit 1; }; \
+	done
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global route, with the flow's antenna repair.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+	sed -n '/GRT-0096/,/^Total/p' $(TOP_BUILD)/work/logs/asap7/yuma_msch/base/5_1_grt.log
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route on more threads than the other stages.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# Fill, extraction and the final database, then the GDS with the partition's.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# Slack per clock in both modes, setup at SS and hold at FF, on the latest
+# database with its best parasitics.
+TOP_LATEST = $(lastword $(wildcard $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/6_final.odb))
+TOP_LATEST_SPEF = $(if $(findstring 6_final,$(TOP_LATEST)),$(TOP_RESULTS)/6_final.spef)
+TOP_STAGE = $(basename $(notdir $(TOP_LATEST)))
+
+top-timing:
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    cd $(TOP_HOME) && TOP_ODB=$(TOP_LATEST) TOP_SPEF=$(TOP_LATEST_SPEF) TOP_MODE=$$mode TOP_CORNER=$$corner \
+	      CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_REPORT=$(TOP_BUILD)/timing_$(TOP_STAGE)_$${mode}_$$corner.txt \
+	      openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_timing.tcl \
+	      > $(TOP_BUILD)/timing_$(TOP_STAGE)_$${mode}_$$corner.log || exit 1; \
+	    head -12 $(TOP_BUILD)/timing_$(TOP_STAGE)_$${mode}_$$corner.txt; \
+	  done; \
+	done
+
+# Insertion and skew of the top tree, after the tree and after routing.
+top-clocks:
+	for corner in slow fast; do \
+	  for stage in 4_cts 6_final; do \
+	    test -f $(TOP_RESULTS)/$$stage.odb || continue; \
+	    spef=; test $$stage = 6_final && spef=$(TOP_RESULTS)/6_final.spef; \
+	    cd $(TOP_HOME) && TOP_ODB=$(TOP_RESULTS)/$$stage.odb TOP_SPEF=$$spef TOP_CORNER=$$corner \
+	      CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_REPORT=$(TOP_BUILD)/clocks_$${stage}_$$corner.txt \
+	      openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_clocks.tcl \
+	      > $(TOP_BUILD)/clocks_$${stage}_$$corner.log || exit 1; \
+	    cat $(TOP_BUILD)/clocks_$${stage}_$$corner.txt; \
+	  done; \
+	done
+
+top-image-routed: $(TOP_RESULTS)/6_final.gds
+	cd $(TOP_HOME) && TOP_BUILD=$(TOP_BUILD) TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_OUTLINES=routed_outlines.txt \
+	  openroad -no_splash -exit flow/scripts/top_picture.tcl
+	$(PYTHON_EXE) $(TOP_HOME)/flow/scripts/top_picture.py $(TOP_BUILD)/routed_outlines.txt $(TOP_BUILD)/routed.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)

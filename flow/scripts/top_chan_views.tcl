@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Run from the project root with CHAN_ODB, CHAN_CORNER (slow, fast or
-# typical) and CHAN_VIEWS (output folder), one corner a session: with several
-# corners loaded, the fast view gets the slow clock-to-output.
+# typical), CHAN_VIEWS (output folder) and optionally CHAN_SPEF, one corner a
+# session: with several corners loaded, the fast view gets the slow
+# clock-to-output.
 
 set platform /opt/orfs/flow/platforms/asap7
 set corner   $::env(CHAN_CORNER)
@@ -25,6 +26,21 @@ foreach flavour {LVT RVT SLVT} {
 }
 
 read_db $::env(CHAN_ODB)
+
+# Once the partition has its tree, clock buffers drive its registers. Its
+# clocks are then propagated, and the view carries the insertion.
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    set tree_built 1
+    break
+  }
+}
+set ::clock_tree_built $tree_built
+puts "top_chan_views: clock tree built $tree_built"
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -58,10 +74,17 @@ foreach clock [all_clocks] {
 # ------------------------------------------------------------------------------
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHAN_SPEF)] && $::env(CHAN_SPEF) ne ""} {
+  read_spef $::env(CHAN_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The view carries no source latency of its own.
 set_clock_latency -source 0 [all_clocks]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # ------------------------------------------------------------------------------
 # Views
@@ -69,6 +92,49 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $out
 write_timing_model -library_name msch_chan_$corner $out/msch_chan_$corner.lib
+
+# The model also refers the forwarded clocks' rise to the falling clk_core
+# edge, at about minus one clk_core period. With propagated clocks the top
+# takes that arc into the PHY clocks' latency and puts them a period early,
+# which fails every PHY port by up to a nanosecond. The divided clocks change
+# only on rising clk_core edges in functional mode, so those arcs are removed.
+set handle [open $out/msch_chan_$corner.lib]
+set lines  [split [read $handle] "\n"]
+close $handle
+
+set kept    {}
+set group   {}
+set removed 0
+foreach line $lines {
+  if {[llength $group] == 0 && [regexp {^      timing\(\) \{$} $line]} {
+    lappend group $line
+  } elseif {[llength $group]} {
+    lappend group $line
+    if {[regexp {^      \}$} $line]} {
+      if {[lsearch -regexp $group {timing_type : falling_edge;}] >= 0} {
+        incr removed
+      } else {
+        lappend kept {*}$group
+      }
+      set group {}
+    }
+  } else {
+    lappend kept $line
+  }
+}
+
+set handle [open $out/msch_chan_$corner.lib w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+puts "top_chan_views: removed $removed falling-edge arcs"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/msch_chan.lef
+}
+
+# The top balances its tree against the partition's own clk_core insertion,
+# the mean arrival at its registers, which the Liberty view does not carry.
+if {$tree_built} {
+  set insertion [open $out/msch_chan_${corner}_insertion.txt w]
+  puts $insertion [format "clk_core %.1f" [mean_clock_arrival clk_core]]
+  close $insertion
 }

@@ -16,7 +16,7 @@ outlines, picture = sys.argv[1], sys.argv[2]
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("yuma_msch")
-kinds = ["die", "blockage", "tap", "cell", "sram", "partition", "pin"]
+kinds = ["die", "blockage", "tap", "cell", "sram", "partition", "clock", "pin"]
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, start=1)}
 
 with open(outlines) as lines:
@@ -35,6 +35,7 @@ colours = {
     "cell": (0x3070D0, 0x3070D0, 0),
     "sram": (0xE0A030, 0x805010, 0),
     "partition": (0x60B060, 0x206020, 0),
+    "clock": (0xE02080, 0xE02080, 0),
     "pin": (0xD02020, 0xD02020, 0),
 }
 

@@ -3,8 +3,11 @@
 # ==============================================================================
 
 TOP_HOME      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-CHAN_ABSTRACT ?= $(TOP_HOME)/build/msch_chan/views
 TOP_SCRIPTS    = $(TOP_HOME)/flow/scripts
+
+# The clock scripts read the partition's insertion beside its views.
+export CHAN_ABSTRACT ?= $(TOP_HOME)/build/msch_chan/views
+export CHAN_GDS      ?= $(TOP_HOME)/build/msch_chan/results/asap7/msch_chan/base/6_final.gds
 
 # The partition's synthesis and scan scripts serve the top as well.
 export CHAN_FLOW_DIR = $(TOP_HOME)/flow
@@ -98,8 +101,33 @@ export SETUP_SLACK_MARGIN    = 0
 export SKIP_REPORT_METRICS   = 1
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree builder clocks the top's own registers with large LVT buffers, the
+# wires estimated on M5. The partitions' trunk, the SRAM clocks and the
+# balance between them are added after it.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_post_cts.tcl
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global route's repair would time both corners in one session, where the
+# divided and forwarded clocks mix their latencies. Setup was repaired after
+# the tree and hold with the fast corner alone, so routing goes without it.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+# The platform ships no layout for the SRAM, so its cell stays empty.
+export ADDITIONAL_GDS  = $(CHAN_GDS)
+export GDS_ALLOW_EMPTY = fakeram7_64x256

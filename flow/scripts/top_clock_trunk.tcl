@@ -1,0 +1,451 @@
+# ==============================================================================
+# top_clock_trunk.tcl : spine clock trunk, SRAM clocks and balance
+# ==============================================================================
+
+# Sourced after the tree builder, which has built the register tree of
+# clk_core without the macros. The partitions get a balanced trunk along the
+# spine, the SRAMs hang on the register tree's leaves, and the side that is
+# early gets delay buffers at its root, so that the partitions' registers
+# and the top's own registers see clk_core at the same time.
+
+source /opt/signoff/sdc.tcl
+
+set block        [ord::get_db_block]
+set port_net     [[$block findBTerm clk_core] getNet]
+set slow_corner  [lindex $::env(CORNERS) 0]
+set trunk_cell   BUFx24_ASAP7_75t_L
+set column_cell  BUFx16f_ASAP7_75t_L
+set ::delay_cell BUFx4_ASAP7_75t_L
+set feed_span    100.0
+set macro_halo   2.5
+
+# ------------------------------------------------------------------------------
+# Geometry helpers
+# ------------------------------------------------------------------------------
+
+proc top_um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc top_centre {box} {
+  return [list [expr {([top_um [$box xMin]] + [top_um [$box xMax]]) / 2.0}] \
+               [expr {([top_um [$box yMin]] + [top_um [$box yMax]]) / 2.0}]]
+}
+
+# A trunk buffer that lands on a macro is moved up or down to its edge.
+proc top_free_point {x y boxes halo} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      if {$y - $y0 < $y1 - $y} {
+        set y [expr {$y0 - $halo - 1.0}]
+      } else {
+        set y [expr {$y1 + $halo + 1.0}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc top_clock_buffer {block name master_name point input_net} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst   [odb::dbInst_create $block $master $name]
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $output
+}
+
+# ------------------------------------------------------------------------------
+# Partitions, spine and macros
+# ------------------------------------------------------------------------------
+
+set macro_boxes {}
+set column_x    [dict create]
+set spine_ly    -1e9
+set spine_uy     1e9
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [top_um [$box xMin]] [top_um [$box yMin]] [top_um [$box xMax]] [top_um [$box yMax]]]
+  if {[$master getName] ne "msch_chan"} continue
+  regexp {^u_chan(\d)$} [$inst getName] -> channel
+  set pin_x [lindex [top_centre [[$inst findITerm clk_core] getBBox]] 0]
+  dict lappend column_x [expr {$channel % 4}] $pin_x
+  if {$channel < 4} {
+    set spine_uy [expr {min($spine_uy, [top_um [$box yMin]])}]
+  } else {
+    set spine_ly [expr {max($spine_ly, [top_um [$box yMax]])}]
+  }
+}
+set spine_y [expr {($spine_ly + $spine_uy) / 2.0}]
+
+# Both partitions of a column have their clock pin at the same x.
+for {set column 0} {$column < 4} {incr column} {
+  lassign [dict get $column_x $column] north south
+  if {abs($north - $south) > 0.5} {
+    utl::error FLW 744 "top clock trunk: column $column clock pins at x $north and $south"
+  }
+  dict set column_x $column $north
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ------------------------------------------------------------------------------
+
+# The leaves of the clk_core register tree, found from the port through the
+# tree builder's buffers. Gated and divided branches are not followed.
+set leaves   {}
+set frontier [list $port_net]
+while {[llength $frontier]} {
+  set net      [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  set has_register 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend frontier $output
+      }
+    } elseif {[$master isSequential] && [$iterm isClocked]} {
+      set has_register 1
+    }
+  }
+  if {$has_register && $net ne $port_net} {
+    lappend leaves $net
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 745 "top clock trunk: no leaf nets on the clk_core register tree"
+}
+
+proc top_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+foreach name $::top_sram_clocks {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [top_centre [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 1e9
+  foreach net $leaves {
+    lassign [top_centre [[top_net_driver $net] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 746 [format "top clock trunk: %s clock on leaf %s, %.1f um away" $name [$best getName] $best_distance]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the port east along the spine to a centre buffer
+# between columns 1 and 2, which feeds one buffer between columns 0 and 1
+# and one between columns 2 and 3. Each of those feeds the two column
+# buffers, and each column buffer drives its north and south partition pins.
+# Every partition pin is then the same distance from the centre.
+set port_point [top_centre [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]]
+set core       [$block getCoreArea]
+set root_point [list [expr {[top_um [$core xMin]] + 2.0}] [lindex $port_point 1]]
+
+set centre_x [expr {([dict get $column_x 0] + [dict get $column_x 3]) / 2.0}]
+set west_x   [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2.0}]
+set east_x   [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2.0}]
+
+# The root buffer stands at the port and drives both the trunk and the
+# register tree, so that the port itself sees one short net.
+set register_loads [$port_net getITerms]
+set trunk_net [top_clock_buffer $block clk_trunk_root $trunk_cell $root_point $port_net]
+foreach iterm $register_loads {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+set root_net $trunk_net
+
+# feed buffers at equal steps along the port row, then down to the centre
+lassign $root_point root_x root_y
+set run_x  [expr {$centre_x - $root_x}]
+set run_y  [expr {abs($root_y - $spine_y)}]
+set length [expr {$run_x + $run_y}]
+set steps  [expr {int(ceil($length / $feed_span))}]
+set trunk_first [expr {$steps > 1 ? "clk_trunk_feed1" : "clk_trunk_centre"}]
+for {set step 1} {$step < $steps} {incr step} {
+  set along [expr {$step * $length / $steps}]
+  if {$along <= $run_x} {
+    set point [list [expr {$root_x + $along}] $root_y]
+  } else {
+    set down  [expr {$along - $run_x}]
+    set point [list $centre_x [expr {$root_y > $spine_y ? $root_y - $down : $root_y + $down}]]
+  }
+  set trunk_net [top_clock_buffer $block clk_trunk_feed$step $trunk_cell \
+    [top_free_point {*}$point $macro_boxes $macro_halo] $trunk_net]
+}
+
+set centre_net [top_clock_buffer $block clk_trunk_centre $trunk_cell \
+  [top_free_point $centre_x $spine_y $macro_boxes $macro_halo] $trunk_net]
+
+set trunk_buffers [expr {$steps + 1}]
+foreach {half half_x columns} [list west $west_x {0 1} east $east_x {2 3}] {
+  set half_net [top_clock_buffer $block clk_trunk_$half $trunk_cell \
+    [top_free_point $half_x $spine_y $macro_boxes $macro_halo] $centre_net]
+  foreach column $columns {
+    set column_net [top_clock_buffer $block clk_trunk_column$column $column_cell \
+      [top_free_point [dict get $column_x $column] $spine_y $macro_boxes $macro_halo] $half_net]
+    foreach channel [list $column [expr {$column + 4}]] {
+      [[$block findInst u_chan$channel] findITerm clk_core] connect $column_net
+    }
+  }
+  incr trunk_buffers 3
+}
+utl::info FLW 747 "top clock trunk: $trunk_buffers buffers, $steps feed steps of [format %.1f [expr {$length / $steps}]] um"
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# The partition's own insertion is its registers' mean clk_core arrival at the
+# slow corner, written beside its Liberty view.
+set insertion_file $::env(CHAN_ABSTRACT)/msch_chan_slow_insertion.txt
+if {[file exists $insertion_file]} {
+  set handle [open $insertion_file]
+  set partition_insertion [lindex [read $handle] 1]
+  close $handle
+} else {
+  utl::warn FLW 748 "top clock trunk: no $insertion_file, partition insertion taken as 0"
+  set partition_insertion 0.0
+}
+
+proc top_arrival_ps {pin_name corner} {
+  set pin   [lindex [get_pins $pin_name] 0]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk_core $corner] * 1e12}]
+}
+
+# Mean arrival at the top's own registers and at the partition pins (ps).
+proc top_clock_means {corner} {
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  set total 0.0
+  dict for {pin corners} $registers {
+    set total [expr {$total + [dict get $corners $corner]}]
+  }
+  set register_mean [expr {1e12 * $total / [dict size $registers]}]
+  set pin_total 0.0
+  for {set channel 0} {$channel < 8} {incr channel} {
+    set pin_total [expr {$pin_total + [top_arrival_ps u_chan$channel/clk_core $corner]}]
+  }
+  return [list $register_mean [expr {$pin_total / 8.0}]]
+}
+
+proc top_clock_offset {corner partition_insertion} {
+  estimate_parasitics -placement
+  lassign [top_clock_means $corner] register_mean pin_mean
+  set offset [expr {$pin_mean + $partition_insertion - $register_mean}]
+  utl::info FLW 749 [format "top clock trunk: registers %.1f ps, partition pins %.1f ps + %.1f ps, offset %.1f ps" \
+    $register_mean $pin_mean $partition_insertion $offset]
+  return $offset
+}
+
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the clock gates against the free branches only
+# coarsely, and their registers came about 100 ps early. Each gate gets delay
+# buffers in front of its clock pin for its own registers' difference, outer
+# gates first, since a gate behind another moves with it.
+proc top_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver [top_net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc top_gate_offsets {corner} {
+  set groups [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    set gate [top_gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    dict lappend groups $gate [expr {1e12 * [dict get $corners $corner]}]
+  }
+  set free      [dict get $groups ""]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set offsets [dict create]
+  dict for {gate values} $groups {
+    if {$gate eq ""} continue
+    dict set offsets $gate [expr {$free_mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $offsets
+}
+
+proc top_delay_gate {block gate count} {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set location  [top_centre [[$block findInst $gate] getBBox]]
+  for {set k 0} {$k < $count} {incr k} {
+    set index  [incr ::gate_delay_count]
+    set output [top_clock_buffer $block clk_gate_delay$index $::delay_cell $location [$clock_pin getNet]]
+    $clock_pin disconnect
+    $clock_pin connect $output
+  }
+}
+
+set ::gate_delay_count 0
+set gate_step 25.0
+foreach pass {outer all} {
+  estimate_parasitics -placement
+  set offsets [top_gate_offsets $slow_corner]
+  set before  $::gate_delay_count
+  dict for {gate offset} $offsets {
+    set nested [expr {[top_gate_of [[[$block findInst $gate] findITerm CLK] getNet]] ne ""}]
+    if {$pass eq "outer" && $nested} continue
+    set count [expr {int(round($offset / $gate_step))}]
+    if {$count > 0} {
+      top_delay_gate $block $gate $count
+    }
+  }
+  utl::info FLW 753 [format "top clock trunk: %s gates, %d delay buffers, largest offset before %.1f ps" \
+    $pass [expr {$::gate_delay_count - $before}] [tcl::mathfunc::max 0 {*}[dict values $offsets]]]
+}
+
+# A positive offset means the top's registers are early. Delay buffers then
+# go between the root buffer and the register tree, otherwise between the
+# root buffer and the trunk. One buffer is added first to measure its delay.
+proc top_delay_before {block root_net loads location index} {
+  set output [top_clock_buffer $block clk_delay$index $::delay_cell $location $root_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [list [[$block findInst clk_delay$index] findITerm A]]
+}
+
+set offset [top_clock_offset $slow_corner $partition_insertion]
+if {$offset > 0} {
+  set loads $register_loads
+} else {
+  set loads [list [[$block findInst $trunk_first] findITerm A]]
+}
+
+set delay_count 0
+set location    [list [expr {[lindex $root_point 0] + 2.0}] [expr {[lindex $root_point 1] - 3.0}]]
+if {abs($offset) > 10.0} {
+  set sign     [expr {$offset > 0 ? 1 : -1}]
+  set loads    [top_delay_before $block $root_net $loads $location [incr delay_count]]
+  set previous $offset
+  set offset   [top_clock_offset $slow_corner $partition_insertion]
+  set step     [expr {max(abs($previous - $offset), 5.0)}]
+  set needed   [expr {int(floor($sign * $offset / $step))}]
+  utl::info FLW 750 [format "top clock trunk: one delay buffer moves %.1f ps, %d more" $step $needed]
+  for {set count 0} {$count < $needed} {incr count} {
+    set loads [top_delay_before $block $root_net $loads $location [incr delay_count]]
+  }
+  set offset [top_clock_offset $slow_corner $partition_insertion]
+  while {$sign * $offset > $step / 2.0 && $delay_count < 60} {
+    set loads  [top_delay_before $block $root_net $loads $location [incr delay_count]]
+    set offset [top_clock_offset $slow_corner $partition_insertion]
+  }
+}
+utl::info FLW 751 [format "top clock trunk: %d delay buffers, final offset %.1f ps" $delay_count $offset]
+
+# ------------------------------------------------------------------------------
+# clk_reg against clk_core
+# ------------------------------------------------------------------------------
+
+# In functional mode clk_reg comes from the divider's counter flop, which
+# sits on a leaf of the register tree, so the clk_reg registers come after
+# that flop, the mux and their own small tree, later than the clk_core
+# registers that they exchange data with. The counter's clock pin moves to
+# the tree net whose arrival takes that difference out.
+proc top_register_mean {clock corner} {
+  set total 0.0
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  dict for {pin corners} $pins {
+    set total [expr {$total + [dict get $corners $corner]}]
+  }
+  return [expr {1e12 * $total / [dict size $pins]}]
+}
+
+# The counter flops behind the mux's data inputs, through inverters and
+# buffers.
+set mux      [[sta::sta_to_db_pin [lindex [get_pins -hierarchical *clk_top*u_ao/Y] 0]] getInst]
+set counters {}
+set frontier {}
+foreach iterm [$mux getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "B1" && [$iterm getNet] ne "NULL"} {
+    lappend frontier [$iterm getNet]
+  }
+}
+for {set level 0} {$level < 3 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach net $frontier {
+    set driver [top_net_driver $net]
+    if {$driver eq "NULL"} continue
+    if {[[$driver getMaster] isSequential]} {
+      lappend counters $driver
+    } elseif {[llength [$driver getITerms]] <= 4} {
+      lappend next [[$driver findITerm A] getNet]
+    }
+  }
+  set frontier [lsearch -all -inline -not $next NULL]
+}
+
+estimate_parasitics -placement
+set difference [expr {[top_register_mean clk_reg $slow_corner] - [top_register_mean clk_core $slow_corner]}]
+foreach counter $counters {
+  set clock_pin [$counter findITerm CLK]
+  set target    [expr {[top_arrival_ps [$counter getName]/CLK $slow_corner] - $difference}]
+  lassign [top_centre [$counter getBBox]] counter_x counter_y
+  set best_net   ""
+  set best_error 1e9
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [top_centre [$inst getBBox]] x y
+    if {abs($x - $counter_x) + abs($y - $counter_y) > 200.0} continue
+    set times [::clock_arrival::at_vertex [lindex [[lindex [get_pins [$inst getName]/Y] 0] vertices] 0] rise]
+    if {![dict exists $times clk_core $slow_corner]} continue
+    set error [expr {abs(1e12 * [dict get $times clk_core $slow_corner] - $target)}]
+    if {$error < $best_error} {
+      set best_net   $net
+      set best_error $error
+    }
+  }
+  if {$best_net ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after clk_core, %d counter flops moved, now %.1f ps" \
+  $difference [llength $counters] [expr {[top_register_mean clk_reg $slow_corner] - [top_register_mean clk_core $slow_corner]}]]

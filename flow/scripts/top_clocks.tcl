@@ -1,0 +1,80 @@
+# ==============================================================================
+# top_clocks.tcl : yuma_msch clock insertion and skew, one corner
+# ==============================================================================
+
+# Functional mode. TOP_REPORT names the report file. A partition's registers
+# are counted at its clock pin's arrival plus its own insertion.
+
+set ::env(TOP_MODE) func
+source [file join [file dirname [info script]] top_session.tcl]
+
+set out [open $::env(TOP_REPORT) w]
+puts $out "clock insertion, $corner corner, $parasitics parasitics, func mode"
+puts $out ""
+
+proc top_stats {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+proc top_pin_arrival {pin_name clock} {
+  set pin   [lindex [get_pins $pin_name] 0]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [lindex [dict get $times $clock] 1]}]
+}
+
+# ------------------------------------------------------------------------------
+# Registers of the top
+# ------------------------------------------------------------------------------
+
+puts $out [format "%-28s %7s %9s %9s %9s %9s" group sinks min_ps mean_ps max_ps skew_ps]
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set register_means [dict create]
+foreach clock [lsort [dict keys $latencies]] {
+  set values {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    lappend values [expr {1e12 * [lindex $corners 1]}]
+  }
+  lassign [top_stats $values] count low mean high
+  dict set register_means $clock $mean
+  puts $out [format "%-28s %7d %9.1f %9.1f %9.1f %9.1f" "$clock registers" $count $low $mean $high [expr {$high - $low}]]
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set pins {}
+for {set channel 0} {$channel < 8} {incr channel} {
+  lappend pins [top_pin_arrival u_chan$channel/clk_core clk_core]
+}
+lassign [top_stats $pins] count low_pins mean_pins high_pins
+puts $out [format "%-28s %7d %9.1f %9.1f %9.1f %9.1f" "partition clk_core pins" $count \
+  $low_pins $mean_pins $high_pins [expr {$high_pins - $low_pins}]]
+puts $out [format "%-28s %7d %9.1f %9.1f %9.1f %9.1f" "partition registers" $count \
+  [expr {$low_pins + $partition_insertion}] [expr {$mean_pins + $partition_insertion}] \
+  [expr {$high_pins + $partition_insertion}] [expr {$high_pins - $low_pins}]]
+
+set srams {}
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
+  lappend srams [top_pin_arrival [get_full_name $inst]/clk clk_core]
+}
+lassign [top_stats $srams] count low mean high
+puts $out [format "%-28s %7d %9.1f %9.1f %9.1f %9.1f" "SRAM clock pins" $count $low $mean $high [expr {$high - $low}]]
+
+# ------------------------------------------------------------------------------
+# Balance across the hierarchy
+# ------------------------------------------------------------------------------
+
+set core_mean [dict get $register_means clk_core]
+puts $out ""
+puts $out [format "partition insertion            %9.1f ps (mean of its registers, from its views)" $partition_insertion]
+puts $out [format "partition registers - top      %9.1f ps (means)" [expr {$mean_pins + $partition_insertion - $core_mean}]]
+puts $out [format "clk_core insertion, worst      %9.1f ps (partition pin + partition mean)" [expr {$high_pins + $partition_insertion}]]
+puts $out ""
+for {set channel 0} {$channel < 8} {incr channel} {
+  puts $out [format "u_chan%d clk_core pin          %9.1f ps" $channel [lindex $pins $channel]]
+}
+close $out
+puts "top_clocks: $::env(TOP_REPORT)"
