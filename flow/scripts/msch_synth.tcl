@@ -33,9 +33,13 @@ opt -purge
 # ------------------------------------------------------------------------------
 
 # Registers that share an enable get one ICG. Its SE pin is tied low here and
-# moved to scan_en by the scan swap before placement.
+# moved to scan_en by the scan swap before placement. Only registers on a
+# clock port are gated. A divided clock rises a delta after its counter in a
+# zero-delay simulation, so a gate's latch on it took the new enable, and the
+# gate-level bench read wrong data from the PHY read gather.
 set icg_cell ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
-clockgate -pos $icg_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CHAN_CLOCK_GATE_MIN_REGISTERS)
+clockgate -pos $icg_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CHAN_CLOCK_GATE_MIN_REGISTERS) \
+  w:clk_core w:clk_pass %u %co1
 
 # ------------------------------------------------------------------------------
 # Mapping
