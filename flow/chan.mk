@@ -147,3 +147,24 @@ chan-abstract-routed:
 			openroad -exit -no_init -threads $(CHAN_CORES) flow/scripts/msch_chan_abstract.tcl \
 			> $(CHAN_WORK)/abstract_routed_$$corner.log || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# ECO on the routed partition
+# ------------------------------------------------------------------------------
+
+.PHONY: chan-eco
+
+CHAN_ECO_RESULTS := $(CHAN_WORK)/results/asap7/msch_chan/eco
+
+# The last setup, hold, slew and port-buffer fixes on the routed database, as
+# a flow variant of its own, whose final report and GDS the flow then writes.
+chan-eco:
+	mkdir -p $(CHAN_ECO_RESULTS)
+	for phase in slow fast; do \
+		CHAN_ECO_PHASE=$$phase CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
+			CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_$$phase run || exit 1; \
+	done
+	test -f $(CHAN_ECO_RESULTS)/6_1_fill.odb
+	cp $(CHAN_RESULTS)/6_1_fill.sdc $(CHAN_ECO_RESULTS)/6_1_fill.sdc
+	$(CHAN_ORFS) FLOW_VARIANT=eco do-6_report do-gds
