@@ -128,16 +128,19 @@ run passes only when the model then finds the counterexample.
      - High
      - The spine is sized by track count, with M2, M4 and M6 corridors beside
        the SRAMs, and the pass-through runs on M4 and M6.
-     - Not yet covered. The top global route with no overflow, with its
-       congestion map in the run record, is still to come.
+     - Partly covered. The placed top routed globally with no overflow (run
+       top_place_2). After the clock tree and hold repair the top's global
+       route overflowed in the host logic (runs top_grt_1 and top_cts_5), so
+       this finding stays open.
    * - 11
      - The top's utilization counted the partitions' cells, while the tools
        count each partition as a macro. The planned die read 77% against 52%.
      - High
      - The top's utilization is the tools' figure: standard cells, taps, SRAMs
        and partition outlines over the top's core area.
-     - Not yet covered. The floorplan check on the placed top is still to
-       come.
+     - The top's floorplan script sizes the die by this definition, 52.0% at
+       the floorplan (run top_cts_5). The own utilization check
+       (``make check-utilization``) is not yet run on a routed top.
    * - 12
      - The partition views refer PHY paths to the ``clk_core`` pin.
        Multicycles only from ``clk_core`` left every PHY input with 0.044 ns,
@@ -147,8 +150,9 @@ run passes only when the model then finds the counterexample.
      - Multicycles are stated in both directions, setup 2 and 4 and hold 1 and
        3 with ``-start`` from ``clk_core``, and setup 2 and hold 1 with
        ``-end`` into ``clk_core``.
-     - Not yet covered. Flat timing of the top with the partitions' netlists
-       and parasitics, both modes, slow and fast corners, is still to come.
+     - Not yet covered. The flat timing script (``make check-flat-timing``)
+       ran only on estimated parasitics of the tree databases; a routed top
+       is still to come.
    * - 13
      - A resume could read a checkpoint slot before its save was written,
        depending on how the restore request was routed.
@@ -208,7 +212,8 @@ had been written. The cases found are listed in the following table.
      - The core and register resets are held for at least 16 ``clk_core``
        cycles after ``div_clear`` falls, which gives more than two ``clk_ca``
        and ``clk_reg`` edges.
-     - ``test=reset_all``. The four-state reset check is still to come.
+     - ``test=reset_all``. ``make sim-reset`` (four-state, RTL), from
+       unknown values with both reset ports low from time zero.
    * - 18
      - A suspended write starved while reads kept arriving at its bank. Its
        write credit never came back, and the channel's writes stopped.
@@ -232,9 +237,9 @@ had been written. The cases found are listed in the following table.
 Later findings
 ==============
 
-Three faults of the specification were found later, while the testbench and
-the RTL were run against it. They changed the specification and are listed in
-the following table in the same form.
+Faults found later, while the testbench, the RTL and the flow were run
+against the specification, are listed in the following table in the same
+form.
 
 .. list-table:: Later findings
    :header-rows: 1
@@ -280,3 +285,21 @@ the following table in the same form.
        is sent. Reads to a bank whose write is suspended go before reads to
        other banks.
      - ``test=sameline``
+   * - 23
+     - With both reset ports low from time zero, the four-bit delay counter
+       that stops the dividers started unknown and stayed unknown, and so did
+       ``div_clear`` and all nine divider counters in a four-state
+       simulation.
+     - Medium
+     - The delay is an eight-bit shift register filled with ones during the
+       power-on, which reaches a known value from any start.
+     - ``make sim-reset`` on the RTL, in CI
+   * - 24
+     - Synthesis put clock gates on registers of ``clk_media``, a clock made
+       by a register. In the gate-level bench the gate's latch took the new
+       enable, and reads returned wrong data.
+     - High
+     - Synthesis gates only registers on a clock port. The routed partition
+       of run chan_route_3 predates the fix.
+     - Sign-off gatesim on a trial synthesis (run chan_route_3); the next
+       partition run

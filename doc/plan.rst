@@ -939,8 +939,8 @@ um (7,779 um2), with a 1.08 um margin to a die of 122.20 x 66.96 um. The long
 edge faces the spine. This first cut rests on the estimate. The outline used
 by the flow is derived from the synthesized cell area at 58% and replaces it.
 The flow's core is 120.042 x 68.31 um, at 57.0% utilization (run
-chan_place_2). The outline joins the locked limits at RTL freeze, which
-has not been declared.
+chan_place_2). The outline joins the locked limits at RTL freeze (section
+RTL freeze).
 
 North-row copies are placed R0 and south-row copies MX. PHY pins then face the
 die edge and spine pins face the spine in both rows, and the west-to-east order
@@ -1527,7 +1527,9 @@ The project's own scripts cover what the sign-off command does not measure:
   parasitics, in both modes at the slow and fast corners,
 * crossing skew for each partition, insertion delay and skew through the
   hierarchy,
-* the SLVT share at each level,
+* the SLVT share at each level, utilization by the definitions above, the
+  sum of the two levels' static drop, and the clock-path slew where the SDC
+  limits it,
 * the floorplan check in CI, which holds the placed design and the flow's
   settings to the floorplan and scan targets (utilization, keep-outs, pin
   sides, macro orientation, chains and routing layers).
@@ -1540,5 +1542,33 @@ Sign-off is ``signoff run`` on ``signoff/msch_chan.toml`` and
 early checks of each level, and the flow through global placement of the
 partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
 and runs the command and the scripts above. The design is signed off when one
-such run passes at both levels and the scripts pass. No sign-off run has been
-made at this revision.
+such run passes at both levels and the scripts pass. The partition's first
+whole run (run chan_route_3) ended in SIGNOFF FAIL, and the top has had no
+whole run. Each open item stands in ``signoff/pending``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The figures
+measured at freeze are given in the following table.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Cell area at synthesis
+     - Core (um)
+     - Die (um)
+     - Run
+   * - ``msch_chan``
+     - 4,229 um2 (4,333 um2 with clock gates only on clock ports)
+     - 120.042 x 68.310
+     - 122.202 x 70.470
+     - chan_route_3
+   * - ``yuma_msch``, own logic
+     - 5,803 um2 (scan flops at their scan size)
+     - 599.184 x 295.110
+     - 603.504 x 299.430
+     - top_cts_5
+

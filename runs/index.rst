@@ -82,7 +82,7 @@ before the clock tree.
      - 5,341
    * - chan_route_2
      - msch_chan
-     - this record's commit
+     - cbba643
      - detailed route stopped after 3 passes
      - not recorded
      - not recorded
@@ -90,3 +90,47 @@ before the clock tree.
      - 0
      - 1,576 router violations
      - 5,302
+   * - chan_route_3
+     - msch_chan
+     - dc79695
+     - GDS and whole sign-off (FAIL)
+     - -41.1
+     - -604.7
+     - -9.7 (SS), -1.8 (FF)
+     - 0
+     - 0 (DRC deck), 0 router
+     - 5,129
+   * - top_cts_1 (runs 1 to 4)
+     - yuma_msch
+     - 0f33c08 and later
+     - clock tree
+     - -53.4 (estimate)
+     - -1,980
+     - +5.0
+     - not run
+     - not run
+     - not recorded
+   * - top_grt_1
+     - yuma_msch
+     - as top_cts_1, run 2
+     - global route stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 833 after 25 iterations
+     - not run
+     - not recorded
+   * - top_cts_5
+     - yuma_msch
+     - 39474fb
+     - global route stopped
+     - not recorded
+     - not recorded
+     - +5.0 (estimate)
+     - not cleared after 22 iterations
+     - not run
+     - 5,803 (top cells, synthesis)
+
+Run chan_route_3 figures are from the sign-off run (extracted, SS setup and
+the worst hold). The other figures before routing rest on placement
+parasitics, and the top's on partition views, so they are estimates.

@@ -9,15 +9,16 @@ hardened levels: the channel partition `msch_chan`, placed eight times, and the
 top `yuma_msch` with the host interface, write buffers, checkpoint store,
 egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
-![Placed top, run top_place_2](runs/images/yuma_msch_place_2.png)
+![Routed partition, run chan_route_3](runs/images/msch_chan_route_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
 [doc/integration.rst](doc/integration.rst). The design is **not signed off**.
-Both levels are placed. The partition has a clock tree and a clean global route
-(runs/chan_cts_1.rst); its detailed routing did not finish, and the top has no
-clock tree yet.
+The partition is routed to GDS, and its whole sign-off run ends in SIGNOFF FAIL
+with eight failing checks (runs/chan_route_3.rst). The top has a clock tree but
+its global route has overflow (runs/top_cts_5.rst), so it has no GDS and no
+whole sign-off run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -26,48 +27,66 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | bench `test=workload`, a94ebc4 |
-| Idle-bank read latency | at most 12 clk_core cycles | 10 (every channel and clk_ca phase) | bench `test=latency`, a94ebc4 |
-| Partition cells | about 25,000 (ceiling 50,000) | 28,723 at synthesis, 27,359 placed | chan_place_2, 43ecf71 |
-| Partition utilization | 58% | 57.0% | chan_place_2, 43ecf71 |
-| Partition setup at SS, placed, ideal clocks | within 55 ps of the period | clk_core +64 ps, clk_media +206 ps, clk_ca +246 ps | chan_place_2, 43ecf71 |
-| Partition clock skew, insertion (after the tree, estimated wires) | 80 ps, 595 / 714 ps | 38 ps, 362 ps (clk_core), 342 ps (divided) | chan_cts_1, bd4874e |
-| Partition crossing skew | 100 ps | 34 ps worst | chan_cts_1, bd4874e |
-| SLVT share | at most 32% | 8.4% (partition) | chan_place_2, 43ecf71 |
-| Top setup at SS, placed, ideal clocks | within 55 ps of the period | clk_core -43 ps, clk_pass +52 ps, clk_reg +797 ps, PHY ports +761 ps or more | top_place_2, 0f33c08 |
-| Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,170 at synthesis, 48,031 placed with 17,780 buffers | top_place_1 and top_place_2 |
-| Top utilization | 52% | 52.6% | top_place_2, 0f33c08 |
-| Top global route | no overflow | no overflow, 20.4% of tracks | top_place_2, 0f33c08 |
-| Bench, both levels | every run passes | 12 of 12 at each level | signoff `--only lock,design,bench`, a94ebc4 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, partition 28/30 and 20/20 | signoff `--only mutants`, a94ebc4 |
+| Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_route_3, dc79695 |
+| Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_route_3, dc79695 |
+| Partition cells | about 25,000 (ceiling 50,000) | 28,723 at synthesis, 31,320 routed | chan_route_3, dc79695 |
+| Partition utilization | 58% | 62.9% routed (with 2,286 hold buffers) | chan_route_3, dc79695 |
+| Partition setup and hold, extracted | no negative slack | setup -41.1 ps (SS), hold -9.7 ps (SS), -1.8 ps (FF) | chan_route_3, dc79695 |
+| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 38.2 ps, 362 ps (partition alone, estimated wires) | chan_route_3, dc79695 |
+| Partition crossing skew | 100 ps | 34.4 ps worst (estimated wires) | chan_route_3, dc79695 |
+| Partition DRC and LVS | clean | clean | chan_route_3, dc79695 |
+| Scan flush, partition final netlist | every chain | 8 of 8 chains | `make sim-scan`, chan_route_3 |
+| SLVT share | at most 32% of cells | 8.4% (partition, placed) | chan_place_2, 43ecf71 |
+| Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,162 at synthesis | top_cts_5, 39474fb |
+| Top utilization | 52% | 52.0% at the floorplan | top_cts_5, 39474fb |
+| clk_core insertion through both levels | 595 ps | about 694 ps at SS (partition views) | top_cts_5, 39474fb |
+| Top global route | no overflow | overflow left after 22 extra iterations | top_cts_5, 39474fb |
+| Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, b28bdcc |
+| Mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20, partition 93.3% and 100% | chan_route_3 and b28bdcc |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the two Murphi models (`make
-model`), the reference model and its tests, the RTL of both levels with the
-fixes that the testbench found, the testbench of twelve runs, the constraints
-by mode, and the partition flow to placement with scan chains and the
-floorplan check.
+model`), the reference model and its tests, the RTL of both levels, the
+testbench of twelve runs, the constraints by mode, the partition flow to GDS
+with scan chains ordered by clock leaf, the top flow to its clock tree, and the
+project's own checks and simulations (`make checks`, `make sim`), each of which
+fails on its case under tests/cases.
 
-Open:
-- Routing, GDS and the whole sign-off run of both levels, the top's clock
-  tree, and the project's own sign-off scripts. The partition's hold buffers
-  take its utilization from 57% to 65% and crowd M2, which stopped detailed
-  routing (runs/chan_cts_1.rst).
-- The top's placed clk_core slack (-43 ps at SS) leaves 12 ps to the 55 ps
-  allowed, and its utilization is 52.6% against 52%, from about 3,000
-  repeaters on the spine-stage nets.
-- The top's own logic is 33,170 cells at the flow's synthesis, against an
-  estimate of 15,000 and above the ceiling of 30,000 (the size check allows
-  1.5 times the ceiling). The return buffers (two flits of 256 bits per channel)
-  are most of it. Nothing was padded or cut.
+Open (each stands in signoff/pending):
+- Partition gate-level runs. The routed database predates the synthesis fix
+  that keeps clock gates off the divided clocks. From random starts 2 and 3 the
+  bench also stops on an RTL assertion in `msch_regs`, whose past values come
+  from the start state.
+- Partition equivalence (four registers that read the clock balance's copy of
+  the divider phase register) and the RTL comparison (3,439 registers
+  unmatched, not yet diagnosed).
+- Partition timing: setup -41.1 ps and hold -9.7 ps at SS. The ECO stage
+  (`make chan-eco`) stopped in detailed routing with DRT-1231.
+- Partition clocks (the divider counter sits on the port net), scan_en slew
+  and four scan outputs without port buffers. Power and IR were not measured.
+- Top: insertion about 694 ps against 595 ps, about 11,000 hold buffers, and
+  global-route overflow in the host logic. No GDS, no flat timing, no whole
+  sign-off run, no netlist simulations.
+- The top's own logic is 33,162 cells against an estimate of 15,000 (the size
+  check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
+
+## RTL freeze
+
+The RTL is frozen at the commit that declares it in this file and in the plan
+(section "RTL freeze"). Measured at freeze: the partition has 4,229 um2 of
+cells at synthesis (run chan_route_3; 4,333 um2 with the later synthesis
+script), a core of 120.042 x 68.310 um and a die of 122.202 x 70.470 um; the
+top's own logic has 5,803 um2 at synthesis, a core of 599.184 x 295.110 um and
+a die of 603.504 x 299.430 um (run top_cts_5). After freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
 platform at `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Python
-3 with pytest, and rumur (Debian package) for `make model`.
+3 with pytest, Icarus Verilog, and rumur (Debian package) for `make model`.
 
 ## Build and test
 
@@ -75,10 +94,17 @@ The test command, which `.ci/run` calls, is
 
     bash .ci/run
 
-It runs `make lock test function mutants chan-ci chan-check-floorplan-bad
-early`: the lock comparison, the reference-model tests, the bench at both
-levels, mutants at both levels, the partition flow through global placement
-with its checks, the floorplan check and its failing case, and the early
-sign-off of both levels. Other targets: `make model` (protocol models, outside
-CI), `make chan-place`, `make chan-report`, `make chan-abstract`,
-`make top-place`.
+It runs `make lock test function mutants sim-rtl sim-bad chan-ci
+chan-check-floorplan-bad early`: the lock comparison, the reference-model
+tests, the bench at both levels, mutants at both levels, the four-state reset
+and divider-phase simulations on the RTL and their failing cases, the
+partition flow through global placement with its checks, the floorplan check
+and its failing case, and the early sign-off of both levels.
+
+`make signoff` builds both levels to GDS from the checkout, runs the sign-off
+command at each level, writes the hand-off views (`make views`: GDS, LEF,
+Liberty per corner, netlist, SPEF and the SDC of both modes, under
+build/views) and runs the own checks (`make checks`, `make checks-bad`) and
+simulations (`make sim`). Other targets: `make model` (protocol models,
+outside CI), `make chan-route`, `make chan-final`, `make chan-eco`,
+`make top-cts`, `make top-final`.
