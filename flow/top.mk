@@ -100,7 +100,11 @@ TOP_HOLD_MARGIN_CTS ?= 5
 TOP_HOLD_MARGIN_GRT ?= 5
 TOP_SETUP_MARGIN_GRT ?= 0
 
-TOP_REPAIR = CHAN_ABSTRACT=$(CHAN_ABSTRACT) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
+# The routing layers are the flow's, read from its configuration.
+top_config = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_HOME)/flow/yuma_msch/config.mk)
+
+TOP_REPAIR = CHAN_ABSTRACT=$(CHAN_ABSTRACT) MIN_ROUTING_LAYER=$(call top_config,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call top_config,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call top_config,MIN_CLK_ROUTING_LAYER) \
   openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_repair.tcl
 
 # Hold repair of the target in place, once for each mode. Arguments: margin,
