@@ -32,6 +32,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CHAN_ROOT)/constraints/msch_chan_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The routed extraction for every net that it holds, and the placement
+# estimate for the nets that the repairs make.
+estimate_parasitics -placement
 read_spef $::env(CHAN_ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -42,9 +45,8 @@ report_worst_slack -min
 # Setup and slew at the slow corner
 # ------------------------------------------------------------------------------
 
-# Fixes are threshold swaps to SLVT alone. A swapped cell keeps its outline
-# and pins, so the routing stands as it is. Buffers and resized cells made the
-# router stop on pins without access (DRT-1231) in earlier rounds.
+# Setup is fixed by threshold swaps to SLVT. A swapped cell keeps its outline
+# and pins, so the routing stands as it is.
 proc eco_swap {inst} {
   set master [$inst getMaster]
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
@@ -104,6 +106,13 @@ if {$phase eq "slow"} {
   }
 
   utl::info FLW 783 "eco: $swaps cells swapped to SLVT"
+
+  # Pins that a swap cannot bring under the limit, such as the 95 loads of a
+  # net whose driver is SLVT already, which sign-off read 20 ps over the limit
+  # in the rebuild from a clean checkout. repair_design splits or sizes such
+  # nets, with a margin for the difference between the flow's extraction and
+  # sign-off's, and the fast session routes what changed.
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
   report_worst_slack -max
   report_check_types -max_slew -violators
   write_db $::env(RESULTS_DIR)/6_0_eco_slow.odb
@@ -171,7 +180,10 @@ dict for {name net} $touched {
   }
 }
 
-repair_timing -hold -hold_margin 0 -verbose
+# The margin covers the shift mode, which this session does not load, and
+# sign-off's extraction: with none, sign-off read -1.9 ps (functional) and
+# -3.9 ps (shift) at the fast corner in the rebuild from a clean checkout.
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -min
