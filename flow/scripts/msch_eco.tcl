@@ -62,6 +62,15 @@ proc eco_swap {inst} {
 }
 
 if {$phase eq "slow"} {
+  # Slew first: some pins cannot be brought under the limit by a swap, such
+  # as the 95 loads of a net whose driver is SLVT already, which sign-off read
+  # 20 ps over the limit in the rebuild from a clean checkout. repair_design
+  # splits or sizes such nets, with a margin for the difference between the
+  # flow's extraction and sign-off's, and the fast session routes what
+  # changed. It runs ahead of the swaps, since after a swap by odb it stopped
+  # on EST-0104 (inconsistent parasitics state).
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
+
   set setup_margin 5.0
   set swaps 0
 
@@ -106,13 +115,6 @@ if {$phase eq "slow"} {
   }
 
   utl::info FLW 783 "eco: $swaps cells swapped to SLVT"
-
-  # Pins that a swap cannot bring under the limit, such as the 95 loads of a
-  # net whose driver is SLVT already, which sign-off read 20 ps over the limit
-  # in the rebuild from a clean checkout. repair_design splits or sizes such
-  # nets, with a margin for the difference between the flow's extraction and
-  # sign-off's, and the fast session routes what changed.
-  repair_design -slew_margin 15 -cap_margin 15 -verbose
   report_worst_slack -max
   report_check_types -max_slew -violators
   write_db $::env(RESULTS_DIR)/6_0_eco_slow.odb
