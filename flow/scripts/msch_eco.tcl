@@ -32,9 +32,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CHAN_ROOT)/constraints/msch_chan_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-# The routed extraction for every net that it holds, and the placement
-# estimate for the nets that the repairs make.
-estimate_parasitics -placement
+# The routed extraction for every net that it holds. The slow session adds
+# the placement estimate for the nets that repair_design makes; the fast
+# session, whose odb edits come before its repair, stopped with it on EST-0104
+# (inconsistent parasitics state).
+if {$phase eq "slow"} {
+  estimate_parasitics -placement
+}
 read_spef $::env(CHAN_ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
