@@ -149,11 +149,55 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
+# ------------------------------------------------------------------------------
+# ECO on the routed top
+# ------------------------------------------------------------------------------
+
+.PHONY: top-eco
+
+# The last slew, setup and hold fixes on the routed database (top_eco.tcl),
+# as a flow variant of its own, whose final report and GDS the flow then
+# writes. The repair sessions run one after another, each on the last one's
+# database, and the route session routes the result again. Not yet part of
+# the sign-off chain: its detailed route had not converged in run top_eco_1.
+TOP_ECO_RESULTS      = $(TOP_BUILD)/work/results/asap7/yuma_msch/eco
+TOP_ECO_LOGS         = $(TOP_BUILD)/work/logs/asap7/yuma_msch/eco
+TOP_ECO_PHASES       = slow_func slow_shift fast_func fast_shift
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN  ?= 5
+TOP_ECO_ROUTE_CORES  ?= 6
+TOP_ECO_RUN = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_ECO_START=$(TOP_RESULTS)/6_final.odb \
+  TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/eco/6_eco_drc.rpt
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	in=$(TOP_RESULTS)/6_final.odb; \
+	for phase in $(TOP_ECO_PHASES); do \
+	  out=$(TOP_ECO_RESULTS)/6_0_eco_$$phase.odb; \
+	  $(TOP_ECO_RUN) TOP_ECO_PHASE=$$phase TOP_ECO_IN=$$in TOP_ECO_OUT=$$out \
+	    $(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$phase run > /dev/null || exit 1; \
+	  grep -h 'worst slack\|RSZ-00[34]\|Inserted\|Resized' $(TOP_ECO_LOGS)/6_0_eco_$$phase.log; \
+	  in=$$out; \
+	done; \
+	$(TOP_ECO_RUN) TOP_ECO_PHASE=route TOP_ECO_IN=$$in TOP_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null
+	grep -h 'FLW-0790\|DRT-0199' $(TOP_ECO_LOGS)/6_0_eco_route.log
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
 # Slack per clock in both modes, setup at SS and hold at FF, on the latest
 # database with its best parasitics.
-TOP_LATEST = $(lastword $(wildcard $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/6_final.odb))
-TOP_LATEST_SPEF = $(if $(findstring 6_final,$(TOP_LATEST)),$(TOP_RESULTS)/6_final.spef)
-TOP_STAGE = $(basename $(notdir $(TOP_LATEST)))
+TOP_LATEST = $(lastword $(wildcard $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/6_final.odb \
+  $(TOP_ECO_RESULTS)/6_final.odb))
+TOP_LATEST_SPEF = $(if $(findstring 6_final,$(TOP_LATEST)),$(dir $(TOP_LATEST))6_final.spef)
+TOP_STAGE = $(if $(findstring /eco/,$(TOP_LATEST)),eco_)$(basename $(notdir $(TOP_LATEST)))
 
 top-timing:
 	for mode in func shift; do \
@@ -166,14 +210,15 @@ top-timing:
 	  done; \
 	done
 
-# Insertion and skew of the top tree, after the tree, global route and
-# routing.
+# Insertion and skew of the top tree, after the tree, global route, routing
+# and the ECO.
 top-clocks:
 	for corner in slow fast; do \
-	  for stage in 4_cts 5_1_grt 6_final; do \
-	    test -f $(TOP_RESULTS)/$$stage.odb || continue; \
-	    spef=; test $$stage = 6_final && spef=$(TOP_RESULTS)/6_final.spef; \
-	    cd $(TOP_HOME) && TOP_ODB=$(TOP_RESULTS)/$$stage.odb TOP_SPEF=$$spef TOP_CORNER=$$corner \
+	  for stage in 4_cts 5_1_grt 6_final eco_6_final; do \
+	    odb=$(TOP_RESULTS)/$$stage.odb; test $$stage = eco_6_final && odb=$(TOP_ECO_RESULTS)/6_final.odb; \
+	    test -f $$odb || continue; \
+	    spef=; case $$stage in *6_final) spef=$$(dirname $$odb)/6_final.spef;; esac; \
+	    cd $(TOP_HOME) && TOP_ODB=$$odb TOP_SPEF=$$spef TOP_CORNER=$$corner \
 	      CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_REPORT=$(TOP_BUILD)/clocks_$${stage}_$$corner.txt \
 	      openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_clocks.tcl \
 	      > $(TOP_BUILD)/clocks_$${stage}_$$corner.log || exit 1; \

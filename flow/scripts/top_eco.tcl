@@ -1,0 +1,172 @@
+# ==============================================================================
+# top_eco.tcl : last slew, setup and hold fixes on the routed top
+# ==============================================================================
+
+# Run through the flow's make (target top-eco), with TOP_HOME set, once
+# for each phase in TOP_ECO_PHASE, each session with one corner loaded:
+#
+#   slow_func   slew and capacitance repair, setup repair and hold repair in
+#               functional mode at the slow corner
+#   slow_shift  hold repair in shift mode at the slow corner
+#   fast_func   hold repair in functional mode at the fast corner
+#   fast_shift  hold repair in shift mode at the fast corner
+#   route       the changed nets routed again, fill, and 6_1_fill.odb
+#
+# Each repair session reads TOP_ECO_IN and writes TOP_ECO_OUT. The route
+# session compares the result with TOP_ECO_START (the routed database), routes
+# every net of a cell that was added, changed or moved globally again, and
+# then routes the whole top again in detail. The port paths' hold is worst at
+# the slow corner, where the clock reaches the registers latest, and the
+# registers' at the fast one, so hold is repaired at both.
+
+set platform /opt/orfs/flow/platforms/asap7
+set phase    $::env(TOP_ECO_PHASE)
+
+if {$phase ne "route"} {
+  lassign [split $phase _] corner mode
+  set lib_tag [dict get {slow SS fast FF} $corner]
+  foreach flavour {LVT RVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${lib_tag}_nldm_2*.lib*] {
+      if {[string match *SIMPLE_RVT_FF_nldm_250407* $lib]} {
+        continue
+      }
+      read_liberty $lib
+    }
+  }
+  read_liberty $::env(CHAN_ABSTRACT)/msch_chan_${corner}.lib
+  read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+read_db $::env(TOP_ECO_IN)
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Repair sessions
+# ------------------------------------------------------------------------------
+
+if {$phase ne "route"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_HOME)/constraints/yuma_msch_${mode}.sdc
+  source $platform/setRC.tcl
+  source $::env(TOP_HOME)/flow/scripts/top_clock_wires.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+  # Parasitics: the routed extraction (TOP_ECO_SPEF) for every net that it
+  # holds, and the placement estimate for the nets that the ECO makes or
+  # changes. Estimates from the stored global routes were tried first, but
+  # repair_design stopped on a net whose route tree it could not rebuild
+  # (RSZ-0074), with stored and with fresh global routes alike.
+  remove_fillers
+  estimate_parasitics -placement
+  read_spef $::env(TOP_ECO_SPEF)
+  set_propagated_clock [all_clocks]
+
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators -format end
+
+  if {$phase eq "slow_func"} {
+    # The placement estimate reads lower than the extraction on long nets,
+    # hence the margins.
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    report_check_types -max_slew -max_capacitance -violators -format end
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+    report_worst_slack -max
+  }
+
+  # Hold as sign-off sees it, with scan_en held in shift mode, and then in
+  # shift mode with scan_en free as well: OpenSTA passes no clock edge through
+  # a clock gate whose SE is held at 1, so the gated registers' scan paths are
+  # timed only then.
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 30 -verbose
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 30 -verbose
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  detailed_placement
+  check_placement -verbose
+  write_db $::env(TOP_ECO_OUT)
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Route session
+# ------------------------------------------------------------------------------
+
+# Cells by name, outline and place.
+proc eco_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+set original [odb::dbDatabase_create]
+odb::read_db $original $::env(TOP_ECO_START)
+set before [eco_cells [[$original getChip] getBlock]]
+
+# Fillers are left out of the comparison: the repair sessions took them off.
+set touched {}
+set changed 0
+dict for {name cell} [eco_cells $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
+    continue
+  }
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+
+# The touched nets are routed globally again. Then every signal net loses its
+# wires: a detailed route of the touched nets alone among the standing wires
+# (10,731 nets after the first trial's repairs) cut its violations only from
+# 54,238 to 5,814 in four passes and then stopped on DRT-0206, a broken
+# connectivity check.
+global_route -start_incremental
+dict for {name net} $touched {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental
+utl::info FLW 790 "top_eco: $changed cells added, changed or moved, [dict size $touched] nets routed globally again"
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set route_args [list -output_drc $::env(TOP_ECO_DRC) -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna repair as the flow's routing step makes it.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas
+
+if {![design_is_routed]} {
+  utl::error FLW 792 "top_eco: nets are left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(TOP_ECO_OUT)
