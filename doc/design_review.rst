@@ -7,9 +7,9 @@ Yuma-MSCH Design Review
 Plan review
 ===========
 
-The plan was reviewed against the requirements by readers who had no part in
-it. Each worked concrete cases through the plan and reported only faults that
-they could show with a failing case. The plan was fixed before design work
+The plan was checked against the requirements by working concrete cases
+through it, in reviews kept apart from its writing. A fault is listed only
+where a failing case shows it. The plan was fixed before design work
 started. The findings are listed in the following table, with the test or run
 that covers each. Testbench runs are named as in the specification, section
 13.1, and model runs by the model and the switch that ``make model`` sets
@@ -366,3 +366,29 @@ form.
        wire. A session that must route repeats with the nets of such pins
        routed afresh.
      - Run chan_eco_1 (15 swaps, no wire changed, sign-off pass)
+   * - 32
+     - The routed top kept 1,282 pins over the slew limit, setup and hold
+       misses. An ECO that timed the stored global routes stopped in
+       ``repair_design`` on a net whose route tree it could not rebuild
+       (RSZ-0074), and a detailed route of only the 10,731 touched nets among
+       the standing wires converged slowly and then stopped on a broken
+       connectivity check (DRT-0206).
+     - Medium
+     - Open. The top ECO (``make top-eco``) times the routed extraction,
+       with the placement estimate for the nets it changes, and repairs at
+       each corner and mode in a session of its own; that closed setup and
+       hold in its sessions. Its 1,728 cells then made the whole top's
+       detailed route converge slowly (2,898 violations after 11 passes),
+       so the target stays out of the sign-off chain.
+     - Run top_eco_1 (route stopped)
+   * - 33
+     - The partition rebuilt from a clean checkout differed from the
+       signed-off one (a check-only RTL edit moved the ABC mapping by 40
+       cells), and its ECO, which repaired hold with no margin and slew by
+       threshold swaps alone, left hold at -3.9 ps and 25 to 38 pins over
+       the slew limit at sign-off.
+     - Medium
+     - The ECO repairs slew with ``repair_design`` ahead of the swaps and
+       hold with 10 ps of margin. Slack then passed; one net after an ECO
+       buffer was left open, which is not yet understood.
+     - Run rebuild_1 (sign-off of the mended ECO)

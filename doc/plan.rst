@@ -1554,9 +1554,19 @@ Sign-off is ``signoff run`` on ``signoff/msch_chan.toml`` and
 early checks of each level, and the flow through global placement of the
 partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
 and runs the command and the scripts above. The design is signed off when one
-such run passes at both levels and the scripts pass. The partition's first
-whole run (run chan_route_3) ended in SIGNOFF FAIL, and the top has had no
-whole run. Each open item stands in ``signoff/pending``.
+such run passes at both levels and the scripts pass. The partition passed
+its whole run after an ECO on its routed database (run chan_eco_1); the
+top's whole run (run top_route_2) failed on slack, electrical and clocks.
+A rebuild from a clean checkout (run rebuild_1) has not yet reached the
+end of the chain. Each open item stands in ``signoff/pending``.
+
+Each level has an ECO stage on its routed database, with one corner and one
+mode loaded in each repair session. The partition's (``make chan-eco``)
+repairs slew with ``repair_design``, setup by threshold swaps and hold with
+10 ps of margin, and routes what changed. The top's (``make top-eco``)
+repairs slew, setup and hold at both corners and in both modes and routes
+the whole top again; it is not yet part of ``make signoff`` (run
+top_eco_1).
 
 RTL freeze
 ----------

@@ -180,7 +180,27 @@ before the clock tree.
      - 0
      - 0 (DRC deck), 0 router
      - 8,881
+   * - top_eco_1
+     - yuma_msch
+     - b74ee59
+     - ECO on top_route_2 (route stopped)
+     - +10.9 (session)
+     - not recorded
+     - +5.0 (session)
+     - n/a
+     - see record
+     - not recorded
+   * - rebuild_1
+     - msch_chan
+     - bc79750, ECO 1e1df1f
+     - rebuild to GDS and whole sign-off (FAIL)
+     - +12.9
+     - not recorded
+     - +7.8
+     - 0
+     - 0 (DRC deck), 1 open net
+     - 5,165
 
-Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, top_route_1 and top_route_2 figures are from the sign-off runs
+Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold). The other figures before routing rest on placement
 parasitics, and the top's on partition views, so they are estimates.

@@ -78,6 +78,17 @@ Open (each stands in signoff/pending):
   (runs/top_route_2.rst gives the figures); IR and SLVT pass.
 - The top's own logic is 33,949 cells against an estimate of 15,000 (the size
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
+- `make signoff` has not yet run from one commit to the end. A rebuild from
+  a clean checkout (runs/rebuild_1.rst) rebuilt the partition, whose
+  netlist differs from the signed-off one. Its sign-off failed on hold
+  (-3.9 ps) and slew (25 pins); with the ECO mended, slack and record pass,
+  and one open net after an ECO buffer and 7 pins 4 ps over the slew limit
+  at FF remain. The top was stopped at global route and has to be built again on
+  the new partition views.
+- The top ECO (`make top-eco`, runs/top_eco_1.rst) repairs the top's setup,
+  hold and most slew misses on the routed extraction, but routing its
+  1,728 new cells again converged slowly; it is not yet in the sign-off
+  chain, and the signed-off figures above are run top_route_2's.
 
 ## RTL freeze
 
@@ -117,4 +128,4 @@ build/views) and runs the own checks (`make checks`, `make checks-bad`) and
 simulations (`make sim`). Other targets: `make model` (protocol models,
 outside CI), `make chan-cts` (with `chan-hold`), `make chan-route`,
 `make chan-final`, `make chan-eco`,
-`make top-cts`, `make top-final`.
+`make top-cts`, `make top-final`, `make top-eco` (outside `make signoff`).
