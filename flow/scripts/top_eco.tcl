@@ -52,7 +52,7 @@ if {$phase ne "route"} {
   read_sdc $::env(TOP_HOME)/constraints/yuma_msch_${mode}.sdc
   source $platform/setRC.tcl
   source $::env(TOP_HOME)/flow/scripts/top_clock_wires.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+  set_dont_use $::env(DONT_USE_CELLS)
 
   # Parasitics: the routed extraction (TOP_ECO_SPEF) for every net that it
   # holds, and the placement estimate for the nets that the ECO makes or
