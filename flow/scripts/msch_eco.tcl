@@ -65,8 +65,50 @@ proc eco_swap {inst} {
   return 1
 }
 
+# A net with many loads spread over tens of microns can read its far pins
+# near the slew limit on the routed extraction while its driver's output
+# slew stays under 30 ps. repair_design works from the placement estimate,
+# which rates such wires far lower (run chan_clock_1: net3327, a BUFx24 into
+# 88 loads over about 40 um, read 300 ps at SS here and 333 ps at FF in
+# sign-off against 320 ps, while repair_design found 4 other pins). The
+# loads over limit_ps, read on the routed extraction, get a buffer of their
+# own at their centre, which the fast session places and routes.
+proc eco_split_far_loads {limit_ps min_loads cell} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] < $min_loads} continue
+    set far   {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $loads {
+      if {[get_property $pin is_clock]} break
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit_ps} {
+        lappend far $pin
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {![llength $far]} continue
+    set x [expr {$sum_x / [llength $far] / $micron}]
+    set y [expr {$sum_y / [llength $far] / $micron}]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $far -location [list $x $y] -buffer_name eco_split$split
+    utl::info FLW 789 [format "eco: net %s, %d of %d loads over %.0f ps, buffer at %.1f %.1f" \
+      [get_full_name $net] [llength $far] [llength $loads] $limit_ps $x $y]
+    incr split
+  }
+  return $split
+}
+
 if {$phase eq "slow"} {
-  # Slew first: some pins cannot be brought under the limit by a swap, such
+  # Far loads on the routed extraction, with the margin of repair_design
+  # below (272 ps): sign-off's fast corner read 1.11 times this session's
+  # slow figure on net3327.
+  utl::info FLW 788 "eco: [eco_split_far_loads 272.0 8 BUFx6f_ASAP7_75t_R] nets split at their far loads"
+
+  # Slew next: some pins cannot be brought under the limit by a swap, such
   # as the 95 loads of a net whose driver is SLVT already, which sign-off read
   # 20 ps over the limit in the rebuild from a clean checkout. repair_design
   # splits or sizes such nets, with a margin for the difference between the
