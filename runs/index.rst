@@ -250,8 +250,18 @@ before the clock tree.
      - 0
      - 0 (router), 0 open nets
      - not measured
+   * - chan_eco_3
+     - msch_chan
+     - 6fe1b50 on the base of chan_clock_1
+     - ECO with far-load buffers, GDS, whole sign-off (PASS)
+     - +19.7
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 (DRC deck), 0 open nets
+     - 5,296.8
 
-Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
+Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
 its routed database. The other figures before routing rest on placement
 parasitics, and the top's on partition views, so they are estimates.
