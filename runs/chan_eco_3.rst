@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run record: partition ECO 3, sign-off of the gated dividers
-==========================================================
+===========================================================
 
 Partition ``msch_chan``: the routed database of run chan_clock_1 (its
 ``base`` results, copied unchanged into a build folder of its own) taken
