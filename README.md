@@ -9,7 +9,7 @@ hardened levels: the channel partition `msch_chan`, placed eight times, and the
 top `yuma_msch` with the host interface, write buffers, checkpoint store,
 egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
-![Routed partition, runs chan_route_5 and chan_eco_1](runs/images/msch_chan_route_5.png)
+![Routed partition, run chan_eco_3](runs/images/msch_chan_eco_3.png)
 
 ![Routed top, run top_route_2](runs/images/yuma_msch_route_2.png)
 
@@ -17,19 +17,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
 [doc/integration.rst](doc/integration.rst). The design is **not signed off**.
-The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks) after
-an ECO of threshold swaps on its routed database (runs/chan_eco_1.rst). The
-top is routed to GDS with no router violation, and its whole sign-off run
-fails on slack, electrical and clocks (runs/top_route_2.rst). The RTL is
-frozen (see below). The clock structure of both levels is being rebuilt to
-the specification's budget of windows: the partition with gated dividers
-meets its window through detailed routing (runs/chan_clock_1.rst), and the
-top's H-tree trunk meets its rows at global route while the top's own
-register tree does not yet (runs/top_clock_1.rst). The first top run with
-both (runs/top_grt_4.rst) reached global route with -87.9 ps of setup at SS
-and 153 ps of skew through the hierarchy. Neither run has reached
-sign-off, so the signed-off figures below stay those of runs chan_eco_1 and
-top_route_2.
+The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks) on its
+new clock structure: gated dividers at the clock pin, a register window of
+205.3 to 232.5 ps at SS, and an ECO on the routed database
+(runs/chan_eco_3.rst). The top's H-tree trunk meets its rows at global
+route, but the top's own register tree does not yet meet its window, and the
+top run on the new clock structure of both levels (runs/top_grt_4.rst) reached
+global route with -87.9 ps of setup at SS and 153 ps of skew through the
+hierarchy. Its detailed route and sign-off are recorded in
+runs/top_route_3.rst. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -38,17 +34,17 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_eco_1, 4c64924 |
-| Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_eco_1, 4c64924 |
+| Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_eco_3, 6fe1b50 |
+| Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_eco_3, 6fe1b50 |
 | Partition cells | about 25,000 (ceiling 50,000) | 29,885 at synthesis, 32,154 routed | chan_route_5, 757389a |
-| Partition utilization | 58% at placement entry | 59.1% at entry, 63.3% routed (with 2,148 hold buffers) | `make check-utilization`, chan_route_5 and chan_eco_1 |
-| Partition setup and hold, extracted | no negative slack | setup +6.1 ps (SS), hold +3.2 ps (FF) | chan_eco_1, 4c64924 |
-| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 43.4 ps, 360.9 ps mean at SS (partition alone, extracted) | chan_route_5, 757389a |
-| Partition crossing skew | 100 ps | 46.1 ps worst (extracted) | chan_route_5, 757389a |
-| Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 204.7 to 232.3 ps at SS, 131.6 to 158.2 ps at FF (routed, flow extraction); not yet signed off | chan_clock_1, 6cb141b |
+| Partition utilization | 58% at placement entry | 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers) | `make check-utilization`, chan_clock_1 and chan_eco_3 |
+| Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
+| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.5 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
+| Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
+| Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 264.5 to 266.8 ps at SS, 189.4 to 191.7 ps at FF (global route); 298.3 to 300.3 ps at SS with the new partition views (0.3 ps over) | top_clock_1, d99d318; top_grt_4, 23feca0 |
-| Partition DRC and LVS | clean | clean | chan_eco_1, 4c64924 |
-| Partition power and IR drop | IR at most 1% | 5.50 mW on the workload, 0.25% | chan_eco_1, 4c64924 |
+| Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
+| Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
 | SLVT share | at most 32% of cells | 8.4% (partition, placed) | chan_place_2, 43ecf71 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
