@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] top_clock_wires.tcl]
 set block        [ord::get_db_block]
 set port_net     [[$block findBTerm clk_core] getNet]
 set slow_corner  [lindex $::env(CORNERS) 0]
+set fast_corner  [lindex $::env(CORNERS) 1]
 
 # The flow leaves test_mode free, and clk_core then also reaches the clk_reg
 # registers through the bypass muxes. The balance is made in functional mode.
@@ -23,8 +24,8 @@ set_case_analysis 0 [get_ports test_mode]
 # stages set the partitions' share of the insertion. BUFx12f is faster than
 # BUFx24 into the 20 to 30 fF of a trunk segment (22 against 27 ps at SS).
 set trunk_cell   BUFx12f_ASAP7_75t_SL
-set sram_cell    BUFx4_ASAP7_75t_L
-set ::delay_cell BUFx4_ASAP7_75t_L
+set sram_cell    BUFx4_ASAP7_75t_SL
+set ::delay_cell BUFx4_ASAP7_75t_SL
 set trunk_span   140.0
 set macro_halo   2.5
 
@@ -34,10 +35,11 @@ set macro_halo   2.5
 set partition_window 60.0
 set window_margin    10.0
 
-# The register tree's leaf nets are routed on M2 to M5 and come out later
-# than their M6 estimate, by 43 ps extracted in run top_route_2 and 46 ps at
-# global route in run top_clock_1, while the trunk on its reserved tracks
-# keeps its estimate. The top's registers are balanced this much early.
+# The register tree comes out later on its routes than on this estimate, by
+# 43 ps extracted in run top_route_2 and 28.6 ps on average at global route
+# in run top_grt_4, while the trunk on its reserved tracks keeps its
+# estimate. The top's registers are balanced this much early, and
+# top_clock_trim.tcl sets the balance again on the global routes.
 set ::route_lead     40.0
 
 # The SRAM inputs need 50 ps of hold at every corner. Clocking the SRAMs this
@@ -121,6 +123,52 @@ for {set column 0} {$column < 4} {incr column} {
   }
   dict set column_x $column $north
 }
+
+# ------------------------------------------------------------------------------
+# Register tree on SLVT
+# ------------------------------------------------------------------------------
+
+# The tree builder's LVT tree came 22.6 ps after its target at SS with no
+# delay left to take out (run top_grt_4), and from SS to FF it shrank by a
+# factor of 1.67 against 1.39 for the trunk and the partition's SLVT tree, so
+# its registers were late at SS and early at FF. Every buffer and clock gate
+# below the port moves to its SLVT twin, which on that tree's placement gave
+# 408.7 ps at SS and 265.5 ps at FF against 481.0 and 287.8, and the balance
+# below delays it back.
+proc top_slvt_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master_name -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+set swapped  0
+set visited  [dict create]
+set frontier [list $port_net]
+while {[llength $frontier]} {
+  set net      [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG|AND|OR|[A-Z]*MUX)} $master] || [dict exists $visited [$inst getName]]} continue
+    dict set visited [$inst getName] 1
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set twin [top_slvt_twin $master]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+utl::info FLW 766 "top clock trunk: $swapped tree buffers and clock gates moved to SLVT"
 
 # ------------------------------------------------------------------------------
 # Register tree
@@ -302,17 +350,19 @@ proc top_register_mean {clock corner} {
   return [expr {1e12 * $total / [dict size $pins]}]
 }
 
-# The partition's own insertion is its registers' mean clk_core arrival at the
-# slow corner, written beside its Liberty view.
-set insertion_file $::env(CHAN_ABSTRACT)/msch_chan_slow_insertion.txt
-if {[file exists $insertion_file]} {
+# The partition's own insertion is its registers' mean clk_core arrival at
+# each corner, written beside its Liberty view.
+set insertions [dict create]
+foreach {corner view} [list $slow_corner slow $fast_corner fast] {
+  set insertion_file $::env(CHAN_ABSTRACT)/msch_chan_${view}_insertion.txt
+  if {![file exists $insertion_file]} {
+    utl::error FLW 748 "top clock trunk: no $insertion_file"
+  }
   set handle [open $insertion_file]
-  set partition_insertion [lindex [read $handle] 1]
+  dict set insertions $corner [lindex [read $handle] 1]
   close $handle
-} else {
-  utl::warn FLW 748 "top clock trunk: no $insertion_file, partition insertion taken as 0"
-  set partition_insertion 0.0
 }
+set partition_insertion [dict get $insertions $slow_corner]
 
 # Mean arrival at the top's own registers and at the partition pins (ps).
 proc top_clock_means {corner} {
@@ -330,13 +380,20 @@ proc top_clock_means {corner} {
   return [list $register_mean [expr {$pin_total / 8.0}]]
 }
 
-proc top_clock_offset {corner partition_insertion} {
+# The register tree shrinks more from SS to FF than the trunk and the
+# partitions, so its offset is taken as the mean of both corners' offsets,
+# which leaves it as far late at one corner as it is early at the other.
+proc top_clock_offset {insertions} {
   estimate_parasitics -placement
-  lassign [top_clock_means $corner] register_mean pin_mean
-  set offset [expr {$pin_mean + $partition_insertion - $::route_lead - $register_mean}]
-  utl::info FLW 749 [format "top clock trunk: registers %.1f ps, partition pins %.1f ps + %.1f ps, offset %.1f ps" \
-    $register_mean $pin_mean $partition_insertion $offset]
-  return $offset
+  set offsets {}
+  dict for {corner insertion} $insertions {
+    lassign [top_clock_means $corner] register_mean pin_mean
+    set offset [expr {$pin_mean + $insertion - $::route_lead - $register_mean}]
+    utl::info FLW 749 [format "top clock trunk: %s registers %.1f ps, partition pins %.1f ps + %.1f ps, offset %.1f ps" \
+      $corner $register_mean $pin_mean $insertion $offset]
+    lappend offsets $offset
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
 
 # ------------------------------------------------------------------------------
@@ -614,24 +671,24 @@ proc top_delay_before {block port_net loads location index} {
   return [list [[$block findInst clk_delay$index] findITerm A]]
 }
 
-set offset      [top_clock_offset $slow_corner $partition_insertion]
+set offset      [top_clock_offset $insertions]
 set loads       $register_loads
 set delay_count 0
 set location    [list [expr {[lindex $root_point 0] + 2.0}] [expr {[lindex $root_point 1] - 3.0}]]
 if {$offset > 10.0} {
   set loads    [top_delay_before $block $port_net $loads $location [incr delay_count]]
   set previous $offset
-  set offset   [top_clock_offset $slow_corner $partition_insertion]
+  set offset   [top_clock_offset $insertions]
   set step     [expr {max($previous - $offset, 5.0)}]
   set needed   [expr {int(floor($offset / $step))}]
   utl::info FLW 750 [format "top clock trunk: one delay buffer moves %.1f ps, %d more" $step $needed]
   for {set count 0} {$count < $needed} {incr count} {
     set loads [top_delay_before $block $port_net $loads $location [incr delay_count]]
   }
-  set offset [top_clock_offset $slow_corner $partition_insertion]
+  set offset [top_clock_offset $insertions]
   while {$offset > $step / 2.0 && $delay_count < 60} {
     set loads  [top_delay_before $block $port_net $loads $location [incr delay_count]]
-    set offset [top_clock_offset $slow_corner $partition_insertion]
+    set offset [top_clock_offset $insertions]
   }
 } elseif {$offset < -10.0} {
   utl::warn FLW 758 [format "top clock trunk: the top's registers are %.1f ps after the partitions' mean" [expr {-$offset}]]
