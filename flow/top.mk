@@ -134,14 +134,26 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-# Global route, with the flow's antenna repair. The routed database before
-# repair is kept, so that the repairs below can run again on their own.
+# Global route, with the flow's antenna repair, and the register tree
+# trimmed on its routes in a session of its own (top_clock_trim.tcl). The
+# routed database before the trim and the one before repair are kept, so
+# that the trim and the repairs below can run again on their own.
 TOP_GRT_UNREPAIRED = $(TOP_BUILD)/grt_unrepaired.odb
+TOP_GRT_UNTRIMMED  = $(TOP_BUILD)/grt_untrimmed.odb
 
-$(TOP_GRT_UNREPAIRED): $(TOP_RESULTS)/4_cts.odb
+TOP_TRIM = CHAN_ABSTRACT=$(CHAN_ABSTRACT) MIN_ROUTING_LAYER=$(call top_config,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call top_config,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call top_config,MIN_CLK_ROUTING_LAYER) \
+  openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_clock_trim.tcl
+
+$(TOP_GRT_UNTRIMMED): $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 	sed -n '/GRT-0096/,/^Total/p' $(TOP_BUILD)/work/logs/asap7/yuma_msch/base/5_1_grt.log
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_GRT_UNREPAIRED): $(TOP_GRT_UNTRIMMED)
+	cp $< $@
+	cd $(TOP_HOME) && TOP_ODB=$@ $(TOP_TRIM) > $(TOP_BUILD)/grt_clock_trim.log || { rm -f $@; exit 1; }
+	grep -h 'FLW-081' $(TOP_BUILD)/grt_clock_trim.log
 
 # On the routes' parasitics, slew and capacitance repair and setup repair
 # at the slow corner and hold repair at the fast corner, each in a session of
