@@ -240,6 +240,16 @@ before the clock tree.
      - 0
      - not run
      - not recorded
+   * - top_grt_5
+     - yuma_msch
+     - fd9371e (tree at 1cb391f), placement and views of top_grt_4
+     - global route, clock trim and repairs
+     - -19.6 (global route)
+     - -61.7
+     - +5.0 (FF)
+     - 0
+     - not run
+     - not recorded
    * - chan_eco_2
      - msch_chan
      - 7a1ba28 on the base of rebuild_1
