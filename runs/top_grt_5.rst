@@ -278,9 +278,11 @@ The slew on the clock nets was read at SS on the global routes in an
 analysis session, not by a project script. Seven nets of the tree reach
 over 100 ps at a load (eleven in run top_grt_4), the worst 204.2 ps on
 ``net36121`` (203.0 ps in run top_grt_4) and 192.4 ps on ``net36119``
-(94.6 ps before), the root net that the trim gave two of the tree's tops.
-The SDC sets no limit on clock paths, and the slew repair after global
-route ended with no pin over the library's limits.
+(94.6 ps before). That net feeds the register tree's top buffer, and the
+global route, before the trim, took it on M2 to M4 (74 um on M2, 43 um on
+M4), although its layers are M6 and M7. The SDC sets no limit on clock
+paths, and the slew repair after global route ended with no pin over the
+library's limits.
 
 The trunk is unchanged and meets its row at both corners, its eight pins
 2.1 ps apart and at most 277.9 ps after the port. Before the trim the same
@@ -316,8 +318,8 @@ What failed and what is open
   (15.9 ps late at SS and 15.8 ps early at FF on average), which leaves about
   24 ps of each side of the window for the spread.
 * Clock slew reaches 204.2 ps at SS on ``net36121`` and 192.4 ps on
-  ``net36119``. The trim does not yet check the slew of a net that it feeds
-  from, and the sign-off clock check was not run.
+  ``net36119``, a branch net that the global route took below its clock
+  layers. The sign-off clock check was not run.
 * The trim adds 524 delay buffers to the clock tree, and the tree builder's
   branch nets are still routed like any signal. Their routes were not
   reserved.
