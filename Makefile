@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/sim.mk
 include flow/checks.mk
 include flow/hold_classes.mk
+include flow/views.mk
 
 .PHONY: all model test lock function mutants early ci views signoff signoff-chan signoff-top checks-bad sim-bad
 
@@ -55,32 +56,6 @@ early: chan-place top-chan-views top-synth
 	$(SIGNOFF) run signoff/yuma_msch.toml --early $(TOP_BUILD)/synth.v --out build/ci/early_yuma_msch
 
 ci: lock test function mutants sim-rtl sim-bad chan-ci chan-check-floorplan-bad early
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-VIEWS          := $(ROOT)/build/views
-CHAN_VIEWS_DIR := $(VIEWS)/msch_chan
-TOP_VIEWS_DIR  := $(VIEWS)/yuma_msch
-
-# The partition's LEF and Liberty are the ones the top was built with, written
-# from the routed partition and its SPEF.
-views:
-	mkdir -p $(CHAN_VIEWS_DIR) $(TOP_VIEWS_DIR)
-	cp $(CHAN_ECO_RESULTS)/6_final.gds $(CHAN_ECO_RESULTS)/6_final.v $(CHAN_ECO_RESULTS)/6_final.spef $(CHAN_VIEWS_DIR)/
-	cp $(CHAN_ABSTRACT)/msch_chan.lef $(CHAN_ABSTRACT)/msch_chan_slow.lib \
-		$(CHAN_ABSTRACT)/msch_chan_typical.lib $(CHAN_ABSTRACT)/msch_chan_fast.lib $(CHAN_VIEWS_DIR)/
-	cp constraints/msch_chan_func.sdc constraints/msch_chan_shift.sdc constraints/msch_chan_flow.sdc $(CHAN_VIEWS_DIR)/
-	for corner in slow typical fast; do \
-		TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_CORNER=$$corner \
-			CHAN_VIEWS=$(CHAN_ABSTRACT) VIEWS_OUT=$(TOP_VIEWS_DIR) \
-			openroad -exit -no_init -threads $(TOP_CORES) flow/scripts/handoff_top_views.tcl \
-			> $(TOP_VIEWS_DIR)/views_$$corner.log || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/
-	cp constraints/yuma_msch_func.sdc constraints/yuma_msch_shift.sdc constraints/yuma_msch_flow.sdc $(TOP_VIEWS_DIR)/
-	ls -l $(CHAN_VIEWS_DIR) $(TOP_VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -170,7 +170,7 @@ check-clock-slew: $(CHECK_FLAT_FIGURES)
 .PHONY: checks-bad check-flat-timing-bad check-clocks-bad check-utilization-bad check-vt-bad check-ir-bad \
 	check-clock-slew-bad
 
-checks-bad: check-flat-timing-bad check-clocks-bad check-utilization-bad check-vt-bad check-ir-bad \
+checks-bad: check-flat-timing-bad check-clocks-bad check-utilization-bad check-vt-bad check-ir-bad check-views-bad \
 	check-clock-slew-bad
 
 # Tightened targets on the real figures, and a figure file cut short.
