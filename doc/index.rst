@@ -26,4 +26,6 @@ The documents are listed in the following table.
    * - Yuma-MSCH Design Review
      - Review findings with their fixes and the tests that cover them
    * - Yuma-MSCH Integration Notes
-     - Hand-off views, clocks and resets from the chip, PHY pin order and scan
+     - Hand-off views, clocks and resets from the chip, PHY pin order,
+       outlines and pins, clock insertion, port budgets, scan, power grid,
+       timing exceptions and status

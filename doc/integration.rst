@@ -15,45 +15,84 @@ protocols and registers are specified in the interface specification
 (Yuma-MSCH Interface Specification), and its clocking and floorplan in the
 specification (Yuma-MSCH Specification).
 
+The block is not signed off (section 11). Every figure in this document names
+the run that produced it. Partition figures come from run chan_clock_1 with its
+ECO, whose whole sign-off run is the source of the partition's timing, clock,
+power and IR figures. Top figures come from run top_grt_4 at global route,
+timed through the partition views, and are estimates. The routed top of run
+top_route_3 has not been measured yet.
+
 Hand-off views
 ==============
 
-The views in the following table are handed over for both levels. The top's
-views are the ones the chip uses. The partition's views are handed over as
-well, because the top's timing and layout checks read them.
+``make views`` builds the views in the following table into ``build/views``,
+one folder per level. It reads each level's final database, and it takes the
+netlist and the extraction per corner from that level's sign-off run where the
+run is at least as new as the database, else from the flow. Each Liberty
+corner and each mode's constraints are written in an OpenROAD session of their
+own, because with several corners loaded the fast view gets the slow delays.
+A check at the end fails the target on any view that is missing, empty or cut
+short, and on a partition view that differs from the one that the top was
+built with.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views of each level (``D`` is ``msch_chan`` or ``yuma_msch``)
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 20 32 48
 
    * - View
-     - Variants
+     - File
      - Notes
    * - GDS
-     - One per level
-     - Final layout after routing and fill
+     - ``D.gds``
+     - Final layout after routing and fill. The top's GDS holds the
+       partition's layout. The SRAM cell is empty, because the platform
+       ships no layout for ``fakeram7_64x256``.
    * - LEF abstract
-     - One per level
-     - Outline, pins, supply pins on the top supply layer (M7 for the top, M6
-       for the partition) and routing obstructions
+     - ``D.lef``
+     - Outline, signal pins, supply pins and obstructions on the occupied
+       layers (section 5)
    * - Liberty
-     - SS, TT and FF corners
-     - Timing model of each level, written in a session with one corner each.
-       SS is 0.63 V and 100 C.
-   * - Gate netlist
-     - One per level
-     - After scan insertion, with the chains stitched
+     - ``D_slow.lib``, ``D_typical.lib``, ``D_fast.lib``
+     - Timing model at SS (0.63 V, 100 C), TT and FF, written from the final
+       database and that corner's extraction. The clock ports carry no driving
+       cell, so that no arc counts the driver.
+   * - Netlist
+     - ``D.v``
+     - Final gate netlist with the scan chains stitched
    * - SPEF
-     - SS, TT and FF corners
-     - Parasitics of each level's own nets
+     - ``D_slow.spef``, ``D_typical.spef``, ``D_fast.spef``
+     - Parasitics of the level's own nets. ASAP7 has one set of extraction
+       rules, so the three files hold the same values.
    * - SDC
-     - ``func`` and ``shift`` modes
-     - Constraints of each level by mode
+     - ``D_func.sdc``, ``D_shift.sdc``
+     - The constraints of each mode as the timer holds them on the final
+       database at SS. The port budgets refer to a register clock pin near
+       the mean clock arrival, which is written out by name, so the file
+       needs no project helper.
+   * - SDC sources
+     - ``constraints/D_func.sdc``, ``D_shift.sdc``, ``D_flow.sdc``
+     - The project's constraints with the written reason of every exception.
+       They compute the reference pins with the sign-off command's helper
+       (``at_mean_arrival``).
+   * - PHY pin order
+     - ``yuma_msch_pin_order.txt`` (top only)
+     - Each PHY pin with its channel, edge, order, layer and coordinates, read
+       from the top's database (section 4)
+   * - Run records
+     - ``runs/`` (top only)
+     - The run table and the record of each run that decided something
+
+The partition's Liberty views are written by the same script and in the same
+form as the views that the top's own flow reads (``CHAN_ABSTRACT``, made by
+``make top-chan-views``). They refer the PHY pins to the ``clk_core`` pin, and
+the top's SDC carries the matching multicycle paths (section 10). The top's
+Liberty view refers every arc to ``clk_core`` or ``clk_pass``. Its forwarded
+clock outputs (``reg_clk``, ``phyN_clk_media`` and ``phyN_clk_ca``) appear as
+clock-to-output arcs from ``clk_core``, and the chip creates the forwarded
+clocks on these pins as the top's SDC does.
 
 Timing figures through an SRAM at the slow and fast corners are estimates,
-because the SRAM has a typical-only timing view. The views are built by the
-Makefile from a clean checkout, and the run record of the build that made them
-is kept in ``runs/``.
+because the SRAM has a typical-only timing view (section 11).
 
 Clocks and resets from the chip
 ===============================
@@ -87,119 +126,639 @@ the west edge.
 
 The block provides the clocks of its own interfaces. ``reg_clk`` (225 MHz)
 times the register port, and ``phyN_clk_media`` (450 MHz) and ``phyN_clk_ca``
-(225 MHz) time PHY ``N``. These clocks stop low during a power-on reset, by
-the 12th ``clk_core`` edge after both resets are asserted, and restart in
-phase. A reset of one domain alone leaves them running. ``reg_ack`` is low
-while the register front end is in reset.
+(225 MHz) time PHY ``N``. All three have a 50% duty cycle and rise on
+``clk_core`` rising edges.
 
-After a core reset the host link controller must wait for ``host_in_reset`` to
-fall and then count the initial credits. This takes about 400 ``clk_core``
-cycles (estimate), most of them the PHY abort wait. After scan test the chip
-applies a power-on reset before functional use, because scan leaves the
-state registers in a pattern state.
+Minimum reset lengths
+---------------------
+
+The minimum lengths are derived in the specification, section 2.5. They
+cover every clock, pipeline and handshake that each reset must clear, as given
+in the following table.
+
+.. list-table:: Minimum reset lengths at the ports
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Reset
+     - Minimum length
+     - What the length covers
+   * - ``rst_core_n`` alone
+     - 8 ``clk_core`` cycles
+     - Two ``clk_ca`` periods, so that every ``clk_ca`` register sees two
+       rising edges in reset and every ``clk_media`` register four
+   * - ``rst_reg_n`` alone
+     - 8 ``clk_core`` cycles
+     - Two ``clk_reg`` periods for the register port front end
+   * - ``rst_pass_n`` alone
+     - 4 ``clk_pass`` cycles
+     - Both pass-through stages clear on the first edge
+   * - Both core and register resets (power-on)
+     - 16 ``clk_core`` cycles
+     - The nine divider counters are cleared by the 12th edge after both
+       resets are asserted, and the rest is margin
+
+Reset of one domain
+-------------------
+
+A reset of one domain alone leaves the other domains and all clocks running,
+as given in the following table. The full behaviour at the ports is specified
+in the interface specification, section 8.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Behaviour
+   * - ``rst_core_n``
+     - ``host_in_ready`` falls and ``host_in_reset`` rises within 3
+       ``clk_core`` cycles, requests in flight are dropped, and the write
+       buffers, checkpoints, credits and register file are reset. Each PHY
+       sees NOP commands and ``phyN_wvalid`` low within 8 cycles. The
+       forwarded clocks run on in phase. After release each channel sends
+       ABORT, waits 96 ``clk_ca`` cycles, and then ``host_in_reset`` falls and
+       the initial credits follow, about 400 ``clk_core`` cycles after the
+       release (estimate from the RTL's register counts).
+   * - ``rst_reg_n``
+     - ``reg_ack`` stays low and an access in progress is lost. ``reg_clk``
+       runs on in phase. The register file, host interface, PHYs and
+       pass-through are not affected.
+   * - ``rst_pass_n``
+     - ``pass_out`` is 0 until two ``clk_pass`` cycles after release. Nothing
+       else is affected.
+
+Power-on release
+----------------
+
+With ``rst_core_n`` and ``rst_reg_n`` low together, the divider counters are
+cleared as well, so the forwarded clocks stop low by the 12th ``clk_core``
+edge after both resets are asserted. The release then follows the table
+below, where edge 1 is the first ``clk_core`` rising edge after both port
+resets have gone high.
+
+.. list-table:: Power-on release
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - 2
+     - Both synchronizers release
+   * - 5
+     - ``div_clear_q`` falls in all nine dividers
+   * - 6
+     - All nine counters leave 0 together, and the forwarded clocks restart
+       in phase
+   * - 21
+     - The 16-cycle reset stretch ends
+   * - 23
+     - The core reset of every partition and of the top releases
+   * - 25
+     - The register front end's reset releases, on the first falling
+       ``clk_reg`` edge after the stretch
+
+After scan test the chip applies a power-on reset before functional use,
+because scan leaves the state registers in a pattern state.
 
 PHY pin order
 =============
 
 PHYs 0 to 3 are on the north edge and PHYs 4 to 7 on the south edge, each row
-numbered west to east. Each channel's pins lie within the width of its
-partition column, so that the top's port buffers connect them straight across
-the 5 um strip at the die edge. The pins of one channel are placed along the
-edge from west to east in the order of the following table. Within a bus, the
-most significant bit is westmost, in the order written.
+numbered west to east. Every PHY pin is on M5, with its centre 0.15 um inside
+the die edge (y = 299.550 um on the north edge, 0.150 um on the south edge).
+Each channel's pins stand straight over its partition's pins, so the order is
+the partition's own. North-row partitions are placed R0 and south-row
+partitions MX, so the west-to-east order is the same on both edges.
 
-.. list-table:: PHY pin order per channel, west to east
+The pins of every channel are placed from west to east in the order of the
+following table. The data bits of both directions are interleaved bit by bit,
+read data first, and the clocks, valids and command sit between bits 31 and
+32.
+
+.. list-table:: PHY pin order per channel, west to east (run top_route_3 database)
    :header-rows: 1
-   :widths: 10 40 15 35
+   :widths: 12 48 10 30
 
-   * - Position
+   * - Order
      - Pins
      - Count
      - Clock
-   * - 1
-     - ``phyN_clk_media``
-     - 1
-     - Forwarded clock
-   * - 2
-     - ``phyN_clk_ca``
-     - 1
-     - Forwarded clock
-   * - 3
-     - ``phyN_cmd[23]`` to ``phyN_cmd[0]``
-     - 24
-     - ``phyN_clk_ca``
-   * - 4
-     - ``phyN_wdata[63]`` to ``phyN_wdata[0]``
+   * - 1 to 64
+     - ``phyN_rdata[0]``, ``phyN_wdata[0]``, ``phyN_rdata[1]``, ... ,
+       ``phyN_wdata[31]``
      - 64
      - ``phyN_clk_media``
-   * - 5
+   * - 65
      - ``phyN_wvalid``
      - 1
      - ``phyN_clk_media``
-   * - 6
-     - ``phyN_rdata[63]`` to ``phyN_rdata[0]``
-     - 64
-     - ``phyN_clk_media``
-   * - 7
+   * - 66
      - ``phyN_rvalid``
      - 1
      - ``phyN_clk_media``
+   * - 67
+     - ``phyN_clk_media``
+     - 1
+     - Forwarded clock
+   * - 68
+     - ``phyN_clk_ca``
+     - 1
+     - Forwarded clock
+   * - 69 to 92
+     - ``phyN_cmd[0]`` to ``phyN_cmd[23]``
+     - 24
+     - ``phyN_clk_ca``
+   * - 93 to 156
+     - ``phyN_rdata[32]``, ``phyN_wdata[32]``, ... , ``phyN_wdata[63]``
+     - 64
+     - ``phyN_clk_media``
 
-A channel has 156 pins, spread evenly over its column at a pitch of about
-0.78 um (estimate). The order is the same on both edges, and the south row is
-not mirrored along the edge. The top's LEF gives the exact positions and
-layers.
+The span of each channel's pins is given in the following table. The data
+pins are about 0.91 um apart, and the 28 pins in the middle about 0.19 um, for
+a mean pitch of 0.770 um. The exact position of every pin is in
+``yuma_msch_pin_order.txt``, which ``make views`` reads from the database by
+query.
 
-Port timing
-===========
+.. list-table:: PHY pin spans (um)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
 
-The port budgets at the chip boundary are given in the interface
-specification, section 2. The host and pass-through budgets count from
-``clk_core`` and ``clk_pass`` at the block's registers, and the register and
-PHY budgets count from the forwarded clocks at the block's pins. The chip
-routes each forwarded clock beside its data, so that the budgets still hold at
-the PHY and at the management controller.
+   * - Channels
+     - Edge
+     - First pin x
+     - Last pin x
+     - Clocks x
+     - Span
+   * - 0 and 4
+     - North, south
+     - 73.164
+     - 192.492
+     - 132.636, 133.020
+     - 119.328
+   * - 1 and 5
+     - North, south
+     - 205.212
+     - 324.540
+     - 264.684, 265.068
+     - 119.328
+   * - 2 and 6
+     - North, south
+     - 337.260
+     - 456.588
+     - 396.732, 397.116
+     - 119.328
+   * - 3 and 7
+     - North, south
+     - 469.308
+     - 588.636
+     - 528.780, 529.164
+     - 119.328
+
+Outlines and pins
+=================
+
+Top ``yuma_msch``
+-----------------
+
+The top is a rectangle of 603.504 x 299.700 um (180,870 um2) with a core
+margin of 2.16 um. It routes on M2 to M7, and its supply pins are on M7. The
+pins by edge are given in the following table (run top_route_3 database).
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - West
+     - 1,066
+     - M4, M6
+     - Host ports, credits and ``host_in_reset`` (549), register port (76),
+       ``pass_in`` (288), clocks, resets and test controls (7), scan ports
+       (146)
+   * - East
+     - 288
+     - M4, M6
+     - ``pass_out``, level with the spine
+   * - North
+     - 624
+     - M5
+     - ``phy0_`` to ``phy3_``, 156 each (section 4)
+   * - South
+     - 624
+     - M5
+     - ``phy4_`` to ``phy7_``, 156 each (section 4)
+
+``clk_core`` enters on the west edge at y = 176.832 um on M6, and ``clk_pass``
+at y = 105.120 um on M4. The partitions are placed as in the following table,
+with their lower-left corners in top coordinates.
+
+.. list-table:: Partition placement
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Instances
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_chan0``, ``u_chan4``
+     - 71.712
+     - 221.670, 7.560
+     - R0, MX
+   * - ``u_chan1``, ``u_chan5``
+     - 203.760
+     - 221.670, 7.560
+     - R0, MX
+   * - ``u_chan2``, ``u_chan6``
+     - 335.808
+     - 221.670, 7.560
+     - R0, MX
+   * - ``u_chan3``, ``u_chan7``
+     - 467.856
+     - 221.670, 7.560
+     - R0, MX
+
+Partition ``msch_chan``
+-----------------------
+
+The partition is a rectangle of 122.202 x 70.470 um (8,611.6 um2) with a core
+of 120.042 x 68.310 um at a margin of 1.08 um. It routes on M2 to M6, and its
+supply pins are 13 M6 straps per rail across the core. In the R0 orientation
+its pins are placed as in the following table.
+
+.. list-table:: Partition pins by edge (R0)
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - North
+     - 156
+     - M3, M5
+     - ``phy_*``, in the order of section 4
+   * - South
+     - 641
+     - M3, M5
+     - ``dn_`` (298), ``up_`` with credits and fetch (290), ``cfg_`` (28),
+       ``sts_`` (4), ``clk_core``, ``rst_n``, ``div_clear``, ``test_mode``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - East, west
+     - 0
+     -
+     - None
+
+``clk_core`` is on M5 in the middle of the south edge, at x = 61.1 um.
+
+Clock entry and insertion
+=========================
+
+``clk_core`` reaches the eight partition pins through an H-tree trunk from the
+spine's centre, and each partition clocks all its registers from its pin,
+including the divided clocks, which start one clock gate and one bypass mux
+after the pin. The budget is split between the levels as given in the
+specification, section 11. The measured insertion is given in the following
+table, in ps at SS and FF.
+
+.. list-table:: Clock insertion at the partition pins and below
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Segment
+     - SS
+     - FF
+     - Budget, run
+   * - Top ``clk_core`` port to the eight partition pins
+     - 298.3 to 300.3
+     - 209.4 to 211.4
+     - At most 300, within 15. Run top_grt_4, global route (estimate)
+   * - Partition pin to every register of all three clocks
+     - 204.7 to 232.3
+     - 131.6 to 158.2
+     - At most 260, spread at most 60. Run chan_clock_1, routed, flow
+       extraction
+   * - Mean register arrival from the pin, ``clk_core``, ``clk_media``, ``clk_ca``
+     - 221.6, 223.0, 217.8
+     - 146.5, 136.2, 134.7
+     - Run chan_clock_1 with its ECO, sign-off
+   * - Mean ``clk_core`` arrival in the partition's Liberty views
+     - 184.8
+     - 130.7
+     - Run chan_clock_1 with its ECO, views (148.6 at TT)
+   * - Top port through both levels, latest pin plus the views' mean
+     - 484.9
+     -
+     - At most 595 (``clk_core``) and 714 (divided). Run top_grt_4 (estimate)
+
+The sign-off figures count the partition's clock port with a
+``BUFx4_ASAP7_75t_R`` driver, as the partition's SDC sets it. The Liberty
+views leave the driver out, because the top's trunk drives the pin, and their
+mean arrival is therefore about 37 ps lower at SS. The top balances its own
+registers against the pin arrival plus this view figure.
+
+The skew inside a partition was 32.5 ps (run chan_clock_1 with its ECO,
+sign-off), against 80 ps. Through the hierarchy it was 153.0 ps at global
+route (run top_grt_4), against 100 ps, because the top's own ``clk_core``
+registers spread over 140 ps. The routed figures of run top_route_3 and the
+flat clock check on both netlists have not been measured yet.
+
+Port budgets
+============
+
+Top ports
+---------
+
+The top's port budgets are given in the following table. Delays count from the
+mean clock arrival at the block's registers for ``clk_core`` and ``clk_pass``,
+and from the forwarded clock at the block's pin for the register and PHY
+ports. Every minimum delay is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_R``
+and outputs load 10 fF.
+
+.. list-table:: Top port budgets by mode
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Ports
+     - Clock
+     - Functional, in / out
+     - Shift (100 MHz), in / out
+   * - ``host_*``, ``host_rd_credit``, ``host_wr_credit``
+     - ``clk_core``
+     - 450 ps / 450 ps
+     - 4.0 ns / 4.0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` /
+       ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2.4 ns / 2.4 ns
+     - 4.0 ns / 4.0 ns
+   * - ``phyN_rdata``, ``phyN_rvalid`` / ``phyN_wdata``, ``phyN_wvalid``
+     - ``phyN_clk_media``
+     - 1.0 ns / 1.0 ns
+     - 4.0 ns / 4.0 ns
+   * - ``phyN_cmd``
+     - ``phyN_clk_ca``
+     - output 2.0 ns
+     - output 4.0 ns
+   * - ``pass_in`` / ``pass_out``
+     - ``clk_pass``
+     - 500 ps / 500 ps
+     - 4.0 ns / 4.0 ns
+   * - ``scan_in[71:0]`` / ``scan_out[71:0]``
+     - ``clk_core``
+     - 450 ps / 450 ps, ten cycles (section 10)
+     - 4.0 ns / 4.0 ns
+   * - ``scan_in[72]`` / ``scan_out[72]``
+     - ``clk_pass``
+     - 500 ps / 500 ps
+     - 4.0 ns / 4.0 ns
+   * - ``test_mode``, ``scan_en``
+     - ``clk_core``
+     - 450 ps (held at 0)
+     - 4.0 ns (held at 1)
+   * - ``rst_core_n``, ``rst_reg_n``, ``rst_pass_n``
+     - none
+     - 1.0 ns to the synchronizers, no hold
+     - 1.0 ns to the synchronizers, no hold
+
+At global route the top missed setup by 87.9 ps at SS (run top_grt_4,
+estimate), at the egress occupancy count behind ``host_out_ready`` and at the
+partitions' ``dn_half`` and ``dn_valid`` inputs. The port budgets of the routed
+top (run top_route_3) have not been measured yet.
+
+Partition ports
+---------------
+
+The partition's own budgets are given in the following table. The spine
+inputs have a minimum delay of 20 ps, the fastest clock-to-output of a top
+register at FF rounded down, and every other minimum is 0. Drivers and loads
+are as at the top.
+
+.. list-table:: Partition port budgets by mode
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Ports
+     - Clock
+     - Functional, in / out
+     - Shift (100 MHz), in / out
+   * - ``dn_*``, ``up_ready``, ``up_credit``, ``cfg_*``, ``rst_n``,
+       ``div_clear``
+     - ``clk_core``
+     - input 450 ps
+     - input 4.0 ns
+   * - ``up_valid``, ``up_kind`` to ``up_data``, ``up_rd_credit``,
+       ``up_fetch_*``, ``sts_*``
+     - ``clk_core``
+     - output 450 ps
+     - output 4.0 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in`` / ``scan_out``
+     - ``clk_core``
+     - 450 ps / 450 ps
+     - 4.0 ns / 4.0 ns
+   * - ``phy_rdata``, ``phy_rvalid`` / ``phy_wdata``, ``phy_wvalid``
+     - ``phy_clk_media``
+     - 1.0 ns / 1.0 ns
+     - 4.0 ns / 4.0 ns
+   * - ``phy_cmd``
+     - ``phy_clk_ca``
+     - output 2.0 ns
+     - output 4.0 ns
+
+The partition met these budgets in its sign-off run (run chan_clock_1 with its
+ECO) with the figures in the following table, all in functional mode.
+
+.. list-table:: Partition slack at its ports and inside
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Where
+   * - Setup, SS
+     - +19.1 ps
+     - ``up_ready`` to ``u_out.g_entry[1].data[164]``
+   * - Output setup, SS
+     - +382.4 ps
+     - ``up_tag[8]``
+   * - Hold, FF
+     - +9.4 ps
+     - Inside, into the scan input of ``load_line[182]``
+   * - Output hold, FF
+     - +13.4 ps
+     - ``phy_cmd[23]``
+   * - Port skew, ``clk_core``, SS
+     - 16.9 ps
+     - Against 55.6 ps, 3,457 port registers
 
 Scan
 ====
 
-Scan is entered with ``test_mode`` at 1, which makes each divided clock a
-copy of ``clk_core``, and ``scan_en`` at 1 for shift. Shift runs at 100 MHz
-on both clocks. There are 73 chains on ``scan_in[72:0]`` and
-``scan_out[72:0]``. Chains 0 to 63 are in the partitions (chain ``8c + k`` is
-chain ``k`` of channel ``c``), chains 64 to 71 are the top's ``clk_core``
-logic and chain 72 is the pass-through on ``clk_pass``. The ``div_clear``
-registers, the divider counters and the three reset synchronizers are not in
-any chain. The chip holds ``rst_core_n``, ``rst_reg_n`` and ``rst_pass_n``
-high during scan test, so that the synchronizers stay released. In each
-partition six chains hold about 1,133 flops each on ``clk_core``, one holds
-325 on ``clk_media`` and one holds 24 on ``clk_ca`` (run chan_place_2). Chains
-64 to 71 hold about 1,172 flops each and chain 72 holds 576 (run
-top_place_1).
+Scan is entered with ``test_mode`` at 1, which makes each divided clock a copy
+of ``clk_core``, and ``scan_en`` at 1 for shift, which holds the divider
+counters cleared. Shift runs at 100 MHz on both clocks. There are 73 chains on
+``scan_in[72:0]`` and ``scan_out[72:0]``, all on the west edge, as given in
+the following table. The chip holds ``rst_core_n``, ``rst_reg_n`` and
+``rst_pass_n`` high during scan test, so that the synchronizers stay released.
 
-Power
-=====
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 16 16 40 28
 
-The top's supply pins are on M7 straps over the whole die. The static IR drop
-inside the block is held to 2% at the top and 1% in the partitions, 3% of the
-supply per rail in all. The chip's grid must deliver the supply at the M7 pins
-with its own drop outside this budget. Each SRAM is taken at 3 mW. The static
-IR drop and the block power with the workload's activity have not been measured
-yet. Both need the clock tree and routing, and both are measured in the whole
-sign-off run.
+   * - Chains
+     - Shift clock
+     - Flops
+     - Count, run
+   * - 0 to 63
+     - ``clk_core``
+     - Partition chains. Chain ``8c + k`` is chain ``k`` of channel ``c``.
+       In each partition six chains hold the ``clk_core`` flops, one the
+       ``clk_media`` flops and one the ``clk_ca`` flops.
+     - About 1,133, 325 and 24 flops (run chan_place_2)
+   * - 64 to 71
+     - ``clk_core``
+     - The top's ``clk_core`` and ``clk_reg`` flops, headed by the latest
+       ``clk_core`` leaf
+     - About 1,172 flops each (run top_place_1)
+   * - 72
+     - ``clk_pass``
+     - The two pass-through stages
+     - 576 flops (run top_place_1)
 
-Status
-======
+The ``div_clear`` registers, the divider counters, the forwarded-clock toggle
+flops and the three reset synchronizers are in no chain. The chain lengths
+have not been counted again on the final netlists.
 
-The block is not signed off. The partition passed its whole sign-off run
-after an ECO (run chan_eco_1), and the top's whole run failed on slack, slew
-and clocks (run top_route_2). The items still open stand in the sign-off
-pending list. ``make views`` builds the hand-off views of both levels from
-those runs, and they serve integration trials only. The clock structure of
-both levels is being rebuilt to the specification's budget of windows, which
-changes the insertion delay at the partition pins and the forwarded clocks'
-latency. The figures of this document that come from a run name it. The
-static IR drop at the top was 1.18% (8.2 mV) in the sign-off run of run
-top_route_2. RTL freeze has been declared, and the outlines of both levels
-are fixed (122.202 x 70.470 um and 603.504 x 299.700 um). The PHY pin order of
-section 4 is fixed.
+Power grid
+==========
+
+The partition has M1 and M2 rails on the cell rows and M5 and M6 straps at a
+5.4 um pitch. Its 13 M6 straps per rail run the full core width and are its
+supply pins. The top repeats that pattern in its own areas and has M7 straps
+over the whole die, 56 per rail, 0.544 um wide, at a 10.8 um pitch per rail.
+They land on the partitions' M6 straps and are the top's supply pins. The
+chip's grid must deliver the supply at these M7 pins, with its own drop
+outside the block's budget.
+
+The static IR drop limit of 3% per rail is shared as 1% in the partition and 2%
+at the top, because the drops of the two levels add. Each SRAM is taken at 3
+mW. The measured figures are given in the following table.
+
+.. list-table:: Static IR drop and power
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Value
+     - Run
+   * - Partition IR drop, worse rail
+     - 0.27% (1.89 mV), limit 1%
+     - chan_clock_1 with its ECO, sign-off
+   * - Partition power, workload at TT
+     - 6.22 mW, of which clock 3.14 mW
+     - chan_clock_1 with its ECO, sign-off
+   * - Top IR drop
+     - 1.18% (8.2 mV), limit 2%
+     - top_route_2, sign-off (before the new clock structure)
+   * - Top IR drop and block power, routed top
+     - not yet measured
+     - top_route_3
+
+Timing exceptions
+=================
+
+Every exception in the constraints carries its reason beside it in the SDC
+sources. They are summarized in the following table.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Exception
+     - Where
+     - Reason
+   * - Case analysis on ``test_mode`` and ``scan_en`` (0 in ``func``, 1 in
+       ``shift``)
+     - Both levels
+     - Selects the mode. In shift the divider bypass muxes select
+       ``clk_core``.
+   * - Clocks generated on inner pins (``clk_media``, ``clk_ca`` on the
+       partition's bypass mux outputs, ``clk_reg`` on the top's)
+     - Both levels, ``func``
+     - The divided clocks are pulses from a clock gate at the clock pin and
+       start at the mux output, where their trees start
+   * - Multicycle from ``clk_core`` to ``clk_media_phyN`` (setup 2, hold 1)
+       and to ``clk_ca_phyN`` (setup 4, hold 3), ``-start``
+     - Top, ``func``
+     - The partition views refer the PHY registers to the ``clk_core`` pin.
+       Every divider leaves reset and scan shift in the same phase (the
+       divider-phase simulation), so a PHY output launched at a view's
+       ``clk_core`` edge was launched at the divided edge one or three cycles
+       earlier.
+   * - Multicycle from ``clk_media_phyN`` to ``clk_core`` (setup 2, hold 1),
+       ``-end``
+     - Top, ``func``
+     - For the same reason, a PHY input is captured at the next ``clk_media``
+       edge, one ``clk_core`` cycle after the view's edge
+   * - Multicycle on ``scan_in[71:0]`` and ``scan_out[71:0]`` (setup 10,
+       hold 9, counted in ``clk_core`` cycles at the port)
+     - Top, ``func``
+     - Scan ports move data only in shift at 100 MHz, which is timed on its
+       own. The far partitions' chains cross the die.
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns and
+       ``set_false_path -hold`` from the three reset ports
+     - Top, both modes
+     - The resets are asserted asynchronously and reach only the clear pins
+       of the reset synchronizers, so a bound replaces the recovery check and
+       the release has no hold relation
+   * - Clock groups between ``clk_pass`` and the ``clk_core`` family;
+       multicycle from ``scan_en`` (setup 10, hold 9)
+     - Top, flow SDC only
+     - ``scan_en`` is left free in the flow so that shift paths get hold
+       repair. The sign-off modes hold it constant, where neither applies.
+
+The SRAM cell carries a derate of 10% in place of 5%, because its view is
+typical only. The derate is no exception, but it makes every figure through an
+SRAM an estimate.
+
+At the chip, the top's Liberty view refers the register port and the PHY
+ports to ``clk_core``, without the divided-clock relation. The chip creates the
+forwarded clocks on the block's pins and applies the PHY multicycle paths of
+this table, as the top's own SDC does. The register port would need the same
+treatment with 4 and 3 cycles, because ``clk_reg`` rises on one ``clk_core``
+edge in four. That chip-level form has not been used or checked.
+
+Status and estimates
+====================
+
+Neither level is signed off. The status of each level is given in the
+following table.
+
+.. list-table:: Sign-off status
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - Status
+   * - ``msch_chan``
+     - The whole sign-off run of run chan_clock_1 with its ECO failed on
+       ``electrical`` (22 pins over the 320 ps slew limit at FF, worst
+       333.4 ps) and on ``record`` (figures not yet recorded). Slack, clocks,
+       IR, DRC and LVS passed.
+   * - ``yuma_msch``
+     - The routed top of run top_route_3 and its sign-off run are being made.
+       The last whole sign-off run (run top_route_2) failed on slack, slew
+       and clocks, before the clock structure was rebuilt.
+
+The following figures rest on the partition's Liberty views or on the
+typical-only SRAM view, and are estimates: every top timing and clock figure
+of run top_grt_4, the top's Liberty views (which time the partitions by their
+views and the SRAMs by their typical view), and every path through an SRAM.
+The following have not been measured yet: the routed top's timing, clock
+insertion, skew through the hierarchy, IR drop and power (run top_route_3),
+the flat timing and clock checks on both final netlists, the crossing skew of
+each partition from flat sign-off timing, the scan chain lengths on the final
+netlists, and the top's whole sign-off run.
