@@ -617,7 +617,8 @@ the following table. The chip holds ``rst_core_n``, ``rst_reg_n`` and
      - Partition chains. Chain ``8c + k`` is chain ``k`` of channel ``c``.
        In each partition six chains hold the ``clk_core`` flops, one the
        ``clk_media`` flops and one the ``clk_ca`` flops.
-     - About 1,133, 325 and 24 flops (run chan_place_2)
+     - 6,781 ``clk_core`` registers in six chains (about 1,130 each), 325
+       ``clk_media`` and 24 ``clk_ca`` registers (run chan_clock_1)
    * - 64 to 71
      - ``clk_core``
      - The top's ``clk_core`` and ``clk_reg`` flops, headed by the latest
@@ -629,8 +630,9 @@ the following table. The chip holds ``rst_core_n``, ``rst_reg_n`` and
      - 576 flops (run top_place_1)
 
 The ``div_clear`` registers, the divider counters, the forwarded-clock toggle
-flops and the three reset synchronizers are in no chain. The chain lengths
-have not been counted again on the final netlists.
+flops and the three reset synchronizers are in no chain, so the partition's
+``clk_core`` chains hold a few registers fewer than its count. The chain
+lengths have not been counted on the final netlists.
 
 Power grid
 ==========

@@ -250,6 +250,16 @@ before the clock tree.
      - 0
      - 0 (router), 0 open nets
      - not measured
+   * - views_1
+     - both
+     - b04513b on chan_clock_1 with its ECO
+     - hand-off views of the partition (the top's not built, its route unfinished)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
