@@ -55,7 +55,8 @@ built with.
      - ``D_slow.lib``, ``D_typical.lib``, ``D_fast.lib``
      - Timing model at SS (0.63 V, 100 C), TT and FF, written from the final
        database and that corner's extraction. The clock ports carry no driving
-       cell, so that no arc counts the driver.
+       cell, so that no arc counts the driver. ``VDD`` and ``VSS`` appear as
+       plain input pins without timing, as OpenROAD's model writer gives them.
    * - Netlist
      - ``D.v``
      - Final gate netlist with the scan chains stitched
