@@ -84,10 +84,10 @@ built with.
      - The run table and the record of each run that decided something
 
 The written SDC was read back into OpenSTA with the partition's final netlist
-and SS extraction. In functional mode it gives exactly the sign-off slack at
-SS (setup +19.05 ps, hold +22.85 ps, run chan_clock_1 with its ECO). In shift
-mode OpenSTA passes no edge through a clock gate whose test enable is held at
-1, so 5,690 endpoints behind the partition's clock gates go untimed there,
+and SS extraction. In functional mode it gives exactly the sign-off slack at SS
+(setup +19.05 ps, hold +22.85 ps, run chan_clock_1 with its ECO). In shift mode
+OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
+5,690 endpoints, mostly behind the partition's clock gates, go untimed there,
 with the written file and with the sources alike. Sign-off times them.
 
 The partition's Liberty views are written by the same script and in the same
