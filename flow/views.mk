@@ -26,7 +26,7 @@ VIEWS_CHAN_BUILT_WITH ?= $(CHAN_ABSTRACT)
 
 # Netlist and extraction come from sign-off where its run left them and is not
 # older than the database, else from the flow. Arguments: sign-off folder, flow
-# folder, corner.
+# folder and, for the extraction, the corner.
 views_tag     = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 views_fresh   = $(shell test -f $(1)/layout/final.v && test ! $(1)/layout/final.v -ot $(2)/6_final.odb && echo yes)
 views_netlist = $(if $(call views_fresh,$(1),$(2)),$(1)/layout/final.v,$(2)/6_final.v)
