@@ -135,16 +135,25 @@ $(CHECK_AREA_FIGURES) $(CHECK_ENTRY_FIGURES):
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: checks check-flat-timing check-clocks check-utilization check-vt check-ir check-clock-slew
+.PHONY: checks check-flat-timing check-clocks check-crossing-skew check-utilization check-vt check-ir \
+	check-clock-slew doc-tables
 
 # make -k checks runs every check past the first failure.
-checks: check-flat-timing check-clocks check-utilization check-vt check-ir check-clock-slew
+checks: check-flat-timing check-clocks check-crossing-skew check-utilization check-vt check-ir check-clock-slew
 
 check-flat-timing: $(CHECK_FLAT_FIGURES)
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --targets $(CHECK_TARGETS) $^
 
 check-clocks: $(CHECK_FLAT_FIGURES)
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clocks.py --targets $(CHECK_TARGETS) $^
+
+# Crossing skew per partition and the forwarded clocks at their ports, from
+# the functional sessions. The tables go beside the figures.
+CHECK_FUNC_FIGURES := $(CHECK_OUT)/flat_func_slow.txt $(CHECK_OUT)/flat_func_fast.txt
+
+check-crossing-skew: $(CHECK_FUNC_FIGURES)
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py --targets $(CHECK_TARGETS) \
+		--tables $(CHECK_OUT) --run '$(CHECK_RUN)' $^
 
 check-utilization: $(CHECK_AREA_FIGURES) $(CHECK_ENTRY_FIGURES)
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --targets $(CHECK_TARGETS) \
@@ -167,11 +176,11 @@ check-clock-slew: $(CHECK_FLAT_FIGURES)
 # Failing cases
 # ------------------------------------------------------------------------------
 
-.PHONY: checks-bad check-flat-timing-bad check-clocks-bad check-utilization-bad check-vt-bad check-ir-bad \
-	check-clock-slew-bad
+.PHONY: checks-bad check-flat-timing-bad check-clocks-bad check-crossing-skew-bad check-utilization-bad \
+	check-vt-bad check-ir-bad check-clock-slew-bad
 
-checks-bad: check-flat-timing-bad check-clocks-bad check-utilization-bad check-vt-bad check-ir-bad \
-	check-clock-slew-bad
+checks-bad: check-flat-timing-bad check-clocks-bad check-crossing-skew-bad check-utilization-bad check-vt-bad \
+	check-ir-bad check-clock-slew-bad
 
 # Tightened targets on the real figures, and a figure file cut short.
 check-flat-timing-bad: $(CHECK_FLAT_FIGURES)
@@ -183,7 +192,15 @@ check-flat-timing-bad: $(CHECK_FLAT_FIGURES)
 
 check-clocks-bad: $(CHECK_FLAT_FIGURES)
 	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clocks.py \
-		--targets $(CHECK_TIGHT) $^,$(CHECK_OUT)/clocks_tight.log,^FAIL  func/slow u_chan0 crossing skew)
+		--targets $(CHECK_TIGHT) $^,$(CHECK_OUT)/clocks_tight.log,^FAIL  func/slow clk_core insertion)
+
+# Tightened targets, and a fast session that lost the figures of u_chan5.
+check-crossing-skew-bad: $(CHECK_FUNC_FIGURES)
+	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py \
+		--targets $(CHECK_TIGHT) $^,$(CHECK_OUT)/crossing_tight.log,^FAIL  func/slow u_chan0 clk_core and clk_media skew in the partition)
+	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py \
+		--targets $(CHECK_TARGETS) $(CHECK_OUT)/flat_func_slow.txt \
+		$(CHECK_CASES)/checks_crossing_missing.txt,$(CHECK_OUT)/crossing_missing.log,^FAIL  func/fast u_chan5: no crossing skew figures)
 
 # Tightened targets, and a top figure file cut short.
 check-utilization-bad: $(CHECK_AREA_FIGURES) $(CHECK_ENTRY_FIGURES)
@@ -213,3 +230,22 @@ check-clock-slew-bad: $(CHECK_FLAT_FIGURES)
 	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clock_slew.py \
 		--targets $(CHECK_TIGHT) --top-sdc $(CHECK_CASES)/checks_clock_slew_limit.sdc \
 		--partition-sdc $(CHECK_ROOT)/constraints/msch_chan_MODE.sdc $^,$(CHECK_OUT)/clock_slew_limit.log,^FAIL  func/slow top clock-tree slew)
+
+# ------------------------------------------------------------------------------
+# Tables for the documents
+# ------------------------------------------------------------------------------
+
+# The crossing-skew and forwarded-clock tables, copied into doc/tables with the
+# run named, whether or not the figures meet their targets.
+CHECK_RUN ?=
+CHECK_DOC_TABLES := crossing_skew.rst forwarded_clocks.rst
+
+doc-tables: $(CHECK_FUNC_FIGURES)
+	@test -n '$(CHECK_RUN)' || { echo "FAIL  doc-tables: set CHECK_RUN to the run that made the figures"; exit 1; }
+	rm -f $(addprefix $(CHECK_OUT)/,$(CHECK_DOC_TABLES))
+	-$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py --targets $(CHECK_TARGETS) \
+		--tables $(CHECK_OUT) --run '$(CHECK_RUN)' $^ > $(CHECK_OUT)/doc_tables.log 2>&1
+	for table in $(CHECK_DOC_TABLES); do \
+		test -s $(CHECK_OUT)/$$table || { echo "FAIL  doc-tables: no $$table, see $(CHECK_OUT)/doc_tables.log"; exit 1; }; \
+		cp $(CHECK_OUT)/$$table $(CHECK_ROOT)/doc/tables/$$table; \
+	done

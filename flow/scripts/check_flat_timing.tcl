@@ -113,11 +113,13 @@ foreach {check side} {setup max hold min} {
 # by instance.
 set latency {}
 set owner {}
+set cells {}
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
     set instance [get_full_name [$pin instance]]
     dict set latency $instance [expr {[lindex [dict values $corners] 0] * 1e12}]
     dict set owner $instance $clock
+    dict set cells $instance [$pin instance]
   }
 }
 
@@ -160,51 +162,140 @@ foreach key [lsort [dict keys $groups]] {
 # Crossings between each partition's divided clocks and clk_core
 # ------------------------------------------------------------------------------
 
-# Hold slack of every crossing endpoint, and the capture latency minus the
-# launch latency on its worst setup and worst hold path. Paths from or to a
-# top port, such as the scan chain's ends, are port budgets, not crossings.
-proc crossing {from to} {
-  global latency
+# Hold slack of every crossing endpoint. Paths from or to a top port, such as
+# the scan chain's ends, are port budgets, not crossings.
+proc crossing_hold {from to} {
   set worst_hold 1e30
-  set worst_skew {0.0 - -}
   set endpoints 0
-  foreach side {min max} {
-    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
-      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
-    foreach path $paths {
-      if {[get_name [get_property $path startpoint_clock]] ne $from
-          || [get_name [get_property $path endpoint_clock]] ne $to
-          || [[get_property $path startpoint] is_top_level_port]
-          || [[get_property $path endpoint] is_top_level_port]} {
-        continue
-      }
-      if {$side eq "min"} {
-        incr endpoints
-        set worst_hold [expr {min($worst_hold, [get_property $path slack])}]
-      }
-      set start [get_full_name [[get_property $path startpoint] instance]]
-      set end   [get_full_name [[get_property $path endpoint] instance]]
-      if {![dict exists $latency $start] || ![dict exists $latency $end]} {
-        continue
-      }
-      set skew [expr {[dict get $latency $end] - [dict get $latency $start]}]
-      if {abs($skew) > abs([lindex $worst_skew 0])} {
-        set worst_skew [list $skew $start $end]
-      }
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
+  foreach path $paths {
+    if {[get_name [get_property $path startpoint_clock]] ne $from
+        || [get_name [get_property $path endpoint_clock]] ne $to
+        || [[get_property $path startpoint] is_top_level_port]
+        || [[get_property $path endpoint] is_top_level_port]} {
+      continue
     }
+    incr endpoints
+    set worst_hold [expr {min($worst_hold, [get_property $path slack])}]
   }
-  return [list $endpoints $worst_hold {*}$worst_skew]
+  return [list $endpoints $worst_hold]
 }
 
 dict for {instance clocks} $divided {
   dict for {name clock} $clocks {
     foreach {from to} [list clk_core $clock $clock clk_core] {
-      lassign [crossing $from $to] endpoints hold skew start end
+      lassign [crossing_hold $from $to] endpoints hold
       regsub "_$instance\$" $from {} from_family
       regsub "_$instance\$" $to {} to_family
-      puts $figures [format "crossing %s %s %s %d %.1f %.1f %s %s" \
-        $instance $from_family $to_family $endpoints $hold $skew $start $end]
+      puts $figures [format "crossing %s %s %s %d %.1f" $instance $from_family $to_family $endpoints $hold]
     }
+  }
+}
+
+# Skew at the crossing registers, capture latency minus launch latency, over
+# every pair of a divided register and a clk_core register that a data pin
+# joins, in both directions. Scan hops reach SI and are left out. The pair is
+# a partition pair when the clk_core register is in the same partition, and a
+# hierarchy pair when it lies outside, at the top.
+set crossing_skew {}
+dict for {instance clocks} $divided {
+  dict for {name clock} $clocks {
+    dict for {register launch_clock} $owner {
+      if {$launch_clock ne $clock} {
+        continue
+      }
+      set own [dict get $latency $register]
+      set data {}
+      set outputs {}
+      foreach pin [get_pins -of_objects [dict get $cells $register]] {
+        set port [lindex [split [get_full_name $pin] /] end]
+        if {$port eq "D"} {
+          lappend data $pin
+        } elseif {$port in {Q QN}} {
+          lappend outputs $pin
+        }
+      }
+      set starts [expr {[llength $data] ? [get_fanin -to $data -flat -startpoints_only -trace_arcs enabled] : {}}]
+      set ends [expr {[llength $outputs] ? [get_fanout -from $outputs -flat -endpoints_only -trace_arcs enabled] : {}}]
+      set pairs {}
+      foreach start $starts {
+        if {[$start is_top_level_port]} {
+          continue
+        }
+        set other [get_full_name [$start instance]]
+        if {[dict exists $owner $other] && [dict get $owner $other] eq "clk_core"} {
+          lappend pairs [list clk_core $name $other $register [expr {$own - [dict get $latency $other]}]]
+        }
+      }
+      foreach end $ends {
+        if {[$end is_top_level_port] || ![string match */D [get_full_name $end]]} {
+          continue
+        }
+        set other [get_full_name [$end instance]]
+        if {[dict exists $owner $other] && [dict get $owner $other] eq "clk_core"} {
+          lappend pairs [list $name clk_core $register $other [expr {[dict get $latency $other] - $own}]]
+        }
+      }
+      foreach pair $pairs {
+        lassign $pair from to launch capture skew
+        set core [expr {$from eq "clk_core" ? $launch : $capture}]
+        set level [expr {[string match "$instance/*" $core] ? "partition" : "hierarchy"}]
+        set key [list $instance $from $to $level]
+        if {![dict exists $crossing_skew $key]} {
+          dict set crossing_skew $key [list 0 0.0 - -]
+        }
+        lassign [dict get $crossing_skew $key] count worst
+        incr count
+        if {$count == 1 || abs($skew) > abs($worst)} {
+          dict set crossing_skew $key [list $count $skew $launch $capture]
+        } else {
+          dict set crossing_skew $key [lreplace [dict get $crossing_skew $key] 0 0 $count]
+        }
+      }
+    }
+  }
+}
+
+# A direction or level without pairs is written with a count of 0, so that
+# the figures show what was searched.
+dict for {instance clocks} $divided {
+  dict for {name clock} $clocks {
+    foreach {from to} [list clk_core $name $name clk_core] {
+      foreach level {partition hierarchy} {
+        set key [list $instance $from $to $level]
+        set found [expr {[dict exists $crossing_skew $key] ? [dict get $crossing_skew $key] : {0 0.0 - -}}]
+        lassign $found count skew launch capture
+        puts $figures [format "crossing_skew %s %s %s %s %d %.1f %s %s" \
+          $instance $from $to $level $count $skew $launch $capture]
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Forwarded clocks at the ports
+# ------------------------------------------------------------------------------
+
+# Rising edge of each forwarded clock at its output port, in ps after the
+# clk_core port edge that it follows. The level is the one whose registers
+# drive it.
+if {$mode eq "func"} {
+  set forwarded {reg_clk {clk_reg_out top}}
+  foreach instance $partitions {
+    set channel [string range $instance 6 end]
+    dict set forwarded phy${channel}_clk_media [list clk_media_phy$channel $instance]
+    dict set forwarded phy${channel}_clk_ca    [list clk_ca_phy$channel $instance]
+  }
+  dict for {port entry} $forwarded {
+    lassign $entry clock level
+    set pin [sta::get_port_pin_error port [get_ports $port]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} {
+      error "$clock reaches no arrival at port $port"
+    }
+    set arrival [expr {[lindex [dict values [dict get $times $clock]] 0] * 1e12}]
+    puts $figures [format "forward %s %s %s %.1f" $port $clock $level $arrival]
   }
 }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_clocks.py : insertion, skew and crossing skew through both levels
+# check_clocks.py : clock insertion and skew through both levels
 # ==============================================================================
 
 import argparse
@@ -82,34 +82,6 @@ def main():
         else:
             verdict.note(text)
 
-        # --------------------------------------------------------------------
-        # Crossing registers between divided clocks and clk_core
-        # --------------------------------------------------------------------
-
-        if not judged:
-            continue
-        limit = targets["crossing_skew_max_ps"]
-        crossings = session["crossing"]
-        for partition in partitions:
-            mine = [row for row in crossings if row[0] == partition and row[3] > 0]
-            if not mine:
-                verdict.fail(f"{name} {partition}: no crossing paths to measure skew on")
-                continue
-            # A path that starts or ends off a register, such as a clock
-            # gating check, has hold slack but no register pair.
-            for row in mine:
-                if row[6] == "-":
-                    verdict.note(f"{name} {partition} {row[1]} -> {row[2]}: {row[3]} paths, none between registers")
-                else:
-                    verdict.note(f"{name} {partition} {row[1]} -> {row[2]} skew {row[5]:.1f} ps, {row[6]} -> {row[7]}")
-            mine = [row for row in mine if row[6] != "-"]
-            if not mine:
-                verdict.fail(f"{name} {partition}: no crossing between registers to measure skew on")
-                continue
-            worst = max(mine, key=lambda row: abs(row[5]))
-            verdict.check(abs(worst[5]) <= limit,
-                          f"{name} {partition} crossing skew {worst[5]:.1f} ps ({worst[1]} -> {worst[2]}), "
-                          f"at most {limit}")
     return verdict.finish()
 
 

@@ -52,7 +52,7 @@ def main():
             if not timed:
                 verdict.fail(f"func/{corner} {partition}: no path between its divided clocks and clk_core")
                 continue
-            for _, source, target, endpoints, hold, _, _, _ in mine:
+            for _, source, target, endpoints, hold in mine:
                 if endpoints == 0:
                     verdict.note(f"func/{corner} {partition} {source} -> {target}: no paths")
                     continue

@@ -131,36 +131,39 @@ def read_areas(path, verdict):
 # ------------------------------------------------------------------------------
 
 FLAT_PATTERNS = {
-    "mode":       r"mode (func|shift)",
-    "corner":     r"corner (slow|fast)",
-    "parasitics": r"parasitics (\S+) (\S+)",
-    "worst":      rf"worst (setup|hold) {NUMBER} {NUMBER} (\S+)",
-    "latency":    rf"latency (\S+) (\S+) (\d+) {NUMBER} {NUMBER} {NUMBER}",
-    "crossing":   rf"crossing (\S+) (\S+) (\S+) (\d+) {NUMBER} {NUMBER} (\S+) (\S+)",
-    "unclocked":  r"unclocked (\S+) (\d+) (\S+)",
-    "slew_pins":  r"slew_pins (\S+) (\d+)",
-    "slew":       rf"slew (\S+) {NUMBER} (\S+)",
+    "mode":          r"mode (func|shift)",
+    "corner":        r"corner (slow|fast)",
+    "parasitics":    r"parasitics (\S+) (\S+)",
+    "worst":         rf"worst (setup|hold) {NUMBER} {NUMBER} (\S+)",
+    "latency":       rf"latency (\S+) (\S+) (\d+) {NUMBER} {NUMBER} {NUMBER}",
+    "crossing":      rf"crossing (\S+) (\S+) (\S+) (\d+) {NUMBER}",
+    "crossing_skew": rf"crossing_skew (\S+) (\S+) (\S+) (partition|hierarchy) (\d+) {NUMBER} (\S+) (\S+)",
+    "forward":       rf"forward (\S+) (\S+) (\S+) {NUMBER}",
+    "unclocked":     r"unclocked (\S+) (\d+) (\S+)",
+    "slew_pins":     r"slew_pins (\S+) (\d+)",
+    "slew":          rf"slew (\S+) {NUMBER} (\S+)",
 }
 
 FLAT_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
 
 
-def read_flat(paths, verdict):
+def read_flat(paths, verdict, wanted=FLAT_SESSIONS):
     """{(mode, corner): session} for every figure file, or None if one is unusable.
 
     A session holds 'worst' {check: (slack, tns, endpoint)}, 'latency'
     [(clock, level, sinks, min, mean, max)], 'crossing' [(partition, from, to,
-    endpoints, hold, skew, launch, capture)], 'unclocked' [(level, count,
-    first register)], 'slew_pins' {level: count} and 'slew' [(level, ps, pin)].
-    Every mode and corner must be present.
+    endpoints, hold)], 'crossing_skew' and 'forward' (dicts, named as in
+    check_flat_timing.tcl), 'unclocked' [(level, count, first register)],
+    'slew_pins' {level: count} and 'slew' [(level, ps, pin)]. Every mode and
+    corner of wanted must be present, and no other.
     """
     sessions = {}
     for path in paths:
         lines = read_figures(path, FLAT_PATTERNS, verdict)
         if lines is None:
             return None
-        session = {"worst": {}, "latency": [], "crossing": [], "unclocked": [], "slew_pins": {}, "slew": [],
-                   "path": path}
+        session = {"worst": {}, "latency": [], "crossing": [], "crossing_skew": [], "forward": [], "unclocked": [],
+                   "slew_pins": {}, "slew": [], "path": path}
         for kind, match in lines:
             values = match.groups()
             if kind in ("mode", "corner"):
@@ -172,8 +175,14 @@ def read_flat(paths, verdict):
             elif kind == "latency":
                 session["latency"].append((values[0], values[1], int(values[2]), *map(float, values[3:6])))
             elif kind == "crossing":
-                session["crossing"].append((*values[0:3], int(values[3]), float(values[4]), float(values[5]),
-                                            values[6], values[7]))
+                session["crossing"].append((*values[0:3], int(values[3]), float(values[4])))
+            elif kind == "crossing_skew":
+                session["crossing_skew"].append(dict(zip(("partition", "from", "to", "level"), values[0:4]),
+                                                     pairs=int(values[4]), skew=float(values[5]),
+                                                     launch=values[6], capture=values[7]))
+            elif kind == "forward":
+                session["forward"].append(dict(port=values[0], clock=values[1], level=values[2],
+                                               arrival=float(values[3])))
             elif kind == "unclocked":
                 session["unclocked"].append((values[0], int(values[1]), values[2]))
             elif kind == "slew_pins":
@@ -183,6 +192,9 @@ def read_flat(paths, verdict):
         key = (session.get("mode"), session.get("corner"))
         if None in key:
             verdict.fail(f"{path}: no mode or corner line")
+            return None
+        if key not in wanted:
+            verdict.fail(f"{path}: mode {key[0]}, corner {key[1]} is not read by this check")
             return None
         if key in sessions:
             verdict.fail(f"{path}: a second file for mode {key[0]}, corner {key[1]}")
@@ -195,7 +207,7 @@ def read_flat(paths, verdict):
             verdict.fail(f"{path}: no clock latency lines")
             return None
         sessions[key] = session
-    missing = [f"{mode}/{corner}" for mode, corner in FLAT_SESSIONS if (mode, corner) not in sessions]
+    missing = [f"{mode}/{corner}" for mode, corner in wanted if (mode, corner) not in sessions]
     if missing:
         verdict.fail(f"no flat timing for {', '.join(missing)}")
         return None
