@@ -68,8 +68,11 @@ sim-reset-bad:
 	grep -q '^FAIL  after_clocks: phy_clk_media_ca unknown' $(SIM_WORK)/sim_reset_bad.log && \
 	grep -q '^FAIL  after_clocks: host_in_reset falls at edge 0' $(SIM_WORK)/sim_reset_bad.log
 
-# The partitions' counters take their clear one register early and run one
-# clk_core cycle ahead of reg_clk.
+# Three edits of the RTL, each of which must fail on its own lines. The
+# partitions' counters take their clear one register early and run one
+# clk_core cycle ahead of reg_clk. The clk_ca gate takes the enable of the
+# next count, so the internal clk_ca pulses one edge late while the forwarded
+# clocks stay in phase. A core reset alone clears the dividers.
 sim-dividers-bad:
 	@mkdir -p $(SIM_WORK)
 	$(SIM_PYTHON) $(SIM_SCRIPT)/sim_dividers.py --design rtl --seeds 1 --work $(SIM_WORK) \
@@ -78,6 +81,17 @@ sim-dividers-bad:
 	test $$status -eq 1 && \
 	grep -q '^FAIL  seed 1, power_on: clk_media first rises at edge 5 (6 expected)' $(SIM_WORK)/sim_dividers_bad.log && \
 	grep -q '^FAIL  seed 1, scan_exit: nine dividers' $(SIM_WORK)/sim_dividers_bad.log
+	$(SIM_PYTHON) $(SIM_SCRIPT)/sim_dividers.py --design rtl --seeds 1 --work $(SIM_WORK) \
+		--case $(SIM_CASES)/sim_dividers_late_ca_gate.json > $(SIM_WORK)/sim_dividers_late_ca.log; \
+	status=$$?; cat $(SIM_WORK)/sim_dividers_late_ca.log; \
+	test $$status -eq 1 && \
+	grep -q '^FAIL  seed 1, power_on: internal clk_media, clk_ca and clk_reg' $(SIM_WORK)/sim_dividers_late_ca.log && \
+	grep -q '^PASS  seed 1, power_on: nine dividers at the expected count' $(SIM_WORK)/sim_dividers_late_ca.log
+	$(SIM_PYTHON) $(SIM_SCRIPT)/sim_dividers.py --design rtl --seeds 1 --work $(SIM_WORK) \
+		--case $(SIM_CASES)/sim_dividers_core_reset_clear.json > $(SIM_WORK)/sim_dividers_core_reset.log; \
+	status=$$?; cat $(SIM_WORK)/sim_dividers_core_reset.log; \
+	test $$status -eq 1 && \
+	grep -q '^FAIL  seed 1, core_reset: rst_core_n low' $(SIM_WORK)/sim_dividers_core_reset.log
 
 # One flop of partition chain 2 has its scan enable tied low, so that chain
 # alone loses the pattern.

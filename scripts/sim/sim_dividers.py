@@ -22,6 +22,25 @@ TESTBENCH = os.path.join(simlib.ROOT, "tb", "check", "sim_top_tb.sv")
 RESTARTS = {"power_on": 6, "scan_exit": 4, "power_on_after_scan": 6}
 SAMPLES  = 200
 
+# Each port reset alone, during which the count runs on from the power-on.
+RESETS = {"core_reset": "rst_core_n", "reg_reset": "rst_reg_n", "pass_reset": "rst_pass_n"}
+
+# Bypass mux of each internal divided clock, by design. The netlists keep
+# the RTL hierarchy in escaped instance names.
+PROBES = {
+    "rtl": {
+        "media": "u_chan{channel}.u_clkdiv.u_mux_media.u_ao",
+        "ca":    "u_chan{channel}.u_clkdiv.u_mux_ca.u_ao",
+        "reg":   "u_clk_top.u_clkdiv.u_clk_mux.u_ao",
+    },
+    "netlist": {
+        "media": "u_chan{channel}.\\u_clkdiv.u_mux_media.u_ao ",
+        "ca":    "u_chan{channel}.\\u_clkdiv.u_mux_ca.u_ao ",
+        "reg":   "\\u_clk_top.u_clkdiv.u_clk_mux.u_ao ",
+    },
+}
+CHANNELS = 8
+
 # On RTL there are no chains, so a short shift serves.
 RTL_SHIFT_CYCLES = 64
 
@@ -56,6 +75,7 @@ def run_check(args, verdict):
         edit = json.load(open(simlib.need_file(args.case, "bad case")))
         verdict.note(f"bad case {os.path.basename(args.case)}: {edit['file']}: '{edit['old']}' made '{edit['new']}'")
     sources, cells = simlib.top_sources(args.design, args.sim, work, args.chan_netlist, args.top_netlist, edit)
+    sources.append(write_probes(args, work))
 
     # The random load fills the longest chain.
     shift_cycles = RTL_SHIFT_CYCLES
@@ -65,9 +85,11 @@ def run_check(args, verdict):
         verdict.note(f"random scan load of {shift_cycles} cycles, longest chain {shift_cycles - 16} flops")
 
     if args.sim == "icarus":
-        command, seconds = simlib.build_icarus([TESTBENCH] + sources, "sim_top_tb", [], work, "dividers", args.timeout)
+        command, seconds = simlib.build_icarus([TESTBENCH] + sources, "sim_top_tb", ["DIVIDER_PROBES"], work,
+                                               "dividers", args.timeout)
     else:
-        command, seconds = simlib.build_verilator([TESTBENCH] + sources, "sim_top_tb", [], work, "dividers", args.timeout)
+        command, seconds = simlib.build_verilator([TESTBENCH] + sources, "sim_top_tb", ["DIVIDER_PROBES"], work,
+                                                  "dividers", args.timeout)
     verdict.note(f"{args.sim} build {seconds:.0f} s")
 
     for seed in [int(seed) for seed in args.seeds.split(",")]:
@@ -80,18 +102,54 @@ def run_check(args, verdict):
         judge(f"seed {seed}", lines, verdict)
 
 
+def write_probes(args, work):
+    """Module that reads the nine internal divided clocks by hierarchical name."""
+    paths = PROBES[args.design]
+    if args.design == "netlist":
+        chan_text = open(args.chan_netlist).read()
+        top_text = open(args.top_netlist).read()
+        for kind in ("media", "ca"):
+            instance = paths[kind].split(".", 1)[1]
+            if instance not in chan_text:
+                raise CheckError(f"partition netlist has no instance {instance.strip()}")
+        if paths["reg"] not in top_text:
+            raise CheckError(f"top netlist has no instance {paths['reg'].strip()}")
+
+    lines = ["// sim_divider_probes.sv : internal divided clocks of sim_top_tb.dut", "",
+             "module sim_divider_probes (",
+             f"  output wire [{CHANNELS - 1}:0] media,",
+             f"  output wire [{CHANNELS - 1}:0] ca,",
+             "  output wire       reg_pulse",
+             ");", ""]
+    for channel in range(CHANNELS):
+        for kind in ("media", "ca"):
+            path = paths[kind].format(channel=channel)
+            lines.append(f"  assign {kind}[{channel}] = sim_top_tb.dut.{path}.Y;")
+    lines.append(f"  assign reg_pulse = sim_top_tb.dut.{paths['reg']}.Y;")
+    lines += ["", "endmodule", ""]
+    path = os.path.join(work, "sim_divider_probes.sv")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return path
+
+
 def judge(run, lines, verdict):
     phases = {}
+    resets = {}
     test_errors = None
     late = None
     done = False
 
     for line in lines:
-        phase = re.fullmatch(r"DIVIDER phase (\w+) edges (\d+) errors (\d+) first_media_rise_edge (-?\d+)", line)
+        phase = re.fullmatch(r"DIVIDER phase (\w+) edges (\d+) errors (\d+) internal_errors (\d+) "
+                             r"first_media_rise_edge (-?\d+) clear_edges (\d+) clear_media_pulses (\d+)", line)
+        reset = re.fullmatch(r"DIVIDER reset (\w+) from_edge (\d+) (clk_core|clk_pass)_cycles (\d+)", line)
         test = re.fullmatch(r"DIVIDER test_clocks cycles (\d+) errors (\d+)", line)
         edges = re.fullmatch(r"DIVIDER edges checked (\d+) late (\d+)", line)
         if phase:
-            phases[phase.group(1)] = (int(phase.group(2)), int(phase.group(3)), int(phase.group(4)))
+            phases[phase.group(1)] = tuple(int(value) for value in phase.groups()[1:])
+        elif reset:
+            resets[reset.group(1)] = (int(reset.group(2)), reset.group(3), int(reset.group(4)))
         elif test:
             test_errors = (int(test.group(1)), int(test.group(2)))
         elif edges:
@@ -105,21 +163,45 @@ def judge(run, lines, verdict):
         else:
             raise CheckError(f"unparsed line: {line[:100]}")
 
-    if not done or sorted(phases) != sorted(RESTARTS) or test_errors is None or late is None:
+    if (not done or sorted(phases) != sorted([*RESTARTS, *RESETS]) or sorted(resets) != sorted(RESETS)
+            or test_errors is None or late is None):
         raise CheckError(f"{run}: run ended without its report")
 
+    # ------------------------------------------------------------------------
+    # Release from a clear: power-on and scan exit
+    # ------------------------------------------------------------------------
+
     for where, restart in RESTARTS.items():
-        samples, errors, first_rise = phases[where]
+        samples, errors, internal_errors, first_rise, clear_edges, clear_pulses = phases[where]
         verdict.check(samples == SAMPLES and errors == 0,
                       f"{run}, {where}: nine dividers at the expected count before {samples} clk_core edges, "
                       f"{errors} mismatches")
         verdict.check(first_rise == restart,
                       f"{run}, {where}: clk_media first rises at edge {first_rise} ({restart} expected)")
+        verdict.check(internal_errors == 0,
+                      f"{run}, {where}: internal clk_media, clk_ca and clk_reg pulse on the expected clk_core "
+                      f"edges, {internal_errors} mismatches")
+        verdict.note(f"{run}, {where}: internal clk_media pulsed {clear_pulses} times in 8 partitions over "
+                     f"{clear_edges} edges while the counters were held cleared")
+
+    # ------------------------------------------------------------------------
+    # Each port reset alone
+    # ------------------------------------------------------------------------
+
+    for where, port in RESETS.items():
+        samples, errors, internal_errors, _, _, _ = phases[where]
+        start, clock, cycles = resets[where]
+        verdict.check(samples == SAMPLES and errors == 0 and internal_errors == 0,
+                      f"{run}, {where}: {port} low for {cycles} {clock} cycles from edge {start}, nine dividers "
+                      f"run on in phase over {samples} clk_core edges, {errors} mismatches at the pins, "
+                      f"{internal_errors} inside")
+
     verdict.check(test_errors[1] == 0,
-                  f"{run}: forwarded clocks equal clk_core in test mode over {test_errors[0]} cycles, "
+                  f"{run}: forwarded and internal clocks equal clk_core in test mode over {test_errors[0]} cycles, "
                   f"{test_errors[1]} mismatches")
     verdict.check(late[0] > 0 and late[1] == 0,
-                  f"{run}: {late[0]} rising edges of forwarded clocks, {late[1]} off a clk_core rising edge")
+                  f"{run}: {late[0]} rising edges of forwarded and internal clocks, {late[1]} off a clk_core "
+                  f"rising edge")
 
 
 if __name__ == "__main__":

@@ -156,6 +156,27 @@ module sim_top_tb;
   );
 
   // ==========================================================================
+  // Internal divided clocks
+  // ==========================================================================
+  // The bypass mux outputs of the nine dividers, read through a probe module
+  // that the divider check writes for the RTL or the netlists.
+  wire [CHANNELS-1:0] internal_media;
+  wire [CHANNELS-1:0] internal_ca;
+  wire                internal_reg;
+
+`ifdef DIVIDER_PROBES
+  sim_divider_probes u_probes (
+    .media     (internal_media),
+    .ca        (internal_ca),
+    .reg_pulse (internal_reg)
+  );
+`else
+  assign internal_media = '0;
+  assign internal_ca    = '0;
+  assign internal_reg   = 1'b0;
+`endif
+
+  // ==========================================================================
   // Edge counter
   // ==========================================================================
   // edge_count is 1 at the first clk_core rising edge after the last event
@@ -295,9 +316,10 @@ module sim_top_tb;
   // ==========================================================================
   // Divider run: nine dividers in phase with clk_core
   // ==========================================================================
-  // Each divider's count is read from its clocks just before a rising
-  // clk_core edge: {clk_ca, clk_media} of each channel, and reg_clk as bit 1
-  // of the ninth.
+  // Each divider's count is read from its forwarded clocks at the pins just
+  // before a rising clk_core edge: {clk_ca, clk_media} of each channel, and
+  // reg_clk as bit 1 of the ninth. The internal divided clocks are read a
+  // quarter period after each rising edge, while a gated pulse is high.
   int unsigned phase_errors;
   int unsigned phase_checked;
   int          first_rise;
@@ -309,16 +331,66 @@ module sim_top_tb;
     return 2'((sample_edge - zero_edge) % 4);
   endfunction
 
-  // Each sample is taken just before a rising edge and holds the state after
-  // edge edge_count. The counters are at 0 up to zero_edge.
+  // Pulses expected after edge sample_edge: bit 0 clk_media, bit 1 clk_ca
+  // and clk_reg. A divided clock pulses on the edge that raises its
+  // forwarded clock.
+  function automatic logic [1:0] expected_pulse(input int unsigned sample_edge, input int unsigned zero_edge);
+    logic [1:0] earlier;
+    logic [1:0] later;
+    if (sample_edge == 0) begin
+      return 2'b00;
+    end
+    earlier = expected_count(sample_edge - 1, zero_edge);
+    later   = expected_count(sample_edge, zero_edge);
+    return later & ~earlier;
+  endfunction
+
+  // The counters are at 0 up to zero_edge.
   task automatic check_phase(input string where, input int unsigned count, input int unsigned zero_edge);
     logic [1:0]  expected;
     logic [1:0]  code;
     int unsigned after_edge;
     int          errors;
-    errors     = 0;
-    first_rise = -1;
+    int          internal_errors;
+    int          clear_pulses;
+    int          clear_edges;
+    errors          = 0;
+    internal_errors = 0;
+    clear_pulses    = 0;
+    clear_edges     = 0;
+    first_rise      = -1;
     for (int unsigned sample = 0; sample < count; sample++) begin
+      @(posedge clk_core);
+      #(CORE_PERIOD_NS / 4.0);
+      after_edge = edge_count;
+      expected   = expected_pulse(after_edge, zero_edge);
+
+      // While the counters are held at 0 the media gate stays enabled, so
+      // clk_media pulses on every edge up to the release. Those pulses are
+      // counted apart.
+      if (after_edge <= zero_edge) begin
+        clear_pulses += $countones(internal_media);
+        clear_edges++;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        code = {internal_ca[c], internal_media[c]};
+        if (after_edge <= zero_edge) begin
+          code[0] = expected[0];
+        end
+        if (code !== expected) begin
+          if (internal_errors < 8) begin
+            $display("DIVIDER mismatch %s edge %0d chan%0d internal {clk_ca, clk_media} %b expected %b", where, after_edge, c, code, expected);
+          end
+          internal_errors++;
+        end
+      end
+      if (internal_reg !== expected[1]) begin
+        if (internal_errors < 8) begin
+          $display("DIVIDER mismatch %s edge %0d internal clk_reg %b expected %b", where, after_edge, internal_reg, expected[1]);
+        end
+        internal_errors++;
+      end
+
       @(negedge clk_core);
       #(CORE_PERIOD_NS / 2.0 - 0.05);
       after_edge = edge_count;
@@ -343,23 +415,26 @@ module sim_top_tb;
       end
       phase_checked++;
     end
-    phase_errors += errors;
-    $display("DIVIDER phase %s edges %0d errors %0d first_media_rise_edge %0d", where, count, errors, first_rise);
+    phase_errors += errors + internal_errors;
+    $display("DIVIDER phase %s edges %0d errors %0d internal_errors %0d first_media_rise_edge %0d clear_edges %0d clear_media_pulses %0d",
+             where, count, errors, internal_errors, first_rise, clear_edges, clear_pulses);
   endtask
 
-  // In test mode every forwarded clock is clk_core itself.
+  // In test mode every forwarded and internal divided clock is clk_core.
   task automatic check_test_clocks(input int unsigned count);
     int errors;
     errors = 0;
     for (int unsigned sample = 0; sample < count; sample++) begin
       @(posedge clk_core);
       #(SHIFT_PERIOD_NS / 4.0);
-      if (phy_clk_media !== {CHANNELS{1'b1}} || phy_clk_ca !== {CHANNELS{1'b1}} || reg_clk !== 1'b1) begin
+      if (phy_clk_media !== {CHANNELS{1'b1}} || phy_clk_ca !== {CHANNELS{1'b1}} || reg_clk !== 1'b1 ||
+          internal_media !== {CHANNELS{1'b1}} || internal_ca !== {CHANNELS{1'b1}} || internal_reg !== 1'b1) begin
         errors++;
       end
       @(negedge clk_core);
       #(SHIFT_PERIOD_NS / 4.0);
-      if (phy_clk_media !== {CHANNELS{1'b0}} || phy_clk_ca !== {CHANNELS{1'b0}} || reg_clk !== 1'b0) begin
+      if (phy_clk_media !== {CHANNELS{1'b0}} || phy_clk_ca !== {CHANNELS{1'b0}} || reg_clk !== 1'b0 ||
+          internal_media !== {CHANNELS{1'b0}} || internal_ca !== {CHANNELS{1'b0}} || internal_reg !== 1'b0) begin
         errors++;
       end
     end
@@ -367,7 +442,8 @@ module sim_top_tb;
     $display("DIVIDER test_clocks cycles %0d errors %0d", count, errors);
   endtask
 
-  // Rising edges of the forwarded clocks must fall on rising clk_core edges.
+  // Rising edges of the forwarded and internal clocks must fall on rising
+  // clk_core edges.
   realtime core_rise;
   int      edge_errors;
   int      edge_checked;
@@ -382,9 +458,12 @@ module sim_top_tb;
     core_rise = $realtime;
   end
 
-  for (genvar c = 0; c <= 2 * CHANNELS; c++) begin : g_edges
-    wire forwarded = (c == 2 * CHANNELS) ? reg_clk : (c % 2 == 0 ? phy_clk_media[c / 2] : phy_clk_ca[c / 2]);
-    always @(posedge forwarded) begin
+  localparam int DIVIDED_CLOCKS = 4 * CHANNELS + 2;
+
+  wire [DIVIDED_CLOCKS-1:0] divided_clocks = {internal_reg, reg_clk, internal_ca, internal_media, phy_clk_ca, phy_clk_media};
+
+  for (genvar c = 0; c < DIVIDED_CLOCKS; c++) begin : g_edges
+    always @(posedge divided_clocks[c]) begin
       if (count_edges && !test_mode) begin
         edge_checked++;
         if ($realtime - core_rise > 0.1) begin
@@ -394,8 +473,46 @@ module sim_top_tb;
     end
   end
 
-  // Stimulus. The scan load is random; shift and exit follow the order of
-  // an ATE pattern, and the power-on reset comes after it.
+  // One port reset alone, held for at least its minimum length from a random
+  // clk_core edge, while every divider is checked against the count that the
+  // last clear started.
+  task automatic reset_alone(input string name, input int unsigned zero_edge);
+    int unsigned start;
+    int unsigned cycles;
+    start = 10 + $urandom_range(0, 40);
+    fork
+      check_phase(name, 200, zero_edge);
+      begin
+        wait_edges(start);
+        #(CORE_PERIOD_NS / 4.0 + $urandom_range(0, 500) / 1000.0);
+        if (name == "core_reset") begin
+          cycles = 8 + $urandom_range(0, 8);
+          $display("DIVIDER reset %s from_edge %0d clk_core_cycles %0d", name, edge_count, cycles);
+          rst_core_n = 1'b0;
+          wait_edges(cycles);
+          #(CORE_PERIOD_NS / 4.0);
+          rst_core_n = 1'b1;
+        end else if (name == "reg_reset") begin
+          cycles = 8 + $urandom_range(0, 8);
+          $display("DIVIDER reset %s from_edge %0d clk_core_cycles %0d", name, edge_count, cycles);
+          rst_reg_n = 1'b0;
+          wait_edges(cycles);
+          #(CORE_PERIOD_NS / 4.0);
+          rst_reg_n = 1'b1;
+        end else begin
+          cycles = 4 + $urandom_range(0, 4);
+          $display("DIVIDER reset %s from_edge %0d clk_pass_cycles %0d", name, edge_count, cycles);
+          rst_pass_n = 1'b0;
+          repeat (cycles) @(posedge clk_pass);
+          #(PASS_PERIOD_NS / 4.0);
+          rst_pass_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // Stimulus. Each reset alone follows the power-on, then a random scan load
+  // from a random divider phase, and a power-on reset after the test.
   task automatic run_dividers();
     phase_errors  = 0;
     phase_checked = 0;
@@ -405,8 +522,13 @@ module sim_top_tb;
     $display("DIVIDER step power_on");
     check_phase("power_on", 200, 5);
 
+    // each reset alone, the count running on from the power-on
+    reset_alone("core_reset", 5);
+    reset_alone("reg_reset", 5);
+    reset_alone("pass_reset", 5);
+
     // random scan load
-    wait_edges(2);
+    wait_edges(2 + $urandom_range(0, 3));
     #(CORE_PERIOD_NS / 4.0);
     test_mode = 1'b1;
     scan_en   = 1'b1;
