@@ -1775,6 +1775,112 @@ The project's own scripts cover what the sign-off command does not measure:
   settings to the floorplan and scan targets (utilization, keep-outs, pin
   sides, macro orientation, chains and routing layers).
 
+Crossing skew and divider phase
+-------------------------------
+
+The crossing skew of each partition is read from the functional sessions of
+the flat timing check, at SS and FF, with the top's and the partitions'
+netlists and parasitics (``make check-crossing-skew``). A crossing pair is a
+register of a partition's ``clk_media`` or ``clk_ca`` and a ``clk_core``
+register joined to it through a data pin, in either direction. Scan hops are
+left out, because they carry no data in functional mode. The skew of a pair is
+the capture register's clock latency minus the launch register's, each taken
+midway between its early and late arrival from the ``clk_core`` port. The worst
+pair of each partition and clock is judged in two columns:
+
+* In the partition, both registers lie behind the partition's ``clk_core``
+  pin, so the trunk up to the pin is common to both and the pair is held to the
+  80 ps limit within a partition.
+* Through the hierarchy, the ``clk_core`` register lies at the top. These pairs
+  start at the top's per-partition reset registers (``chan_rst_n``), which feed
+  every partition's divided registers, and they span the trunk and the trees of
+  both levels. They are held to the 100 ps limit through the hierarchy, which
+  includes ``clk_core`` against the divided clocks at every crossing register.
+
+No divided register launches into a ``clk_core`` register at the top, and no
+``clk_ca`` register launches into ``clk_core`` at all, so those directions have
+no pairs. ``make doc-tables CHECK_RUN=...`` writes the tables below from the
+figures of the run that it names.
+
+.. include:: tables/crossing_skew.rst
+
+The forwarded clocks are generated clocks on the output ports, so their
+phase at the pins is read from the same sessions. Each is compared with the
+mean ``clk_core`` register arrival of the level whose toggle flop drives it.
+The PHY data is timed against these edges at the pins by sign-off.
+
+.. include:: tables/forwarded_clocks.rst
+
+The divider-phase simulation (``make sim-dividers``) runs ``yuma_msch`` with
+random initial state in Verilator on the RTL and on the final netlists of both
+levels, with three seeds. It reads the forwarded clocks at the pins just before
+every rising ``clk_core`` edge, and the nine internal divided clocks at their
+bypass muxes a quarter period after it. Its steps are given in the following
+table.
+
+.. list-table:: Divider-phase simulation steps
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Step
+     - Stimulus
+     - Expected
+   * - Power-on
+     - Both core and register resets for 16 cycles, from random state
+     - Every counter leaves 0 at edge 6 of the power-on release, 200 edges checked
+   * - Core reset alone
+     - ``rst_core_n`` low for 8 to 16 cycles from a random edge
+     - No divider stops or changes phase, 200 edges checked
+   * - Register reset alone
+     - ``rst_reg_n`` low for 8 to 16 cycles from a random edge
+     - As above
+   * - Pass-through reset alone
+     - ``rst_pass_n`` low for 4 to 8 ``clk_pass`` cycles
+     - As above
+   * - Scan shift
+     - Entry at a random divider phase, random load through the longest chain
+     - Every forwarded and internal clock equals ``clk_core``
+   * - Scan exit
+     - ``scan_en`` and ``test_mode`` fall together
+     - Every counter leaves 0 at edge 4, 200 edges checked
+   * - Power-on after scan
+     - As power-on
+     - As power-on
+
+While a counter is held cleared its media gate stays enabled, so the internal
+``clk_media`` pulses on every ``clk_core`` edge until the release (five edges
+at power-on and three after scan exit), while ``clk_ca``, ``clk_reg`` and the
+forwarded clocks stay stopped. The ``clk_media`` registers are in reset at
+power-on, and a power-on reset follows scan test, so this changes no state
+that is used. The simulation counts these pulses and does not judge them.
+
+The runs of the simulation are given in the following table. Each seed
+checks the forwarded clocks at the pins, the internal clocks and the edge
+alignment in every step, 14 checks a seed.
+
+.. list-table:: Divider-phase simulation runs
+   :header-rows: 1
+   :widths: 16 52 12 20
+
+   * - Design
+     - Netlists
+     - Seeds
+     - Result
+   * - RTL
+     - none
+     - 1, 2, 3
+     - 42 of 42 pass
+   * - Netlists
+     - Partition ``eco/6_final.v`` of run chan_clock_1 with its ECO; top
+       netlist written from ``4_cts.odb`` of run top_route_3
+     - 1, 2, 3
+     - 42 of 42 pass
+
+Each of the three cases of ``make sim-dividers-bad`` fails on its own lines:
+a partition clear taken one register early, a ``clk_ca`` gate enabled one
+count late (internal clock only, the forwarded clocks stay in phase) and a
+core reset alone that clears the dividers.
+
 Sign-off
 --------
 

@@ -153,7 +153,7 @@ CHECK_FUNC_FIGURES := $(CHECK_OUT)/flat_func_slow.txt $(CHECK_OUT)/flat_func_fas
 
 check-crossing-skew: $(CHECK_FUNC_FIGURES)
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py --targets $(CHECK_TARGETS) \
-		--tables $(CHECK_OUT) --run '$(CHECK_RUN)' $^
+		--tables $(CHECK_OUT) --run '$(CHECK_RUN)' --chan-run '$(CHECK_CHAN_RUN)' $^
 
 check-utilization: $(CHECK_AREA_FIGURES) $(CHECK_ENTRY_FIGURES)
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --targets $(CHECK_TARGETS) \
@@ -236,15 +236,17 @@ check-clock-slew-bad: $(CHECK_FLAT_FIGURES)
 # ------------------------------------------------------------------------------
 
 # The crossing-skew and forwarded-clock tables, copied into doc/tables with the
-# run named, whether or not the figures meet their targets.
-CHECK_RUN ?=
+# runs of both levels named, whether or not the figures meet their targets.
+CHECK_RUN      ?=
+CHECK_CHAN_RUN ?=
 CHECK_DOC_TABLES := crossing_skew.rst forwarded_clocks.rst
 
 doc-tables: $(CHECK_FUNC_FIGURES)
-	@test -n '$(CHECK_RUN)' || { echo "FAIL  doc-tables: set CHECK_RUN to the run that made the figures"; exit 1; }
+	@test -n '$(CHECK_RUN)' -a -n '$(CHECK_CHAN_RUN)' || \
+		{ echo "FAIL  doc-tables: set CHECK_RUN and CHECK_CHAN_RUN to the runs of the top and the partition"; exit 1; }
 	rm -f $(addprefix $(CHECK_OUT)/,$(CHECK_DOC_TABLES))
 	-$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py --targets $(CHECK_TARGETS) \
-		--tables $(CHECK_OUT) --run '$(CHECK_RUN)' $^ > $(CHECK_OUT)/doc_tables.log 2>&1
+		--tables $(CHECK_OUT) --run '$(CHECK_RUN)' --chan-run '$(CHECK_CHAN_RUN)' $^ > $(CHECK_OUT)/doc_tables.log 2>&1
 	for table in $(CHECK_DOC_TABLES); do \
 		test -s $(CHECK_OUT)/$$table || { echo "FAIL  doc-tables: no $$table, see $(CHECK_OUT)/doc_tables.log"; exit 1; }; \
 		cp $(CHECK_OUT)/$$table $(CHECK_ROOT)/doc/tables/$$table; \

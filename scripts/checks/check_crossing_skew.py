@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import textwrap
 
 from checklib import Verdict, load_targets, main_guard, read_flat
 
@@ -30,7 +31,8 @@ def main():
     parser = argparse.ArgumentParser(description="crossing skew per partition and forwarded clock phase")
     parser.add_argument("--targets", required=True)
     parser.add_argument("--tables", help="folder for the reStructuredText tables")
-    parser.add_argument("--run", default="", help="run that made the figures, named in the tables")
+    parser.add_argument("--run", default="", help="run of the top that the figures come from")
+    parser.add_argument("--chan-run", default="", help="run of the partition that the figures come from")
     parser.add_argument("figures", nargs="+", help="functional figures from check_flat_timing.tcl")
     args = parser.parse_args()
 
@@ -111,15 +113,23 @@ def main():
 # Tables
 # ------------------------------------------------------------------------------
 
+def runs(args):
+    return f"the top of run {args.run or 'unnamed'} and the partitions of run {args.chan_run or 'unnamed'}"
+
+
+def paragraph(text):
+    return textwrap.fill(text, 79).split("\n")
+
+
 def source_line(args, sessions, name):
-    """Comment naming the generator, the run and the parasitics of each level."""
+    """Comment naming the generator, the runs and the parasitics of each level."""
     parasitics = []
     for corner in CORNERS:
         top, partition = (os.path.basename(path) for path in sessions[("func", corner)]["parasitics"])
         parasitics.append(f"{CORNER_TAG[corner]} top {top}, partition {partition}")
-    run = args.run or "an unnamed run"
-    return (f".. {name} is written by make doc-tables (scripts/checks/check_crossing_skew.py)\n"
-            f".. from the flat timing figures of run {run}. Parasitics: {'; '.join(parasitics)}.\n")
+    text = (f"{name} is written by make doc-tables (scripts/checks/check_crossing_skew.py) from the flat timing "
+            f"figures of {runs(args)}. Parasitics: {'; '.join(parasitics)}.")
+    return [".. " + line for line in textwrap.fill(text, 76).split("\n")] + [""]
 
 
 def cell(worst):
@@ -130,14 +140,13 @@ def cell(worst):
 
 def write_tables(args, sessions, figures, arrivals, ports, limits):
     os.makedirs(args.tables, exist_ok=True)
-    run = args.run or "an unnamed run"
 
-    lines = [source_line(args, sessions, "crossing_skew.rst")]
+    lines = source_line(args, sessions, "crossing_skew.rst")
     for corner in CORNERS:
         tag = CORNER_TAG[corner]
-        lines += [f"The crossing skew of run {run} at {tag} in functional mode is given in the following table,",
-                  "as capture latency minus launch latency of the worst register pair.", "",
-                  f".. list-table:: Crossing skew at {tag}, run {run} (ps)",
+        lines += paragraph(f"The crossing skew at {tag} in functional mode, with {runs(args)}, is given in the "
+                           "following table as capture latency minus launch latency of the worst register pair.")
+        lines += ["", f".. list-table:: Crossing skew at {tag} (ps)",
                   "   :header-rows: 1",
                   "   :widths: 10 10 10 30 10 30", "",
                   "   * - Partition",
@@ -160,11 +169,11 @@ def write_tables(args, sessions, figures, arrivals, ports, limits):
     with open(os.path.join(args.tables, "crossing_skew.rst"), "w") as handle:
         handle.write("\n".join(lines))
 
-    lines = [source_line(args, sessions, "forwarded_clocks.rst"),
-             f"The rising edge of each forwarded clock at its port in run {run} is given in the following table,",
-             "in ps after the ``clk_core`` port edge that it follows, and against the mean ``clk_core`` register",
-             "arrival of the level that drives the port.", "",
-             f".. list-table:: Forwarded clocks at the ports, run {run} (ps)",
+    lines = source_line(args, sessions, "forwarded_clocks.rst")
+    lines += paragraph(f"The rising edge of each forwarded clock at its port, with {runs(args)}, is given in the "
+                       "following table in ps after the ``clk_core`` port edge that it follows, and against the "
+                       "mean ``clk_core`` register arrival of the level that drives the port.")
+    lines += ["", ".. list-table:: Forwarded clocks at the ports (ps)",
              "   :header-rows: 1", "",
              "   * - Port",
              "     - Level",
