@@ -1793,14 +1793,14 @@ pair of each partition and clock is judged in two columns:
   80 ps limit within a partition.
 * Through the hierarchy, the ``clk_core`` register lies at the top. These pairs
   start at the top's per-partition reset registers (``chan_rst_n``), which feed
-  every partition's divided registers, and they span the trunk and the trees of
+  the partition's divided registers, and they span the trunk and the trees of
   both levels. They are held to the 100 ps limit through the hierarchy, which
   includes ``clk_core`` against the divided clocks at every crossing register.
 
 No divided register launches into a ``clk_core`` register at the top, and no
 ``clk_ca`` register launches into ``clk_core`` at all, so those directions have
-no pairs. ``make doc-tables CHECK_RUN=...`` writes the tables below from the
-figures of the run that it names.
+no pairs. ``make doc-tables`` writes the tables below from the figures of the
+runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 
 .. include:: tables/crossing_skew.rst
 
@@ -1826,7 +1826,7 @@ table.
      - Stimulus
      - Expected
    * - Power-on
-     - Both core and register resets for 16 cycles, from random state
+     - All three port resets for 16 cycles, from random state
      - Every counter leaves 0 at edge 6 of the power-on release, 200 edges checked
    * - Core reset alone
      - ``rst_core_n`` low for 8 to 16 cycles from a random edge
@@ -1839,6 +1839,7 @@ table.
      - As above
    * - Scan shift
      - Entry at a random divider phase, random load through the longest chain
+       (64 cycles on the RTL, which has no chains)
      - Every forwarded and internal clock equals ``clk_core``
    * - Scan exit
      - ``scan_en`` and ``test_mode`` fall together
