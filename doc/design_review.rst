@@ -78,9 +78,11 @@ run passes only when the model then finds the counterexample.
      - Each channel forwards ``clk_media`` and ``clk_ca`` and the top forwards
        ``clk_reg``, as 50% duty generated clocks on the ports. The data is
        timed against them at the pins.
-     - The forwarded-clock phase monitor of every testbench run covers the
-       phase on RTL. Not yet covered by sign-off timing in ``func`` mode at
-       both levels or by the divider-phase simulation, which are still to
+     - The forwarded-clock phase monitor of every testbench run, and the
+       divider-phase simulation on the RTL and the netlists, which reads the
+       forwarded clocks at the pins. Their edges at the pins at SS and FF
+       are reported from flat timing (``make check-crossing-skew``). Sign-off
+       timing of these interfaces in ``func`` mode at both levels is still to
        come.
    * - 6
      - At the throughput target each ``clk_ca`` READ slot was used. A
@@ -98,10 +100,10 @@ run passes only when the model then finds the counterexample.
      - High
      - The ``div_clear`` registers and the divider counters are kept out of
        the chains and hold the counters cleared during shift.
-     - Not yet covered. ``test=reset_all`` returns from a scan shift with
-       random scan data on RTL, which has no chains. The divider-phase
-       simulation after a random scan load on the final netlists is still to
-       come.
+     - The divider-phase simulation (``make sim-dividers``) after a random
+       load through the longest chain, entered at a random divider phase, on
+       the RTL and on the netlists of both levels. ``test=reset_all`` returns
+       from a scan shift on RTL.
    * - 8
      - ``div_clear`` followed the core reset, so a core reset alone stopped
        ``clk_reg`` under a live register front end and shifted its phase on
@@ -111,7 +113,8 @@ run passes only when the model then finds the counterexample.
        both asserted, and while ``scan_en`` is 1. A reset of one domain alone
        leaves every divider running.
      - ``test=reset_core``, ``test=reset_reg``, with the forwarded-clock
-       phase monitor
+       phase monitor, and the divider-phase simulation, which holds each port
+       reset alone and checks all nine dividers at the pins and inside
    * - 9
      - A host holding 12 of 32 write credits for channel 2 got 32 more after a
        core reset alone, and its 33rd write overran the write buffer or
@@ -260,9 +263,9 @@ following table.
      - Every register of ``clk_core``, ``clk_media`` and ``clk_ca`` lies in
        one window from the partition pin, at most 260 ps late with a spread
        of at most 60 ps, crossing registers included.
-     - Crossing-skew report per partition and the flat clock check, at SS
-       and FF on the routed design. Partition window at the tree and global
-       route: run chan_clock_1.
+     - Crossing-skew report per partition (``make check-crossing-skew``)
+       and the flat clock check, at SS and FF on the routed design. Partition
+       window at the tree and global route: run chan_clock_1.
    * - 35
      - With the top's own registers and SRAM pins bounded to 50 ps of the
        partitions' mean, a down-bus stage at 672 ps launching into an intake
