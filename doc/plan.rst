@@ -1804,12 +1804,31 @@ runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 
 .. include:: tables/crossing_skew.rst
 
+Every partition meets both limits at both corners in these figures. The worst
+pair in a partition is 19.9 ps at SS and 25.6 ps at FF, both between
+``clk_media`` read registers and ``clk_core`` registers. Through the hierarchy
+the worst is 43.6 ps at SS (``u_chan3``) and 58.4 ps at FF (``u_chan4``).
+These pairs start at ``chan_rst_n`` registers of the top's own register tree,
+which still spreads over 121 ps at SS (466.0 to 587.2 ps) and 109 ps at FF, as
+in run top_grt_4. The figures
+rest on the top's global-route database with placement parasitics, since the
+routed top of run top_route_3 was still in detailed routing, so they are
+estimates. The partition's netlist and parasitics are sign-off's extraction of
+the routed partition of run chan_clock_1 with its ECO, which the flat check
+uses in place of the views that the top was built with.
+
 The forwarded clocks are generated clocks on the output ports, so their
 phase at the pins is read from the same sessions. Each is compared with the
 mean ``clk_core`` register arrival of the level whose toggle flop drives it.
 The PHY data is timed against these edges at the pins by sign-off.
 
 .. include:: tables/forwarded_clocks.rst
+
+The eight ``phy*_clk_media`` ports rise within 1.8 ps of each other and the
+eight ``phy*_clk_ca`` ports within 1.7 ps, at both corners. Each PHY clock
+reaches its port about 200 ps after its partition's mean ``clk_core`` register
+at SS and about 100 ps at FF, which is the toggle flop, its bypass mux and the
+path to the top's pin.
 
 The divider-phase simulation (``make sim-dividers``) runs ``yuma_msch`` with
 random initial state in Verilator on the RTL and on the final netlists of both
@@ -1874,6 +1893,11 @@ alignment in every step, 14 checks a seed.
    * - Netlists
      - Partition ``eco/6_final.v`` of run chan_clock_1 with its ECO; top
        netlist written from ``4_cts.odb`` of run top_route_3
+     - 1, 2, 3
+     - 42 of 42 pass
+   * - Netlists
+     - Partition as above; top netlist written from ``5_1_grt.odb`` of run
+       top_route_3 (global route, with its repairs)
      - 1, 2, 3
      - 42 of 42 pass
 

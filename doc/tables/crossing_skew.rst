@@ -1,13 +1,14 @@
 .. crossing_skew.rst is written by make doc-tables
 .. (scripts/checks/check_crossing_skew.py) from the flat timing figures of the
-.. top of run top_route_3 (clock tree, placement parasitics) and the partitions
-.. of run chan_clock_1. Parasitics: SS top yuma_msch.spef, partition SS.spef;
-.. FF top yuma_msch.spef, partition FF.spef.
+.. top of run top_route_3 at global route (5_1_grt.odb, placement parasitics,
+.. an estimate) and the partitions of run chan_clock_1 with its ECO.
+.. Parasitics: SS top yuma_msch.spef, partition SS.spef; FF top yuma_msch.spef,
+.. partition FF.spef.
 
-The crossing skew at SS in functional mode, with the top of run top_route_3
-(clock tree, placement parasitics) and the partitions of run chan_clock_1, is
-given in the following table as capture latency minus launch latency of the
-worst register pair.
+The crossing skew at SS in functional mode, with the top of run top_route_3 at
+global route (5_1_grt.odb, placement parasitics, an estimate) and the
+partitions of run chan_clock_1 with its ECO, is given in the following table as
+capture latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at SS (ps)
    :header-rows: 1
@@ -116,10 +117,10 @@ worst register pair.
      - -33.7
      - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[8]``
 
-The crossing skew at FF in functional mode, with the top of run top_route_3
-(clock tree, placement parasitics) and the partitions of run chan_clock_1, is
-given in the following table as capture latency minus launch latency of the
-worst register pair.
+The crossing skew at FF in functional mode, with the top of run top_route_3 at
+global route (5_1_grt.odb, placement parasitics, an estimate) and the
+partitions of run chan_clock_1 with its ECO, is given in the following table as
+capture latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at FF (ps)
    :header-rows: 1

@@ -1,14 +1,15 @@
 .. forwarded_clocks.rst is written by make doc-tables
 .. (scripts/checks/check_crossing_skew.py) from the flat timing figures of the
-.. top of run top_route_3 (clock tree, placement parasitics) and the partitions
-.. of run chan_clock_1. Parasitics: SS top yuma_msch.spef, partition SS.spef;
-.. FF top yuma_msch.spef, partition FF.spef.
+.. top of run top_route_3 at global route (5_1_grt.odb, placement parasitics,
+.. an estimate) and the partitions of run chan_clock_1 with its ECO.
+.. Parasitics: SS top yuma_msch.spef, partition SS.spef; FF top yuma_msch.spef,
+.. partition FF.spef.
 
 The rising edge of each forwarded clock at its port, with the top of run
-top_route_3 (clock tree, placement parasitics) and the partitions of run
-chan_clock_1, is given in the following table in ps after the ``clk_core`` port
-edge that it follows, and against the mean ``clk_core`` register arrival of the
-level that drives the port.
+top_route_3 at global route (5_1_grt.odb, placement parasitics, an estimate)
+and the partitions of run chan_clock_1 with its ECO, is given in the following
+table in ps after the ``clk_core`` port edge that it follows, and against the
+mean ``clk_core`` register arrival of the level that drives the port.
 
 .. list-table:: Forwarded clocks at the ports (ps)
    :header-rows: 1
@@ -120,4 +121,4 @@ level that drives the port.
      - 731.4
      - +230.1
      - 416.4
-     - +107.5
+     - +107.4
