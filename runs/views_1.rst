@@ -141,12 +141,21 @@ behind the clock gates: OpenSTA passes no edge through a clock gate whose
 test enable is held at 1, which sign-off handles. The written file therefore
 holds the same constraints as the sources.
 
+Partition views of run chan_eco_3
+=================================
+
+``make views-chan`` ran again at commit 1e34ac6 on the signed-off partition
+of run chan_eco_3 (its ECO database, with netlist and extraction from its
+sign-off run), on 2 threads, and ``check_views.py`` passed all 18 lines: every
+view is present and whole, and the LEF and the three Liberty views are the
+same, byte for byte, as the ones that ``make top-chan-views`` wrote for the
+top from the same database and the flow's extraction.
+
 Not run
 =======
 
 The top's views from the routed top of run top_route_3, and hence ``make
 views`` as a whole with its check on both levels. The top's written SDC was
-not read back. Both levels still fail sign-off
-(run chan_clock_1 with its ECO on ``electrical`` and ``record``; the top has
-no whole sign-off run on its new clock structure), so the views serve
-integration trials only.
+not read back. The partition is signed off in run chan_eco_3; the
+top has no whole sign-off run on its new clock structure, so the top's views
+serve integration trials only.
