@@ -41,8 +41,11 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.5 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
+| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass; worst 25.6 ps in the partition and 58.4 ps through the hierarchy (FF); estimate on the top's global route | `make check-crossing-skew`, top_route_3 at global route (run top_grt_4's database) with the partition of chan_clock_1's first finished ECO |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
-| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 264.5 to 266.8 ps at SS, 189.4 to 191.7 ps at FF (global route); 298.3 to 300.3 ps at SS with the new partition views (0.3 ps over) | top_clock_1, d99d318; top_grt_4, 23feca0 |
+| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 275.9 to 277.9 ps at SS (global route) | top_grt_5, fd9371e |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.8 ps at SS, 96.4 ps at FF (global route, partition views) | top_grt_5, fd9371e |
+| Top setup at global route | no negative slack | -19.6 ps at SS (6 endpoints) | top_grt_5, fd9371e |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
@@ -53,9 +56,11 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Top global route | no overflow | no overflow | top_route_2, 96ee7c7 |
 | Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
-| Four-state reset, divider phase (final netlists) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
+| Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; partition ECO netlist with the top netlist of its tree and of its global route 42 of 42 each; routed top not run | `make sim-dividers`, 1e34ac6 |
+| Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top pass | chan_eco_1, top_route_2 |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
+| Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18; top not built on the new structure | `make views-chan check-views`, views_1 on chan_eco_3 |
 
 ## What is closed and what is open
 
@@ -66,42 +71,43 @@ with scan chains ordered by clock leaf, the top flow to GDS, and the
 project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
-Open (the misses of the last whole sign-off runs stand in signoff/pending):
-- Top slack in run top_route_2: setup -157 ps at SS from `host_out_ready`
-  (144 endpoints), hold -29 ps at FF into partition inputs (117 endpoints),
-  and one scan input to a `clk_reg` flop at -297 ps in shift mode at SS. The
-  egress grant no longer reads `host_out_ready` (an RTL change after freeze,
-  listed in the plan); no top run has used it yet.
-- Top electrical in run top_route_2: 1,282 pins over the slew limit at SS.
-  Slew and capacitance are now repaired after global route, which left 6
-  pins at global route (runs/top_grt_3.rst), but that run's setup fell to
-  -524 ps at SS, because one clock net to the register tree took a 70 um
-  detour, and its hold repair added about 7,500 buffers.
-- Top clocks in run top_route_2: port skew 67.6 ps against 55.6 ps, and
-  129.5 ps of clock slew at TT on the `clk_reg` divider register. The new
-  trunk meets its rows at global route, but the top's own register tree
-  spreads over 337 ps there, and the repair after global route stopped on
-  GRT-0228 (runs/top_clock_1.rst).
-- `clk_core` insertion through both levels 739 ps against 595 ps in run
-  top_route_2. The budget now splits it into the trunk (300 ps) and the
-  partition window (260 ps); the partition meets its part in run
-  chan_clock_1, whose ECO stopped on a port in the failing path list and
-  which has no whole sign-off run yet.
+Open (the misses of the last whole top sign-off run, top_route_2, stand in
+signoff/pending; no top sign-off has run on the new clock structure):
+- Top clock window: the top's own register tree, now on SLVT cells and
+  trimmed on its global routes, brings the skew through the hierarchy to
+  95.8 ps at SS and 96.4 ps at FF at global route (run top_grt_5), inside
+  the 100 ps limit but over the 95 ps budget, with 61 sinks outside their
+  window; the trim moves groups on the mean of both corners and cannot close
+  the top tree's larger shrink from SS to FF. Two branch nets read about
+  200 ps of clock slew at SS, and no branch net is reserved before routing.
+- Top setup at global route: -19.6 ps at SS in run top_grt_5 (-87.9 ps in
+  run top_grt_4), on 6 endpoints. Hold buffers fell from 6,198 to 3,603.
+- Top detailed route: run top_route_3 (run top_grt_4's database) and the
+  route of run top_grt_5's database converge slowly (runs/top_route_3.rst);
+  neither reached sign-off in this record.
+- Top electrical and port skew: the misses of run top_route_2 stand until a
+  routed top on the new structure is signed off.
 - Utilization at placement entry: the partition reads 59.1% against 58%
-  (63.3% routed); the top passes with 51.2% (52.9% routed). The hold buffers
-  behind the growth are classed in runs/hold_classes_1.rst.
-- Own checks on the routed design: flat timing, clocks and utilization fail
-  (runs/top_route_2.rst gives the figures); IR and SLVT pass.
+  (64.6% final, run chan_eco_3); the top passes with 51.2% (run top_route_2).
+  The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
+- The partition's internal `clk_media` pulses on every `clk_core` edge while
+  `div_clear` holds its counter at zero (5 pulses at power-on, 3 after scan
+  exit), since the media gate's enable is the counter's inverted bit 0. The
+  plan says that the dividers stop during a clear. The registers behind it
+  are in reset at those times, so no failure is known, but the plan and the
+  RTL disagree; the divider-phase simulation counts the pulses and does not
+  judge them.
+- Two surviving mutants of the partition (plan, section "Mutants") are
+  listed with their reason and have no better test yet.
 - The top's own logic is 33,949 cells against an estimate of 15,000 (the size
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
-- `make signoff` has not yet run from one commit to the end (runs/rebuild_1.rst).
-  The partition ECO left one net open in the rebuild, because its
-  incremental global route gave a new net no guides. It now routes the
-  changed nets with a full global route and checks that every net's pins
-  are joined (runs/chan_eco_2.rst); that ECO's sign-off run stopped before
-  its verdict, with lvs, parasitics, electrical and slack passed.
+- `make signoff` has not yet run from one commit to the end. The signed-off
+  partition (run chan_eco_3) was built from the commits of its branch before
+  they were merged, and its ECO routes the whole partition again and meets
+  DRT-1231 on the same pin each time (covered by its retry).
 - The top ECO (`make top-eco`, runs/top_eco_1.rst) is not in the sign-off
-  chain; routing its 1,728 cells again converged slowly.
+  chain and keeps the incremental global route that left a net open in the
+  partition's ECO.
 
 ## RTL freeze
 
@@ -136,8 +142,11 @@ and its failing case, and the early sign-off of both levels.
 
 `make signoff` builds both levels to GDS from the checkout, runs the sign-off
 command at each level, writes the hand-off views (`make views`: GDS, LEF,
-Liberty per corner, netlist, SPEF and the SDC of both modes, under
-build/views) and runs the own checks (`make checks`, `make checks-bad`) and
+Liberty per corner, netlist, SPEF per corner and the written SDC of both
+modes for each level, plus the PHY pin table and the run records for the
+top, under build/views; a check fails on a missing, empty or cut-short view
+and on partition views that differ from the ones the top was built with, and
+`make check-views-bad` shows it failing) and runs the own checks (`make checks`, `make checks-bad`) and
 simulations (`make sim`). Other targets: `make model` (protocol models,
 outside CI), `make chan-cts` (with `chan-hold`), `make chan-route`,
 `make chan-final`, `make chan-eco`,
