@@ -1805,17 +1805,24 @@ runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 .. include:: tables/crossing_skew.rst
 
 Every partition meets both limits at both corners in these figures. The worst
-pair in a partition is 19.9 ps at SS and 25.6 ps at FF, both between
+pair in a partition is 19.3 ps at SS and 25.5 ps at FF, both between
 ``clk_media`` read registers and ``clk_core`` registers. Through the hierarchy
-the worst is 43.6 ps at SS (``u_chan3``) and 58.4 ps at FF (``u_chan4``).
-These pairs start at ``chan_rst_n`` registers of the top's own register tree,
-which still spreads over 121 ps at SS (466.0 to 587.2 ps) and 109 ps at FF, as
-in run top_grt_4. The figures
-rest on the top's global-route database with placement parasitics, since the
-routed top of run top_route_3 was still in detailed routing, so they are
-estimates. The partition's netlist and parasitics are sign-off's extraction of
-the routed partition of run chan_clock_1 with its ECO, which the flat check
-uses in place of the views that the top was built with.
+the worst is 86.5 ps at SS and 71.9 ps at FF (both ``u_chan6``). These pairs
+start at ``chan_rst_n`` registers of the top's own register tree. The figures
+come from run top_grt_5's global-route database read with placement
+parasitics, since no routed top exists on the new clock structure, so they are
+estimates. That run trimmed its register tree on the global routes, and the
+placement estimate leaves out the detours that the trim makes up for: read
+this way the top's ``clk_core`` registers spread from 407.1 to 506.0 ps at SS
+(280.0 to 345.5 ps at FF), earlier than on the global routes, and the flat
+check reads 114.3 ps (SS) and 108.3 ps (FF) of skew through the hierarchy,
+against 95.8 ps and 96.4 ps on the global routes (run top_grt_5). The
+partition's netlist and parasitics are sign-off's extraction of the signed-off
+partition of run chan_eco_3, which the flat check uses in place of the views
+that the top was built with. The same flat sessions failed on setup (-75.6 ps
+at SS) and hold (-19.1 ps at SS, -33.2 ps at FF), and on hold from
+``clk_core`` into ``clk_media`` in ``u_chan1`` (-8.9 ps) and ``u_chan6``
+(-5.0 ps) at FF.
 
 The forwarded clocks are generated clocks on the output ports, so their
 phase at the pins is read from the same sessions. Each is compared with the
@@ -1824,7 +1831,7 @@ The PHY data is timed against these edges at the pins by sign-off.
 
 .. include:: tables/forwarded_clocks.rst
 
-The eight ``phy*_clk_media`` ports rise within 1.8 ps of each other and the
+The eight ``phy*_clk_media`` ports rise within 1.7 ps of each other and the
 eight ``phy*_clk_ca`` ports within 1.7 ps, at both corners. Each PHY clock
 reaches its port about 200 ps after its partition's mean ``clk_core`` register
 at SS and about 100 ps at FF, which is the toggle flop, its bypass mux and the

@@ -1,14 +1,13 @@
 .. crossing_skew.rst is written by make doc-tables
 .. (scripts/checks/check_crossing_skew.py) from the flat timing figures of the
-.. top of run top_route_3 at global route (5_1_grt.odb, placement parasitics,
-.. an estimate) and the partitions of run chan_clock_1 with its ECO.
-.. Parasitics: SS top yuma_msch.spef, partition SS.spef; FF top yuma_msch.spef,
-.. partition FF.spef.
+.. top of run top_grt_5 at global route (5_1_grt.odb, placement parasitics, an
+.. estimate) and the partitions of run chan_eco_3. Parasitics: SS top
+.. yuma_msch.spef, partition SS.spef; FF top yuma_msch.spef, partition FF.spef.
 
-The crossing skew at SS in functional mode, with the top of run top_route_3 at
+The crossing skew at SS in functional mode, with the top of run top_grt_5 at
 global route (5_1_grt.odb, placement parasitics, an estimate) and the
-partitions of run chan_clock_1 with its ECO, is given in the following table as
-capture latency minus launch latency of the worst register pair.
+partitions of run chan_eco_3, is given in the following table as capture
+latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at SS (ps)
    :header-rows: 1
@@ -22,105 +21,105 @@ capture latency minus launch latency of the worst register pair.
      - Register pair
    * - ``u_chan0``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.2
      - ``u_chan0/half_data[109]`` to ``u_chan0/up_data[109]``
-     - -11.3
-     - ``chan_rst_n[0]`` to ``u_chan0/phy_wdata[37]``
+     - 25.9
+     - ``chan_rst_n[0]`` to ``u_chan0/half_index``
    * - ``u_chan0``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -10.0
      - ``u_chan0/cmd_next[8]`` to ``u_chan0/phy_cmd[8]``
-     - -13.1
-     - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[8]``
+     - 16.9
+     - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[4]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.3
      - ``u_chan1/half_data[109]`` to ``u_chan1/up_data[109]``
-     - 23.8
+     - 78.0
      - ``chan_rst_n[1]`` to ``u_chan1/half_index``
    * - ``u_chan1``
      - ``clk_core``, ``clk_ca``
-     - -9.8
+     - -9.9
      - ``u_chan1/cmd_next[8]`` to ``u_chan1/phy_cmd[8]``
-     - 14.5
+     - 68.9
      - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[4]``
    * - ``u_chan2``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.3
      - ``u_chan2/half_data[109]`` to ``u_chan2/up_data[109]``
-     - -23.0
-     - ``chan_rst_n[2]`` to ``u_chan2/phy_wdata[37]``
+     - 70.9
+     - ``chan_rst_n[2]`` to ``u_chan2/half_index``
    * - ``u_chan2``
      - ``clk_core``, ``clk_ca``
-     - -9.8
+     - -9.9
      - ``u_chan2/cmd_next[8]`` to ``u_chan2/phy_cmd[8]``
-     - -24.8
-     - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[8]``
+     - 61.8
+     - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[4]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.3
      - ``u_chan3/half_data[109]`` to ``u_chan3/up_data[109]``
-     - -41.8
-     - ``chan_rst_n[3]`` to ``u_chan3/phy_wdata[37]``
+     - 48.7
+     - ``chan_rst_n[3]`` to ``u_chan3/half_index``
    * - ``u_chan3``
      - ``clk_core``, ``clk_ca``
-     - -9.8
+     - -9.9
      - ``u_chan3/cmd_next[8]`` to ``u_chan3/phy_cmd[8]``
-     - -43.6
-     - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[8]``
+     - 39.7
+     - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[4]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_media``
-     - -19.8
+     - -19.2
      - ``u_chan4/half_data[109]`` to ``u_chan4/up_data[109]``
-     - 32.2
+     - 38.8
      - ``chan_rst_n[4]`` to ``u_chan4/half_index``
    * - ``u_chan4``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -10.0
      - ``u_chan4/cmd_next[8]`` to ``u_chan4/phy_cmd[8]``
-     - 22.9
+     - 29.8
      - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[4]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.3
      - ``u_chan5/half_data[109]`` to ``u_chan5/up_data[109]``
-     - 20.0
+     - 73.5
      - ``chan_rst_n[5]`` to ``u_chan5/half_index``
    * - ``u_chan5``
      - ``clk_core``, ``clk_ca``
-     - -9.8
+     - -9.9
      - ``u_chan5/cmd_next[8]`` to ``u_chan5/phy_cmd[8]``
-     - 10.7
+     - 64.5
      - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[4]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.3
      - ``u_chan6/half_data[109]`` to ``u_chan6/up_data[109]``
-     - 9.5
+     - 86.5
      - ``chan_rst_n[6]`` to ``u_chan6/half_index``
    * - ``u_chan6``
      - ``clk_core``, ``clk_ca``
-     - -9.8
+     - -9.9
      - ``u_chan6/cmd_next[8]`` to ``u_chan6/phy_cmd[8]``
-     - -1.5
-     - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[8]``
+     - 77.5
+     - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[4]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_media``
-     - -19.9
+     - -19.3
      - ``u_chan7/half_data[109]`` to ``u_chan7/up_data[109]``
-     - -31.9
-     - ``chan_rst_n[7]`` to ``u_chan7/phy_wdata[37]``
+     - 57.6
+     - ``chan_rst_n[7]`` to ``u_chan7/half_index``
    * - ``u_chan7``
      - ``clk_core``, ``clk_ca``
-     - -9.8
+     - -9.9
      - ``u_chan7/cmd_next[8]`` to ``u_chan7/phy_cmd[8]``
-     - -33.7
-     - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[8]``
+     - 48.6
+     - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[4]``
 
-The crossing skew at FF in functional mode, with the top of run top_route_3 at
+The crossing skew at FF in functional mode, with the top of run top_grt_5 at
 global route (5_1_grt.odb, placement parasitics, an estimate) and the
-partitions of run chan_clock_1 with its ECO, is given in the following table as
-capture latency minus launch latency of the worst register pair.
+partitions of run chan_eco_3, is given in the following table as capture
+latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at FF (ps)
    :header-rows: 1
@@ -134,97 +133,97 @@ capture latency minus launch latency of the worst register pair.
      - Register pair
    * - ``u_chan0``
      - ``clk_core``, ``clk_media``
-     - 25.6
+     - 25.5
      - ``u_chan0/u_phy_rd.beat_valid`` to ``u_chan0/u_out.g_entry[4].data[31]``
-     - 31.0
+     - 43.9
      - ``chan_rst_n[0]`` to ``u_chan0/half_index``
    * - ``u_chan0``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan0/cmd_next[8]`` to ``u_chan0/phy_cmd[8]``
-     - 26.0
+     - 39.1
      - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[4]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_media``
      - 25.5
      - ``u_chan1/u_phy_rd.beat_valid`` to ``u_chan1/u_out.g_entry[4].data[31]``
-     - 52.5
+     - 67.8
      - ``chan_rst_n[1]`` to ``u_chan1/half_index``
    * - ``u_chan1``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan1/cmd_next[8]`` to ``u_chan1/phy_cmd[8]``
-     - 47.5
+     - 63.0
      - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[4]``
    * - ``u_chan2``
      - ``clk_core``, ``clk_media``
      - 25.5
      - ``u_chan2/u_phy_rd.beat_valid`` to ``u_chan2/u_out.g_entry[4].data[31]``
-     - 22.7
+     - 58.0
      - ``chan_rst_n[2]`` to ``u_chan2/half_index``
    * - ``u_chan2``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan2/cmd_next[8]`` to ``u_chan2/phy_cmd[8]``
-     - 17.7
+     - 53.2
      - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[4]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_media``
      - 25.5
      - ``u_chan3/u_phy_rd.beat_valid`` to ``u_chan3/u_out.g_entry[4].data[31]``
-     - 6.2
+     - 37.6
      - ``chan_rst_n[3]`` to ``u_chan3/half_index``
    * - ``u_chan3``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan3/cmd_next[8]`` to ``u_chan3/phy_cmd[8]``
-     - 1.2
+     - 32.8
      - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[4]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_media``
-     - 25.6
+     - 25.5
      - ``u_chan4/u_phy_rd.beat_valid`` to ``u_chan4/u_out.g_entry[4].data[31]``
-     - 58.4
+     - 45.7
      - ``chan_rst_n[4]`` to ``u_chan4/half_index``
    * - ``u_chan4``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan4/cmd_next[8]`` to ``u_chan4/phy_cmd[8]``
-     - 53.4
+     - 40.9
      - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[4]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_media``
-     - 25.6
+     - 25.5
      - ``u_chan5/u_phy_rd.beat_valid`` to ``u_chan5/u_out.g_entry[4].data[31]``
-     - 46.5
+     - 61.8
      - ``chan_rst_n[5]`` to ``u_chan5/half_index``
    * - ``u_chan5``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan5/cmd_next[8]`` to ``u_chan5/phy_cmd[8]``
-     - 41.5
+     - 57.0
      - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[4]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_media``
      - 25.5
      - ``u_chan6/u_phy_rd.beat_valid`` to ``u_chan6/u_out.g_entry[4].data[31]``
-     - 39.3
+     - 71.9
      - ``chan_rst_n[6]`` to ``u_chan6/half_index``
    * - ``u_chan6``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan6/cmd_next[8]`` to ``u_chan6/phy_cmd[8]``
-     - 34.3
+     - 67.2
      - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[4]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_media``
      - 25.5
      - ``u_chan7/u_phy_rd.beat_valid`` to ``u_chan7/u_out.g_entry[4].data[31]``
-     - 10.8
+     - 44.8
      - ``chan_rst_n[7]`` to ``u_chan7/half_index``
    * - ``u_chan7``
      - ``clk_core``, ``clk_ca``
-     - -15.1
+     - -15.2
      - ``u_chan7/cmd_next[8]`` to ``u_chan7/phy_cmd[8]``
-     - 5.8
+     - 40.0
      - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[4]``

@@ -1,0 +1,79 @@
+==========================================================
+Run record: top route 3 and 4 (detailed route, unfinished)
+==========================================================
+
+Two detailed routes of the top ``yuma_msch`` on its new clock structure, both
+with the partition of run chan_eco_3 (its views for timing and its GDS for
+the merge). Neither reached the end of detailed routing, extraction or
+sign-off in this record. The SRAM view is typical only, so any figure that
+involves the SRAMs is an estimate.
+
+1 Run top_route_3
+=================
+
+Meant as the detailed route of run top_grt_4's repaired database, started at
+16:40 UTC with::
+
+  make -f flow/top.mk -o <4_cts.odb> -o <grt_unrepaired.odb> -o <5_1_grt.odb> top-final \
+    TOP_ROUTE_CORES=6 TOP_CORES=4
+
+in a worktree at commit d0a92bb. The ``-o`` paths were given relative to the
+checkout while the rules name them by absolute path, so make did not skip
+them: it ran global route again from the tree database (the tree step of
+run top_grt_4 run again at commit d0a92bb, which gives the same tree) and
+all repairs after it, with the partition views of the first finished ECO of
+run chan_clock_1 (insertion 184.8 ps at SS). The run is therefore a repeat
+of run top_grt_4 at d0a92bb followed by its detailed route.
+
+.. list-table:: Global route and repair of run top_route_3 (SS unless named)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Global route
+     - no overflow after 19 extra iterations; M2 at 30.5% of its tracks
+   * - Slew and capacitance repair
+     - 412 slew and 1 capacitance violations, 665 buffers, 12 resized; 2
+       pins left
+   * - Setup repair, func
+     - -268.4 ps to -70.8 ps (2,049 endpoints before), 82 buffers, 805
+       resized (657 threshold swaps), 7 clones
+   * - Hold repair, FF, func and shift
+     - 2,690 and 27 buffers, +5.0 ps
+   * - Hold, shift, SS
+     - +7.3 ps, no buffer
+
+The detailed router's violations after each pass, on 6 threads, were::
+
+  42018 14985 13265 6940 5902 5354 5016 4788 4596 3747 2626 1911 1541 1316 1158
+  958 677 2854
+
+about 10 to 20 minutes a pass while run top_route_4 routed beside it. The
+run was stopped at 20:37 UTC after the 18th pass, whose count rose from 677
+to 2,854: it had routed for four hours without converging, its database
+repeats the register tree that run top_grt_5 replaces, and the memory was
+needed for the flat check of section 3.
+Shorts and end-of-line spacing on M2 to M4 made up most of them, spread over
+the die. Run top_route_2 reached no violation in 54.5 minutes on 10
+threads.
+
+2 Run top_route_4
+=================
+
+The detailed route of run top_grt_5's repaired database (its register tree
+on SLVT cells and trimmed on its global routes), started at 19:15 UTC in a
+worktree at commit b129365 with the same command, absolute ``-o`` paths for
+every stage up to ``5_1_grt.odb`` and the partition views, and 8 route
+threads. ``make -n`` showed only the route, fill, final and GDS steps. Its
+violations after each pass were::
+
+  43081 15344 13627 7461 6454
+
+3 What is open
+==============
+
+* Neither route has finished; no extraction, timing, clock report, layout
+  picture or sign-off of a routed top exists on the new clock structure.
+* The routes converge at about a fifth fewer violations a pass, against
+  run top_route_2's convergence within an hour. The cause was not
+  investigated in this record.

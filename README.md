@@ -41,10 +41,10 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.5 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
-| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass; worst 25.6 ps in the partition and 58.4 ps through the hierarchy (FF); estimate on the top's global route | `make check-crossing-skew`, top_route_3 at global route (run top_grt_4's database) with the partition of chan_clock_1's first finished ECO |
+| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.5 ps in the partition (FF) and 86.5 ps through the hierarchy (SS); estimate on the top's global route with placement parasitics | `make check-crossing-skew doc-tables`, top_grt_5 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 275.9 to 277.9 ps at SS (global route) | top_grt_5, fd9371e |
-| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.8 ps at SS, 96.4 ps at FF (global route, partition views) | top_grt_5, fd9371e |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.8 ps at SS, 96.4 ps at FF on the global routes (partition views); 114.3 ps and 108.3 ps in the flat check on placement parasitics | top_grt_5, fd9371e; `make check-clocks` on top_grt_5 with chan_eco_3 |
 | Top setup at global route | no negative slack | -19.6 ps at SS (6 endpoints) | top_grt_5, fd9371e |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
