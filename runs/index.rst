@@ -280,6 +280,26 @@ before the clock tree.
      - n/a
      - n/a
      - n/a
+   * - top_route_3
+     - yuma_msch
+     - d0a92bb, views of chan_clock_1's first ECO
+     - global route and repairs again, detailed route stopped after 18 passes
+     - -70.8 (global route)
+     - not recorded
+     - +5.0 (FF)
+     - 0
+     - 2,854 router violations at the stop
+     - not recorded
+   * - top_route_4
+     - yuma_msch
+     - b129365 on run top_grt_5
+     - detailed route, unfinished at the record
+     - -19.6 (global route, run top_grt_5)
+     - -61.7
+     - +5.0 (FF)
+     - 0
+     - see runs/top_route_3.rst
+     - not recorded
 
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of

@@ -69,7 +69,46 @@ violations after each pass were::
 
   43081 15344 13627 7461 6454
 
-3 What is open
+3 Flat check on run top_grt_5
+=============================
+
+With no routed top, the flat check ran on run top_grt_5's global-route
+database, read with placement parasitics (``make check-crossing-skew
+check-clocks check-flat-timing doc-tables CHECK_ESTIMATE=1`` with
+``CHECK_TOP_ODB`` on that database and the partition's netlist and SS and FF
+extraction from the sign-off run of run chan_eco_3, 4 threads, at commit
+1e34ac6). Its figures are estimates, as given in the following table.
+
+.. list-table:: Flat check on run top_grt_5 with run chan_eco_3 (placement parasitics at the top)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Crossing skew, every partition
+     - pass at SS and FF; worst 25.5 ps in a partition, 86.5 ps through the
+       hierarchy (``u_chan6``, SS)
+   * - Skew through the hierarchy, ``clk_core``
+     - 114.3 ps at SS, 108.3 ps at FF (fail, 100 ps); top registers 407.1 to
+       506.0 ps at SS against the partitions' 492.3 to 521.4 ps
+   * - Setup, func, SS
+     - -75.6 ps at ``u_chan7/pulse_limit[2]`` (TNS -172.5 ps)
+   * - Hold, SS and FF (both modes)
+     - -19.1 ps at SS (``u_host_out.g_skid[1].data_q[109]/SI``), -33.2 ps at
+       FF (``u_chan2/div_clear_q/D``)
+   * - Crossing hold at FF
+     - -8.9 ps (``u_chan1``) and -5.0 ps (``u_chan6``), ``clk_core`` into
+       ``clk_media``
+   * - Forwarded clocks
+     - the eight ``phy*_clk_media`` and the eight ``phy*_clk_ca`` ports
+       rise within 1.7 ps of each other at both corners
+
+The placement estimate leaves out the detours of the register tree's
+branch nets, which the trim of run top_grt_5 makes up for with delay, so the
+top's registers read early here; on the global routes run top_grt_5 read
+95.8 ps (SS) and 96.4 ps (FF) through the hierarchy. The tables of
+doc/tables/ were written by this run.
+
+4 What is open
 ==============
 
 * Neither route has finished; no extraction, timing, clock report, layout
