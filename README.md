@@ -36,7 +36,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 |---|---|---|---|
 | Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_eco_3, 6fe1b50 |
 | Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_eco_3, 6fe1b50 |
-| Partition cells | about 25,000 (ceiling 50,000) | 29,885 at synthesis, 32,154 routed | chan_route_5, 757389a |
+| Partition cells | about 25,000 (ceiling 50,000) | 29,840 at synthesis, 32,777 in the final layout | chan_eco_3, 6fe1b50 |
 | Partition utilization | 58% at placement entry | 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers) | `make check-utilization`, chan_clock_1 and chan_eco_3 |
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.5 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
@@ -49,7 +49,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
-| SLVT share | at most 32% of cells | 8.4% (partition, placed) | chan_place_2, 43ecf71 |
+| SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
 | clk_core insertion through both levels | 595 ps | 739 ps at SS (extracted top, partition views) | top_route_2, 96ee7c7 |
