@@ -16,11 +16,12 @@ protocols and registers are specified in the interface specification
 specification (Yuma-MSCH Specification).
 
 The block is not signed off (section 11). Every figure in this document names
-the run that produced it. Partition figures come from run chan_clock_1 with its
-ECO, whose whole sign-off run is the source of the partition's timing, clock,
-power and IR figures. Top figures come from run top_grt_4 at global route,
-timed through the partition views, and are estimates. The routed top of run
-top_route_3 has not been measured yet.
+the run that produced it. Partition figures come from run chan_eco_3 (the
+routed partition of run chan_clock_1 after its ECO), whose whole sign-off run
+passed and is the source of the partition's timing, clock, power and IR
+figures. Top figures come from runs top_grt_4 and top_grt_5 at global route,
+timed through the partition views, and are estimates. No routed top on the
+new clock structure has been measured (runs/top_route_3.rst).
 
 Hand-off views
 ==============
@@ -85,7 +86,7 @@ built with.
 
 The written SDC was read back into OpenSTA with the partition's final netlist
 and SS extraction. In functional mode it gives exactly the sign-off slack at SS
-(setup +19.05 ps, hold +22.85 ps, run chan_clock_1 with its ECO). In shift mode
+(setup +19.05 ps, hold +22.85 ps, run chan_clock_1 with its first finished ECO; the written SDC of run chan_eco_3 was not read back). In shift mode
 OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
 5,690 endpoints, mostly behind the partition's clock gates, go untimed there,
 with the written file and with the sources alike. Sign-off times them.
@@ -244,7 +245,7 @@ following table. The data bits of both directions are interleaved bit by bit,
 read data first, and the clocks, valids and command sit between bits 31 and
 32.
 
-.. list-table:: PHY pin order per channel, west to east (run top_route_3 database)
+.. list-table:: PHY pin order per channel, west to east (read from the database of run top_route_3 at global route)
    :header-rows: 1
    :widths: 12 48 10 30
 
@@ -331,7 +332,8 @@ Top ``yuma_msch``
 
 The top is a rectangle of 603.504 x 299.700 um (180,870 um2) with a core
 margin of 2.16 um. It routes on M2 to M7, and its supply pins are on M7. The
-pins by edge are given in the following table (run top_route_3 database).
+pins by edge are given in the following table (read from the database of run
+top_route_3 at global route).
 
 .. list-table:: Top pins by edge
    :header-rows: 1
@@ -441,22 +443,21 @@ table, in ps at SS and FF.
      - FF
      - Budget, run
    * - Top ``clk_core`` port to the eight partition pins
-     - 298.3 to 300.3
-     - 209.4 to 211.4
-     - At most 300, within 15. Run top_grt_4, global route (estimate)
+     - 275.9 to 277.9
+     - not recorded
+     - At most 300, within 15. Run top_grt_5, global route (estimate)
    * - Partition pin to every register of all three clocks
-     - 204.7 to 232.3
-     - 131.6 to 158.2
-     - At most 260, spread at most 60. Run chan_clock_1, routed, flow
-       extraction
+     - 205.3 to 232.5
+     - 131.6 to 158.3
+     - At most 260, spread at most 60. Run chan_eco_3, flow extraction
    * - Mean register arrival from the pin, ``clk_core``, ``clk_media``, ``clk_ca``
-     - 221.6, 223.0, 217.8
-     - 146.5, 136.2, 134.7
-     - Run chan_clock_1 with its ECO, sign-off
+     - 221.8, 222.9, 217.8
+     - 146.6, 136.2, 134.7
+     - Run chan_eco_3, sign-off
    * - Mean ``clk_core`` arrival in the partition's Liberty views
      - 184.8
      - 130.7
-     - Run chan_clock_1 with its ECO, views (148.6 at TT)
+     - Run chan_eco_3, views (148.7 at TT; 184.9 and 130.8 at SS and FF)
    * - Top port through both levels, latest pin plus the views' mean
      - 484.9
      -
@@ -468,11 +469,12 @@ views leave the driver out, because the top's trunk drives the pin, and their
 mean arrival is therefore about 37 ps lower at SS. The top balances its own
 registers against the pin arrival plus this view figure.
 
-The skew inside a partition was 32.5 ps (run chan_clock_1 with its ECO,
-sign-off), against 80 ps. Through the hierarchy it was 153.0 ps at global
-route (run top_grt_4), against 100 ps, because the top's own ``clk_core``
-registers spread over 140 ps. The routed figures of run top_route_3 and the
-flat clock check on both netlists have not been measured yet.
+The skew inside a partition was 32.6 ps (run chan_eco_3, sign-off), against
+80 ps. Through the hierarchy it was 153.0 ps at global route in run
+top_grt_4, because the top's own ``clk_core`` registers spread over 140 ps,
+and 95.8 ps (SS) and 96.4 ps (FF) in run top_grt_5 after its register tree was
+trimmed on the global routes, against 100 ps. No routed top has been
+measured.
 
 Port budgets
 ============
@@ -532,10 +534,11 @@ and outputs load 10 fF.
      - 1.0 ns to the synchronizers, no hold
      - 1.0 ns to the synchronizers, no hold
 
-At global route the top missed setup by 87.9 ps at SS (run top_grt_4,
-estimate), at the egress occupancy count behind ``host_out_ready`` and at the
-partitions' ``dn_half`` and ``dn_valid`` inputs. The port budgets of the routed
-top (run top_route_3) have not been measured yet.
+At global route the top missed setup by 87.9 ps at SS in run top_grt_4, at
+the egress occupancy count behind ``host_out_ready`` and at the partitions'
+``dn_half`` and ``dn_valid`` inputs, and by 19.6 ps on 6 endpoints in run
+top_grt_5 (estimates). The port budgets of a routed top have not been measured
+yet.
 
 Partition ports
 ---------------
@@ -576,8 +579,8 @@ are as at the top.
      - output 2.0 ns
      - output 4.0 ns
 
-The partition met these budgets in its sign-off run (run chan_clock_1 with its
-ECO) with the figures in the following table, all in functional mode.
+The partition met these budgets in its sign-off run (run chan_eco_3) with the
+figures in the following table, all in functional mode.
 
 .. list-table:: Partition slack at its ports and inside
    :header-rows: 1
@@ -587,10 +590,10 @@ ECO) with the figures in the following table, all in functional mode.
      - Value
      - Where
    * - Setup, SS
-     - +19.1 ps
+     - +19.7 ps
      - ``up_ready`` to ``u_out.g_entry[1].data[164]``
    * - Output setup, SS
-     - +382.4 ps
+     - +381.9 ps
      - ``up_tag[8]``
    * - Hold, FF
      - +9.4 ps
@@ -666,16 +669,16 @@ mW. The measured figures are given in the following table.
      - Run
    * - Partition IR drop, worse rail
      - 0.27% (1.89 mV), limit 1%
-     - chan_clock_1 with its ECO, sign-off
+     - chan_eco_3, sign-off
    * - Partition power, workload at TT
      - 6.22 mW, of which clock 3.14 mW
-     - chan_clock_1 with its ECO, sign-off
+     - chan_eco_3, sign-off
    * - Top IR drop
      - 1.18% (8.2 mV), limit 2%
      - top_route_2, sign-off (before the new clock structure)
    * - Top IR drop and block power, routed top
      - not yet measured
-     - top_route_3
+     - no routed top on the new clock structure
 
 Timing exceptions
 =================
@@ -754,21 +757,23 @@ following table.
    * - Level
      - Status
    * - ``msch_chan``
-     - The whole sign-off run of run chan_clock_1 with its ECO failed on
-       ``electrical`` (22 pins over the 320 ps slew limit at FF, worst
-       333.4 ps) and on ``record`` (figures not yet recorded). Slack, clocks,
-       IR, DRC and LVS passed.
+     - Signed off: SIGNOFF PASS in run chan_eco_3 (26 checks). The first
+       finished ECO of run chan_clock_1 had failed on ``electrical`` (22 pins
+       over the 320 ps slew limit at FF, worst 333.4 ps), which the far-load
+       buffers of the ECO now remove.
    * - ``yuma_msch``
-     - The routed top of run top_route_3 and its sign-off run are being made.
-       The last whole sign-off run (run top_route_2) failed on slack, slew
-       and clocks, before the clock structure was rebuilt.
+     - Not signed off. No routed top on the new clock structure exists
+       (runs/top_route_3.rst). The last whole sign-off run (run top_route_2)
+       failed on slack, slew and clocks, before the clock structure was
+       rebuilt.
 
 The following figures rest on the partition's Liberty views or on the
 typical-only SRAM view, and are estimates: every top timing and clock figure
 of run top_grt_4, the top's Liberty views (which time the partitions by their
 views and the SRAMs by their typical view), and every path through an SRAM.
 The following have not been measured yet: the routed top's timing, clock
-insertion, skew through the hierarchy, IR drop and power (run top_route_3),
-the flat timing and clock checks on both final netlists, the crossing skew of
-each partition from flat sign-off timing, the scan chain lengths on the final
-netlists, and the top's whole sign-off run.
+insertion, skew through the hierarchy, IR drop and power, the flat timing and
+clock checks and the crossing skew of each partition on a routed top (the
+figures in the specification, section "Crossing skew and divider phase", rest
+on run top_grt_5's global route with placement parasitics), the scan chain
+lengths on the final netlists, and the top's whole sign-off run.

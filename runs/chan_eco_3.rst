@@ -86,7 +86,7 @@ following table.
    * - Slew, capacitance
      - no pin over its limit at any corner
    * - Mean clock latency, clock skew, port skew (SS)
-     - 222.9 ps, 32.5 ps, 19.8 ps
+     - 222.9 ps, 32.6 ps, 20.0 ps
    * - Cell area, utilization (final)
      - 5,296.8 um2, 64.6% of the 8,200.1 um2 core
    * - Die area

@@ -39,7 +39,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition cells | about 25,000 (ceiling 50,000) | 29,840 at synthesis, 32,777 in the final layout | chan_eco_3, 6fe1b50 |
 | Partition utilization | 58% at placement entry | 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers) | `make check-utilization`, chan_clock_1 and chan_eco_3 |
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
-| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.5 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
+| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.5 ps in the partition (FF) and 86.5 ps through the hierarchy (SS); estimate on the top's global route with placement parasitics | `make check-crossing-skew doc-tables`, top_grt_5 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
