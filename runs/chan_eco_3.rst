@@ -78,11 +78,11 @@ following table.
    * - Figure
      - Value
    * - Setup slack, func, SS / TT / FF
-     - +19.7 ps / +162.0 ps / +222.2 ps
+     - +19.7 ps / +159.7 ps / +222.5 ps
    * - Hold slack, func and shift, FF
      - +9.4 ps
    * - Setup slack, shift, SS
-     - +5,094.7 ps
+     - +5,094.9 ps
    * - Slew, capacitance
      - no pin over its limit at any corner
    * - Mean clock latency, clock skew, port skew (SS)
