@@ -325,3 +325,11 @@ What failed and what is open
   reserved.
 * No detailed route, extraction, sign-off, clock slew measurement or flat
   check on this database.
+
+Layout picture
+==============
+
+``top_picture.tcl`` and ``top_picture.py`` drew the repaired global-route
+database (``5_1_grt.odb``) into runs/images/yuma_msch_grt_5.png: the eight
+partitions (green), the ten SRAMs on the spine (orange) and the top's
+standard cells, most of them in the host logic west of the first column.

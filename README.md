@@ -11,7 +11,7 @@ egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
 ![Routed partition, run chan_eco_3](runs/images/msch_chan_eco_3.png)
 
-![Routed top, run top_route_2](runs/images/yuma_msch_route_2.png)
+![Top at global route, run top_grt_5 (its last routed layout is run top_route_2)](runs/images/yuma_msch_grt_5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
