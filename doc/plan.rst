@@ -1907,6 +1907,28 @@ alignment in every step, 14 checks a seed.
        top_route_3 (global route, with its repairs)
      - 1, 2, 3
      - 42 of 42 pass
+   * - Netlists
+     - Partition ``eco/6_final.v`` of run chan_eco_3; top netlist written
+       from ``5_1_grt.odb`` of run top_grt_5 (register tree trimmed on its
+       global routes)
+     - 1, 2, 3
+     - 39 of 42 pass; each seed fails at scan exit, where the internal
+       ``clk_reg`` pulses on ``clk_core`` edge 1 against none expected
+   * - Netlists
+     - Partition of run chan_eco_3; top netlist from ``5_1_grt.odb`` of run
+       top_route_3
+     - 1
+     - 14 of 14 pass
+
+The failure with run top_grt_5's top netlist is open. The same partition
+netlist passes with run top_route_3's top netlist, so the difference lies in
+the top netlist of run top_grt_5, whose register tree the trim changed (524
+delay buffers, about 30 tree buffers and clock gates fed from other tree
+nets) and whose tree cells are SLVT. Whether the trim moved a sink of the
+``clk_reg`` divider onto another branch of the tree, or the simulation of the
+gated ``clk_reg`` races in that netlist, was not found. No equivalence check
+ran on that netlist. The database is not to be signed off before this is
+explained.
 
 Each of the three cases of ``make sim-dividers-bad`` fails on its own lines:
 a partition clear taken one register early, a ``clk_ca`` gate enabled one
@@ -1922,8 +1944,9 @@ mutant checks, the early checks of each level, and the flow through global place
 partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
 and runs the command and the scripts above. The design is signed off when one
 such run passes at both levels and the scripts pass. The partition passed
-its whole run after an ECO on its routed database (run chan_eco_1); the
-top's whole run (run top_route_2) failed on slack, electrical and clocks.
+its whole run after an ECO on its routed database (run chan_eco_1, and on
+its gated dividers run chan_eco_3); the top's last whole run (run
+top_route_2) failed on slack, electrical and clocks.
 A rebuild from a clean checkout (run rebuild_1) has not yet reached the
 end of the chain. Each open item stands in ``signoff/pending``.
 

@@ -333,3 +333,18 @@ Layout picture
 database (``5_1_grt.odb``) into runs/images/yuma_msch_grt_5.png: the eight
 partitions (green), the ten SRAMs on the spine (orange) and the top's
 standard cells, most of them in the host logic west of the first column.
+
+Divider phase on this netlist
+=============================
+
+``make sim-dividers SIM_DESIGNS=netlist`` with the top netlist written from
+this run's ``5_1_grt.odb`` and the partition netlist of run chan_eco_3 (commit
+04aa7a3, seeds 1 to 3) passed 39 of 42 checks. In each seed the scan-exit step
+failed once::
+
+  DIVIDER mismatch scan_exit edge 1 internal clk_reg 1 expected 0
+
+The same partition with run top_route_3's top netlist from global route
+passed all 14 checks of seed 1. The two-state models of the R and SLVT clock
+gates are the same. The cause was not found, and no equivalence check ran on
+this netlist.

@@ -56,7 +56,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Top global route | no overflow | no overflow | top_route_2, 96ee7c7 |
 | Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
-| Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; partition ECO netlist with the top netlist of its tree and of its global route 42 of 42 each; routed top not run | `make sim-dividers`, 1e34ac6 |
+| Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_3's top netlists (tree, global route) 42 of 42 each; with run top_grt_5's top netlist and chan_eco_3 39 of 42 (fails at scan exit); routed top not run | `make sim-dividers`, 1e34ac6 and 04aa7a3 |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top pass | chan_eco_1, top_route_2 |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
@@ -80,6 +80,12 @@ signoff/pending; no top sign-off has run on the new clock structure):
   window; the trim moves groups on the mean of both corners and cannot close
   the top tree's larger shrink from SS to FF. Two branch nets read about
   200 ps of clock slew at SS, and no branch net is reserved before routing.
+- The divider-phase simulation fails on run top_grt_5's top netlist (39 of
+  42: at scan exit the internal `clk_reg` pulses on `clk_core` edge 1 in
+  each seed) and passes with run top_route_3's top netlist and the same
+  partition (runs/top_route_3.rst, plan section "Crossing skew and divider
+  phase"). The cause is not found; that database is not to be signed off
+  before it is.
 - Top setup at global route: -19.6 ps at SS in run top_grt_5 (-87.9 ps in
   run top_grt_4), on 6 endpoints. Hold buffers fell from 6,198 to 3,603.
 - Top detailed route: run top_route_3 (run top_grt_4's database) and the
