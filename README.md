@@ -21,11 +21,13 @@ The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks) on its
 new clock structure: gated dividers at the clock pin, a register window of
 205.3 to 232.5 ps at SS, and an ECO on the routed database
 (runs/chan_eco_3.rst). The top's H-tree trunk meets its rows at global
-route, but the top's own register tree does not yet meet its window, and the
-top run on the new clock structure of both levels (runs/top_grt_4.rst) reached
-global route with -87.9 ps of setup at SS and 153 ps of skew through the
-hierarchy. Its detailed route and sign-off are recorded in
-runs/top_route_3.rst. The RTL is frozen (see below).
+route. With its own register tree on SLVT cells and trimmed on its global
+routes (runs/top_grt_5.rst), the top reaches global route with -19.6 ps of
+setup at SS and 95.8 ps of skew through the hierarchy (budget 95 ps, limit
+100 ps), but its netlist fails the divider-phase simulation at scan exit.
+No top on the new clock structure has finished detailed routing or run
+sign-off (runs/top_route_3.rst); the last top sign-off is run top_route_2's.
+The RTL is frozen (see below).
 
 ## Targets and results
 
