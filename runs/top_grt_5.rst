@@ -348,3 +348,10 @@ The same partition with run top_route_3's top netlist from global route
 passed all 14 checks of seed 1. The two-state models of the R and SLVT clock
 gates are the same. The cause was not found, and no equivalence check ran on
 this netlist.
+
+A trace of the clock pins of the ``clk_reg`` divider's ``div_clear`` register
+and clock gate back to the port, on both global-route databases, found
+buffers only on both paths in both runs: the trim re-fed the branch of
+``div_clear`` (``clkbuf_5_11_0_clk_core_regs``) from another buffer chain, with
+two trim delay buffers, and put no clock gate on either path. The divider's
+counter registers were not traced.
