@@ -54,8 +54,8 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
-| clk_core insertion through both levels | 595 ps | 739 ps at SS (extracted top, partition views) | top_route_2, 96ee7c7 |
-| Top global route | no overflow | no overflow | top_route_2, 96ee7c7 |
+| clk_core insertion through both levels | 595 ps | 739 ps at SS (extracted top, partition views); about 463 ps at global route (latest pin 277.9 ps plus the partition views' mean 184.9 ps, an estimate) | top_route_2, 96ee7c7; top_grt_5 |
+| Top global route | no overflow | no overflow | top_grt_5, fd9371e |
 | Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_3's top netlists (tree, global route) 42 of 42 each; with run top_grt_5's top netlist and chan_eco_3 39 of 42 (fails at scan exit); routed top not run | `make sim-dividers`, 1e34ac6 and 04aa7a3 |
