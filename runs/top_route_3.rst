@@ -67,7 +67,10 @@ every stage up to ``5_1_grt.odb`` and the partition views, and 8 route
 threads. ``make -n`` showed only the route, fill, final and GDS steps. Its
 violations after each pass were::
 
-  43081 15344 13627 7461 6454
+  43081 15344 13627 7461 6454 5789 5441 4990 4410 4072 3094 2367 1755 1385 1136
+
+It was still routing when this record was written (21:48 UTC), and it ends
+with the session.
 
 3 Flat check on run top_grt_5
 =============================
