@@ -13,6 +13,7 @@
 # global route's.
 
 set platform /opt/orfs/flow/platforms/asap7
+source [file join [file dirname [info script]] top_clock_nets.tcl]
 set corners  {slow fast}
 
 define_corners {*}$corners
@@ -70,25 +71,6 @@ foreach corner $corners {
 # Measures
 # ------------------------------------------------------------------------------
 
-proc trim_um {value} {
-  return [ord::dbu_to_microns $value]
-}
-
-proc trim_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([trim_um [$box xMin]] + [trim_um [$box xMax]]) / 2.0}] \
-               [expr {([trim_um [$box yMin]] + [trim_um [$box yMax]]) / 2.0}]]
-}
-
-proc trim_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # The partitions' mean register arrival at each corner (ps): the pins' mean
 # plus the partition's own insertion.
 proc trim_partition_means {} {
@@ -127,25 +109,6 @@ proc trim_pin_error {pin_name means} {
   set pin   [lindex [get_pins $pin_name] 0]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [trim_error [dict get $times clk_core] $means]
-}
-
-# The clock gate nearest above a net, or an empty string for the free tree.
-proc trim_gate_of {net} {
-  while {$net ne "NULL"} {
-    set driver [trim_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
 }
 
 # Errors of every clk_core register, and their mean at each corner.
@@ -210,7 +173,7 @@ proc trim_buffer {location input_net} {
 
 # count delay buffers in front of a pin, beside its instance
 proc trim_delay_pin {iterm count} {
-  set location [trim_centre [$iterm getInst]]
+  set location [top_centre [[$iterm getInst] getBBox]]
   for {set k 0} {$k < $count} {incr k} {
     set output [trim_buffer $location [$iterm getNet]]
     $iterm disconnect
@@ -224,7 +187,7 @@ proc trim_delay_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
   while {[llength [$net getITerms]] == 2} {
-    set driver [trim_driver $net]
+    set driver [top_net_driver $net]
     if {$driver eq "NULL" || ![regexp {^clk_(gate|trim)_delay} [$driver getName]]} break
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
@@ -264,7 +227,7 @@ proc trim_candidates {means} {
     set pin   [lindex [get_pins [$inst getName]/$output] 0]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times clk_core]} continue
-    dict lappend candidates [trim_gate_of $net] [list $net [trim_centre $inst] [trim_error [dict get $times clk_core] $means]]
+    dict lappend candidates [top_gate_of $net] [list $net [top_centre [$inst getBBox]] [trim_error [dict get $times clk_core] $means]]
   }
   return $candidates
 }
@@ -321,7 +284,7 @@ proc trim_earlier {iterm lateness step candidates means reaches} {
       lappend skip [[$output getNet] getName]
     }
   }
-  set best [trim_nearest $candidates [trim_centre $inst] $target $skip $reaches]
+  set best [trim_nearest $candidates [top_centre [$inst getBBox]] $target $skip $reaches]
   if {$best eq ""} {
     return kept
   }
@@ -393,7 +356,7 @@ if {$average > $trim_step / 2.0 && [llength $chain] > 0} {
   }
   utl::info FLW 811 "top clock trim: $count delay buffers taken out in front of the register tree"
 } elseif {$average < -$trim_step / 2.0} {
-  set location [trim_centre [expr {[llength $chain] ? [lindex $chain end] : [[lindex $tree_loads 0] getInst]}]]
+  set location [top_centre [[expr {[llength $chain] ? [lindex $chain end] : [[lindex $tree_loads 0] getInst]}] getBBox]]
   for {set k 0} {$k < $count} {incr k} {
     set output [trim_buffer $location [[lindex $tree_loads 0] getNet]]
     foreach iterm $tree_loads {
@@ -428,7 +391,7 @@ proc trim_head_pin {inst} {
 proc trim_heads_above {net} {
   set heads {}
   while {$net ne "NULL"} {
-    set driver [trim_driver $net]
+    set driver [top_net_driver $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] || [string match clk_trunk* [$driver getName]]} break
     if {![regexp {^clk_(gate_delay|trim_delay|delay)} [$driver getName]]} {
       lappend heads $driver
@@ -518,7 +481,7 @@ foreach round {1 2 3 4} {
       set shift [expr {max($shift, [tcl::mathfunc::max {*}[lmap high $highs {expr {$high - $window}}]])}]
     }
     if {$shift > $trim_step / 2.0} {
-      set result [trim_earlier $pin $shift $trim_step [trim_domain $candidates [trim_gate_of [$pin getNet]]] $means $trim_reaches]
+      set result [trim_earlier $pin $shift $trim_step [trim_domain $candidates [top_gate_of [$pin getNet]]] $means $trim_reaches]
     } elseif {$shift < -$trim_step / 2.0} {
       set buffers [expr {int(round(-$shift / $trim_step))}]
       if {$buffers == 0} continue

@@ -10,6 +10,7 @@
 
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] top_clock_wires.tcl]
+source [file join [file dirname [info script]] top_clock_nets.tcl]
 
 set block        [ord::get_db_block]
 set port_net     [[$block findBTerm clk_core] getNet]
@@ -50,15 +51,6 @@ set sram_lead    25.0
 # ------------------------------------------------------------------------------
 # Geometry helpers
 # ------------------------------------------------------------------------------
-
-proc top_um {value} {
-  return [ord::dbu_to_microns $value]
-}
-
-proc top_centre {box} {
-  return [list [expr {([top_um [$box xMin]] + [top_um [$box xMax]]) / 2.0}] \
-               [expr {([top_um [$box yMin]] + [top_um [$box yMax]]) / 2.0}]]
-}
 
 # A trunk buffer that lands on a macro is moved up or down to its edge.
 proc top_free_point {x y boxes halo} {
@@ -195,15 +187,6 @@ while {[llength $frontier]} {
 }
 if {[llength $tree_nets] == 0} {
   utl::error FLW 745 "top clock trunk: no nets on the clk_core register tree"
-}
-
-proc top_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 # ------------------------------------------------------------------------------
@@ -404,24 +387,6 @@ proc top_clock_offset {insertions} {
 # coarsely, and their registers came about 100 ps early. Each gate gets delay
 # buffers in front of its clock pin for its own registers' difference, outer
 # gates first, since a gate behind another moves with it.
-proc top_gate_of {net} {
-  while {$net ne "NULL"} {
-    set driver [top_net_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 proc top_gate_offsets {corner} {
   sta::worst_slack_cmd max
   set groups [dict create]
