@@ -101,12 +101,13 @@ export POST_FLOORPLAN_TCL  = $(TOP_SCRIPTS)/top_post_floorplan.tcl
 # routing at 0.55 once the tree and hold buffers were in, while the spine
 # east of it stays nearly empty, so the placer spreads it further.
 export PLACE_DENSITY         = 0.40
-# The spine's first segment, between the westmost write-buffer SRAM and column 1,
-# is filled to at most this share of its sites in global placement
+# The spine's first segment, between the westmost write-buffer SRAM and
+# column 1, is filled to at most this share of its sites in global placement
 # (top_pre_global_place.tcl): runs top_route_4 and top_route_5 stalled in
-# their detailed route there, and a placement with about a tenth less cell
-# area there routed in a few passes (run top_grt_6's probe).
-export TOP_SPINE_START_DENSITY = 75
+# their detailed route there. At 60% (run top_grt_8) setup at global route
+# came out at -0.02 ps after repair, against -42.6 ps at 75% (run top_grt_7)
+# and -19.5 ps with no limit (run top_grt_5).
+export TOP_SPINE_START_DENSITY = 60
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/top_pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_global_place.tcl
 export POST_RESIZE_TCL       = $(TOP_SCRIPTS)/top_post_resize.tcl
