@@ -529,8 +529,9 @@ module msch_tb_die
       ca_rise    = !p_ca && s_ca;
       media_rise = !p_media && s_media;
 
-      // phy_cmd is launched by clk_ca
-      if (s_cmd != p_cmd && !ca_rise && !reset_window) begin
+      // phy_cmd is launched by clk_ca, also through a core reset alone,
+      // in which the forwarded clocks run on
+      if (s_cmd != p_cmd && !ca_rise && !(reset_window && window_power_on)) begin
         tb_error($sformatf("channel %0d: phy_cmd changed away from a clk_ca rising edge", channel));
       end
 

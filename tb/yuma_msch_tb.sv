@@ -2055,6 +2055,30 @@ module yuma_msch_tb;
     end
   endtask
 
+  // Core reset in the cycle after a READ appears on the channel's phy_cmd.
+  // The partition's registers see it three edges later, inside the READ's
+  // clk_ca cycle, so the command register is reset while its command is shown.
+  task automatic core_reset_on_command(input int chan);
+    string       where;
+    int unsigned waited;
+    where = $sformatf("core reset at a READ on channel %0d", chan);
+    u_host.wait_idle(4000, where);
+    read_line(random_line(chan, int'(rand_below(NUM_BANK))));
+    waited = 0;
+    while (phy_cmd[chan][23:21] != CMD_READ && waited < 100) begin
+      step();
+      waited++;
+    end
+    if (waited == 100) begin
+      tb_error($sformatf("%s: no READ on phy_cmd within 100 cycles", where));
+    end
+    core_reset();
+    wait_ready(where);
+
+    // let the initial-credit check of this reset finish first
+    wait_cycles(CREDIT_DEADLINE);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     bit          ok;
@@ -2122,6 +2146,11 @@ module yuma_msch_tb;
     end_background();
     reg_expect(REG_PULSE_LIMIT, 32'd8, "core reset 2");
     reg_expect(REG_STATUS, 32'h4, "core reset 2");
+
+    // third reset, once for each channel
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      core_reset_on_command(c);
+    end
 
     // normal traffic afterwards
     random_traffic(150, 40, 0);
