@@ -1532,9 +1532,9 @@ interface specification, section 5.3, with beats counted from the first
 ``clk_media`` rising edge after the command edge.
 
 The testbench runs are listed in the following table. The twelve runs (two of
-them seeds of ``test=random``) simulate for 20 seconds together on the RTL in
-the sign-off command's bench check of commit 2797728, against an aim of 40
-seconds; with the build, the check takes 43 seconds.
+them seeds of ``test=random``) simulate for 21 seconds together on the RTL in
+the sign-off command's bench check of commit 11bb42c, against an aim of 40
+seconds; with the build, the check takes 42 seconds.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1574,7 +1574,8 @@ seconds; with the build, the check takes 43 seconds.
        stale credits, ``host_in_reset``, initial credits and the ABORT. After
        the second reset, 40 writes go to channel 2 at the full credit rate.
        Read beats of a burst cut by the reset arrive before the ABORT and must
-       be ignored.
+       be ignored. A further core reset is asserted as a READ appears on each
+       channel's ``phy_cmd`` in turn.
    * - ``test=reset_reg``
      - Register resets alone during an access and while ``reg_ack`` is high.
        The register file and core traffic are not disturbed. A request held
@@ -1603,7 +1604,8 @@ in order, that a write's credit returns no later than its completion, that
 each write is suspended at most ``SUSPEND_LIMIT`` times and resumed as often,
 and that ``wvalid`` beats outside a LOAD or PULSE come only during the ABORT
 wait. The testbench does not check ``scan_out``, which carries the chains on
-the final netlists. The die model checks the held
+the final netlists. The die model checks that ``phy_cmd`` changes only on
+rising ``clk_ca`` edges, also through a core reset alone, and checks the held
 ``phy_wdata`` and the PULSE beats against the rules of the interface
 specification, section 5.5. The RTL's own assertions are on in every run.
 
@@ -1726,7 +1728,7 @@ The sign-off command draws mutants over the RTL of each level and counts a
 mutant as caught when a testbench run fails or hangs (``make mutants``). The
 top's draw takes in the partitions inside it. The command asks for 26 of 30
 drawn over all modules and 14 of 20 drawn in control logic. The runs on commit
-a94ebc4 give the counts in the following table.
+11bb42c give the counts in the following table.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -1742,24 +1744,53 @@ a94ebc4 give the counts in the following table.
      - 30 of 30
      - 20 of 20
 
-The two survivors are listed in the following table, with the reason why the
-port-level tests do not catch each.
+At commit 64a5f77 the top's draw left one survivor, ``test_mode`` stuck at 1
+in the ``clk_ca`` bypass mux of channel 6 (``msch_clk_mux``). The mux then
+passes ``clk_core``, and ``phy_cmd`` is clocked on every ``clk_core`` edge.
+Between ``clk_ca`` edges it loads the value that it already holds, so only a
+core reset shows the fault, by clearing a command before the next ``clk_ca``
+edge. Run ``test=reset_core`` therefore asserts a core reset as a READ appears
+on each channel's ``phy_cmd`` in turn, and the die model checks that
+``phy_cmd`` changes only on rising ``clk_ca`` edges through a core reset alone,
+in which the forwarded clocks run on (interface specification, sections 5.1
+and 8). The mutant fails this check on channel 6.
+
+The two survivors of the partition are listed in the following table, with the
+reason why no run that passes on the RTL can catch each.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 14 32 54
 
    * - Level
      - Mutant
      - Reason
    * - ``msch_chan``
      - Clock inverted at the clock gate of held-write table entry 9
-     - The entry loads half a cycle early with the same data. In zero-delay
-       simulation this changes nothing at the ports.
+       (``msch_clk_gate.sv``, line 12)
+     - The entry loads on the falling ``clk_core`` edge in the middle of its
+       write cycle, with the same data. Its readers are rising-edge registers
+       that read it only while its slot is held, and the top gives a slot out
+       again only after the write's ``WR_DONE`` has reached it. No reader
+       samples the entry in its write cycle, and the fault shows only at the
+       gate's output inside the partition.
    * - ``msch_chan``
-     - ``track_valid`` in ``msch_sched`` not cleared
-     - It acts only on a read beat that no READ or VERIFY asked for, and a
-       die that follows the protocol never sends one.
+     - ``track_valid`` in ``msch_sched`` not cleared when its line is gathered
+       (``msch_sched.sv``, line 491)
+     - The bit stays set, which changes an output only when a half-line is
+       gathered with no READ or VERIFY outstanding. The interface
+       specification does not say what the block does with such beats, and
+       the RTL's assertion ``a_return_owner`` stops the run in that case.
+
+Both reasons were checked by hand in the partition's mutant build, with test
+code that is not part of the testbench. A die model that sent one line of
+beats with nothing outstanding, after the last read of ``test=workload``, made
+the second mutant send the halves of tag 472 a second time, and made the RTL
+stop on ``a_return_owner``. A checker bound to every clock gate cell, requiring
+the gate's output to rise only with ``clk_core``, saw the gate of entry 9 rise
+with ``clk_core`` low in ``test=writes`` on the first mutant, while every port
+check passed. The sign-off command's rules keep the testbench out of the
+design's hierarchy, so this checker is not kept.
 
 The forced-resume window on channel 3 is checked to lie between 285 and 381
 ``clk_core`` cycles from the VERIFY at the pulse boundary to the repeated LOAD,

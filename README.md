@@ -72,7 +72,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_3's top netlists (tree, global route) 42 of 42 each; with run top_grt_5's top netlist and chan_eco_3 39 of 42 (fails at scan exit); routed top not run | `make sim-dividers`, 1e34ac6 and 04aa7a3 |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top pass | chan_eco_1, top_route_2 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
 | Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18; top not built on the new structure | `make views-chan check-views`, views_1 on chan_eco_3 |
 
@@ -120,8 +120,11 @@ signoff/pending; no top sign-off has run on the new clock structure):
   are in reset at those times, so no failure is known, but the plan and the
   RTL disagree; the divider-phase simulation counts the pulses and does not
   judge them.
-- Two surviving mutants of the partition (plan, section "Mutants") are
-  listed with their reason and have no better test yet.
+- Two mutants of the partition survive (plan, section "Mutants"), and no
+  run that passes on the RTL can catch them at the ports. One only moves the
+  load of a held-write table entry half a cycle earlier with the same data.
+  The other only changes the outcome of read beats that no command asked
+  for, where the RTL's own assertion stops the run.
 - The top's own logic is 33,949 cells against an estimate of 15,000 (the size
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
 - `make signoff` has not yet run from one commit to the end. The signed-off
