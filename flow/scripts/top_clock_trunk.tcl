@@ -166,25 +166,29 @@ utl::info FLW 766 "top clock trunk: $swapped tree buffers and clock gates moved 
 # Register tree
 # ------------------------------------------------------------------------------
 
-# The nets of the clk_core register tree, found from the port through the
-# tree builder's buffers. Gated and divided branches are not followed.
-set tree_nets {}
-set frontier  [list $port_net]
-while {[llength $frontier]} {
-  set net      [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend frontier $output
-        lappend tree_nets $output
+# The nets of the clk_core register tree, found from the port through
+# buffers. Gated and divided branches are not followed.
+proc top_free_tree_nets {port_net} {
+  set tree_nets {}
+  set frontier  [list $port_net]
+  while {[llength $frontier]} {
+    set net      [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+          lappend tree_nets $output
+        }
       }
     }
   }
+  return $tree_nets
 }
+set tree_nets [top_free_tree_nets $port_net]
 if {[llength $tree_nets] == 0} {
   utl::error FLW 745 "top clock trunk: no nets on the clk_core register tree"
 }
@@ -690,6 +694,9 @@ proc top_reg_difference {corner} {
   return [expr {$total / [llength $pins] - [top_register_mean clk_core $corner]}]
 }
 
+# Only nets of the free register tree qualify. Run top_grt_8 took a net
+# behind the host egress clock gate, which would have stopped clk_reg
+# whenever that gate was off.
 set difference [top_reg_difference $slow_corner]
 set before     $difference
 if {$difference > $reg_step / 2.0} {
@@ -697,10 +704,14 @@ if {$difference > $reg_step / 2.0} {
   lassign [top_centre [$reg_gate getBBox]] gate_x gate_y
   set best_net   ""
   set best_error 1e9
+  set free_now   [dict create]
+  foreach net [top_free_tree_nets $port_net] {
+    dict set free_now [$net getName] 1
+  }
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clk_(trunk|sram)} [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![dict exists $free_now [$net getName]]} continue
     lassign [top_centre [$inst getBBox]] x y
     if {abs($x - $gate_x) + abs($y - $gate_y) > $reg_reach} continue
     set times [::clock_arrival::at_vertex [lindex [[lindex [get_pins [$inst getName]/Y] 0] vertices] 0] rise]
@@ -721,6 +732,14 @@ set count [expr {int(round(-$difference / $reg_step))}]
 if {$count > 0} {
   top_delay_gate $block [$reg_gate getName] $count
   set difference [top_reg_difference $slow_corner]
+}
+set gate_net [[$reg_clock getNet] getName]
+set free_now [dict create]
+foreach net [top_free_tree_nets $port_net] {
+  dict set free_now [$net getName] 1
+}
+if {![dict exists $free_now $gate_net]} {
+  utl::error FLW 823 "top clock trunk: the clk_reg clock gate's clock net $gate_net is not on the free clk_core tree"
 }
 utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after clk_core, now %.1f ps, clock gate on %s" \
   $before $difference [[$reg_clock getNet] getName]]
