@@ -139,7 +139,8 @@ $(CHECK_AREA_FIGURES) $(CHECK_ENTRY_FIGURES):
 	check-clock-slew doc-tables
 
 # make -k checks runs every check past the first failure.
-checks: check-flat-timing check-clocks check-crossing-skew check-utilization check-vt check-ir check-clock-slew
+checks: check-flat-timing check-clocks check-crossing-skew check-utilization check-vt check-ir check-clock-slew \
+	check-divider-structure
 
 check-flat-timing: $(CHECK_FLAT_FIGURES)
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --targets $(CHECK_TARGETS) $^
@@ -172,15 +173,27 @@ check-clock-slew: $(CHECK_FLAT_FIGURES)
 		--top-sdc $(CHECK_ROOT)/constraints/yuma_msch_MODE.sdc \
 		--partition-sdc $(CHECK_ROOT)/constraints/msch_chan_MODE.sdc $^
 
+# The divider gates of both final databases: plain flops behind their enables
+# and a clock from clk_core through buffers alone (check_divider_flops.tcl).
+check-divider-structure:
+	mkdir -p $(CHECK_OUT)
+	for entry in msch_chan=$(CHECK_CHAN_ODB) yuma_msch=$(CHECK_TOP_ODB); do \
+	  level=$${entry%%=*}; odb=$${entry#*=}; \
+	  cd $(CHECK_ROOT) && DIVIDER_ODB=$$odb openroad -no_splash -exit -no_init \
+	    flow/scripts/check_divider_flops.tcl > $(CHECK_OUT)/divider_structure_$$level.log 2>&1 \
+	    || { cat $(CHECK_OUT)/divider_structure_$$level.log; echo "FAIL  $$level divider structure"; exit 1; }; \
+	  grep -h 'FLW-0720\|FLW-0826' $(CHECK_OUT)/divider_structure_$$level.log; \
+	done
+
 # ------------------------------------------------------------------------------
 # Failing cases
 # ------------------------------------------------------------------------------
 
 .PHONY: checks-bad check-flat-timing-bad check-clocks-bad check-crossing-skew-bad check-utilization-bad \
-	check-vt-bad check-ir-bad check-views-bad check-clock-slew-bad
+	check-vt-bad check-ir-bad check-views-bad check-clock-slew-bad check-divider-structure-bad
 
 checks-bad: check-flat-timing-bad check-clocks-bad check-crossing-skew-bad check-utilization-bad check-vt-bad \
-	check-ir-bad check-views-bad check-clock-slew-bad
+	check-ir-bad check-views-bad check-clock-slew-bad check-divider-structure-bad
 
 # Tightened targets on the real figures, and a figure file cut short.
 check-flat-timing-bad: $(CHECK_FLAT_FIGURES)
@@ -230,6 +243,15 @@ check-clock-slew-bad: $(CHECK_FLAT_FIGURES)
 	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clock_slew.py \
 		--targets $(CHECK_TIGHT) --top-sdc $(CHECK_CASES)/checks_clock_slew_limit.sdc \
 		--partition-sdc $(CHECK_ROOT)/constraints/msch_chan_MODE.sdc $^,$(CHECK_OUT)/clock_slew_limit.log,^FAIL  func/slow top clock-tree slew)
+
+# The partition's final database with one divider gate clocked behind
+# another clock gate.
+check-divider-structure-bad:
+	mkdir -p $(CHECK_OUT)
+	cd $(CHECK_ROOT) && DIVIDER_GOOD_ODB=$(CHECK_CHAN_ODB) DIVIDER_BAD_ODB=$(CHECK_OUT)/divider_clock_gated.odb \
+	  openroad -no_splash -exit -no_init tests/cases/divider_clock_gated.tcl > $(CHECK_OUT)/divider_clock_gated_make.log 2>&1
+	$(call check_expect_failure,cd $(CHECK_ROOT) && DIVIDER_ODB=$(CHECK_OUT)/divider_clock_gated.odb \
+		openroad -no_splash -exit -no_init flow/scripts/check_divider_flops.tcl,$(CHECK_OUT)/divider_clock_gated.log,FLW-0825)
 
 # ------------------------------------------------------------------------------
 # Tables for the documents

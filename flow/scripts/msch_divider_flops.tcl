@@ -87,6 +87,75 @@ proc check_divider_flops {block} {
   utl::info FLW 720 "divider flops: [llength $gates] divider gates, every flop behind their enables is plain"
 }
 
+# Each divider gate's clock comes from the level's clk_core port through
+# buffers and inverters alone. Run top_grt_8's tree step hung the clk_reg
+# gate on a net behind another clock gate, which would have stopped clk_reg
+# whenever that gate was off. Returns one "gate cell" entry for each gate
+# whose clock path meets any other cell (or no clk_core port).
+proc divider_gate_clock_faults {block {gates {}}} {
+  if {![llength $gates]} {
+    set gates [divider_gates $block]
+  }
+  set found {}
+  foreach gate $gates {
+    set net    [[$gate findITerm CLK] getNet]
+    set reason ""
+    for {set hops 0} {$reason eq ""} {incr hops} {
+      if {$net eq "NULL" || $hops > 200} {
+        set reason "no driver"
+        break
+      }
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk_core] >= 0} {
+        break
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        set reason "no driver"
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set reason "[$driver getName] ($master)"
+        break
+      }
+      set input NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      set net $input
+    }
+    if {$reason ne ""} {
+      lappend found [list [$gate getName] $reason]
+    }
+  }
+  return $found
+}
+
+# Fails the session on any divider gate whose clock does not come from
+# clk_core through buffers and inverters alone.
+proc check_divider_clocks {block} {
+  set gates [divider_gates $block]
+  if {![llength $gates]} {
+    utl::error FLW 717 "divider flops: no clock gate inside a u_clkdiv instance"
+  }
+  set found [divider_gate_clock_faults $block $gates]
+  foreach entry $found {
+    lassign $entry gate reason
+    utl::warn FLW 824 "divider clocks: the clock of $gate passes $reason"
+  }
+  if {[llength $found]} {
+    utl::error FLW 825 "divider clocks: [llength $found] divider gates not clocked from clk_core through buffers alone"
+  }
+  utl::info FLW 826 "divider clocks: [llength $gates] divider gates, each clocked from clk_core through buffers and inverters"
+}
+
 # For a database built before the scan swap kept every counter plain: each
 # scan flop behind a divider gate becomes the plain flop of the same drive
 # and threshold, in the same place, and leaves its chain. The scan input that

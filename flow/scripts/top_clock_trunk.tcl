@@ -733,14 +733,8 @@ if {$count > 0} {
   top_delay_gate $block [$reg_gate getName] $count
   set difference [top_reg_difference $slow_corner]
 }
-set gate_net [[$reg_clock getNet] getName]
-set free_now [dict create]
-foreach net [top_free_tree_nets $port_net] {
-  dict set free_now [$net getName] 1
-}
-if {![dict exists $free_now $gate_net]} {
-  utl::error FLW 823 "top clock trunk: the clk_reg clock gate's clock net $gate_net is not on the free clk_core tree"
-}
+source [file join [file dirname [info script]] msch_divider_flops.tcl]
+check_divider_clocks $block
 utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after clk_core, now %.1f ps, clock gate on %s" \
   $before $difference [[$reg_clock getNet] getName]]
 
