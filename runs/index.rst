@@ -333,12 +333,32 @@ before the clock tree.
    * - rebuild_3
      - msch_chan
      - b0d37ae, clean clone
-     - routed base identical to run chan_clock_1's; ECO and top running at the record
+     - routed base identical to run chan_clock_1's; ECO and views identical to run chan_eco_3's
      - not recorded
      - not recorded
      - not recorded
      - 0
      - 0 router violations
+     - not recorded
+   * - top_grt_7
+     - yuma_msch
+     - 0a64670 (spine start at 75%)
+     - global route and repairs
+     - -42.6 (global route)
+     - not recorded
+     - +5.0 (FF)
+     - 0 (9 extra iterations)
+     - n/a
+     - not recorded
+   * - top_grt_8
+     - yuma_msch
+     - 5adc2d1 (spine start at 60%)
+     - global route and repairs; clk_reg gate hung behind a gated net (fault)
+     - -0.02 (global route)
+     - not recorded
+     - +5.0 (FF)
+     - 0 (9 extra iterations)
+     - n/a
      - not recorded
    * - top_eco_2
      - yuma_msch
