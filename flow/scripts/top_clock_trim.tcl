@@ -214,13 +214,13 @@ proc trim_undelay_pin {iterm count} {
 # The tree nets that a pin may be fed from, by domain (clock gate, or an
 # empty string for the free tree), with their driver's place and error: nets
 # driven by a buffer or a gate of the tree, apart from the trunk, the SRAM
-# feeds and the delay chains.
+# feeds, the clk_reg gate's feed and the delay chains.
 proc trim_candidates {means} {
   sta::worst_slack_cmd max
   set candidates [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|ICG)} $master] || [regexp {^clk_(trunk|sram|gate_delay|trim_delay|delay)} [$inst getName]]} continue
+    if {![regexp {^(BUF|ICG)} $master] || [regexp {^clk_(trunk|sram|gate_delay|trim_delay|delay|reg_feed)} [$inst getName]]} continue
     set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
     set net    [[$inst findITerm $output] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue

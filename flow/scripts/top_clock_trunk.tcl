@@ -728,6 +728,21 @@ if {$difference > $reg_step / 2.0} {
   }
   set difference [top_reg_difference $slow_corner]
 }
+
+# Where no free tree net near the gate comes early enough, the gate gets a
+# feed of its own: a buffer beside the trunk's root on the port net, whose
+# output runs to the gate, with delay buffers in front of the gate for what
+# is left. In run top_grt_9 the gate stood 85 um north of the clock port,
+# and the best free net within reach left the clk_reg registers 157 ps late.
+set fed 0
+if {$difference > $reg_step / 2.0} {
+  set feed_point [list [expr {[lindex $root_point 0] + 4.0}] [expr {[lindex $root_point 1] + 3.0}]]
+  set feed_net   [top_clock_buffer $block clk_reg_feed $trunk_cell $feed_point $port_net]
+  $reg_clock disconnect
+  $reg_clock connect $feed_net
+  set fed 1
+  set difference [top_reg_difference $slow_corner]
+}
 set count [expr {int(round(-$difference / $reg_step))}]
 if {$count > 0} {
   top_delay_gate $block [$reg_gate getName] $count
@@ -735,8 +750,8 @@ if {$count > 0} {
 }
 source [file join [file dirname [info script]] msch_divider_flops.tcl]
 check_divider_clocks $block
-utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after clk_core, now %.1f ps, clock gate on %s" \
-  $before $difference [[$reg_clock getNet] getName]]
+utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after clk_core, now %.1f ps, clock gate on %s%s, %d delay buffers" \
+  $before $difference [[$reg_clock getNet] getName] [expr {$fed ? " (own feed from the port)" : ""}] [expr {max($count, 0)}]]
 
 # ------------------------------------------------------------------------------
 # SRAM trim
