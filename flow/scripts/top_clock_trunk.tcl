@@ -743,10 +743,19 @@ if {$difference > $reg_step / 2.0} {
   set fed 1
   set difference [top_reg_difference $slow_corner]
 }
+# A delay buffer gave about 22 ps here, not the 25 of the first count (run
+# top_grt_10: 11 buffers left the registers 32.4 ps early), so buffers are
+# then added one at a time while the registers stay early by more than half
+# a step.
 set count [expr {int(round(-$difference / $reg_step))}]
 if {$count > 0} {
   top_delay_gate $block [$reg_gate getName] $count
   set difference [top_reg_difference $slow_corner]
+  while {$difference < -$reg_step / 2.0 && $count < 40} {
+    top_delay_gate $block [$reg_gate getName] 1
+    incr count
+    set difference [top_reg_difference $slow_corner]
+  }
 }
 source [file join [file dirname [info script]] msch_divider_flops.tcl]
 check_divider_clocks $block
