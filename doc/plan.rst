@@ -1086,13 +1086,20 @@ east SRAM R0), and that column's down-bus and up-bus stages. The channels
 between partitions are plain and 10 um wide.
 
 The host logic spills east of the west end into the first spine segment,
-where the spine's buses begin. That window (about x and y 100 to 200 um)
-is where the top's global route needs its extra iterations and where the
-detailed routes of the new clock structure stall: after 15 passes of run
-top_route_5, 922 of its 929 violations lay there. Padding every cell of the
-top made it route easily (54 violations after 3 passes of a probe,
-against 7,461) but spread the top's registers beyond the tree's window (run
-top_grt_6), so the remedy must be confined to that window. It is open.
+where the spine's buses begin, column 0's merge strip stands and the west
+edge of ``u_wbuf4`` carries its pins. That segment is where the top's global
+route needed its extra iterations and where the detailed routes of runs
+top_route_4 and top_route_5 stalled: after 15 passes of run top_route_5,
+922 of its 929 violations lay there. Padding every cell of the top made it
+route easily (54 violations after 3 passes of a probe, against 7,461) but
+spread the top's registers beyond the tree's window (run top_grt_6). Global
+placement therefore fills at most 60% of the sites in the segment from the
+east edge of ``u_wbuf0`` to column 1, between the partition rows, through a
+partial placement blockage that is removed before legalization
+(``TOP_SPINE_START_DENSITY``; runs top_grt_7 and top_grt_8): the segment's
+busiest 10 um tile holds 558 pins against 1,361, global route needs 9 extra
+iterations against 19, and setup after the repairs at global route came out
+at -0.02 ps.
 
 The top pins by edge are given in the following table.
 
@@ -1218,9 +1225,17 @@ drives the enable of an ``msch_clk_gate`` on ``clk_core``, which is followed by
 the bypass mux. The gate passes the ``clk_core`` pulse that ends the cycle in
 which ``cnt`` is 1, so ``clk_reg`` rises as ``cnt`` goes from 1 to 2, as
 before. ``reg_clk`` is ``cnt[1]`` through a bypass mux of its own, with a 50%
-duty cycle and the same rising edge. The gate's clock pin is moved to the tree
-net within 40 um that brings the ``clk_reg`` registers to the ``clk_core``
+duty cycle and the same rising edge. The gate's clock pin is moved to the net
+of the free ``clk_core`` register tree (not behind any other clock gate)
+within 40 um that brings the ``clk_reg`` registers to the ``clk_core``
 registers' mean, and the arrivals are read at the registers' clock pins.
+Where no such net is early enough, the gate takes a feed of its own: a
+buffer on the port net beside the trunk's root, with delay buffers in front
+of the gate (run top_grt_10: the gate stands 85 um north of the clock port).
+The tree step and ``make check-divider-structure`` fail on any divider gate
+whose clock passes any cell other than a buffer or an inverter on its way
+from ``clk_core`` (run top_grt_8 had hung the gate behind the host egress
+clock gate).
 ``clk_pass`` has its own small tree for the two pass-through stages.
 
 Inside a partition the two divider gates and their bypass muxes are placed in
