@@ -211,7 +211,8 @@ TOP_ECO_RUN = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_ECO_START=
   TOP_ECO_WIRES=$(TOP_ECO_WIRES) \
   TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/eco/6_eco_drc.rpt
+  TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/eco/6_eco_drc.rpt \
+  TOP_ROUTE_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/base/5_route_drc.rpt
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_ECO_RESULTS)

@@ -150,6 +150,39 @@ dict for {name cell} [eco_cells $block] {
   }
 }
 
+# The nets that the detailed route's last report (TOP_ROUTE_DRC) names are
+# routed again with the touched ones. Run top_route_6 kept one spacing
+# violation between a wire and the edge of u_wbuf4 on M2 from its thirteenth
+# pass on.
+set route_drc $::env(TOP_ROUTE_DRC)
+if {![file exists $route_drc]} {
+  utl::error FLW 827 "top_eco: no detailed-route report $route_drc"
+}
+set report [open $route_drc]
+set violations 0
+set drc_nets   0
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 828 "top_eco: net $name of the detailed-route report not found"
+    }
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr drc_nets
+    }
+  }
+}
+close $report
+utl::info FLW 829 "top_eco: $violations violations in the detailed route's report, $drc_nets more nets to route again"
+
 # The touched nets are routed globally again. In run top_eco_1 a detailed
 # route of the touched nets alone among the standing wires (10,731 nets after
 # 1,728 repair cells, with the wires of every other net kept) cut its
