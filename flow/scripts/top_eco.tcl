@@ -136,6 +136,11 @@ odb::read_db $original $::env(TOP_ECO_START)
 set before [eco_cells [[$original getChip] getBlock]]
 
 # Fillers are left out of the comparison: the repair sessions took them off.
+# A cell that was added, resized or moved touches every net on its pins; a
+# cell that only had a pin moved to another net (a partition whose input got
+# a hold buffer, say) touches the nets of that pin alone, old and new. Taking
+# all nets of such a partition touched its clock trunk net in a trial on run
+# top_route_6, which is dont-touch.
 set touched {}
 set changed 0
 dict for {name cell} [eco_cells $block] {
@@ -143,10 +148,32 @@ dict for {name cell} [eco_cells $block] {
     continue
   }
   incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  set inst [$block findInst $name]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $cell 0 2]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+    continue
+  }
+  set old_pins [lindex [dict get $before $name] 3]
+  set new_pins [lindex $cell 3]
+  foreach {pin net_name} $new_pins {
+    if {[dict exists $old_pins $pin] && [dict get $old_pins $pin] eq $net_name} continue
+    dict set touched $net_name [$block findNet $net_name]
+  }
+  foreach {pin net_name} $old_pins {
+    if {[dict exists $new_pins $pin] && [dict get $new_pins $pin] eq $net_name} continue
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net isDoNotTouch]} {
+    utl::error FLW 830 "top_eco: touched net $name is dont-touch"
   }
 }
 
