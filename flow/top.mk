@@ -207,6 +207,9 @@ TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_ROUTE_CORES  ?= 6
 TOP_ECO_WIRES        ?= touched
+# Pins on which the route session stopped without an access point (DRT-1231);
+# the session then runs again with their nets routed afresh, up to three times.
+TOP_ECO_PINS          = $(TOP_ECO_RESULTS)/6_0_eco_pins.txt
 TOP_ECO_RUN = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_ECO_START=$(TOP_RESULTS)/6_final.odb \
   TOP_ECO_WIRES=$(TOP_ECO_WIRES) \
   TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
@@ -216,7 +219,8 @@ TOP_ECO_RUN = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_ECO_START=
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_ECO_RESULTS)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_PINS)
+	touch $(TOP_ECO_PINS)
 	in=$(TOP_RESULTS)/6_final.odb; \
 	for phase in $(TOP_ECO_PHASES); do \
 	  out=$(TOP_ECO_RESULTS)/6_0_eco_$$phase.odb; \
@@ -226,9 +230,16 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds
 	  grep -h 'worst slack\|RSZ-00[34]\|Inserted\|Resized' $(TOP_ECO_LOGS)/6_0_eco_$$phase.log; \
 	  in=$$out; \
 	done; \
-	$(TOP_ECO_RUN) TOP_ECO_PHASE=route TOP_ECO_IN=$$in TOP_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null || exit 1
+	for attempt in 1 2 3; do \
+	  $(TOP_ECO_RUN) TOP_ECO_PHASE=route TOP_ECO_IN=$$in TOP_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	    TOP_ECO_PINS=$(TOP_ECO_PINS) \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null && break; \
+	  grep -q 'DRT-1231' $(TOP_ECO_LOGS)/6_0_eco_route.log || exit 1; \
+	  test $$attempt -lt 3 || exit 1; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_ECO_LOGS)/6_0_eco_route.log >> $(TOP_ECO_PINS); \
+	  echo "top-eco: route attempt $$attempt stopped on $$(wc -l < $(TOP_ECO_PINS)) pins without access"; \
+	done
 	grep -h 'FLW-079[03]\|DRT-0199' $(TOP_ECO_LOGS)/6_0_eco_route.log
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

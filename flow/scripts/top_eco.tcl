@@ -171,6 +171,30 @@ dict for {name cell} [eco_cells $block] {
     }
   }
 }
+# The router can stop on a pin of an untouched net that has no access point
+# beside the standing wires (DRT-1231, a trial on run top_route_6). The make
+# target then runs this session again with those pins in TOP_ECO_PINS, whose
+# nets are routed again as well.
+if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
+  set handle [open $::env(TOP_ECO_PINS)]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set name  [string range $pin 0 [expr {$slash - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 831 "top_eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    dict set touched [$net getName] $net
+  }
+  close $handle
+  utl::info FLW 832 "top_eco: nets of the pins in $::env(TOP_ECO_PINS) routed again"
+}
+
 dict for {name net} $touched {
   if {[$net isDoNotTouch]} {
     utl::error FLW 830 "top_eco: touched net $name is dont-touch"
