@@ -1,0 +1,127 @@
+=====================================================================
+Run record: top route 7 (first clean detailed route of the new top)
+=====================================================================
+
+The top ``yuma_msch`` with the spine-start limit at 60% and the ``clk_reg``
+gate's clock from its own feed, from run top_grt_8's placement through the
+tree, global route and repairs (run top_grt_10), then the detailed route,
+fill, extraction and GDS (run top_route_7), in a worktree of its own:
+
+* run top_grt_9, at commit 46f6343 (the gate's clock taken from the free
+  tree only), from run top_grt_8's ``3_place.odb``: the tree step left the
+  ``clk_reg`` registers 157.0 ps after the ``clk_core`` registers (no free
+  tree net within 40 um of the gate was early enough; the gate stands at
+  x 6.3, y 259.6 um, 85 um north of the clock port). Stopped in its global
+  route at 05:58 UTC, superseded by run top_grt_10.
+* run top_grt_10, at commit 9c48d84 (the gate's own feed from the port),
+  from the same placement: ``make -f flow/top.mk -o <abs 3_place.odb>
+  -o <abs msch_chan_slow.lib> top-grt TOP_CORES=4``, started 05:44 UTC.
+* run top_route_7: ``make -f flow/top.mk <every earlier target by -o>
+  top-final TOP_ROUTE_CORES=8 TOP_CORES=4``, started 06:21 UTC.
+
+Tree and global route (run top_grt_10)
+======================================
+
+.. list-table:: Run top_grt_10 (SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``clk_reg`` registers against the ``clk_core`` registers after the tree step
+     - 359.4 ps late on the tree's leaf, -32.4 ps after the feed and 11 delay buffers
+   * - Partition pins after the tree step (placement parasitics)
+     - 298.9 to 299.7 ps (run top_grt_8: 291.6 to 292.4 ps)
+   * - Hold buffers after the tree, func and shift at FF
+     - 2,975 and 561
+   * - Global route
+     - 9 extra iterations, no overflow, 1,999,382 um
+   * - Top registers after the trim, from the partitions' mean
+     - -43.7 to 59.7 ps, 205 over 30 ps (a group behind the east spine gate's
+       clone 42 ps late at SS and 1 ps early at FF, which the trim cannot
+       move at both corners)
+   * - Slew and capacitance repair at global route
+     - 456 buffers on 294 nets, 2 slew violations left
+   * - Setup at global route before and after repair
+     - -176.7 / +0.54 ps
+   * - Hold buffers at global route (func at FF, shift at FF, shift at SS)
+     - 612, 2, 0
+
+The feed buffer hangs on the clock port's net beside the trunk's root, and
+the partition pins came 7.3 ps later than in run top_grt_8 at the tree step;
+the feed would be better driven from the register tree's root net.
+
+Detailed route (run top_route_7)
+================================
+
+.. list-table:: Detailed-route violations by pass, run top_route_7 (8 threads)
+   :header-rows: 1
+
+   * - Passes
+     - Violations after each pass
+   * - 0 to 5
+     - 25,383; 5,150; 3,397; 622; 471; 402
+   * - 6 to 11
+     - 342; 236; 210; 148; 41; 8
+   * - 12 to 16
+     - 4; 4; 4; 4; 1
+   * - 17 to 36
+     - 1 in each, then 0 after pass 36
+
+The route took 43.1 min on 8 threads (peak 16.7 GB), with 1,870,247 um of
+wire and no violation left. The layout picture is
+``runs/images/yuma_msch_route_7.png``.
+
+Timing and clocks on the flow's extraction
+==========================================
+
+``top_timing.tcl`` and ``top_clocks.tcl`` by hand on ``base/6_final.odb``
+with ``6_final.spef`` (one corner a session):
+
+* Setup, func at SS: -46.0 ps, 50 endpoints failing, -566.6 ps in all. The
+  worst path runs from ``u_spine_dn.west_valid`` through the down-bus decode
+  to ``u_chan0/dn_data[224]``; its last two cells are an AND3x1 driving
+  22.0 fF at 346.6 ps of slew and an AO21x2 at 155.6 ps. Others end at
+  ``u_chan0``, ``u_chan1`` and ``u_chan5`` down-bus inputs, at
+  ``u_ckpt.restore_counts[1..2]`` (-34.1 ps) and at ``u_chan7/cfg_t_pulse``.
+* Clocks at SS: partition pins 248.2 to 255.7 ps (7.5 ps apart), top
+  ``clk_core`` registers 428.0 to 523.2 ps, SRAM clock pins 436.6 to
+  469.0 ps, ``clk_reg`` registers 375.8 to 377.7 ps; skew through the
+  hierarchy 147.4 ps at SS and 142.6 ps at FF (budget 95 ps, limit 100 ps).
+  The partition pins came 43 to 47 ps earlier on the routed extraction
+  than at the tree step (298.9 to 299.7 ps on placement parasitics), while
+  the top's register tree did not shorten, so the balance set at the tree
+  step and trimmed on the global routes no longer holds on the routed top.
+  The global-route clock report of this run was not made.
+
+ECO and sign-off
+================
+
+The top ECO (``make -f flow/top.mk top-eco``, commit 90765bc) started at
+07:13 UTC. Its repair sessions:
+
+.. list-table:: Top ECO repair sessions on run top_route_7
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Repairs
+     - After
+   * - slow_func (SS)
+     - setup -46.00 ps
+     - 369 buffers on 428 nets for slew; setup 10 buffers
+     - setup -18.17 ps
+   * - slow_shift (SS)
+     - hold +13.46 ps
+     - none
+     - hold +5.33 ps
+   * - fast_func (FF)
+     - hold -21.91 ps, 523 endpoints
+     - 821 hold buffers
+     - hold +5.02 ps
+   * - fast_shift (FF)
+     - hold +3.90 ps
+     - 9 hold buffers
+     - hold +5.00 ps
+
+Its route session (touched nets only) reached 17,860 and 3,092 violations
+after passes 0 and 1.
