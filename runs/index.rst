@@ -360,6 +360,46 @@ before the clock tree.
      - 0 (9 extra iterations)
      - n/a
      - not recorded
+   * - top_grt_9
+     - yuma_msch
+     - 46f6343 on run top_grt_8's placement
+     - tree; stopped in global route (clk_reg registers 157.0 ps late)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run to the end
+     - n/a
+     - not recorded
+   * - top_grt_10
+     - yuma_msch
+     - 9c48d84 on run top_grt_8's placement
+     - global route and repairs
+     - +0.54 (global route)
+     - not recorded
+     - +5.0 (FF)
+     - 0 (9 extra iterations)
+     - n/a
+     - not recorded
+   * - top_route_6
+     - yuma_msch
+     - 5adc2d1 on run top_grt_8
+     - detailed route, fill, GDS (clk_reg gate fault; no sign-off)
+     - -83.0 (flow extraction, before the ECO)
+     - not recorded
+     - -26.5 (FF, before the ECO)
+     - 0
+     - 1 router violation (spacing at u_wbuf4's edge)
+     - not recorded
+   * - top_route_7
+     - yuma_msch
+     - 9c48d84 on run top_grt_10
+     - detailed route, fill, GDS; ECO started
+     - -46.0 (flow extraction, before the ECO)
+     - -566.6
+     - -21.9 (FF, before the ECO)
+     - 0
+     - 0 router violations
+     - not recorded
    * - top_eco_2
      - yuma_msch
      - 66897d6 on run top_route_2 (trial)
