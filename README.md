@@ -11,7 +11,7 @@ egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
 ![Routed partition, run chan_eco_3](runs/images/msch_chan_eco_3.png)
 
-![Top at global route, run top_grt_5 (its last routed layout is run top_route_2)](runs/images/yuma_msch_grt_5.png)
+![Routed top, run top_route_7 (before its ECO; the last signed-off top layout is run top_route_2)](runs/images/yuma_msch_route_7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
@@ -28,17 +28,22 @@ setup at SS and 95.8 ps of skew through the hierarchy (budget 95 ps, limit
 bit 0 of the `clk_reg` counter became a scan flop; the scan swap now keeps it
 plain and checks every divider gate's enable (commit 77634e6), so databases
 built before that commit keep the fault.
-No top on the new clock structure has finished detailed routing or run
-sign-off: its detailed routes (runs top_route_3 to top_route_5) stall in a
-100 by 100 um window of host logic at the spine's start, where 922 of 929
-violations lay after 15 passes (runs/top_route_5.rst). Cell padding over
-the whole top made it route easily (a probe reached 54 violations after
-3 passes, against 7,461) but spread the top's registers beyond the tree's
-window (runs/top_grt_6.rst, not adopted). The
-last top sign-off is run top_route_2's. A rebuild of the partition from a clean clone
-gave the routed database of run chan_clock_1 again, identical in netlist,
-DEF and extraction (runs/rebuild_3.rst), once the hold repair
-was put back into the chain that `make signoff` runs.
+The top on the new clock structure now routes without violations (run
+top_route_7: 0 after 37 passes, 43 min on 8 threads): global placement fills
+at most 60% of the sites of the spine's first segment, where the detailed
+routes of runs top_route_4 and top_route_5 had stalled (runs/top_grt_7.rst,
+runs/top_route_7.rst). On its own extraction that top misses setup by
+46.0 ps at SS (50 endpoints, down-bus inputs of the partitions) and hold by
+21.9 ps at FF before its ECO, and its skew through the hierarchy is 147.4 ps
+at SS (limit 100 ps): the routed trunk came about 45 ps faster than the
+estimate that the tree's balance was set on. Run top_grt_8's tree step had
+hung the `clk_reg` divider gate behind the host egress clock gate; the tree
+step and `make check-divider-structure` now fail on any divider gate not
+clocked from `clk_core` through buffers alone. The
+last top sign-off is run top_route_2's. A rebuild of the partition from a clean clone,
+ECO included, gave the signed-off partition of run chan_eco_3 again,
+identical in netlist, DEF, extraction and views (runs/rebuild_3.rst), once
+the hold repair was put back into the chain that `make signoff` runs.
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -57,9 +62,11 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.5 ps in the partition (FF) and 86.5 ps through the hierarchy (SS); estimate on the top's global route with placement parasitics | `make check-crossing-skew doc-tables`, top_grt_5 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
-| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 275.9 to 277.9 ps at SS (global route) | top_grt_5, fd9371e |
-| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.8 ps at SS, 96.4 ps at FF on the global routes (partition views); 114.3 ps and 108.3 ps in the flat check on placement parasitics | top_grt_5, fd9371e; `make check-clocks` on top_grt_5 with chan_eco_3 |
-| Top setup at global route | no negative slack | -19.6 ps at SS (6 endpoints) | top_grt_5, fd9371e |
+| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 248.2 to 255.7 ps at SS on the routed top (298.9 to 299.7 ps at the tree step) | top_route_7, 9c48d84 |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 147.4 ps at SS, 142.6 ps at FF on the routed top's flow extraction (partition views); 95.8 ps and 96.4 ps at global route in run top_grt_5 | top_route_7, 9c48d84 (`top_clocks.tcl` by hand); top_grt_5 |
+| Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
+| Top detailed route | no violation | 0 after 37 passes (43 min, 8 threads) | top_route_7, 9c48d84 |
+| Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -46.0 ps at SS (50 endpoints), hold -21.9 ps at FF (523 endpoints) | top_route_7, 9c48d84 |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
@@ -67,7 +74,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
 | clk_core insertion through both levels | 595 ps | 739 ps at SS (extracted top, partition views); about 463 ps at global route (latest pin 277.9 ps plus the partition views' mean 184.9 ps, an estimate) | top_route_2, 96ee7c7; top_grt_5 |
-| Top global route | no overflow | no overflow | top_grt_5, fd9371e |
+| Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
 | Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_3's top netlists (tree, global route) 42 of 42 each; with run top_grt_5's top netlist and chan_eco_3 39 of 42 (fails at scan exit); routed top not run | `make sim-dividers`, 1e34ac6 and 04aa7a3 |
@@ -103,11 +110,23 @@ signoff/pending; no top sign-off has run on the new clock structure):
   42 of 42. Fixed in the flow at commit 77634e6 (plan section "Crossing skew
   and divider phase"); runs top_grt_5 and top_route_5 were built before it
   and keep the scan flop.
-- Top setup at global route: -19.6 ps at SS in run top_grt_5 (-87.9 ps in
-  run top_grt_4), on 6 endpoints. Hold buffers fell from 6,198 to 3,603.
-- Top detailed route: run top_route_3 (run top_grt_4's database) and the
-  route of run top_grt_5's database converge slowly (runs/top_route_3.rst);
-  neither reached sign-off in this record.
+- Top setup and hold on the routed top: -46.0 ps at SS and -21.9 ps at FF
+  on run top_route_7's own extraction, against +0.54 ps and +5.0 ps at its
+  global route; the global route's parasitics understate the routed ones on
+  the down-bus nets (an AND3x1 drives 22 fF at 346.6 ps of slew into
+  `u_chan0/dn_data[224]`). The ECO's setup session leaves -18.2 ps at SS.
+  Its hold session needed 821 buffers, which the touched-net route then has
+  to place among the standing wires (17,860 violations after its first
+  pass).
+- Top clocks on the routed top: skew through the hierarchy 147.4 ps at SS
+  (run top_route_7), since the trunk to the partition pins came about 45 ps
+  faster on the routes than on the estimates that the tree's balance and
+  trim were set on; the `clk_reg` registers sit 97 ps before the top's
+  `clk_core` mean. The `clk_reg` gate's own feed hangs on the clock port's
+  net and moved the partition pins 7.3 ps later at the tree step.
+- Top detailed route with the spine-start limit: converged in runs
+  top_route_6 (1 spacing violation at an SRAM edge left) and top_route_7
+  (0); the top ECO now routes the nets of that report again.
 - Top electrical and port skew: the misses of run top_route_2 stand until a
   routed top on the new structure is signed off.
 - Utilization at placement entry: the partition reads 59.1% against 58%
