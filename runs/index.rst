@@ -400,6 +400,16 @@ before the clock tree.
      - 0
      - 0 router violations
      - not recorded
+   * - top_grt_11
+     - yuma_msch
+     - e3701f0 on run top_grt_10 (repair margins 25%, 50 ps, 30 ps)
+     - repairs at global route; stopped in hold repair (11,684 buffers)
+     - +8.3 (global route)
+     - not recorded
+     - -12.9 (FF, stopped)
+     - 0
+     - n/a
+     - not recorded
    * - top_eco_2
      - yuma_msch
      - 66897d6 on run top_route_2 (trial)

@@ -125,3 +125,24 @@ The top ECO (``make -f flow/top.mk top-eco``, commit 90765bc) started at
 
 Its route session (touched nets only) reached 17,860 and 3,092 violations
 after passes 0 and 1.
+
+Trial of larger repair margins at global route (run top_grt_11)
+===============================================================
+
+To move the ECO's repairs into the flow before routing, run top_grt_10's
+trimmed global route (``grt_unrepaired.odb``) was repaired again at 07:51
+UTC with larger margins, in a worktree of its own at commit e3701f0:
+``TOP_DESIGN_MARGIN_GRT=25`` (percent), ``TOP_SETUP_MARGIN_GRT=50`` and
+``TOP_HOLD_MARGIN_GRT=30`` (ps), against 10, 0 and 5:
+
+* slew and capacitance: 1,153 buffers on 767 nets (456 on 294 at 10%), 2
+  slew violations left;
+* setup at SS: 80 buffers, +8.26 ps reached against the 50 ps target;
+* hold at FF, func: 10,664 endpoints under the 30 ps margin; after 11,684
+  buffers and 9,900 iterations the worst was still -12.85 ps at
+  ``u_spine_up.merge_chan[8]/SI``, so the run was stopped at 08:22 UTC.
+
+A margin for every endpoint does not serve: the routed top's hold misses
+(523 endpoints at -21.9 ps) are a few percent of the endpoints that a 30 ps
+margin takes in. Which endpoints lose hold from the global route to the
+routed extraction, and why, is the next question.
