@@ -393,7 +393,7 @@ before the clock tree.
    * - top_route_7
      - yuma_msch
      - 9c48d84 on run top_grt_10
-     - detailed route, fill, GDS; ECO started
+     - detailed route, fill, GDS; ECO route stopped at 2 violations (hung in pass 47)
      - -46.0 (flow extraction, before the ECO)
      - -566.6
      - -21.9 (FF, before the ECO)

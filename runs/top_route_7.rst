@@ -123,8 +123,40 @@ The top ECO (``make -f flow/top.mk top-eco``, commit 90765bc) started at
      - 9 hold buffers
      - hold +5.00 ps
 
-Its route session (touched nets only) reached 17,860 and 3,092 violations
-after passes 0 and 1.
+Its route session (5,092 cells added, changed or moved, 5,850 nets routed
+again among the standing wires, 8 threads) went by pass:
+
+.. list-table:: Top ECO route session on run top_route_7, violations by pass
+   :header-rows: 1
+
+   * - Passes
+     - Violations after each pass
+   * - 0 to 7
+     - 17,860; 3,092; 2,069; 1,496; 1,373; 1,328; 1,223; 1,121
+   * - 8 to 15
+     - 1,008; 749; 432; 205; 61; 10; 3; 3
+   * - 16 to 46
+     - 2 in each (6 once)
+
+Pass 47 then made no progress for 30 min with about two threads busy (its
+log last moved at 08:18 UTC, at 40% of the pass), and the session was
+stopped at 08:48 UTC. No ECO database, final report or GDS came from it,
+and no sign-off ran. The session routes far more than the repairs placed
+(about 1,200 new cells moved about 3,900 others in legalization), and its
+two last violations were not read, since the router writes its report only
+at the end.
+
+Hold at FF on the routed extraction (before the ECO)
+====================================================
+
+``top_timing.tcl`` at FF in functional mode on ``base/6_final.odb`` with
+its extraction: 343 ``clk_core`` endpoints fail, -3,522.7 ps in all; the 20
+worst are all ``u_host_in.in_data[*]`` registers fed from the
+``host_in_data`` port (-21.9 to -17.4 ps), the class that held 3,011 of
+the top's hold buffers in runs/hold_classes_1.rst. Setup at SS fails on 50
+endpoints (above). Both classes are few and named, so their margins at
+global route, not a margin for every endpoint (run top_grt_11 below), are
+the next step.
 
 Trial of larger repair margins at global route (run top_grt_11)
 ===============================================================
