@@ -115,9 +115,10 @@ signoff/pending; no top sign-off has run on the new clock structure):
   global route; the global route's parasitics understate the routed ones on
   the down-bus nets (an AND3x1 drives 22 fF at 346.6 ps of slew into
   `u_chan0/dn_data[224]`). The ECO's setup session leaves -18.2 ps at SS.
-  Its hold session needed 821 buffers, which the touched-net route then has
-  to place among the standing wires (17,860 violations after its first
-  pass).
+  The hold misses at FF are the `host_in_data` port class into
+  `u_host_in` (the 20 worst, -21.9 to -17.4 ps); a 30 ps hold margin for
+  every endpoint at global route (run top_grt_11) took in 10,664 endpoints
+  and was stopped.
 - Top clocks on the routed top: skew through the hierarchy 147.4 ps at SS
   (run top_route_7), since the trunk to the partition pins came about 45 ps
   faster on the routes than on the estimates that the tree's balance and
@@ -153,12 +154,15 @@ signoff/pending; no top sign-off has run on the new clock structure):
   a clean clone (runs/rebuild_2.rst) gave the same synthesis, placement and
   tree, and found that `chan-final` skipped the partition's hold repair
   (about 3,070 buffers); mended in `flow/chan.mk`.
-- The top ECO (`make top-eco`) is now in the sign-off chain and routes only
-  the nets that its repairs touched (trial runs/top_eco_2.rst: 3,105 to 0
-  violations in 8 passes); it has not yet run on a top of the new clock
-  structure. It keeps the incremental global route that left a net open in
-  the partition's ECO, and the route session checks that every net is
-  routed.
+- The top ECO (`make top-eco`) is in the sign-off chain and routes only
+  the nets that its repairs touched, the nets of the detailed route's last
+  violations, and, after a stop on DRT-1231, the nets of those pins. On run
+  top_route_7 its repairs placed about 1,200 cells (830 of them hold
+  buffers), legalization moved about 3,900 others, and its route of 5,850
+  nets went from 17,860 violations to 2 in 16 passes and then hung in pass
+  47; it was stopped, so no ECO database exists (runs/top_route_7.rst). It
+  keeps the incremental global route that left a net open in the
+  partition's ECO, and has no route check of its own like the partition's.
 
 ## RTL freeze
 
