@@ -28,7 +28,8 @@ the tiles at x 150 um, y 170 and 180 um, 887 and 734 at x 140 and 150 um,
 y 120 um, 690 and 232 at x 120 um, y 160 and 170 um (column 0's merge strip).
 Against run top_route_2, whose route converged, the strip x 138 to 160 um,
 y 110 to 200 um held 3,234 cells against 2,748 at global route, with 211
-checkpoint registers and about 500 more unnamed logic cells, and up to 27%
+cells named in the checkpoint store (none in run top_route_2) and about 500
+more unnamed logic cells, and up to 27%
 more pins in a tile.
 
 ``top_pre_global_place.tcl`` now puts a partial placement blockage over that
