@@ -2037,10 +2037,19 @@ repairs slew, setup and hold at both corners and in both modes, then routes
 in detail only the nets that the repairs touched, among the standing wires
 of all others. Routing the whole top again did not converge (run top_eco_1);
 the touched nets alone converged in 8 passes on a trial of 296 hold buffers
-(run top_eco_2). It is part of ``make signoff``, and its database is the
-top's final one. Its first session also makes plain any scan flop behind a
-divider gate's enable, for databases built before the scan swap kept the
-``clk_reg`` counter plain.
+(run top_eco_2). A cell that was added, resized or moved touches all its
+nets; a cell that only had a pin moved to another net touches that pin's old
+and new nets. The nets of the detailed route's last violations are routed
+again too, and a session that stops on a pin without an access point
+(DRT-1231) runs again with that pin's net, up to three times. On run
+top_route_7 (about 1,200 repair cells, 5,850 nets) the route reached 2
+violations in 16 passes and then hung, so the ECO's repairs are still too
+many to place among the standing wires; the routed misses are named classes
+(the ``host_in_data`` port registers for hold, the down-bus inputs for
+setup) whose repair belongs before routing. It is part of ``make signoff``,
+and its database is the top's final one. Its first session also makes plain
+any scan flop behind a divider gate's enable, for databases built before the
+scan swap kept the ``clk_reg`` counter plain.
 
 RTL freeze
 ----------
