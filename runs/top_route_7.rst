@@ -178,3 +178,16 @@ A margin for every endpoint does not serve: the routed top's hold misses
 (523 endpoints at -21.9 ps) are a few percent of the endpoints that a 30 ps
 margin takes in. Which endpoints lose hold from the global route to the
 routed extraction, and why, is the next question.
+
+Checks on the routed top (before the ECO)
+=========================================
+
+* ``make -f flow/checks.mk check-divider-structure`` with run top_route_7's
+  ``base/6_final.odb`` and run chan_eco_3's ECO database: the top's one
+  divider gate and the partition's two are fed by plain flops and clocked
+  from ``clk_core`` through buffers and inverters (FLW-0720, FLW-0826).
+* ``make -f flow/sim.mk sim-dividers SIM_DESIGNS=netlist SIM_SEEDS=1,2,3``
+  with run top_route_7's ``base/6_final.v`` and run chan_eco_3's
+  ``eco/6_final.v``: 42 of 42 passed in 453 s, scan exit included (run
+  top_grt_5's netlist failed 3 of them at scan exit). This is the routed
+  netlist before the ECO, not a final one.

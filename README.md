@@ -77,7 +77,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
 | Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
-| Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_3's top netlists (tree, global route) 42 of 42 each; with run top_grt_5's top netlist and chan_eco_3 39 of 42 (fails at scan exit); routed top not run | `make sim-dividers`, 1e34ac6 and 04aa7a3 |
+| Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_7's routed top netlist (before its ECO) and chan_eco_3 42 of 42; with run top_grt_5's top netlist 39 of 42 (fails at scan exit, fixed since) | `make sim-dividers`, 1e34ac6; top_route_7 with chan_eco_3 (runs/top_route_7.rst) |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
