@@ -21,13 +21,10 @@ The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks) on its
 new clock structure: gated dividers at the clock pin, a register window of
 205.3 to 232.5 ps at SS, and an ECO on the routed database
 (runs/chan_eco_3.rst). The top's H-tree trunk meets its rows at global
-route. With its own register tree on SLVT cells and trimmed on its global
-routes (runs/top_grt_5.rst), the top reaches global route with -19.6 ps of
-setup at SS and 95.8 ps of skew through the hierarchy (budget 95 ps, limit
-100 ps). Its netlist fails the divider-phase simulation at scan exit because
-bit 0 of the `clk_reg` counter became a scan flop; the scan swap now keeps it
-plain and checks every divider gate's enable (commit 77634e6), so databases
-built before that commit keep the fault.
+route, where run top_grt_5 read 95.8 ps of skew through the hierarchy
+(budget 95 ps, limit 100 ps); that run's netlist failed the divider-phase
+simulation at scan exit, since bit 0 of the `clk_reg` counter became a scan
+flop, which the scan swap now prevents and checks (commit 77634e6).
 The top on the new clock structure now routes without violations (run
 top_route_7: 0 after 37 passes, 43 min on 8 threads): global placement fills
 at most 60% of the sites of the spine's first segment, where the detailed
@@ -39,8 +36,10 @@ at SS (limit 100 ps): the routed trunk came about 45 ps faster than the
 estimate that the tree's balance was set on. Run top_grt_8's tree step had
 hung the `clk_reg` divider gate behind the host egress clock gate; the tree
 step and `make check-divider-structure` now fail on any divider gate not
-clocked from `clk_core` through buffers alone. The
-last top sign-off is run top_route_2's. A rebuild of the partition from a clean clone,
+clocked from `clk_core` through buffers alone. Its routed netlist passes
+the divider-phase simulation (42 of 42 with run chan_eco_3). Its ECO's
+route hung at 2 violations, so no ECO database and no top sign-off exist on
+the new structure; the last top sign-off is run top_route_2's. A rebuild of the partition from a clean clone,
 ECO included, gave the signed-off partition of run chan_eco_3 again,
 identical in netlist, DEF, extraction and views (runs/rebuild_3.rst), once
 the hold repair was put back into the chain that `make signoff` runs.
