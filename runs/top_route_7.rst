@@ -191,3 +191,7 @@ Checks on the routed top (before the ECO)
   ``eco/6_final.v``: 42 of 42 passed in 453 s, scan exit included (run
   top_grt_5's netlist failed 3 of them at scan exit). This is the routed
   netlist before the ECO, not a final one.
+* ``make -f flow/sim.mk sim-scan SIM_SCAN_LEVELS=top`` on the same top
+  netlist: 73 chains flushed, 148 items passed in 234 s.
+* ``make -f flow/sim.mk sim-reset SIM_DESIGNS=netlist`` on the same pair:
+  four-state reset, 22 items passed in 129 s.
