@@ -195,3 +195,29 @@ Checks on the routed top (before the ECO)
   netlist: 73 chains flushed, 148 items passed in 234 s.
 * ``make -f flow/sim.mk sim-reset SIM_DESIGNS=netlist`` on the same pair:
   four-state reset, 22 items passed in 129 s.
+* ``make -k -j4 -f flow/checks.mk check-flat-timing check-clocks
+  check-crossing-skew`` (then ``doc-tables``) with run top_route_7's
+  ``base/6_final.v`` and flow extraction ``6_final.spef`` (one file for
+  both corners) and run chan_eco_3's sign-off netlist and SS and FF
+  extractions, flat in sta, one session a mode and corner (about 5 min):
+
+  * clocks: pass. ``clk_core`` 523.2 ps through both levels at SS
+    (limit 595 ps), ``clk_media`` 455.3 ps and ``clk_ca`` 446.3 ps (limit
+    714 ps); ``clk_core`` skew through the hierarchy 97.8 ps at SS and
+    97.5 ps at FF (limit 100 ps, budget 95 ps); skew inside each partition
+    27.2 ps at SS and 23.3 ps at FF (limit 80 ps).
+  * crossing skew: pass for all eight partitions. Worst in a partition
+    20.3 ps at SS and 25.5 ps at FF (limit 80 ps), through the hierarchy
+    49.4 ps at SS and 30.9 ps at FF (limit 100 ps); tables in
+    doc/tables/crossing_skew.rst and doc/tables/forwarded_clocks.rst.
+  * flat timing: 5 failures. func at SS setup -129.7 ps at
+    ``u_chan3/pulse_limit[0]`` (-23,493.8 ps in all), hold -10.2 ps; func
+    at FF hold -17.2 ps at ``cfg_resume_wait[10]`` (-519.6 ps in all);
+    shift hold -6.0 ps at SS and -11.4 ps at FF (at ``u_wbuf0``'s
+    ``wd_in[224]``).
+
+  The 147.4 ps of ``top_clocks.tcl`` above counts the 57 ``clk_reg``
+  registers (375.8 ps) among the top's sinks; the flat check counts
+  ``clk_core`` registers alone for the skew through the hierarchy. These
+  are figures of the routed top before its ECO, on the flow's extraction,
+  not of a final layout.

@@ -1,12 +1,10 @@
 .. crossing_skew.rst is written by make doc-tables
 .. (scripts/checks/check_crossing_skew.py) from the flat timing figures of the
-.. top of run top_grt_5 at global route (5_1_grt.odb, placement parasitics, an
-.. estimate) and the partitions of run chan_eco_3. Parasitics: SS top
-.. yuma_msch.spef, partition SS.spef; FF top yuma_msch.spef, partition FF.spef.
+.. top of run top_route_7 and the partitions of run chan_eco_3. Parasitics: SS
+.. top 6_final.spef, partition SS.spef; FF top 6_final.spef, partition FF.spef.
 
-The crossing skew at SS in functional mode, with the top of run top_grt_5 at
-global route (5_1_grt.odb, placement parasitics, an estimate) and the
-partitions of run chan_eco_3, is given in the following table as capture
+The crossing skew at SS in functional mode, with the top of run top_route_7 and
+the partitions of run chan_eco_3, is given in the following table as capture
 latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at SS (ps)
@@ -21,104 +19,103 @@ latency minus launch latency of the worst register pair.
      - Register pair
    * - ``u_chan0``
      - ``clk_core``, ``clk_media``
-     - -19.2
+     - -20.1
      - ``u_chan0/half_data[109]`` to ``u_chan0/up_data[109]``
-     - 25.9
-     - ``chan_rst_n[0]`` to ``u_chan0/half_index``
+     - -24.8
+     - ``chan_rst_n[0]`` to ``u_chan0/phy_wdata[37]``
    * - ``u_chan0``
      - ``clk_core``, ``clk_ca``
-     - -10.0
+     - -9.5
      - ``u_chan0/cmd_next[8]`` to ``u_chan0/phy_cmd[8]``
-     - 16.9
-     - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[4]``
+     - -26.5
+     - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[8]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_media``
-     - -19.3
+     - -20.2
      - ``u_chan1/half_data[109]`` to ``u_chan1/up_data[109]``
-     - 78.0
-     - ``chan_rst_n[1]`` to ``u_chan1/half_index``
+     - -22.3
+     - ``chan_rst_n[1]`` to ``u_chan1/phy_wdata[37]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -9.4
      - ``u_chan1/cmd_next[8]`` to ``u_chan1/phy_cmd[8]``
-     - 68.9
-     - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[4]``
+     - -24.1
+     - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[8]``
    * - ``u_chan2``
      - ``clk_core``, ``clk_media``
-     - -19.3
+     - -20.3
      - ``u_chan2/half_data[109]`` to ``u_chan2/up_data[109]``
-     - 70.9
+     - 10.0
      - ``chan_rst_n[2]`` to ``u_chan2/half_index``
    * - ``u_chan2``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -9.4
      - ``u_chan2/cmd_next[8]`` to ``u_chan2/phy_cmd[8]``
-     - 61.8
+     - 1.0
      - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[4]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_media``
      - -19.3
      - ``u_chan3/half_data[109]`` to ``u_chan3/up_data[109]``
-     - 48.7
-     - ``chan_rst_n[3]`` to ``u_chan3/half_index``
+     - -47.6
+     - ``chan_rst_n[3]`` to ``u_chan3/phy_wdata[37]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_ca``
      - -9.9
      - ``u_chan3/cmd_next[8]`` to ``u_chan3/phy_cmd[8]``
-     - 39.7
-     - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[4]``
+     - -49.4
+     - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[8]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_media``
-     - -19.2
+     - -20.1
      - ``u_chan4/half_data[109]`` to ``u_chan4/up_data[109]``
-     - 38.8
-     - ``chan_rst_n[4]`` to ``u_chan4/half_index``
+     - -40.7
+     - ``chan_rst_n[4]`` to ``u_chan4/phy_wdata[37]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_ca``
-     - -10.0
+     - -9.5
      - ``u_chan4/cmd_next[8]`` to ``u_chan4/phy_cmd[8]``
-     - 29.8
-     - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[4]``
+     - -42.5
+     - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[8]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_media``
-     - -19.3
+     - -20.2
      - ``u_chan5/half_data[109]`` to ``u_chan5/up_data[109]``
-     - 73.5
-     - ``chan_rst_n[5]`` to ``u_chan5/half_index``
+     - -8.3
+     - ``chan_rst_n[5]`` to ``u_chan5/phy_wdata[37]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -9.4
      - ``u_chan5/cmd_next[8]`` to ``u_chan5/phy_cmd[8]``
-     - 64.5
-     - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[4]``
+     - -10.1
+     - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[8]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_media``
-     - -19.3
+     - -20.3
      - ``u_chan6/half_data[109]`` to ``u_chan6/up_data[109]``
-     - 86.5
+     - 4.7
      - ``chan_rst_n[6]`` to ``u_chan6/half_index``
    * - ``u_chan6``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -9.4
      - ``u_chan6/cmd_next[8]`` to ``u_chan6/phy_cmd[8]``
-     - 77.5
-     - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[4]``
+     - -6.0
+     - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[8]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_media``
-     - -19.3
+     - -19.5
      - ``u_chan7/half_data[109]`` to ``u_chan7/up_data[109]``
-     - 57.6
-     - ``chan_rst_n[7]`` to ``u_chan7/half_index``
+     - -24.7
+     - ``chan_rst_n[7]`` to ``u_chan7/phy_wdata[37]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_ca``
-     - -9.9
+     - -9.8
      - ``u_chan7/cmd_next[8]`` to ``u_chan7/phy_cmd[8]``
-     - 48.6
-     - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[4]``
+     - -26.4
+     - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[8]``
 
-The crossing skew at FF in functional mode, with the top of run top_grt_5 at
-global route (5_1_grt.odb, placement parasitics, an estimate) and the
-partitions of run chan_eco_3, is given in the following table as capture
+The crossing skew at FF in functional mode, with the top of run top_route_7 and
+the partitions of run chan_eco_3, is given in the following table as capture
 latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at FF (ps)
@@ -133,97 +130,97 @@ latency minus launch latency of the worst register pair.
      - Register pair
    * - ``u_chan0``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.1
      - ``u_chan0/u_phy_rd.beat_valid`` to ``u_chan0/u_out.g_entry[4].data[31]``
-     - 43.9
-     - ``chan_rst_n[0]`` to ``u_chan0/half_index``
+     - -6.5
+     - ``chan_rst_n[0]`` to ``u_chan0/phy_wdata[37]``
    * - ``u_chan0``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan0/cmd_next[8]`` to ``u_chan0/phy_cmd[8]``
-     - 39.1
-     - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[4]``
+     - -4.5
+     - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[8]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.0
      - ``u_chan1/u_phy_rd.beat_valid`` to ``u_chan1/u_out.g_entry[4].data[31]``
-     - 67.8
-     - ``chan_rst_n[1]`` to ``u_chan1/half_index``
+     - -6.0
+     - ``chan_rst_n[1]`` to ``u_chan1/phy_wdata[37]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan1/cmd_next[8]`` to ``u_chan1/phy_cmd[8]``
-     - 63.0
-     - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[4]``
+     - -3.9
+     - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[8]``
    * - ``u_chan2``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.0
      - ``u_chan2/u_phy_rd.beat_valid`` to ``u_chan2/u_out.g_entry[4].data[31]``
-     - 58.0
+     - 15.2
      - ``chan_rst_n[2]`` to ``u_chan2/half_index``
    * - ``u_chan2``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan2/cmd_next[8]`` to ``u_chan2/phy_cmd[8]``
-     - 53.2
+     - 10.4
      - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[4]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_media``
      - 25.5
      - ``u_chan3/u_phy_rd.beat_valid`` to ``u_chan3/u_out.g_entry[4].data[31]``
-     - 37.6
-     - ``chan_rst_n[3]`` to ``u_chan3/half_index``
+     - -30.9
+     - ``chan_rst_n[3]`` to ``u_chan3/phy_wdata[37]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan3/cmd_next[8]`` to ``u_chan3/phy_cmd[8]``
-     - 32.8
-     - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[4]``
+     - -28.9
+     - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[8]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.1
      - ``u_chan4/u_phy_rd.beat_valid`` to ``u_chan4/u_out.g_entry[4].data[31]``
-     - 45.7
-     - ``chan_rst_n[4]`` to ``u_chan4/half_index``
+     - -19.8
+     - ``chan_rst_n[4]`` to ``u_chan4/phy_wdata[37]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan4/cmd_next[8]`` to ``u_chan4/phy_cmd[8]``
-     - 40.9
-     - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[4]``
+     - -17.8
+     - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[8]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.0
      - ``u_chan5/u_phy_rd.beat_valid`` to ``u_chan5/u_out.g_entry[4].data[31]``
-     - 61.8
+     - 8.6
      - ``chan_rst_n[5]`` to ``u_chan5/half_index``
    * - ``u_chan5``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan5/cmd_next[8]`` to ``u_chan5/phy_cmd[8]``
-     - 57.0
+     - 3.8
      - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[4]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.0
      - ``u_chan6/u_phy_rd.beat_valid`` to ``u_chan6/u_out.g_entry[4].data[31]``
-     - 71.9
+     - 12.5
      - ``chan_rst_n[6]`` to ``u_chan6/half_index``
    * - ``u_chan6``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan6/cmd_next[8]`` to ``u_chan6/phy_cmd[8]``
-     - 67.2
+     - 7.7
      - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[4]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_media``
-     - 25.5
+     - 25.3
      - ``u_chan7/u_phy_rd.beat_valid`` to ``u_chan7/u_out.g_entry[4].data[31]``
-     - 44.8
-     - ``chan_rst_n[7]`` to ``u_chan7/half_index``
+     - -14.6
+     - ``chan_rst_n[7]`` to ``u_chan7/phy_wdata[37]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan7/cmd_next[8]`` to ``u_chan7/phy_cmd[8]``
-     - 40.0
-     - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[4]``
+     - -12.5
+     - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[8]``

@@ -31,9 +31,9 @@ at most 60% of the sites of the spine's first segment, where the detailed
 routes of runs top_route_4 and top_route_5 had stalled (runs/top_grt_7.rst,
 runs/top_route_7.rst). On its own extraction that top misses setup by
 46.0 ps at SS (50 endpoints, down-bus inputs of the partitions) and hold by
-21.9 ps at FF before its ECO, and its skew through the hierarchy is 147.4 ps
-at SS (limit 100 ps): the routed trunk came about 45 ps faster than the
-estimate that the tree's balance was set on. Run top_grt_8's tree step had
+21.9 ps at FF before its ECO, and in the flat check its `clk_core` insertion
+is 523.2 ps at SS (limit 595 ps) and its skew through the hierarchy 97.8 ps
+(limit 100 ps, budget 95 ps); crossing skew passes in all eight partitions. Run top_grt_8's tree step had
 hung the `clk_reg` divider gate behind the host egress clock gate; the tree
 step and `make check-divider-structure` now fail on any divider gate not
 clocked from `clk_core` through buffers alone. Its routed netlist passes
@@ -59,10 +59,10 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
-| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.5 ps in the partition (FF) and 86.5 ps through the hierarchy (SS); estimate on the top's global route with placement parasitics | `make check-crossing-skew doc-tables`, top_grt_5 with chan_eco_3 (doc/tables/crossing_skew.rst) |
+| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.5 ps in the partition (FF) and 49.4 ps through the hierarchy (SS); routed top before its ECO, flow extraction | `make check-crossing-skew doc-tables`, top_route_7 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 248.2 to 255.7 ps at SS on the routed top (298.9 to 299.7 ps at the tree step) | top_route_7, 9c48d84 |
-| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 147.4 ps at SS, 142.6 ps at FF on the routed top's flow extraction (partition views); 95.8 ps and 96.4 ps at global route in run top_grt_5 | top_route_7, 9c48d84 (`top_clocks.tcl` by hand); top_grt_5 |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 97.8 ps at SS, 97.5 ps at FF in the flat check of the routed top before its ECO (flow extraction for the top) | `make check-clocks`, top_route_7 with chan_eco_3 |
 | Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
 | Top detailed route | no violation | 0 after 37 passes (43 min, 8 threads) | top_route_7, 9c48d84 |
 | Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -46.0 ps at SS (50 endpoints), hold -21.9 ps at FF (523 endpoints) | top_route_7, 9c48d84 |
@@ -72,7 +72,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
-| clk_core insertion through both levels | 595 ps | 739 ps at SS (extracted top, partition views); about 463 ps at global route (latest pin 277.9 ps plus the partition views' mean 184.9 ps, an estimate) | top_route_2, 96ee7c7; top_grt_5 |
+| clk_core insertion through both levels | 595 ps | 523.2 ps at SS in the flat check of the routed top before its ECO; 781.9 ps in run top_route_2 | `make check-clocks`, top_route_7 with chan_eco_3 |
 | Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
 | Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
@@ -119,12 +119,16 @@ signoff/pending; no top sign-off has run on the new clock structure):
   `u_host_in` (the 20 worst, -21.9 to -17.4 ps); a 30 ps hold margin for
   every endpoint at global route (run top_grt_11) took in 10,664 endpoints
   and was stopped.
-- Top clocks on the routed top: skew through the hierarchy 147.4 ps at SS
-  (run top_route_7), since the trunk to the partition pins came about 45 ps
-  faster on the routes than on the estimates that the tree's balance and
-  trim were set on; the `clk_reg` registers sit 97 ps before the top's
-  `clk_core` mean. The `clk_reg` gate's own feed hangs on the clock port's
-  net and moved the partition pins 7.3 ps later at the tree step.
+- Top clocks on the routed top (run top_route_7, before its ECO): the flat
+  check passes (skew through the hierarchy 97.8 ps against the 100 ps limit,
+  over the 95 ps budget), but the trunk to the partition pins came about
+  45 ps faster on the routes than on the estimates that the tree's balance
+  and trim were set on, and the `clk_reg` registers sit 97 ps before the
+  top's `clk_core` mean. The `clk_reg` gate's own feed hangs on the clock
+  port's net and moved the partition pins 7.3 ps later at the tree step.
+- Flat timing of the routed top before its ECO: setup -129.7 ps at SS at
+  `u_chan3/pulse_limit[0]` (a configuration path from the top into the
+  partition), hold -17.2 ps at FF; not yet read path by path.
 - Top detailed route with the spine-start limit: converged in runs
   top_route_6 (1 spacing violation at an SRAM edge left) and top_route_7
   (0); the top ECO now routes the nets of that report again.
