@@ -1866,24 +1866,17 @@ runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 .. include:: tables/crossing_skew.rst
 
 Every partition meets both limits at both corners in these figures. The worst
-pair in a partition is 19.3 ps at SS and 25.5 ps at FF, both between
-``clk_media`` read registers and ``clk_core`` registers. Through the hierarchy
-the worst is 86.5 ps at SS and 71.9 ps at FF (both ``u_chan6``). These pairs
-start at ``chan_rst_n`` registers of the top's own register tree. The figures
-come from run top_grt_5's global-route database read with placement
-parasitics, since no routed top exists on the new clock structure, so they are
-estimates. That run trimmed its register tree on the global routes, and the
-placement estimate leaves out the detours that the trim makes up for: read
-this way the top's ``clk_core`` registers spread from 407.1 to 506.0 ps at SS
-(280.0 to 345.5 ps at FF), earlier than on the global routes, and the flat
-check reads 114.3 ps (SS) and 108.3 ps (FF) of skew through the hierarchy,
-against 95.8 ps and 96.4 ps on the global routes (run top_grt_5). The
-partition's netlist and parasitics are sign-off's extraction of the signed-off
-partition of run chan_eco_3, which the flat check uses in place of the views
-that the top was built with. The same flat sessions failed on setup (-75.6 ps
-at SS) and hold (-19.1 ps at SS, -33.2 ps at FF), and on hold from
-``clk_core`` into ``clk_media`` in ``u_chan1`` (-8.9 ps) and ``u_chan6``
-(-5.0 ps) at FF.
+pair in a partition is 20.3 ps at SS and 25.5 ps at FF, and through the
+hierarchy 49.4 ps at SS and 30.9 ps at FF. The figures come from run
+top_route_7's routed top before its ECO, with the flow's own extraction (one
+file for both corners), and the signed-off partition of run chan_eco_3 with
+sign-off's extraction at SS and FF, so they are figures of a routed but not
+final top. In the same flat sessions the ``clk_core`` skew through the
+hierarchy is 97.8 ps at SS and 97.5 ps at FF, and the sessions failed on
+setup (-129.7 ps at SS, at ``u_chan3/pulse_limit[0]``) and hold (-10.2 ps
+at SS, -17.2 ps at FF in functional mode; -6.0 ps and -11.4 ps in shift
+mode). The figures of run top_grt_5's global route read with placement
+parasitics (86.5 ps through the hierarchy at SS) are replaced.
 
 The forwarded clocks are generated clocks on the output ports, so their
 phase at the pins is read from the same sessions. Each is compared with the
@@ -1892,11 +1885,13 @@ The PHY data is timed against these edges at the pins by sign-off.
 
 .. include:: tables/forwarded_clocks.rst
 
-The eight ``phy*_clk_media`` ports rise within 1.7 ps of each other and the
-eight ``phy*_clk_ca`` ports within 1.7 ps, at both corners. Each PHY clock
-reaches its port about 200 ps after its partition's mean ``clk_core`` register
-at SS and about 100 ps at FF, which is the toggle flop, its bypass mux and the
-path to the top's pin.
+The eight ``phy*_clk_media`` ports rise within 8.2 ps of each other and the
+eight ``phy*_clk_ca`` ports within 8.5 ps at SS (9.0 and 9.1 ps at FF), in
+run top_route_7. Each PHY clock reaches its port about 194 to 200 ps after its
+partition's mean ``clk_core`` register at SS and about 97 to 99 ps at FF,
+which is the toggle flop, its bypass mux and the path to the top's pin;
+``reg_clk`` rises 216.1 ps (SS) and 111.6 ps (FF) after the top's mean
+``clk_core`` register.
 
 The divider-phase simulation (``make sim-dividers``) runs ``yuma_msch`` with
 random initial state in Verilator on the RTL and on the final netlists of both
