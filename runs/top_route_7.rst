@@ -216,6 +216,13 @@ Checks on the routed top (before the ECO)
     shift hold -6.0 ps at SS and -11.4 ps at FF (at ``u_wbuf0``'s
     ``wd_in[224]``).
 
+  The worst setup path runs from ``u_regs.pulse_limit[2]`` at the west end
+  through four repair buffers (BUFx6f, BUFx2, BUFx5, BUFx5) to the input
+  of ``u_chan3`` at the east; the last top net carries 62.8 fF and its wire
+  and the partition's input hold buffer take 481.4 ps. It is the class of
+  long top nets with weak drivers that the plan's repair at placement was
+  meant to cover.
+
   The 147.4 ps of ``top_clocks.tcl`` above counts the 57 ``clk_reg``
   registers (375.8 ps) among the top's sinks; the flat check counts
   ``clk_core`` registers alone for the skew through the hierarchy. These
