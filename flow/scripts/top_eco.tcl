@@ -161,7 +161,11 @@ dict for {name cell} [eco_cells $block] {
   set new_pins [lindex $cell 3]
   foreach {pin net_name} $new_pins {
     if {[dict exists $old_pins $pin] && [dict get $old_pins $pin] eq $net_name} continue
-    dict set touched $net_name [$block findNet $net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 833 "top_eco: net $net_name on $name/$pin not found"
+    }
+    dict set touched $net_name $net
   }
   foreach {pin net_name} $old_pins {
     if {[dict exists $new_pins $pin] && [dict get $new_pins $pin] eq $net_name} continue
