@@ -247,22 +247,10 @@ report_check_types -max_slew -violators
 # wires as well.
 set touched [changed_nets $block $before]
 if {[info exists ::env(CHAN_ECO_PINS)] && [file exists $::env(CHAN_ECO_PINS)]} {
-  set handle [open $::env(CHAN_ECO_PINS)]
-  foreach pin [split [string trim [read $handle]] "\n"] {
-    if {$pin eq ""} continue
-    set slash [string last / $pin]
-    set name  [string range $pin 0 [expr {$slash - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 781 "eco: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  source $::env(CHAN_ROOT)/flow/scripts/msch_util.tcl
+  foreach net [pin_file_nets $block $::env(CHAN_ECO_PINS) 781 eco] {
     dict set touched [$net getName] $net
   }
-  close $handle
 }
 dict for {name net} $touched {
   set wire [$net getWire]

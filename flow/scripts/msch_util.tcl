@@ -233,3 +233,38 @@ proc chain_flops {index} {
   }
   return $flops
 }
+
+# ------------------------------------------------------------------------------
+# ECO pin lists
+# ------------------------------------------------------------------------------
+
+# An instance or net by the name a router report gives, which may carry the
+# backslashes of escaped brackets that the database name lacks. Returns NULL
+# when neither form is found. kind: Inst or Net.
+proc find_reported {block kind name} {
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {\\ {}} $name]]
+  }
+  return $object
+}
+
+# The nets of the pins listed one per line (INSTANCE/PIN) in path, such as
+# the pins on which a detailed route stopped without an access point
+# (DRT-1231). An unknown instance stops the session with message id of the
+# caller.
+proc pin_file_nets {block path id who} {
+  set nets {}
+  set handle [open $path]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst  [find_reported $block Inst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW $id "$who: no instance for pin $pin"
+    }
+    lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  }
+  close $handle
+  return $nets
+}

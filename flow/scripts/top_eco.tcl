@@ -179,23 +179,11 @@ dict for {name cell} [eco_cells $block] {
 # beside the standing wires (DRT-1231, a trial on run top_route_6). The make
 # target then runs this session again with those pins in TOP_ECO_PINS, whose
 # nets are routed again as well.
+source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
 if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
-  set handle [open $::env(TOP_ECO_PINS)]
-  foreach pin [split [string trim [read $handle]] "\n"] {
-    if {$pin eq ""} continue
-    set slash [string last / $pin]
-    set name  [string range $pin 0 [expr {$slash - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 831 "top_eco: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  foreach net [pin_file_nets $block $::env(TOP_ECO_PINS) 831 top_eco] {
     dict set touched [$net getName] $net
   }
-  close $handle
   utl::info FLW 832 "top_eco: nets of the pins in $::env(TOP_ECO_PINS) routed again"
 }
 
@@ -222,10 +210,7 @@ while {[gets $report line] >= 0} {
   }
   if {![regexp {^\s*srcs:} $line]} continue
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
+    set net [find_reported $block Net $name]
     if {$net eq "NULL"} {
       utl::error FLW 828 "top_eco: net $name of the detailed-route report not found"
     }
