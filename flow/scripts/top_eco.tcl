@@ -83,6 +83,17 @@ if {$phase ne "route"} {
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators -format end
 
+  # Each placed cell's master before the repairs, so that legalization moves
+  # only the cells that the repairs add or resize. In run top_route_7's ECO
+  # trial about 1,200 new cells moved about 3,900 others, whose nets the route
+  # session then had to route again (5,850 nets, which did not converge).
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
   if {$phase eq "slow_func"} {
     # The placement estimate reads lower than the extraction on long nets,
     # hence the margins.
@@ -104,7 +115,18 @@ if {$phase ne "route"} {
   report_worst_slack -max
   report_worst_slack -min
 
+  set locked {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  utl::info FLW 834 "top_eco: [llength $locked] unchanged cells locked in legalization, [expr {[llength [$block getInsts]] - [llength $locked]}] others keep their status"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   write_db $::env(TOP_ECO_OUT)
   exit
