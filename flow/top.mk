@@ -207,42 +207,66 @@ TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_ROUTE_CORES  ?= 6
 TOP_ECO_WIRES        ?= touched
+# Rounds of the ECO, each on the last one's routed database and extraction.
+# The repair sessions work from the extraction of the database they start
+# from, and estimate only the nets that they make or change; a second round
+# repairs again on the first round's own extraction. The last round is the
+# flow variant eco, earlier ones eco_1, eco_2 and so on.
+TOP_ECO_ROUNDS       ?= 2
+
+# $(1): flow variant of the round, $(2): flow variant it starts from.
+define top_eco_round
+$(TOP_BUILD)/work/results/asap7/yuma_msch/$(1)/6_final.gds: $(TOP_BUILD)/work/results/asap7/yuma_msch/$(2)/6_final.gds
+	$$(call top_eco_recipe,$(1),$(2))
+endef
+
 # Pins on which the route session stopped without an access point (DRT-1231);
 # the session then runs again with their nets routed afresh, up to three times.
-TOP_ECO_PINS          = $(TOP_ECO_RESULTS)/6_0_eco_pins.txt
-TOP_ECO_RUN = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) TOP_ECO_START=$(TOP_RESULTS)/6_final.odb \
+# The route session also routes again the nets that the starting database's
+# last detailed-route report names (5_route_drc.rpt after the flow's route,
+# 6_eco_drc.rpt after an ECO round).
+top_eco_results = $(TOP_BUILD)/work/results/asap7/yuma_msch/$(1)
+top_eco_logs    = $(TOP_BUILD)/work/logs/asap7/yuma_msch/$(1)
+top_eco_drc     = $(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/$(if $(filter base,$(1)),5_route_drc.rpt,6_eco_drc.rpt)
+top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
+  TOP_ECO_START=$(call top_eco_results,$(2))/6_final.odb \
+  TOP_ECO_SPEF=$(call top_eco_results,$(2))/6_final.spef \
   TOP_ECO_WIRES=$(TOP_ECO_WIRES) \
-  TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/eco/6_eco_drc.rpt \
-  TOP_ROUTE_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/base/5_route_drc.rpt
+  TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \
+  TOP_ROUTE_DRC=$(call top_eco_drc,$(2))
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(TOP_ECO_RESULTS)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_PINS)
-	touch $(TOP_ECO_PINS)
-	in=$(TOP_RESULTS)/6_final.odb; \
-	for phase in $(TOP_ECO_PHASES); do \
-	  out=$(TOP_ECO_RESULTS)/6_0_eco_$$phase.odb; \
-	  $(TOP_ECO_RUN) TOP_ECO_PHASE=$$phase TOP_ECO_IN=$$in TOP_ECO_OUT=$$out \
-	    $(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_$$phase run > /dev/null || exit 1; \
-	  grep -h 'worst slack\|RSZ-00[34]\|Inserted\|Resized' $(TOP_ECO_LOGS)/6_0_eco_$$phase.log; \
-	  in=$$out; \
-	done; \
-	for attempt in 1 2 3; do \
-	  $(TOP_ECO_RUN) TOP_ECO_PHASE=route TOP_ECO_IN=$$in TOP_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
-	    TOP_ECO_PINS=$(TOP_ECO_PINS) \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null && break; \
-	  grep -q 'DRT-1231' $(TOP_ECO_LOGS)/6_0_eco_route.log || exit 1; \
-	  test $$attempt -lt 3 || exit 1; \
-	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_ECO_LOGS)/6_0_eco_route.log >> $(TOP_ECO_PINS); \
-	  echo "top-eco: route attempt $$attempt stopped on $$(wc -l < $(TOP_ECO_PINS)) pins without access"; \
-	done
-	grep -h 'FLW-079[03]\|DRT-0199' $(TOP_ECO_LOGS)/6_0_eco_route.log
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+define top_eco_recipe
+mkdir -p $(call top_eco_results,$(1))
+rm -f $(call top_eco_results,$(1))/6_1_fill.odb $(call top_eco_results,$(1))/6_0_eco_pins.txt
+touch $(call top_eco_results,$(1))/6_0_eco_pins.txt
+in=$(call top_eco_results,$(2))/6_final.odb; \
+for phase in $(TOP_ECO_PHASES); do \
+  out=$(call top_eco_results,$(1))/6_0_eco_$$phase.odb; \
+  $(call top_eco_run,$(1),$(2)) TOP_ECO_PHASE=$$phase TOP_ECO_IN=$$in TOP_ECO_OUT=$$out \
+    $(TOP_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
+    RUN_LOG_NAME_STEM=6_0_eco_$$phase run > /dev/null || exit 1; \
+  grep -h 'worst slack\|RSZ-00[34]\|Inserted\|Resized' $(call top_eco_logs,$(1))/6_0_eco_$$phase.log; \
+  in=$$out; \
+done; \
+for attempt in 1 2 3; do \
+  $(call top_eco_run,$(1),$(2)) TOP_ECO_PHASE=route TOP_ECO_IN=$$in TOP_ECO_OUT=$(call top_eco_results,$(1))/6_1_fill.odb \
+    TOP_ECO_PINS=$(call top_eco_results,$(1))/6_0_eco_pins.txt \
+    $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
+    RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null && break; \
+  grep -q 'DRT-1231' $(call top_eco_logs,$(1))/6_0_eco_route.log || exit 1; \
+  test $$attempt -lt 3 || exit 1; \
+  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(call top_eco_logs,$(1))/6_0_eco_route.log \
+    >> $(call top_eco_results,$(1))/6_0_eco_pins.txt; \
+  echo "top-eco: route attempt $$attempt stopped on $$(wc -l < $(call top_eco_results,$(1))/6_0_eco_pins.txt) pins without access"; \
+done
+grep -h 'FLW-079[03]\|DRT-0199' $(call top_eco_logs,$(1))/6_0_eco_route.log
+cp $(TOP_RESULTS)/6_1_fill.sdc $(call top_eco_results,$(1))/6_1_fill.sdc
+$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+top_eco_variants = $(foreach round,$(shell seq 1 $(TOP_ECO_ROUNDS)),$(if $(filter $(round),$(TOP_ECO_ROUNDS)),eco,eco_$(round)))
+$(foreach round,$(shell seq 1 $(TOP_ECO_ROUNDS)),$(eval $(call top_eco_round,$(word $(round),$(top_eco_variants)),$(if $(filter 1,$(round)),base,$(word $(shell expr $(round) - 1),$(top_eco_variants))))))
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 

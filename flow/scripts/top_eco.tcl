@@ -99,7 +99,38 @@ if {$phase ne "route"} {
     # hence the margins.
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     report_check_types -max_slew -max_capacitance -violators -format end
+    # SLVT cells, which the flow keeps for the clock trunk, serve the setup
+    # repair here: the last misses are the long decode paths from the spine
+    # registers to the partitions' down-bus inputs, whose launch registers sit
+    # about 37 ps after the top's mean clock arrival at SS (run top_route_7),
+    # and the repair ran out of moves on the other flavours (RSZ-0062 at
+    # -18.2 ps). Hold repair below takes none of them.
+    proc slvt_count {block} {
+      set count 0
+      foreach inst [$block getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+          incr count
+        }
+      }
+      return $count
+    }
+    set slvt {}
+    foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+      set name [get_name $cell]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {$pattern ne "*_ASAP7_75t_SL" && [string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend slvt $cell
+      }
+    }
+    unset_dont_use $slvt
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+    set_dont_use $slvt
+    utl::info FLW 835 "top_eco: [llength $slvt] SLVT cells free in the setup repair, [slvt_count $block] in the design after it"
     report_worst_slack -max
   }
 
