@@ -207,6 +207,10 @@ TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_ROUTE_CORES  ?= 6
 TOP_ECO_WIRES        ?= touched
+# Register clock pins over sign-off's clock slew limit (60 ps at TT) at SS
+# get repeaters every TOP_ECO_CLOCK_SPAN um from their driver.
+TOP_ECO_CLOCK_SLEW   ?= 60
+TOP_ECO_CLOCK_SPAN   ?= 40
 # Rounds of the ECO, each on the last one's routed database and extraction.
 # The repair sessions work from the extraction of the database they start
 # from, and estimate only the nets that they make or change; a second round
@@ -231,7 +235,7 @@ top_eco_drc     = $(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/$(if $(filter b
 top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
   TOP_ECO_START=$(call top_eco_results,$(2))/6_final.odb \
   TOP_ECO_SPEF=$(call top_eco_results,$(2))/6_final.spef \
-  TOP_ECO_WIRES=$(TOP_ECO_WIRES) \
+  TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \
   TOP_ROUTE_DRC=$(call top_eco_drc,$(2))

@@ -62,7 +62,56 @@ if {$phase eq "slow_func"} {
   check_divider_flops $block
 }
 
+proc eco_clock_repeaters {block limit span} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set vdd    [$block findNet VDD]
+  set vss    [$block findNet VSS]
+  set added  0
+  set sinks  0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $limit} continue
+    set name  [get_full_name $pin]
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 836 "top_eco: clock pin $name not found in the database"
+    }
+    set net    [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $driver eq ""} {
+      utl::error FLW 837 "top_eco: clock net [$net getName] of $name has no driving cell"
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
+    $iterm disconnect
+    set input $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set x [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}]
+      set y [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
+      set buffer_name "eco_clock_rep_${sinks}_$i"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${buffer_name}_out]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      [$buffer findITerm VDD] connect $vdd
+      [$buffer findITerm VSS] connect $vss
+      set input $output
+      incr added
+    }
+    $iterm connect $input
+    utl::info FLW 838 "top_eco: clock pin $name, [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
+    incr sinks
+  }
+  utl::info FLW 839 "top_eco: $added clock repeaters for $sinks register clock pins over [format %.1f $limit] ps of slew"
+}
+
 if {$phase ne "route"} {
+  source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
   set ::clock_tree_built 1
   read_sdc $::env(TOP_HOME)/constraints/yuma_msch_${mode}.sdc
   source $platform/setRC.tcl
@@ -95,6 +144,18 @@ if {$phase ne "route"} {
   }
 
   if {$phase eq "slow_func"} {
+    # Clock pins of registers whose edge arrives slow on the extraction get
+    # repeaters along the wire from their driver. In run top_route_7 the
+    # register u_regs.resume_q[7] stood 94 um from the tree net that clocks
+    # it, with no clock buffer within 60 um, and its clock pin read 248 ps of
+    # slew at SS and 242 ps at TT against sign-off's 60 ps, and 58 to 64 ps
+    # from the port registers' mean arrival against 55.6 ps. A repeater
+    # every TOP_ECO_CLOCK_SPAN um of the straight line between driver and
+    # sink, of the tree's own SLVT flavour, takes the sink alone.
+    eco_clock_repeaters $block $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SPAN)
+    estimate_parasitics -placement
+    read_spef $::env(TOP_ECO_SPEF)
+
     # The placement estimate reads lower than the extraction on long nets,
     # hence the margins.
     repair_design -slew_margin 20 -cap_margin 20 -verbose
