@@ -301,6 +301,22 @@ if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
   utl::info FLW 832 "top_eco: nets of the pins in $::env(TOP_ECO_PINS) routed again"
 }
 
+# A net whose cells all stand as before can still have lost its wires in
+# the repair sessions (a move tried and taken back disconnects and connects
+# its pins again): net21555 in the first session on run top_route_7 with
+# this script, which the route session then left unrouted (FLW-0792) after
+# 20 minutes of routing. Every signal net of two pins or more without wires
+# is routed with the touched ones.
+set bare 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set touched [$net getName] $net
+  incr bare
+}
+utl::info FLW 840 "top_eco: $bare more nets without wires routed again"
+
 dict for {name net} $touched {
   if {[$net isDoNotTouch]} {
     utl::error FLW 830 "top_eco: touched net $name is dont-touch"
@@ -386,8 +402,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas
 
-if {![design_is_routed]} {
-  utl::error FLW 792 "top_eco: nets are left unrouted"
+if {![design_is_routed -verbose]} {
+  set unrouted [file rootname $::env(TOP_ECO_OUT)]_unrouted.odb
+  write_db $unrouted
+  utl::error FLW 792 "top_eco: nets are left unrouted (database kept as $unrouted)"
 }
 
 filler_placement $::env(FILL_CELLS)
