@@ -76,7 +76,13 @@ proc eco_clock_repeaters {block limit span} {
     if {$iterm eq "NULL"} {
       utl::error FLW 836 "top_eco: clock pin $name not found in the database"
     }
+    # The partitions' and SRAMs' clock pins hang on the trunk and its
+    # branches, which the tree step builds and the ECO leaves alone.
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set net    [$iterm getNet]
+    if {[$net isDoNotTouch]} {
+      utl::error FLW 841 "top_eco: register clock pin $name over the slew limit is on dont-touch net [$net getName]"
+    }
     set driver [net_driver $net]
     if {$driver eq "NULL" || $driver eq ""} {
       utl::error FLW 837 "top_eco: clock net [$net getName] of $name has no driving cell"
