@@ -72,8 +72,8 @@ proc eco_clock_repeaters {block limit span} {
     set slew [get_property $pin slew_max_rise]
     if {$slew <= $limit} continue
     set name  [get_full_name $pin]
-    set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       utl::error FLW 836 "top_eco: clock pin $name not found in the database"
     }
     # The partitions' and SRAMs' clock pins hang on the trunk and its
