@@ -359,29 +359,14 @@ while {[gets $report line] >= 0} {
 close $report
 utl::info FLW 829 "top_eco: $violations violations in the detailed route's report, $drc_nets more nets to route again"
 
-# The touched nets are routed globally again. In run top_eco_1 a detailed
-# route of the touched nets alone among the standing wires (10,731 nets after
-# 1,728 repair cells, with the wires of every other net kept) cut its
-# violations only from 54,238 to 5,814 in four passes and then stopped on
-# DRT-0206, a broken connectivity check, and the whole top routed again did
-# not converge. With 296 hold buffers (run top_eco_2, trial) the touched
-# nets alone converged. In that trial no touched net still had wires when
-# the route session began (the repair session had taken them off); any that
-# has is cleared here.
-global_route -start_incremental
-dict for {name net} $touched {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental
-utl::info FLW 790 "top_eco: $changed cells added, changed or moved, [dict size $touched] nets routed globally again"
-
 # TOP_ECO_WIRES (set by top.mk): "all" takes the wires off every signal net,
 # "touched" only off the nets of the cells that the repairs added, changed or
-# moved.
+# moved. In run top_eco_1 a detailed route of the touched nets alone among
+# the standing wires (10,731 nets after 1,728 repair cells) cut its
+# violations only from 54,238 to 5,814 in four passes and then stopped on
+# DRT-0206, a broken connectivity check, and the whole top routed again did
+# not converge; with 296 hold buffers (run top_eco_2, trial) the touched nets
+# alone converged.
 set wire_scope $::env(TOP_ECO_WIRES)
 if {$wire_scope ni {all touched}} {
   utl::error FLW 799 "top_eco: TOP_ECO_WIRES is '$wire_scope', not all or touched"
@@ -397,6 +382,29 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 793 "top_eco: wires taken off $cleared nets ($wire_scope)"
+
+# A full global route takes the nets without wires and leaves the others
+# with their wires and guides, as in the partition's ECO. The incremental
+# form (global_route -start_incremental and -end_incremental around the
+# touched nets) gave no guides to the 1,211 nets that the repair sessions had
+# made, and the detailed route left them open without a violation (FLW-0792
+# after 20 minutes, the first two sessions with the locked legalization on
+# run top_route_7); a full global route of that database took 17 s.
+global_route -verbose
+utl::info FLW 790 "top_eco: $changed cells added, changed or moved, [dict size $touched] nets to route again"
+
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+    utl::warn FLW 842 "top_eco: net [$net getName] has neither wires nor guides"
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 843 "top_eco: $unguided nets have neither wires nor guides"
+}
 
 set route_args [list -output_drc $::env(TOP_ECO_DRC) -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
