@@ -309,10 +309,10 @@ if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
 
 # A net whose cells all stand as before can still have lost its wires in
 # the repair sessions (a move tried and taken back disconnects and connects
-# its pins again): net21555 in the first session on run top_route_7 with
-# this script, which the route session then left unrouted (FLW-0792) after
-# 20 minutes of routing. Every signal net of two pins or more without wires
-# is routed with the touched ones.
+# its pins again): net21555 in the first attempt on run top_route_7 with the
+# locked legalization, which the touched set did not hold. Every signal net
+# of two pins or more without wires is routed with the touched ones. (That
+# attempt's FLW-0792 had a wider cause, the incremental global route below.)
 set bare 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
