@@ -211,12 +211,13 @@ TOP_ECO_WIRES        ?= touched
 # get repeaters every TOP_ECO_CLOCK_SPAN um from their driver.
 TOP_ECO_CLOCK_SLEW   ?= 60
 TOP_ECO_CLOCK_SPAN   ?= 40
+TOP_ECO_CLOCK_CELL   ?= BUFx12f_ASAP7_75t_SL
 # Rounds of the ECO, each on the last one's routed database and extraction.
 # The repair sessions work from the extraction of the database they start
 # from, and estimate only the nets that they make or change; a second round
 # repairs again on the first round's own extraction. The last round is the
 # flow variant eco, earlier ones eco_1, eco_2 and so on.
-TOP_ECO_ROUNDS       ?= 2
+TOP_ECO_ROUNDS       ?= 3
 
 # $(1): flow variant of the round, $(2): flow variant it starts from.
 define top_eco_round
@@ -235,7 +236,7 @@ top_eco_drc     = $(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/$(if $(filter b
 top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
   TOP_ECO_START=$(call top_eco_results,$(2))/6_final.odb \
   TOP_ECO_SPEF=$(call top_eco_results,$(2))/6_final.spef \
-  TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) \
+  TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) TOP_ECO_CLOCK_CELL=$(TOP_ECO_CLOCK_CELL) \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \
   TOP_ROUTE_DRC=$(call top_eco_drc,$(2))

@@ -62,8 +62,22 @@ if {$phase eq "slow_func"} {
   check_divider_flops $block
 }
 
-proc eco_clock_repeaters {block limit span} {
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+proc eco_clock_repeaters {block limit span cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 844 "top_eco: no clock repeater cell $cell"
+  }
+  # Repeaters of an earlier round take the cell too: in the first round on
+  # run top_route_7 a BUFx4 pair left u_regs.resume_q[7] 74.5 ps after the
+  # port registers' mean at SS (limit 55.6 ps), the second repeater having
+  # been legalized 32 um from its place next to the register.
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[string match eco_clock_rep_* [$inst getName]] && [[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
   set vdd    [$block findNet VDD]
   set vss    [$block findNet VSS]
   set added  0
@@ -96,7 +110,11 @@ proc eco_clock_repeaters {block limit span} {
     for {set i 1} {$i <= $count} {incr i} {
       set x [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}]
       set y [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
-      set buffer_name "eco_clock_rep_${sinks}_$i"
+      set serial 0
+      while {[$block findInst "eco_clock_rep_${serial}_$i"] ne "NULL"} {
+        incr serial
+      }
+      set buffer_name "eco_clock_rep_${serial}_$i"
       set buffer [odb::dbInst_create $block $master $buffer_name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -113,7 +131,7 @@ proc eco_clock_repeaters {block limit span} {
     utl::info FLW 838 "top_eco: clock pin $name, [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
     incr sinks
   }
-  utl::info FLW 839 "top_eco: $added clock repeaters for $sinks register clock pins over [format %.1f $limit] ps of slew"
+  utl::info FLW 839 "top_eco: $added clock repeaters ($cell) for $sinks register clock pins over [format %.1f $limit] ps of slew, $resized earlier repeaters resized"
 }
 
 if {$phase ne "route"} {
@@ -157,8 +175,8 @@ if {$phase ne "route"} {
     # slew at SS and 242 ps at TT against sign-off's 60 ps, and 58 to 64 ps
     # from the port registers' mean arrival against 55.6 ps. A repeater
     # every TOP_ECO_CLOCK_SPAN um of the straight line between driver and
-    # sink, of the tree's own SLVT flavour, takes the sink alone.
-    eco_clock_repeaters $block $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SPAN)
+    # sink, of the trunk's cell (TOP_ECO_CLOCK_CELL), takes the sink alone.
+    eco_clock_repeaters $block $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SPAN) $::env(TOP_ECO_CLOCK_CELL)
     estimate_parasitics -placement
     read_spef $::env(TOP_ECO_SPEF)
 
