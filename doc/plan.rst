@@ -2027,24 +2027,27 @@ now a file target with its hold repair. Each open item stands in
 Each level has an ECO stage on its routed database, with one corner and one
 mode loaded in each repair session. The partition's (``make chan-eco``)
 repairs slew with ``repair_design``, setup by threshold swaps and hold with
-10 ps of margin, and routes what changed. The top's (``make top-eco``)
-repairs slew, setup and hold at both corners and in both modes, then routes
-in detail only the nets that the repairs touched, among the standing wires
-of all others. Routing the whole top again did not converge (run top_eco_1);
-the touched nets alone converged in 8 passes on a trial of 296 hold buffers
-(run top_eco_2). A cell that was added, resized or moved touches all its
-nets; a cell that only had a pin moved to another net touches that pin's old
-and new nets. The nets of the detailed route's last violations are routed
-again too, and a session that stops on a pin without an access point
-(DRT-1231) runs again with that pin's net, up to three times. On run
-top_route_7 (about 1,200 repair cells, 5,850 nets) the route reached 2
-violations in 16 passes and then hung, so the ECO's repairs are still too
-many to place among the standing wires; the routed misses are named classes
-(the ``host_in_data`` port registers for hold, the down-bus inputs for
-setup) whose repair belongs before routing. It is part of ``make signoff``,
-and its database is the top's final one. Its first session also makes plain
-any scan flop behind a divider gate's enable, for databases built before the
-scan swap kept the ``clk_reg`` counter plain.
+10 ps of margin, and routes what changed. The top's (``make top-eco``) runs
+in rounds (``TOP_ECO_ROUNDS``, three by default), each on the last one's
+routed database and its own extraction, since the repairs estimate the nets
+that they make from placement: on run top_route_7 the first round's setup
+repair read +10.2 ps and its routed extraction -41.7 ps (runs/top_eco_3.rst).
+Each round's first session gives register clock pins over 60 ps of slew at
+SS repeaters of the trunk's cell along the wire from their driver, then
+repairs slew, setup (SLVT cells allowed there alone) and hold at both
+corners and in both modes. Legalization moves only the cells that the
+repairs added or resized. The route session takes the wires off the nets of
+those cells (a cell that only had a pin moved to another net touches that
+pin's old and new nets), of the detailed route's last violations, of any
+net without wires and, after a stop on a pin without an access point
+(DRT-1231), of those pins, up to three times; a full global route then
+gives them guides and the detailed route routes them among the standing
+wires of all others, and the session stops on a net left without wires or
+guides. Routing the whole top again did not converge (run top_eco_1). It is
+part of ``make signoff``, and its last round's database is the top's final
+one. Its first session also makes plain any scan flop behind a divider
+gate's enable, for databases built before the scan swap kept the
+``clk_reg`` counter plain.
 
 RTL freeze
 ----------

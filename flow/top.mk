@@ -203,7 +203,10 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_RESULTS      = $(TOP_BUILD)/work/results/asap7/yuma_msch/eco
 TOP_ECO_LOGS         = $(TOP_BUILD)/work/logs/asap7/yuma_msch/eco
 TOP_ECO_PHASES       = slow_func slow_shift fast_func fast_shift
-TOP_ECO_SETUP_MARGIN ?= 10
+# Setup margin of the ECO's repair, taken on the extraction with the placement
+# estimate for the nets that it makes: the routes of those nets came out
+# slower than their estimate in each round on run top_route_7 (runs/top_eco_3.rst).
+TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_ROUTE_CORES  ?= 6
 TOP_ECO_WIRES        ?= touched

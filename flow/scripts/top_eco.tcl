@@ -62,6 +62,18 @@ if {$phase eq "slow_func"} {
   check_divider_flops $block
 }
 
+# The kit's three flavours of a cell (suffixes _R, _L and _SL) share one
+# outline and the same pin shapes and differ only in their threshold layers,
+# so a swap between them keeps the cell in place and its wires connected.
+# In the third round on run top_route_7 the nets of 99 cells swapped by the
+# second round's setup repair were routed again, and the worst path lost
+# 17 ps on them (-17.8 to -35.0 ps at u_chan4/dn_half: 31.4 to 36.5 fF on
+# one net).
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+
 proc eco_clock_repeaters {block limit span cell} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -163,7 +175,7 @@ if {$phase ne "route"} {
   set masters {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
+      dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
     }
   }
 
@@ -234,7 +246,7 @@ if {$phase ne "route"} {
   set locked {}
   dict for {name master} $masters {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+    if {$inst eq "NULL" || [footprint [[$inst getMaster] getName]] ne $master} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -264,7 +276,7 @@ proc eco_cells {block} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       lappend pins [[$iterm getMTerm] getName] [$net getName]
     }
-    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $pins]
+    dict set cells [$inst getName] [list [footprint [$master getName]] [$inst getLocation] [$inst getOrient] $pins]
   }
   return $cells
 }
