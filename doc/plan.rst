@@ -2028,7 +2028,7 @@ Each level has an ECO stage on its routed database, with one corner and one
 mode loaded in each repair session. The partition's (``make chan-eco``)
 repairs slew with ``repair_design``, setup by threshold swaps and hold with
 10 ps of margin, and routes what changed. The top's (``make top-eco``) runs
-in rounds (``TOP_ECO_ROUNDS``, three by default), each on the last one's
+in rounds (``TOP_ECO_ROUNDS``, four by default), each on the last one's
 routed database and its own extraction, since the repairs estimate the nets
 that they make from placement: on run top_route_7 the first round's setup
 repair read +10.2 ps and its routed extraction -41.7 ps (runs/top_eco_3.rst).

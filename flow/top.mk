@@ -219,8 +219,9 @@ TOP_ECO_CLOCK_CELL   ?= BUFx12f_ASAP7_75t_SL
 # The repair sessions work from the extraction of the database they start
 # from, and estimate only the nets that they make or change; a second round
 # repairs again on the first round's own extraction. The last round is the
-# flow variant eco, earlier ones eco_1, eco_2 and so on.
-TOP_ECO_ROUNDS       ?= 3
+# flow variant eco, earlier ones eco_1, eco_2 and so on. Run top_route_7 took
+# four rounds (runs/top_eco_3.rst).
+TOP_ECO_ROUNDS       ?= 4
 
 # $(1): flow variant of the round, $(2): flow variant it starts from.
 define top_eco_round
