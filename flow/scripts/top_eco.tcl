@@ -146,6 +146,74 @@ proc eco_clock_repeaters {block limit span cell} {
   utl::info FLW 839 "top_eco: $added clock repeaters ($cell) for $sinks register clock pins over [format %.1f $limit] ps of slew, $resized earlier repeaters resized"
 }
 
+# Loads whose edge arrives slow on the extraction, at the far end of a
+# routed wire, get repeaters along the straight line from their driver, as
+# the clock pins above. repair_design works from the placement estimate for
+# the nets that it changes and left two such pins over the slew limit in the
+# second round on run top_route_7: wire36818/A at 345 ps (a BUFx16f driving
+# 170 um of scan-enable wire, 57.8 fF) and wire41638/A at 321 ps (a BUFx2
+# driving 50 um), against 320 ps.
+proc eco_wire_repeaters {block limit reach span cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 845 "top_eco: no repeater cell $cell"
+  }
+  set vdd   [$block findNet VDD]
+  set vss   [$block findNet VSS]
+  set loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x0 y0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x1 y1
+      if {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 < $reach} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        lappend loads [list $iterm $driver $slew]
+      }
+    }
+  }
+  set added 0
+  foreach load $loads {
+    lassign $load iterm driver slew
+    set net [$iterm getNet]
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
+    $iterm disconnect
+    set input $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set serial 0
+      while {[$block findInst "eco_wire_rep_${serial}_$i"] ne "NULL"} {
+        incr serial
+      }
+      set name   "eco_wire_rep_${serial}_$i"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] \
+        [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      [$buffer findITerm VDD] connect $vdd
+      [$buffer findITerm VSS] connect $vss
+      set input $output
+      incr added
+    }
+    $iterm connect $input
+    utl::info FLW 846 "top_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
+  }
+  utl::info FLW 847 "top_eco: $added repeaters ($cell) for [llength $loads] loads over [format %.1f $limit] ps of slew at least [format %.1f $reach] um from their driver"
+}
+
 if {$phase ne "route"} {
   source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
   set ::clock_tree_built 1
@@ -189,6 +257,10 @@ if {$phase ne "route"} {
     # every TOP_ECO_CLOCK_SPAN um of the straight line between driver and
     # sink, of the trunk's cell (TOP_ECO_CLOCK_CELL), takes the sink alone.
     eco_clock_repeaters $block $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SPAN) $::env(TOP_ECO_CLOCK_CELL)
+    estimate_parasitics -placement
+    read_spef $::env(TOP_ECO_SPEF)
+    eco_wire_repeaters $block $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_REACH) \
+      $::env(TOP_ECO_WIRE_SPAN) $::env(TOP_ECO_WIRE_CELL)
     estimate_parasitics -placement
     read_spef $::env(TOP_ECO_SPEF)
 
