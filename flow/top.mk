@@ -215,6 +215,9 @@ TOP_ECO_WIRES        ?= touched
 TOP_ECO_CLOCK_SLEW   ?= 60
 TOP_ECO_CLOCK_SPAN   ?= 40
 TOP_ECO_CLOCK_CELL   ?= BUFx12f_ASAP7_75t_SL
+# A repeated register more than this many ps after its clock's mean arrival
+# at SS hangs one tree level earlier (port skew limit 55.6 ps).
+TOP_ECO_CLOCK_LATE   ?= 30
 # Loads at least TOP_ECO_WIRE_REACH um from their driver and over 90% of the
 # 320 ps slew limit at SS get repeaters every TOP_ECO_WIRE_SPAN um.
 TOP_ECO_WIRE_SLEW    ?= 288
@@ -246,7 +249,7 @@ top_eco_drc     = $(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/$(if $(filter b
 top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
   TOP_ECO_START=$(call top_eco_results,$(2))/6_final.odb \
   TOP_ECO_SPEF=$(call top_eco_results,$(2))/6_final.spef \
-  TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) TOP_ECO_CLOCK_CELL=$(TOP_ECO_CLOCK_CELL) \
+  TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) TOP_ECO_CLOCK_CELL=$(TOP_ECO_CLOCK_CELL) TOP_ECO_CLOCK_LATE=$(TOP_ECO_CLOCK_LATE) \
   TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_WIRE_REACH=$(TOP_ECO_WIRE_REACH) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) TOP_ECO_WIRE_CELL=$(TOP_ECO_WIRE_CELL) \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \

@@ -146,6 +146,54 @@ proc eco_clock_repeaters {block limit span cell} {
   utl::info FLW 839 "top_eco: $added clock repeaters ($cell) for $sinks register clock pins over [format %.1f $limit] ps of slew, $resized earlier repeaters resized"
 }
 
+# A chain of clock repeaters (this round's or an earlier one's) whose
+# register arrives more than TOP_ECO_CLOCK_LATE ps after the mean of the
+# clock's registers hangs one tree level earlier: its first repeater takes
+# the input net of the buffer that drove it. In the third round on run
+# top_route_7, u_regs.resume_q[7] sat 74.5 ps after the mean at SS (port
+# skew limit 55.6 ps) behind two repeaters on a level-5 tree net, about
+# 40 ps later than a register on a leaf buffer of the same net.
+proc eco_clock_rehang {block late} {
+  set mean [mean_clock_arrival clk_core]
+  set moved 0
+  foreach first [$block getInsts] {
+    if {![string match eco_clock_rep_* [$first getName]]} continue
+    set input [[$first findITerm A] getNet]
+    set driver [net_driver $input]
+    if {$driver eq "NULL" || [string match eco_clock_rep_* [[$driver getInst] getName]]} continue
+    # The register at the chain's end.
+    set stage $first
+    set sink ""
+    while {$sink eq ""} {
+      set next ""
+      foreach iterm [[[$stage findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match eco_clock_rep_* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        } else {
+          set sink $iterm
+        }
+      }
+      if {$sink eq "" && $next eq ""} break
+      if {$sink eq ""} { set stage $next }
+    }
+    if {$sink eq ""} continue
+    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    if {$arrival - $mean <= $late} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper isDoNotTouch] || [$upper getSigType] ne "CLOCK"} {
+      utl::warn FLW 848 "top_eco: [$first getName] feeds a register [format %.1f [expr {$arrival - $mean}]] ps after the mean, and [[$driver getInst] getName] has no tree net above it to take"
+      continue
+    }
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $upper
+    utl::info FLW 849 "top_eco: [$first getName] moved from [$input getName] to [$upper getName], its register [format %.1f [expr {$arrival - $mean}]] ps after the mean of [format %.1f $mean] ps"
+    incr moved
+  }
+  return $moved
+}
+
 # Loads whose edge arrives slow on the extraction, at the far end of a
 # routed wire, get repeaters along the straight line from their driver, as
 # the clock pins above. repair_design works from the placement estimate for
@@ -259,6 +307,10 @@ if {$phase ne "route"} {
     eco_clock_repeaters $block $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SPAN) $::env(TOP_ECO_CLOCK_CELL)
     estimate_parasitics -placement
     read_spef $::env(TOP_ECO_SPEF)
+    if {[eco_clock_rehang $block $::env(TOP_ECO_CLOCK_LATE)]} {
+      estimate_parasitics -placement
+      read_spef $::env(TOP_ECO_SPEF)
+    }
     eco_wire_repeaters $block $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_REACH) \
       $::env(TOP_ECO_WIRE_SPAN) $::env(TOP_ECO_WIRE_CELL)
     estimate_parasitics -placement
