@@ -576,6 +576,28 @@ if {![design_is_routed -verbose]} {
   utl::error FLW 792 "top_eco: nets are left unrouted (database kept as $unrouted)"
 }
 
+# The trunk's wires take the trunk rule's width where a database was routed
+# with an older one (double width up to run top_route_7, which broke the
+# deck's M6.W.3): each path of a trunk net takes its width from the rule, so
+# the wires widen in place about their centre lines. The rule's spacing kept
+# every other wire at least 64 nm from a trunk wire's edge, and 32 nm
+# remains, the layers' minimum spacing.
+source [file join $::env(TOP_HOME) flow scripts top_trunk_band.tcl]
+set trunk_rule [$block findNonDefaultRule clk_trunk]
+if {$trunk_rule ne "NULL"} {
+  set width [ord::microns_to_dbu $::trunk_rule_width]
+  foreach layer_name {M6 M7} {
+    set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
+    if {$layer_rule eq "NULL"} {
+      utl::error FLW 850 "top_eco: trunk rule has no $layer_name width"
+    }
+    if {[$layer_rule getWidth] != $width} {
+      utl::info FLW 851 "top_eco: trunk rule on $layer_name widened from [$layer_rule getWidth] to $width (database units)"
+      $layer_rule setWidth $width
+    }
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -14,7 +14,9 @@
 source [file join [file dirname [info script]] top_trunk_band.tcl]
 
 if {[[ord::get_db_block] findNonDefaultRule clk_trunk] eq "NULL"} {
-  create_ndr -name clk_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
+  create_ndr -name clk_trunk \
+    -width   [list M6 $::trunk_rule_width M7 $::trunk_rule_width] \
+    -spacing [list M6 $::trunk_rule_spacing M7 $::trunk_rule_spacing]
 }
 foreach net [top_trunk_nets] {
   assign_ndr -ndr clk_trunk -net [$net getName]
