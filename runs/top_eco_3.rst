@@ -72,7 +72,7 @@ Changes to the ECO
 Attempts
 ========
 
-.. list-table:: ECO attempts on run top_route_7
+.. list-table:: ECO attempts on run top_route_7 (commits of this worktree)
    :header-rows: 1
 
    * - Attempt
@@ -94,7 +94,89 @@ Attempts
      - 6bcb31a
      - setup +10.15 ps after the first session with 4 buffers and 32 cells
        resized (31 to SLVT); 6 clock repeaters for 4 register clock pins;
-       routed, then FLW-0792 again: 1,211 nets without wires or guides
+       routed, then FLW-0792 again: 1,211 nets, all made by the repair
+       sessions, had neither wires nor guides after the incremental global
+       route; a full global route of the kept database routed them in 17 s
    * - 4
-     - dcbfbbc
-     - full global route before the detailed route
+     - dcbfbbc, then later commits for later rounds (below)
+     - the rounds below
+
+Rounds
+======
+
+Each round is ``make -f flow/top.mk top-eco`` with the earlier rounds' GDS
+given by ``-o``, 4 threads for the repair sessions and 8 for the route
+(10 in round 4). Figures at the start of a round are on the last round's
+routed extraction; "after" figures are the repair sessions' own, with the
+placement estimate for the nets they made.
+
+.. list-table:: ECO rounds on run top_route_7
+   :header-rows: 1
+
+   * - Round (variant, commit)
+     - Start (setup SS / hold FF)
+     - First session
+     - Hold sessions
+     - Route session
+   * - 1 (eco_1, dcbfbbc)
+     - -46.0 / -21.9 ps
+     - 6 clock repeaters (BUFx4, 4 pins); slew: 369 buffers on 428 nets,
+       53 resized; setup: 4 buffers, 32 resized (31 threshold swaps), +10.15 ps
+     - 2 + 821 + 9 hold buffers, +5.0 ps
+     - 3,133 cells, 2,596 nets; 13,147 -> 666 -> 439 -> 20 -> 1 -> 1 -> 0
+       violations, 16.8 min on 8 threads, 18.0 GB peak
+   * - 2 (eco_2, dcbfbbc)
+     - -41.7 / -3.7 ps
+     - slew: 20 buffers, 4 resized; setup: 1 buffer, 99 threshold swaps,
+       +10.28 ps
+     - 95 + 1 hold buffers, +5.0 ps
+     - 413 cells, 408 nets (the swapped cells' nets among them); 0
+       violations, 13.7 min, 19.5 GB peak
+   * - 3 (eco_3, 267a7e9)
+     - -61.3 / +6.4 ps
+     - the 6 clock repeaters resized to BUFx12f; slew: 3 buffers, 1 resized;
+       setup: 4 threshold swaps, +11.61 ps
+     - 7 hold buffers, +5.0 ps
+     - 34 cells, 43 nets; stopped on DRT-1231 at
+       ``u_host_out.g_buffer[0].g_entry[0].tag_q[9]/D``, run again by the
+       make target with that pin's net (44 nets): 0 violations, 15.0 min
+   * - 4 (eco, bfa9132 and bd21640)
+     - -35.0 / +6.1 ps
+     - ``u_regs.resume_q[7]``'s repeater chain moved one tree level up;
+       see below
+     - see below
+     - see below
+
+Round 3's start (-61.3 ps, on round 2's routes) came from a configuration
+net into ``u_chan3/cfg_pulse_limit[0]`` whose route after round 2 carried
+83.9 fF and 1,563.6 ps of slew at the partition pin; round 4's start
+(-35.0 ps, on round 3's routes) from ``u_chan4/dn_half``, where round 3 had
+swapped cells of the path to SLVT and their nets were routed again, one of
+them growing from 31.4 to 36.5 fF. A swap between the kit's threshold
+flavours keeps outline and pin shapes, so since 2d7848f such a cell stays
+locked and its nets keep their wires.
+
+Sign-off on the rounds
+======================
+
+* Round 1 (``--only timing``, 4 threads): setup -41.7 ps at SS (9
+  endpoints, ``u_spine_dn.west_valid`` to ``u_chan1/dn_data[33]``), hold
+  -3.7 ps at FF (2 endpoints, ``u_wbuf3`` ``ce_in``), 30 pins over the slew
+  limit at SS (worst ``scan_out_72_buffer/A``, 585.8 ps), clock slew passes;
+  port skew 74.5 ps at SS, 62.3 ps at TT and 56.1 ps at FF at
+  ``u_regs.resume_q[7]`` (limit 55.6 ps).
+* Round 2 (whole run, 6 threads, SIGNOFF FAIL, 64 min for drc): 24 checks
+  pass, among them bench, coverage, mutants, gatesim, equiv, rtl,
+  structure, crossings, placement, macros, grid, routing, lvs, power, ir,
+  sdc, constrained, exceptions, corners, parasitics, levels and goals.
+  Fail: slack (setup -61.3 ps at ``u_chan3/cfg_pulse_limit[0]``, 2
+  endpoints; hold passes at +3.0 ps), electrical (2 pins: ``wire36818/A``
+  345 ps, ``wire41638/A`` 321 ps, limit 320 ps), clocks (port skew at
+  ``u_regs.resume_q[7]`` as above), record (the figures of run top_route_2
+  stand in runs/signoff.csv) and drc: rule M6.W.3 (a width across an M6
+  wire that is an even multiple of the 32 nm minimum) at 8 places near the
+  spine's middle line, at (264.88, 149.52), (265.10, 149.52) and (397.34,
+  149.46) um among them, in the 366 of 1,830 windows that the deck read. The
+  trunk's rule of double width (64 nm) is the cause; the flow's rule is now
+  96 nm (981cb9d), and the ECO widens the routed trunk's wires in place
+  (bd21640).

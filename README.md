@@ -25,21 +25,26 @@ route, where run top_grt_5 read 95.8 ps of skew through the hierarchy
 (budget 95 ps, limit 100 ps); that run's netlist failed the divider-phase
 simulation at scan exit, since bit 0 of the `clk_reg` counter became a scan
 flop, which the scan swap now prevents and checks (commit 77634e6).
-The top on the new clock structure now routes without violations (run
+The top on the new clock structure routes without violations (run
 top_route_7: 0 after 37 passes, 43 min on 8 threads): global placement fills
 at most 60% of the sites of the spine's first segment, where the detailed
 routes of runs top_route_4 and top_route_5 had stalled (runs/top_grt_7.rst,
-runs/top_route_7.rst). On its own extraction that top misses setup by
-46.0 ps at SS (50 endpoints, down-bus inputs of the partitions) and hold by
-21.9 ps at FF before its ECO, and in the flat check its `clk_core` insertion
-is 523.2 ps at SS (limit 595 ps) and its skew through the hierarchy 97.8 ps
-(limit 100 ps, budget 95 ps); crossing skew passes in all eight partitions. Run top_grt_8's tree step had
-hung the `clk_reg` divider gate behind the host egress clock gate; the tree
-step and `make check-divider-structure` now fail on any divider gate not
-clocked from `clk_core` through buffers alone. Its routed netlist passes
-the divider-phase simulation (42 of 42 with run chan_eco_3). Its ECO's
-route hung at 2 violations, so no ECO database and no top sign-off exist on
-the new structure; the last top sign-off is run top_route_2's. A rebuild of the partition from a clean clone,
+runs/top_route_7.rst). Its ECO now converges in rounds (runs/top_eco_3.rst):
+legalization moves only what the repairs add or resize, the route session
+routes the touched nets after a full global route (the incremental one had
+left 1,211 new nets without guides), threshold swaps keep their wires, the
+setup repair may take SLVT cells, and clock and data loads at the far end of
+slow routed wires get repeaters. Sign-off's whole run on the second round
+passed 24 checks and failed on setup (-61.3 ps, 2 endpoints), two pins over
+the slew limit, port skew at one register, the record, and DRC: the
+trunk's rule of double width broke the kit's rule against even multiples of
+the minimum width on M6 (M6.W.3, 8 places). The flow's trunk rule is now
+triple width and the ECO widens the routed trunk in place; the fourth round
+carries all of these fixes (see the run record for its sign-off). Run
+top_grt_8's tree step had hung the `clk_reg` divider gate behind the host
+egress clock gate; the tree step and `make check-divider-structure` now fail
+on any divider gate not clocked from `clk_core` through buffers alone.
+A rebuild of the partition from a clean clone,
 ECO included, gave the signed-off partition of run chan_eco_3 again,
 identical in netlist, DEF, extraction and views (runs/rebuild_3.rst), once
 the hold repair was put back into the chain that `make signoff` runs.
