@@ -349,7 +349,12 @@ if {$phase ne "route"} {
       }
     }
     unset_dont_use $slvt
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+    # No pin swaps: a swap moves pins to other nets, which are then routed
+    # again, and the fourth round on run top_route_7 gained 46 ps at
+    # u_chan4/dn_half by two swaps on the estimate (-35.0 to +11.3 ps) that
+    # its route did not keep (-17.3 ps); a fifth round stopped in a swap with
+    # a segmentation fault (grt::GlobalRouter::addDirtyNet).
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap -verbose
     set_dont_use $slvt
     utl::info FLW 835 "top_eco: [llength $slvt] SLVT cells free in the setup repair, [slvt_count $block] in the design after it"
     report_worst_slack -max

@@ -115,15 +115,16 @@ signoff/pending; no top sign-off has run on the new clock structure):
   42 of 42. Fixed in the flow at commit 77634e6 (plan section "Crossing skew
   and divider phase"); runs top_grt_5 and top_route_5 were built before it
   and keep the scan flop.
-- Top setup and hold on the routed top: -46.0 ps at SS and -21.9 ps at FF
-  on run top_route_7's own extraction, against +0.54 ps and +5.0 ps at its
-  global route; the global route's parasitics understate the routed ones on
-  the down-bus nets (an AND3x1 drives 22 fF at 346.6 ps of slew into
-  `u_chan0/dn_data[224]`). The ECO's setup session leaves -18.2 ps at SS.
-  The hold misses at FF are the `host_in_data` port class into
-  `u_host_in` (the 20 worst, -21.9 to -17.4 ps); a 30 ps hold margin for
-  every endpoint at global route (run top_grt_11) took in 10,664 endpoints
-  and was stopped.
+- Top setup on the routed top after its ECO: each ECO round repairs on the
+  last round's extraction, but estimates the nets that it makes or changes
+  from placement, and their routes came out slower: the repair sessions read
+  +10.2, +10.3, +11.6 and +20.1 ps, the rounds' routes -41.7, -61.3, -35.0
+  and -17.3 ps at SS (runs/top_eco_3.rst). The last miss is one partition
+  input, `u_chan4/dn_half`, behind an AND2x6 with 29 loads, whose launch
+  register sits 31 ps after the top's mean clock arrival; the fourth round's
+  pin swap there was estimated, not routed. A fifth round with a 40 ps setup
+  margin ran as a trial (runs/top_eco_3.rst). Hold passes after the ECO
+  (sign-off on the second round: +3.0 ps at FF).
 - Top clocks on the routed top (run top_route_7, before its ECO): the flat
   check passes (skew through the hierarchy 97.8 ps against the 100 ps limit,
   over the 95 ps budget), but the trunk to the partition pins came about
@@ -163,15 +164,12 @@ signoff/pending; no top sign-off has run on the new clock structure):
   a clean clone (runs/rebuild_2.rst) gave the same synthesis, placement and
   tree, and found that `chan-final` skipped the partition's hold repair
   (about 3,070 buffers); mended in `flow/chan.mk`.
-- The top ECO (`make top-eco`) is in the sign-off chain and routes only
-  the nets that its repairs touched, the nets of the detailed route's last
-  violations, and, after a stop on DRT-1231, the nets of those pins. On run
-  top_route_7 its repairs placed about 1,200 cells (830 of them hold
-  buffers), legalization moved about 3,900 others, and its route of 5,850
-  nets went from 17,860 violations to 2 in 16 passes and then hung in pass
-  47; it was stopped, so no ECO database exists (runs/top_route_7.rst). It
-  keeps the incremental global route that left a net open in the
-  partition's ECO, and has no route check of its own like the partition's.
+- The top ECO (`make top-eco`) is in the sign-off chain and runs four rounds
+  by default. On run top_route_7 its rounds routed clean (2,596, 408, 44 and
+  35 nets among the standing wires, 14 to 17 min each on 8 to 10 threads),
+  but they came from four commits of the same branch as the ECO was mended
+  between rounds, so the final database is not yet one run of one commit.
+  The DRT-1231 retry ran once (round 3) and routed clean on its second try.
 
 ## RTL freeze
 
