@@ -420,7 +420,18 @@ before the clock tree.
      - n/a
      - 0 router violations
      - not recorded
+   * - top_eco_3
+     - yuma_msch
+     - dcbfbbc to bd21640 on run top_route_7 (four ECO rounds)
+     - ECO rounds, fill, GDS; sign-off's whole run on the fourth round
+     - -17.3 (sign-off, 1 endpoint)
+     - -17.3
+     - hold passes
+     - 0
+     - 0 router violations; sign-off DRC see record
+     - see record
 
+Run top_eco_3's figures are from sign-off's run on the fourth round.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
 its routed database. The other figures before routing rest on placement

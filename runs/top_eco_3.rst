@@ -106,7 +106,7 @@ Rounds
 
 Each round is ``make -f flow/top.mk top-eco`` with the earlier rounds' GDS
 given by ``-o``, 4 threads for the repair sessions and 8 for the route
-(10 in round 4). Figures at the start of a round are on the last round's
+(10 in round 4, 6 in the trial of round 5). Figures at the start of a round are on the last round's
 routed extraction; "after" figures are the repair sessions' own, with the
 placement estimate for the nets they made.
 
@@ -140,12 +140,18 @@ placement estimate for the nets they made.
      - 34 cells, 43 nets; stopped on DRT-1231 at
        ``u_host_out.g_buffer[0].g_entry[0].tag_q[9]/D``, run again by the
        make target with that pin's net (44 nets): 0 violations, 15.0 min
-   * - 4 (eco, bfa9132 and bd21640)
+   * - 4 (eco; first session at bfa9132, the others at bd21640 with the
+       same repair code)
      - -35.0 / +6.1 ps
-     - ``u_regs.resume_q[7]``'s repeater chain moved one tree level up;
-       see below
-     - see below
-     - see below
+     - ``u_regs.resume_q[7]``'s repeater chain moved one tree level up
+       (42.9 ps after the mean at SS by the session's own measure, 3.5 ps
+       before it after the move); 10 data repeaters for 8 loads over 288 ps;
+       slew: 2 buffers, 1 resized; setup: 20 threshold swaps, 2 pin swaps, 1
+       buffer removed, +20.11 ps
+     - 2 hold buffers, +5.0 ps
+     - 33 cells, 35 nets; 423 -> 9 -> 7 -> 0 violations, 13.0 min on 10
+       threads, 17.5 GB peak; the trunk's M6 and M7 wires widened in place
+       from 64 to 96 nm (FLW-0851)
 
 Round 3's start (-61.3 ps, on round 2's routes) came from a configuration
 net into ``u_chan3/cfg_pulse_limit[0]`` whose route after round 2 carried

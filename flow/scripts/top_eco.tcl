@@ -581,12 +581,12 @@ if {![design_is_routed -verbose]} {
   utl::error FLW 792 "top_eco: nets are left unrouted (database kept as $unrouted)"
 }
 
-# The trunk's wires take the trunk rule's width where a database was routed
-# with an older one (double width up to run top_route_7, which broke the
-# deck's M6.W.3): each path of a trunk net takes its width from the rule, so
-# the wires widen in place about their centre lines. The rule's spacing kept
-# every other wire at least 64 nm from a trunk wire's edge, and 32 nm
-# remains, the layers' minimum spacing.
+# A database routed with an older trunk rule keeps it: the trunk's wires
+# widened in place from 64 to 96 nm (fourth round on run top_route_7) came
+# within the layers' spacing of 60 wires on M6 and 7 on M7 in sign-off's
+# routing check, since the router had not kept the rule's spacing from every
+# wire end and via. Widening the trunk needs its nets routed again with the
+# rule. The session says so where the rule differs from the flow's.
 source [file join $::env(TOP_HOME) flow scripts top_trunk_band.tcl]
 set trunk_rule [$block findNonDefaultRule clk_trunk]
 if {$trunk_rule ne "NULL"} {
@@ -597,8 +597,7 @@ if {$trunk_rule ne "NULL"} {
       utl::error FLW 850 "top_eco: trunk rule has no $layer_name width"
     }
     if {[$layer_rule getWidth] != $width} {
-      utl::info FLW 851 "top_eco: trunk rule on $layer_name widened from [$layer_rule getWidth] to $width (database units)"
-      $layer_rule setWidth $width
+      utl::warn FLW 851 "top_eco: trunk rule on $layer_name is [$layer_rule getWidth] wide, the flow's is $width (database units); the trunk is not routed again"
     }
   }
 }
