@@ -2019,8 +2019,10 @@ partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
 and runs the command and the scripts above. The design is signed off when one
 such run passes at both levels and the scripts pass. The partition passed
 its whole run after an ECO on its routed database (run chan_eco_1, and on
-its gated dividers run chan_eco_3); the top's last whole run (run
-top_route_2) failed on slack, electrical and clocks.
+its gated dividers run chan_eco_3); the top's last whole run (the fourth
+ECO round of run top_eco_3, on run top_route_7) passes electrical and
+clocks and fails on one setup endpoint (-17.3 ps), on routing (spacing at
+the trunk, widened in place by that round) and on DRC (runs/top_eco_3.rst).
 A rebuild from a clean checkout (runs rebuild_1 and rebuild_2) has not yet
 reached the end of the chain. Rebuild 2 gave the signed-off partition's
 synthesis, placement and tree again, and showed that ``chan-final`` ran the
@@ -2038,8 +2040,10 @@ that they make from placement: on run top_route_7 the first round's setup
 repair read +10.2 ps and its routed extraction -41.7 ps (runs/top_eco_3.rst).
 Each round's first session gives register clock pins over 60 ps of slew at
 SS repeaters of the trunk's cell along the wire from their driver, then
-repairs slew, setup (SLVT cells allowed there alone) and hold at both
-corners and in both modes. Legalization moves only the cells that the
+repairs slew, setup (SLVT cells allowed there alone, no pin swaps) and hold
+at both corners and in both modes; a chain of clock repeaters whose register
+lands more than 30 ps after the mean hangs one tree level earlier, and data
+loads over 288 ps of slew far from their driver get repeaters too. Legalization moves only the cells that the
 repairs added or resized. The route session takes the wires off the nets of
 those cells (a cell that only had a pin moved to another net touches that
 pin's old and new nets), of the detailed route's last violations, of any

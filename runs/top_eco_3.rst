@@ -151,7 +151,7 @@ placement estimate for the nets they made.
      - 2 hold buffers, +5.0 ps
      - 33 cells, 35 nets; 423 -> 9 -> 7 -> 0 violations, 13.0 min on 10
        threads, 17.5 GB peak; the trunk's M6 and M7 wires widened in place
-       from 64 to 96 nm (FLW-0851)
+       from 64 to 96 nm (FLW-0851, since taken out)
 
 Round 3's start (-61.3 ps, on round 2's routes) came from a configuration
 net into ``u_chan3/cfg_pulse_limit[0]`` whose route after round 2 carried
@@ -184,5 +184,90 @@ Sign-off on the rounds
   spine's middle line, at (264.88, 149.52), (265.10, 149.52) and (397.34,
   149.46) um among them, in the 366 of 1,830 windows that the deck read. The
   trunk's rule of double width (64 nm) is the cause; the flow's rule is now
-  96 nm (981cb9d), and the ECO widens the routed trunk's wires in place
-  (bd21640).
+  96 nm (981cb9d). The fourth round widened the routed trunk's wires in
+  place (bd21640), which its sign-off run showed to be wrong (below);
+  taken out at 6bb43ff.
+* Round 4 (whole run, ``signoff run signoff/yuma_msch.toml -j 8 --record``
+  in the worktree, started 14:16 UTC; the worktree has no lock folder beside
+  it, so lock read N/A there): layout picture
+  ``runs/images/yuma_msch_eco_3.png``.
+
+  .. list-table:: Sign-off of the fourth round
+     :header-rows: 1
+
+     * - Check
+       - Result
+     * - size, structure, placement, design, crossings, grid, coverage,
+         bench, equiv, macros, power, parasitics, corners, gatesim, rtl,
+         lvs, ir, constrained, exceptions, sdc, mutants
+       - pass
+     * - electrical
+       - every item passes; the check failed only on the pending row of run
+         top_route_2's misses, which nothing fails under any more (row
+         removed)
+     * - clocks
+       - every item passes (port skew and clock slew at every corner); the
+         check failed only on its stale pending row (removed)
+     * - slack
+       - setup -17.3 ps at SS, 1 of 26,365 endpoints:
+         ``u_spine_dn.west_kind[1]`` to ``u_chan4/dn_half``; hold passes
+     * - routing
+       - 60 spacing violations on M6 and 7 on M7 between trunk nets and
+         other nets (``_01429_`` and ``clk_trunk_west_out`` at 148.508,
+         149.984 um, ``clk_trunk_tap0_out`` and ``u_wbuf4.ram_rd[78]`` at
+         132.800, 130.160 um among them): the in-place widening brought the
+         trunk's edges within the layers' spacing of wires that the router
+         had placed closer than the rule's spacing
+     * - drc
+       - DRCRESULT
+
+  The routing failure is this round's own doing: the router had kept the
+  rule's 64 nm from the trunk's edges only where its own cost model asked
+  for it, so a wire widened after routing is no safe fix. The trunk must be
+  routed again with the 96 nm rule (a fresh detailed route, or an ECO step
+  that routes the trunk nets again within their band), which no run has
+  done yet.
+
+Checks and simulations on the fourth round
+==========================================
+
+In the worktree, with run chan_eco_3's partition:
+
+* ``make -k -j4 -f flow/checks.mk check-flat-timing check-clocks
+  check-crossing-skew`` on sign-off's netlist and extraction of the fourth
+  round: clocks pass (``clk_core`` 503.4 ps through both levels at SS and
+  350.4 ps at FF, limit 595 ps; skew through the hierarchy 75.6 ps at SS and
+  73.5 ps at FF, limit 100 ps, budget 95 ps; skew in each partition 27.2 ps
+  at most); crossing skew passes in all eight partitions (tables in
+  doc/tables, ``make doc-tables``); flat timing fails on one item: setup
+  -68.7 ps at SS in functional mode at ``u_chan7/resume_wait[6]``
+  (-4,436.0 ps in all), while every hold item passes (worst +2.4 ps at FF)
+  and shift mode passes. The flat setup miss lies on a path that the
+  partition's timing view does not show to the top (the top's sign-off
+  reads -17.3 ps); it was not read further.
+* ``make -f flow/sim.mk sim-dividers SIM_DESIGNS=netlist SIM_SEEDS=1,2,3``
+  with the fourth round's ``6_final.v``: 42 of 42 (430 s); ``sim-scan
+  SIM_SCAN_LEVELS=top``: 73 chains, 148 of 148 (270 s); ``sim-reset
+  SIM_DESIGNS=netlist``: 22 of 22 (141 s).
+
+Fifth round (trial)
+===================
+
+A fifth round in a worktree of its own (links to the earlier rounds, a copy
+of the fourth), with ``TOP_ECO_SETUP_MARGIN=40``, stopped twice in its first
+session's setup repair with a segmentation fault in
+``grt::GlobalRouter::addDirtyNet``: once in a pin swap (ca5f851), then, with
+pin swaps left out (``-skip_pin_swap``, e97564c), in a clone move. The rounds before had swapped pins and inserted and removed buffers
+without a fault. Not explained; no fifth-round database exists.
+
+Next
+====
+
+* Route the trunk with the 96 nm rule: a fresh detailed route of run
+  top_grt_10's global route with the current flow, or an ECO step that
+  takes the trunk nets' wires off and routes them again inside their band.
+* The last setup miss (``u_chan4/dn_half``, -17.3 ps) and the flat check's
+  setup miss: the ECO's estimate of the nets it changes reads low against
+  their routes by 37 to 71 ps on the critical paths; the down-bus launch
+  registers sit about 31 ps after the top's mean clock arrival.
+* The crash of the repair in a fifth round.

@@ -29,18 +29,19 @@ The top on the new clock structure routes without violations (run
 top_route_7: 0 after 37 passes, 43 min on 8 threads): global placement fills
 at most 60% of the sites of the spine's first segment, where the detailed
 routes of runs top_route_4 and top_route_5 had stalled (runs/top_grt_7.rst,
-runs/top_route_7.rst). Its ECO now converges in rounds (runs/top_eco_3.rst):
+runs/top_route_7.rst). Its ECO now runs in rounds (runs/top_eco_3.rst):
 legalization moves only what the repairs add or resize, the route session
 routes the touched nets after a full global route (the incremental one had
 left 1,211 new nets without guides), threshold swaps keep their wires, the
 setup repair may take SLVT cells, and clock and data loads at the far end of
-slow routed wires get repeaters. Sign-off's whole run on the second round
-passed 24 checks and failed on setup (-61.3 ps, 2 endpoints), two pins over
-the slew limit, port skew at one register, the record, and DRC: the
-trunk's rule of double width broke the kit's rule against even multiples of
-the minimum width on M6 (M6.W.3, 8 places). The flow's trunk rule is now
-triple width and the ECO widens the routed trunk in place; the fourth round
-carries all of these fixes (see the run record for its sign-off). Run
+slow routed wires get repeaters. Sign-off's whole run on the fourth round
+passes 21 checks and electrical and clocks in every item, and fails on one
+setup endpoint (-17.3 ps at SS, `u_chan4/dn_half`), on routing (67 spacing
+violations that the round's in-place widening of the trunk caused) and on
+DRC (see the run record). The trunk's rule of double width breaks the kit's
+rule against even multiples of the minimum width on M6 (M6.W.3, 8 places in
+the second round's sign-off); the flow's rule is now triple width, which
+needs the trunk routed again, and no run has done so yet. Run
 top_grt_8's tree step had hung the `clk_reg` divider gate behind the host
 egress clock gate; the tree step and `make check-divider-structure` now fail
 on any divider gate not clocked from `clk_core` through buffers alone.
@@ -64,26 +65,28 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
-| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.5 ps in the partition (FF) and 49.4 ps through the hierarchy (SS); routed top before its ECO, flow extraction | `make check-crossing-skew doc-tables`, top_route_7 with chan_eco_3 (doc/tables/crossing_skew.rst) |
+| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.4 ps in the partition (FF) and 44.8 ps through the hierarchy (SS); fourth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_3 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 248.2 to 255.7 ps at SS on the routed top (298.9 to 299.7 ps at the tree step) | top_route_7, 9c48d84 |
-| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 97.8 ps at SS, 97.5 ps at FF in the flat check of the routed top before its ECO (flow extraction for the top) | `make check-clocks`, top_route_7 with chan_eco_3 |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 75.6 ps at SS, 73.5 ps at FF in the flat check of the fourth ECO round (sign-off extraction); 97.8 / 97.5 ps on run top_route_7 before its ECO | `make check-clocks`, top_eco_3 with chan_eco_3 |
 | Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
 | Top detailed route | no violation | 0 after 37 passes (43 min, 8 threads) | top_route_7, 9c48d84 |
 | Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -46.0 ps at SS (50 endpoints), hold -21.9 ps at FF (523 endpoints) | top_route_7, 9c48d84 |
+| Top setup and hold, sign-off, after four ECO rounds | no negative slack | setup -17.3 ps at SS (1 of 26,365 endpoints, `u_chan4/dn_half`), hold passes | top_eco_3, bd21640 on top_route_7 |
+| Top electrical and clocks, sign-off | Liberty's and the SDC's limits; clock slew 60 ps at TT, port registers within 55.6 ps of the mean | pass (every item) | top_eco_3 |
+| Top routing and DRC, sign-off | clean | routing: 67 spacing violations from the in-place widening of the trunk; DRC: see runs/top_eco_3.rst (M6.W.3 at 8 places on the second round) | top_eco_3 |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
 | SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
-| clk_core insertion through both levels | 595 ps | 523.2 ps at SS in the flat check of the routed top before its ECO; 781.9 ps in run top_route_2 | `make check-clocks`, top_route_7 with chan_eco_3 |
+| clk_core insertion through both levels | 595 ps | 503.4 ps at SS in the flat check of the fourth ECO round (sign-off extraction); 781.9 ps in run top_route_2 | `make check-clocks`, top_eco_3 with chan_eco_3 |
 | Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
-| Top setup and hold, extracted | no negative slack | setup -157 ps (SS), hold -29 ps (FF, func), -297 ps (SS, shift, one scan input) | top_route_2, 96ee7c7 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_7's routed top netlist (before its ECO) and chan_eco_3 42 of 42; with run top_grt_5's top netlist 39 of 42 (fails at scan exit, fixed since) | `make sim-dividers`, 1e34ac6; top_route_7 with chan_eco_3 (runs/top_route_7.rst) |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
-| Four-state reset and top scan flush, routed top before its ECO | no unknown control output; every chain | 22 of 22; 73 chains, 148 of 148 | `make sim-reset sim-scan`, top_route_7 with chan_eco_3 |
+| Four-state reset, divider phase and top scan flush, fourth ECO round's netlist | no unknown control output; dividers in phase; every chain | 22 of 22; 42 of 42; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_3 with chan_eco_3 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
 | Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18; top not built on the new structure | `make views-chan check-views`, views_1 on chan_eco_3 |
@@ -97,8 +100,8 @@ with scan chains ordered by clock leaf, the top flow to GDS, and the
 project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
-Open (the misses of the last whole top sign-off run, top_route_2, stand in
-signoff/pending; no top sign-off has run on the new clock structure):
+Open (the misses of the last whole top sign-off run, the fourth ECO round
+of run top_eco_3, stand in signoff/pending):
 - Top clock window: the top's own register tree, now on SLVT cells and
   trimmed on its global routes, brings the skew through the hierarchy to
   95.8 ps at SS and 96.4 ps at FF at global route (run top_grt_5), inside
@@ -122,24 +125,30 @@ signoff/pending; no top sign-off has run on the new clock structure):
   and -17.3 ps at SS (runs/top_eco_3.rst). The last miss is one partition
   input, `u_chan4/dn_half`, behind an AND2x6 with 29 loads, whose launch
   register sits 31 ps after the top's mean clock arrival; the fourth round's
-  pin swap there was estimated, not routed. A fifth round with a 40 ps setup
-  margin ran as a trial (runs/top_eco_3.rst). Hold passes after the ECO
-  (sign-off on the second round: +3.0 ps at FF).
-- Top clocks on the routed top (run top_route_7, before its ECO): the flat
-  check passes (skew through the hierarchy 97.8 ps against the 100 ps limit,
-  over the 95 ps budget), but the trunk to the partition pins came about
-  45 ps faster on the routes than on the estimates that the tree's balance
-  and trim were set on, and the `clk_reg` registers sit 97 ps before the
-  top's `clk_core` mean. The `clk_reg` gate's own feed hangs on the clock
-  port's net and moved the partition pins 7.3 ps later at the tree step.
-- Flat timing of the routed top before its ECO: setup -129.7 ps at SS at
-  `u_chan3/pulse_limit[0]` (a configuration path from the top into the
-  partition), hold -17.2 ps at FF; not yet read path by path.
+  pin swaps there were estimated, not routed, and the setup repair now
+  leaves pin swaps out. A fifth round with a 40 ps setup margin was tried
+  and crashed (below). Hold passes after the ECO.
+- Top clocks: sign-off's clocks check passes on the fourth ECO round, and
+  the flat check reads 503.4 ps of `clk_core` insertion and 75.6 ps of skew
+  through the hierarchy at SS. The trunk came about 45 ps faster on its
+  routes than on the estimates that the tree's balance was set on (run
+  top_route_7), and the down-bus launch registers sit about 31 ps after the
+  top's mean arrival at SS, which the last setup miss pays for.
+- Flat timing of the fourth ECO round (sign-off extraction): setup -68.7 ps
+  at SS at `u_chan7/resume_wait[6]` (-4,436.0 ps in all), where the top's
+  sign-off through the partition's views reads -17.3 ps; every hold item and
+  shift mode pass. The gap between the flat and the view-based figure has
+  not been read path by path (run top_route_7 before its ECO: -129.7 ps).
 - Top detailed route with the spine-start limit: converged in runs
   top_route_6 (1 spacing violation at an SRAM edge left) and top_route_7
   (0); the top ECO now routes the nets of that report again.
-- Top electrical and port skew: the misses of run top_route_2 stand until a
-  routed top on the new structure is signed off.
+- Top trunk rule: the double width of run top_route_7's trunk breaks the
+  kit's M6.W.3 (even multiples of the minimum width); the flow now routes
+  the trunk at triple width, which no run has routed yet. Widening the
+  routed wires in place (the fourth ECO round) broke spacing at 67 places.
+- The fifth ECO round (trial) stopped twice with a segmentation fault in the
+  setup repair (`grt::GlobalRouter::addDirtyNet`, in a pin swap and in a
+  clone move); not explained.
 - Utilization at placement entry: the partition reads 59.1% against 58%
   (64.6% final, run chan_eco_3); the top passes with 51.2% (run top_route_2).
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
