@@ -1870,17 +1870,17 @@ runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 .. include:: tables/crossing_skew.rst
 
 Every partition meets both limits at both corners in these figures. The worst
-pair in a partition is 20.3 ps at SS and 25.5 ps at FF, and through the
-hierarchy 49.4 ps at SS and 30.9 ps at FF. The figures come from run
-top_route_7's routed top before its ECO, with the flow's own extraction (one
-file for both corners), and the signed-off partition of run chan_eco_3 with
-sign-off's extraction at SS and FF, so they are figures of a routed but not
-final top. In the same flat sessions the ``clk_core`` skew through the
-hierarchy is 97.8 ps at SS and 97.5 ps at FF, and the sessions failed on
-setup (-129.7 ps at SS, at ``u_chan3/pulse_limit[0]``) and hold (-10.2 ps
-at SS, -17.2 ps at FF in functional mode; -6.0 ps and -11.4 ps in shift
-mode). The figures of run top_grt_5's global route read with placement
-parasitics (86.5 ps through the hierarchy at SS) are replaced.
+pair in a partition is 20.3 ps at SS and 25.4 ps at FF, and through the
+hierarchy 44.8 ps at SS and 26.3 ps at FF. The figures come from the fourth
+ECO round of run top_eco_3 (on run top_route_7) with sign-off's extraction
+at SS and FF, and the signed-off partition of run chan_eco_3, so they are
+figures of a final layout that has not passed sign-off (one setup endpoint,
+routing and DRC fail). In the same flat sessions the ``clk_core`` skew
+through the hierarchy is 75.6 ps at SS and 73.5 ps at FF, every hold item
+passes, and setup fails at SS in functional mode (-68.7 ps at
+``u_chan7/resume_wait[6]``). Run top_route_7's routed top before its ECO
+read 49.4 ps through the hierarchy at SS, 97.8 ps of skew and -129.7 ps of
+flat setup.
 
 The forwarded clocks are generated clocks on the output ports, so their
 phase at the pins is read from the same sessions. Each is compared with the
