@@ -19,9 +19,11 @@ The block is not signed off (section 11). Every figure in this document names
 the run that produced it. Partition figures come from run chan_eco_3 (the
 routed partition of run chan_clock_1 after its ECO), whose whole sign-off run
 passed and is the source of the partition's timing, clock, power and IR
-figures. Top figures come from runs top_grt_4 and top_grt_5 at global route,
-timed through the partition views, and are estimates. No routed top on the
-new clock structure has been measured (runs/top_route_3.rst).
+figures. Routed top figures come from the fourth ECO round of run top_eco_3
+(run top_route_7's routed top after four ECO rounds), whose sign-off run
+failed on one setup endpoint, routing and DRC (section 11); the others come
+from runs top_grt_4 and top_grt_5 at global route, timed through the
+partition views, and are estimates.
 
 Hand-off views
 ==============
@@ -443,9 +445,11 @@ table, in ps at SS and FF.
      - FF
      - Budget, run
    * - Top ``clk_core`` port to the eight partition pins
-     - 275.9 to 277.9
-     - not recorded
-     - At most 300, within 15. Run top_grt_5, global route (estimate)
+     - 253.5 to 260.7
+     - 185.3 to 193.5
+     - At most 300, within 15. Run top_eco_3 (fourth ECO round), flow
+       extraction (``top_clocks.tcl``); 275.9 to 277.9 at SS in run
+       top_grt_5's global route
    * - Partition pin to every register of all three clocks
      - 205.3 to 232.5
      - 131.6 to 158.3
@@ -458,10 +462,12 @@ table, in ps at SS and FF.
      - 184.8
      - 130.7
      - Run chan_eco_3, views (148.7 at TT; 184.9 and 130.8 at SS and FF)
-   * - Top port through both levels, latest pin plus the views' mean
-     - 484.9
-     -
-     - At most 595 (``clk_core``) and 714 (divided). Run top_grt_4 (estimate)
+   * - Top port through both levels, latest register of either level
+     - 503.4
+     - 350.4
+     - At most 595 (``clk_core``) and 714 (divided). Run top_eco_3 (fourth
+       ECO round), flat check with sign-off's extraction; 484.9 at SS in
+       run top_grt_4 (estimate)
 
 The sign-off figures count the partition's clock port with a
 ``BUFx4_ASAP7_75t_R`` driver, as the partition's SDC sets it. The Liberty
@@ -473,8 +479,9 @@ The skew inside a partition was 32.6 ps (run chan_eco_3, sign-off), against
 80 ps. Through the hierarchy it was 153.0 ps at global route in run
 top_grt_4, because the top's own ``clk_core`` registers spread over 140 ps,
 and 95.8 ps (SS) and 96.4 ps (FF) in run top_grt_5 after its register tree was
-trimmed on the global routes, against 100 ps. No routed top has been
-measured.
+trimmed on the global routes, against 100 ps. On the routed top after four
+ECO rounds (run top_eco_3) the flat check reads 75.6 ps at SS and 73.5 ps at
+FF with sign-off's extraction.
 
 Port budgets
 ============
@@ -537,8 +544,10 @@ and outputs load 10 fF.
 At global route the top missed setup by 87.9 ps at SS in run top_grt_4, at
 the egress occupancy count behind ``host_out_ready`` and at the partitions'
 ``dn_half`` and ``dn_valid`` inputs, and by 19.6 ps on 6 endpoints in run
-top_grt_5 (estimates). The port budgets of a routed top have not been measured
-yet.
+top_grt_5 (estimates). On the routed top after four ECO rounds (run
+top_eco_3) sign-off reads setup -17.3 ps at SS on one endpoint, the
+partition input ``u_chan4/dn_half``, and hold, port skew and every port
+budget pass.
 
 Partition ports
 ---------------
@@ -762,18 +771,16 @@ following table.
        over the 320 ps slew limit at FF, worst 333.4 ps), which the far-load
        buffers of the ECO now remove.
    * - ``yuma_msch``
-     - Not signed off. No routed top on the new clock structure exists
-       (runs/top_route_3.rst). The last whole sign-off run (run top_route_2)
-       failed on slack, slew and clocks, before the clock structure was
-       rebuilt.
+     - Not signed off. The last whole sign-off run (the fourth ECO round of
+       run top_eco_3, on run top_route_7) passed electrical and clocks and
+       failed on one setup endpoint (-17.3 ps), on routing (spacing at the
+       trunk, widened in place by that round) and on DRC; the trunk's rule
+       of double width breaks the kit's M6.W.3.
 
 The following figures rest on the partition's Liberty views or on the
 typical-only SRAM view, and are estimates: every top timing and clock figure
 of run top_grt_4, the top's Liberty views (which time the partitions by their
 views and the SRAMs by their typical view), and every path through an SRAM.
-The following have not been measured yet: the routed top's timing, clock
-insertion, skew through the hierarchy, IR drop and power, the flat timing and
-clock checks and the crossing skew of each partition on a routed top (the
-figures in the specification, section "Crossing skew and divider phase", rest
-on run top_grt_5's global route with placement parasitics), the scan chain
-lengths on the final netlists, and the top's whole sign-off run.
+The routed top's figures of run top_eco_3 are measured on a layout that did
+not pass sign-off (above), so they may move when the trunk is routed again
+at its new width.
