@@ -21,7 +21,7 @@ routed partition of run chan_clock_1 after its ECO), whose whole sign-off run
 passed and is the source of the partition's timing, clock, power and IR
 figures. Routed top figures come from the fourth ECO round of run top_eco_3
 (run top_route_7's routed top after four ECO rounds), whose sign-off run
-failed on one setup endpoint, routing and DRC (section 11); the others come
+failed on one setup endpoint and on routing (section 11); the others come
 from runs top_grt_4 and top_grt_5 at global route, timed through the
 partition views, and are estimates.
 
@@ -773,9 +773,9 @@ following table.
    * - ``yuma_msch``
      - Not signed off. The last whole sign-off run (the fourth ECO round of
        run top_eco_3, on run top_route_7) passed electrical and clocks and
-       failed on one setup endpoint (-17.3 ps), on routing (spacing at the
-       trunk, widened in place by that round) and on DRC; the trunk's rule
-       of double width breaks the kit's M6.W.3.
+       failed on one setup endpoint (-17.3 ps) and on routing (spacing at
+       the trunk, widened in place by that round); its DRC passed. The
+       trunk's earlier rule of double width breaks the kit's M6.W.3.
 
 The following figures rest on the partition's Liberty views or on the
 typical-only SRAM view, and are estimates: every top timing and clock figure

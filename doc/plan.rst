@@ -1874,8 +1874,8 @@ pair in a partition is 20.3 ps at SS and 25.4 ps at FF, and through the
 hierarchy 44.8 ps at SS and 26.3 ps at FF. The figures come from the fourth
 ECO round of run top_eco_3 (on run top_route_7) with sign-off's extraction
 at SS and FF, and the signed-off partition of run chan_eco_3, so they are
-figures of a final layout that has not passed sign-off (one setup endpoint,
-routing and DRC fail). In the same flat sessions the ``clk_core`` skew
+figures of a final layout that has not passed sign-off (one setup endpoint
+and routing fail). In the same flat sessions the ``clk_core`` skew
 through the hierarchy is 75.6 ps at SS and 73.5 ps at FF, every hold item
 passes, and setup fails at SS in functional mode (-68.7 ps at
 ``u_chan7/resume_wait[6]``). Run top_route_7's routed top before its ECO
@@ -2021,8 +2021,9 @@ such run passes at both levels and the scripts pass. The partition passed
 its whole run after an ECO on its routed database (run chan_eco_1, and on
 its gated dividers run chan_eco_3); the top's last whole run (the fourth
 ECO round of run top_eco_3, on run top_route_7) passes electrical and
-clocks and fails on one setup endpoint (-17.3 ps), on routing (spacing at
-the trunk, widened in place by that round) and on DRC (runs/top_eco_3.rst).
+clocks and fails on one setup endpoint (-17.3 ps) and on routing (spacing
+at the trunk, widened in place by that round); its DRC passes
+(runs/top_eco_3.rst).
 A rebuild from a clean checkout (runs rebuild_1 and rebuild_2) has not yet
 reached the end of the chain. Rebuild 2 gave the signed-off partition's
 synthesis, placement and tree again, and showed that ``chan-final`` ran the

@@ -219,7 +219,18 @@ Sign-off on the rounds
          trunk's edges within the layers' spacing of wires that the router
          had placed closer than the rule's spacing
      * - drc
-       - DRCRESULT
+       - pass in the 366 of 1,830 windows that the deck read (44.6 min):
+         M6.W.3 is gone with the widened trunk
+     * - levels, goals
+       - pass
+     * - record
+       - N/A: the run wrote its 17 figures to runs/signoff.csv (copied to
+         the repository), which held run top_route_2's
+
+  Verdict: SIGNOFF FAIL, 24 checks passed; failed routing, and clocks and
+  electrical on their stale pending rows alone; open slack. With the
+  pending rows as the repository now holds them (electrical and clocks rows
+  removed, a routing row added) the same results would read SIGNOFF OPEN.
 
   The routing failure is this round's own doing: the router had kept the
   rule's 64 nm from the trunk's edges only where its own cost model asked
