@@ -426,10 +426,10 @@ before the clock tree.
      - ECO rounds, fill, GDS; sign-off's whole run on the fourth round
      - -17.3 (sign-off, 1 endpoint)
      - -17.3
-     - hold passes
+     - +2.7 (FF)
      - 0
-     - 0 router violations; sign-off DRC see record
-     - see record
+     - sign-off routing: 67 spacing violations at the trunk (widened in place); DRC passes
+     - 9,550.2 (cells, sign-off)
 
 Run top_eco_3's figures are from sign-off's run on the fourth round.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
