@@ -35,7 +35,8 @@ routes the touched nets after a full global route (the incremental one had
 left 1,211 new nets without guides), threshold swaps keep their wires, the
 setup repair may take SLVT cells, and clock and data loads at the far end of
 slow routed wires get repeaters. Sign-off's whole run on the fourth round
-passes 24 checks, electrical and clocks among them, and fails on one
+passes 24 checks and every item of electrical and clocks (those two failed
+only on stale pending rows, since removed), and fails on one
 setup endpoint (-17.3 ps at SS, `u_chan4/dn_half`) and on routing (67
 spacing violations that the round's in-place widening of the trunk caused);
 DRC passes in the windows that the deck read. The trunk's rule of double width breaks the kit's
