@@ -209,6 +209,7 @@ proc eco_wire_repeaters {block limit reach span cell} {
   set vdd   [$block findNet VDD]
   set vss   [$block findNet VSS]
   set loads {}
+  set unnamed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
     set driver [net_driver $net]
@@ -217,11 +218,16 @@ proc eco_wire_repeaters {block limit reach span cell} {
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      # A partition's or SRAM's input is left to repair_design: the line
+      # from the driver would run to the macro's origin, not to its pin.
       if {[[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x1 y1
       if {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 < $reach} continue
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} continue
+      if {$pin eq ""} {
+        incr unnamed
+        continue
+      }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew > $limit} {
         lappend loads [list $iterm $driver $slew]
@@ -260,6 +266,9 @@ proc eco_wire_repeaters {block limit reach span cell} {
     utl::info FLW 846 "top_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
   }
   utl::info FLW 847 "top_eco: $added repeaters ($cell) for [llength $loads] loads over [format %.1f $limit] ps of slew at least [format %.1f $reach] um from their driver"
+  if {$unnamed} {
+    utl::warn FLW 852 "top_eco: $unnamed far loads not found by name in the timer and not judged"
+  }
 }
 
 if {$phase ne "route"} {
