@@ -1197,8 +1197,8 @@ detailed routing the trunk nets get a rule of triple width (96 nm) and
 double spacing on M6 and M7. The kit's deck forbids a width that is an even
 multiple of the minimum across a wire (M6.W.3, M7.W.3); the double width of
 runs up to top_route_7 broke M6.W.3 at 8 places in the windows that
-sign-off's deck read (runs/top_eco_3.rst), and the triple width has not yet
-been routed. Without the reservation the router had taken the trunk off the line
+sign-off's deck read (runs/top_eco_3.rst); with the triple width the
+detailed route of run top_route_8 reached 0 violations in 29 passes. Without the reservation the router had taken the trunk off the line
 over the SRAMs, and its segments came out twice as long as estimated (run
 top_route_2). The rule is left out of global routing, because the router
 counted each such net about ten times over against a tile's capacity and

@@ -430,6 +430,16 @@ before the clock tree.
      - 0
      - sign-off routing: 67 spacing violations at the trunk (widened in place); DRC passes
      - 9,550.2 (cells, sign-off)
+   * - top_route_8
+     - yuma_msch
+     - 72e05db on run top_grt_10 (trunk rule 96 nm)
+     - detailed route (report and GDS unfinished at the stop)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations after 29 passes
+     - not recorded
 
 Run top_eco_3's figures are from sign-off's run on the fourth round.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs

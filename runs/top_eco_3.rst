@@ -271,12 +271,27 @@ session's setup repair with a segmentation fault in
 pin swaps left out (``-skip_pin_swap``, e97564c), in a clone move. The rounds before had swapped pins and inserted and removed buffers
 without a fault. Not explained; no fifth-round database exists.
 
+Detailed route with the 96 nm trunk rule (trial, run top_route_8)
+==================================================================
+
+At 15:00 UTC, in a worktree of its own at commit 72e05db (the flow's trunk
+rule at 96 nm), run top_grt_10's global route (copied from run top_route_7's
+build folder) went into ``make -f flow/top.mk <earlier targets by -o>
+top-final TOP_CORES=4 TOP_ROUTE_CORES=8``: 10 nets on the rule (FLW-0787).
+Detailed-route violations by pass: 25,615; 5,105; 3,638; 642; 486; 419;
+406; 337; 297; 91; 21; 21; then 3 in passes 12 to 20, 2, 1 in passes 22 to
+27, and 0 after pass 28 (43.1 min on 8 threads, 15.9 GB peak), against
+run top_route_7's 25,383; 5,150; 3,397; ... 0 after 37 passes with the
+64 nm rule. The trunk at 96 nm routes clean. Its final report (extraction)
+and GDS were still running at the session's stop, so no timing, ECO or
+sign-off figure of this route exists; it is the base for the next ECO
+rounds.
+
 Next
 ====
 
-* Route the trunk with the 96 nm rule: a fresh detailed route of run
-  top_grt_10's global route with the current flow, or an ECO step that
-  takes the trunk nets' wires off and routes them again inside their band.
+* Run top_route_8 (the trunk at 96 nm, routed clean): its extraction, ECO
+  rounds from one commit, and sign-off.
 * The last setup miss (``u_chan4/dn_half``, -17.3 ps) and the flat check's
   setup miss: the ECO's estimate of the nets it changes reads low against
   their routes by 37 to 71 ps on the critical paths; the down-bus launch

@@ -41,8 +41,10 @@ setup endpoint (-17.3 ps at SS, `u_chan4/dn_half`) and on routing (67
 spacing violations that the round's in-place widening of the trunk caused);
 DRC passes in the windows that the deck read. The trunk's rule of double width breaks the kit's
 rule against even multiples of the minimum width on M6 (M6.W.3, 8 places in
-the second round's sign-off); the flow's rule is now triple width, which
-needs the trunk routed again, and no run has done so yet. Run
+the second round's sign-off); the flow's rule is now triple width, and a
+detailed route of run top_grt_10's global route with it (run top_route_8,
+runs/top_eco_3.rst) reached 0 violations after 29 passes (43.1 min); its
+ECO and sign-off have not run. Run
 top_grt_8's tree step had hung the `clk_reg` divider gate behind the host
 egress clock gate; the tree step and `make check-divider-structure` now fail
 on any divider gate not clocked from `clk_core` through buffers alone.
@@ -145,8 +147,9 @@ of run top_eco_3, stand in signoff/pending):
   (0); the top ECO now routes the nets of that report again.
 - Top trunk rule: the double width of run top_route_7's trunk breaks the
   kit's M6.W.3 (even multiples of the minimum width); the flow now routes
-  the trunk at triple width, which no run has routed yet. Widening the
-  routed wires in place (the fourth ECO round) broke spacing at 67 places.
+  the trunk at triple width (run top_route_8: 0 violations, no ECO or
+  sign-off yet). Widening the routed wires in place (the fourth ECO round)
+  broke spacing at 67 places.
 - The fifth ECO round (trial) stopped twice with a segmentation fault in the
   setup repair (`grt::GlobalRouter::addDirtyNet`, in a pin swap and in a
   clone move); not explained.
