@@ -74,6 +74,43 @@ proc footprint {master_name} {
   return $base
 }
 
+# A chain of repeaters of master from the driver's net to the load alone,
+# one every span um of the straight line between the two cells, named
+# PREFIX_<serial>_<i>; the new nets take sigtype where one is given. Returns
+# the repeater count and the line's length in um.
+proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
+  set vdd [$block findNet VDD]
+  set vss [$block findNet VSS]
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+  set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
+  set input  [$iterm getNet]
+  $iterm disconnect
+  for {set i 1} {$i <= $count} {incr i} {
+    set serial 0
+    while {[$block findInst "${prefix}_${serial}_$i"] ne "NULL"} {
+      incr serial
+    }
+    set name   "${prefix}_${serial}_$i"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] \
+      [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    if {$sigtype ne ""} {
+      $output setSigType $sigtype
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm VDD] connect $vdd
+    [$buffer findITerm VSS] connect $vss
+    set input $output
+  }
+  $iterm connect $input
+  return [list $count $length]
+}
+
 proc eco_clock_repeaters {block limit span cell} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -90,8 +127,6 @@ proc eco_clock_repeaters {block limit span cell} {
       incr resized
     }
   }
-  set vdd    [$block findNet VDD]
-  set vss    [$block findNet VSS]
   set added  0
   set sinks  0
   foreach pin [sta::all_registers -clock_pins] {
@@ -113,33 +148,8 @@ proc eco_clock_repeaters {block limit span cell} {
     if {$driver eq "NULL" || $driver eq ""} {
       utl::error FLW 837 "top_eco: clock net [$net getName] of $name has no driving cell"
     }
-    lassign [[$driver getInst] getLocation] x0 y0
-    lassign [[$iterm getInst] getLocation] x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-    set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
-    $iterm disconnect
-    set input $net
-    for {set i 1} {$i <= $count} {incr i} {
-      set x [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}]
-      set y [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
-      set serial 0
-      while {[$block findInst "eco_clock_rep_${serial}_$i"] ne "NULL"} {
-        incr serial
-      }
-      set buffer_name "eco_clock_rep_${serial}_$i"
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${buffer_name}_out]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $output
-      [$buffer findITerm VDD] connect $vdd
-      [$buffer findITerm VSS] connect $vss
-      set input $output
-      incr added
-    }
-    $iterm connect $input
+    lassign [eco_repeater_chain $block $master eco_clock_rep CLOCK $driver $iterm $span] count length
+    incr added $count
     utl::info FLW 838 "top_eco: clock pin $name, [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
     incr sinks
   }
@@ -206,8 +216,6 @@ proc eco_wire_repeaters {block limit reach span cell} {
   if {$master eq "NULL"} {
     utl::error FLW 845 "top_eco: no repeater cell $cell"
   }
-  set vdd   [$block findNet VDD]
-  set vss   [$block findNet VSS]
   set loads {}
   set unnamed 0
   foreach net [$block getNets] {
@@ -237,32 +245,8 @@ proc eco_wire_repeaters {block limit reach span cell} {
   set added 0
   foreach load $loads {
     lassign $load iterm driver slew
-    set net [$iterm getNet]
-    lassign [[$driver getInst] getLocation] x0 y0
-    lassign [[$iterm getInst] getLocation] x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-    set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
-    $iterm disconnect
-    set input $net
-    for {set i 1} {$i <= $count} {incr i} {
-      set serial 0
-      while {[$block findInst "eco_wire_rep_${serial}_$i"] ne "NULL"} {
-        incr serial
-      }
-      set name   "eco_wire_rep_${serial}_$i"
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] \
-        [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_out]
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $output
-      [$buffer findITerm VDD] connect $vdd
-      [$buffer findITerm VSS] connect $vss
-      set input $output
-      incr added
-    }
-    $iterm connect $input
+    lassign [eco_repeater_chain $block $master eco_wire_rep "" $driver $iterm $span] count length
+    incr added $count
     utl::info FLW 846 "top_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
   }
   utl::info FLW 847 "top_eco: $added repeaters ($cell) for [llength $loads] loads over [format %.1f $limit] ps of slew at least [format %.1f $reach] um from their driver"

@@ -7,10 +7,10 @@
 # across the wire (rules M6.W.3 and M7.W.3): the double width of runs up to
 # top_route_7 (64 nm) broke M6.W.3 at 8 places near the spine's middle line
 # in the windows that sign-off's deck read on that run's ECO database, while
-# the router saw no violation. Only the detailed router sees the rule. The global router counted each such net
-# about ten times over against a tile's capacity, could not remove the
-# overflow, and in the incremental routes of the repair sessions its edge
-# usage overran (GRT-0228).
+# the router saw no violation. Only the detailed router sees the rule. The
+# global router counted each such net about ten times over against a tile's
+# capacity, could not remove the overflow, and in the incremental routes of
+# the repair sessions its edge usage overran (GRT-0228).
 source [file join [file dirname [info script]] top_trunk_band.tcl]
 
 if {[[ord::get_db_block] findNonDefaultRule clk_trunk] eq "NULL"} {
