@@ -378,6 +378,14 @@ if {$phase ne "route"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  if {$phase eq "slow_func"} {
+    # Slack again after legalization, so that a round's record can tell the
+    # moves of legalization from those of the route (run top_eco_3 estimated
+    # +20.1 ps before legalization and routed -17.3 ps).
+    estimate_parasitics -placement
+    read_spef $::env(TOP_ECO_SPEF)
+    utl::info FLW 853 "top_eco: worst setup slack after legalization [format %.2f [worst_slack -max]] ps"
+  }
   write_db $::env(TOP_ECO_OUT)
   exit
 }
