@@ -102,10 +102,33 @@ set handle [open $out/msch_chan_$corner.lib]
 set lines  [split [read $handle] "\n"]
 close $handle
 
+# write_timing_model gives each input's setup and hold as scalars, taken at
+# the slew of the SDC's BUFx4 driver and a short wire (msch_chan_flow.sdc,
+# "Port drivers and loads"). A slower edge at the pin delays the partition's
+# first cell beyond what the view holds: on run top_eco_3 a top net reached
+# u_chan7/cfg_resume_wait[6] with 744.5 ps of slew at SS, the hold buffer
+# behind the pin took 132.2 ps where the input buffer after it took 34.0 ps at
+# 39.3 ps, and flat timing read -68.7 ps where the view read +50.6 ps. Every
+# input but the clock therefore carries a max_transition of 150 ps, so that
+# the top's repairs and sign-off's slew check bind the nets into the
+# partitions; at 150 ps the first cell's delay stays within about 15 ps of the
+# view's. The clock pin stays under the clock budget of the plan's clock
+# section.
+set input_slew 150.0
 set kept    {}
 set group   {}
 set removed 0
+set header  ""
+set limited 0
 foreach line $lines {
+  if {[regexp {^    (pin|bus)\("([^"]+)"\) \{$} $line -> kind name]} {
+    set header $name
+  }
+  if {[llength $group] == 0 && $line eq "      direction : input;" && $header ne "clk_core"} {
+    lappend kept $line "      max_transition : $input_slew;"
+    incr limited
+    continue
+  }
   if {[llength $group] == 0 && [regexp {^      timing\(\) \{$} $line]} {
     lappend group $line
   } elseif {[llength $group]} {
@@ -127,6 +150,7 @@ set handle [open $out/msch_chan_$corner.lib w]
 puts -nonewline $handle [join $kept "\n"]
 close $handle
 puts "top_chan_views: removed $removed falling-edge arcs"
+puts "top_chan_views: max_transition $input_slew ps on $limited input pins and buses"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/msch_chan.lef
 }
