@@ -38,18 +38,28 @@ TOP_RESULTS = $(TOP_BUILD)/work/results/asap7/yuma_msch/base
 
 # Partition views, one session a corner. The LEF is written in the slow
 # session. TOP_CHAN_ODB may be the placed or the routed partition, the latter
-# with its extracted TOP_CHAN_SPEF.
-TOP_VIEW_STAMP = $(CHAN_ABSTRACT)/msch_chan_slow.lib
+# with its extracted TOP_CHAN_SPEF. The views are written apart and a file
+# replaces its copy only where its content differs, so that the top's stages
+# see a new date only on a new view.
+TOP_VIEW_STAMP = $(CHAN_ABSTRACT)/views.stamp
 
 $(TOP_VIEW_STAMP): $(TOP_CHAN_ODB) $(TOP_CHAN_SPEF) $(TOP_HOME)/flow/scripts/top_chan_views.tcl \
     $(TOP_HOME)/constraints/msch_chan_func.sdc $(TOP_HOME)/constraints/msch_chan_flow.sdc
-	mkdir -p $(CHAN_ABSTRACT)
+	rm -rf $(CHAN_ABSTRACT)/new
+	mkdir -p $(CHAN_ABSTRACT)/new
 	for corner in fast typical slow; do \
 	  cd $(TOP_HOME) && CHAN_ODB=$(TOP_CHAN_ODB) CHAN_SPEF=$(TOP_CHAN_SPEF) CHAN_CORNER=$$corner \
-	    CHAN_VIEWS=$(CHAN_ABSTRACT) \
+	    CHAN_VIEWS=$(CHAN_ABSTRACT)/new \
 	    openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_chan_views.tcl \
 	    > $(CHAN_ABSTRACT)/views_$$corner.log || exit 1; \
 	done
+	for file in $(CHAN_ABSTRACT)/new/*; do \
+	  cmp -s $$file $(CHAN_ABSTRACT)/$$(basename $$file) && continue; \
+	  echo "top-chan-views: $$(basename $$file) changed"; \
+	  cp $$file $(CHAN_ABSTRACT)/ || exit 1; \
+	done
+	rm -rf $(CHAN_ABSTRACT)/new
+	touch $@
 
 top-chan-views: $(TOP_VIEW_STAMP)
 
