@@ -265,7 +265,12 @@ if {$phase ne "route"} {
 
   # Parasitics: the routed extraction (TOP_ECO_SPEF) for every net that it
   # holds, and the placement estimate for the nets that the ECO makes or
-  # changes. Estimates from the stored global routes were tried first, but
+  # changes. A net that the extraction holds keeps its routed wire when this
+  # session's repeaters or a later session's repairs split its loads off
+  # (STA-1651 names their pins), so its driver still sees the whole old wire
+  # until a repair estimates the net again. In the first round on run
+  # top_route_8 that read -119.8 ps after legalization where the setup repair
+  # had ended at +20.3 ps on its own estimates. Estimates from the stored global routes were tried first, but
   # repair_design stopped on a net whose route tree it could not rebuild
   # (RSZ-0074), with stored and with fresh global routes alike.
   remove_fillers
@@ -378,14 +383,6 @@ if {$phase ne "route"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  if {$phase eq "slow_func"} {
-    # Slack again after legalization, so that a round's record can tell the
-    # moves of legalization from those of the route (run top_eco_3 estimated
-    # +20.1 ps before legalization and routed -17.3 ps).
-    estimate_parasitics -placement
-    read_spef $::env(TOP_ECO_SPEF)
-    utl::info FLW 853 "top_eco: worst setup slack after legalization [format %.2f [worst_slack -max]] ps"
-  }
   write_db $::env(TOP_ECO_OUT)
   exit
 }
