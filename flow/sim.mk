@@ -68,11 +68,13 @@ sim-reset-bad:
 	grep -q '^FAIL  after_clocks: phy_clk_media_ca unknown' $(SIM_WORK)/sim_reset_bad.log && \
 	grep -q '^FAIL  after_clocks: host_in_reset falls at edge 0' $(SIM_WORK)/sim_reset_bad.log
 
-# Three edits of the RTL, each of which must fail on its own lines. The
+# Four edits of the RTL, each of which must fail on its own lines. The
 # partitions' counters take their clear one register early and run one
 # clk_core cycle ahead of reg_clk. The clk_ca gate takes the enable of the
 # next count, so the internal clk_ca pulses one edge late while the forwarded
-# clocks stay in phase. A core reset alone clears the dividers.
+# clocks stay in phase. A core reset alone clears the dividers. The core
+# reset has no stretch, so every partition leaves reset one edge before its
+# clear ends and clk_media pulses there outside reset.
 sim-dividers-bad:
 	@mkdir -p $(SIM_WORK)
 	$(SIM_PYTHON) $(SIM_SCRIPT)/sim_dividers.py --design rtl --seeds 1 --work $(SIM_WORK) \
@@ -92,6 +94,12 @@ sim-dividers-bad:
 	status=$$?; cat $(SIM_WORK)/sim_dividers_core_reset.log; \
 	test $$status -eq 1 && \
 	grep -q '^FAIL  seed 1, core_reset: rst_core_n low' $(SIM_WORK)/sim_dividers_core_reset.log
+	$(SIM_PYTHON) $(SIM_SCRIPT)/sim_dividers.py --design rtl --seeds 1 --work $(SIM_WORK) \
+		--case $(SIM_CASES)/sim_dividers_no_stretch.json > $(SIM_WORK)/sim_dividers_no_stretch.log; \
+	status=$$?; cat $(SIM_WORK)/sim_dividers_no_stretch.log; \
+	test $$status -eq 1 && \
+	grep -q '^FAIL  seed 1, power_on: .* pulses while div_clear held the counters, 8 outside reset' $(SIM_WORK)/sim_dividers_no_stretch.log && \
+	grep -q '^PASS  seed 1, power_on: nine dividers at the expected count' $(SIM_WORK)/sim_dividers_no_stretch.log
 
 # One flop of partition chain 2 has its scan enable tied low, so that chain
 # alone loses the pattern.

@@ -160,20 +160,50 @@ module sim_top_tb;
   // ==========================================================================
   // The bypass mux outputs of the nine dividers, read through a probe module
   // that the divider check writes for the RTL or the netlists.
-  wire [CHANNELS-1:0] internal_media;
-  wire [CHANNELS-1:0] internal_ca;
-  wire                internal_reg;
+  // The probes also give each divider's clear register, the reset of each
+  // divided clock's registers (1 while asserted) and the values of those
+  // registers, in widths that the divider check passes in.
+`ifndef MEDIA_REGISTERS
+  `define MEDIA_REGISTERS 1
+  `define CA_REGISTERS    1
+  `define REG_REGISTERS   1
+`endif
+
+  wire [CHANNELS-1:0]                       internal_media;
+  wire [CHANNELS-1:0]                       internal_ca;
+  wire                                      internal_reg;
+  wire [CHANNELS-1:0]                       chan_clear;
+  wire [CHANNELS-1:0]                       chan_reset;
+  wire                                      reg_clear;
+  wire                                      reg_reset;
+  wire [CHANNELS-1:0][`MEDIA_REGISTERS-1:0] media_state;
+  wire [CHANNELS-1:0][`CA_REGISTERS-1:0]    ca_state;
+  wire [`REG_REGISTERS-1:0]                 reg_state;
 
 `ifdef DIVIDER_PROBES
   sim_divider_probes u_probes (
-    .media     (internal_media),
-    .ca        (internal_ca),
-    .reg_pulse (internal_reg)
+    .media       (internal_media),
+    .ca          (internal_ca),
+    .reg_pulse   (internal_reg),
+    .chan_clear  (chan_clear),
+    .chan_reset  (chan_reset),
+    .reg_clear   (reg_clear),
+    .reg_reset   (reg_reset),
+    .media_state (media_state),
+    .ca_state    (ca_state),
+    .reg_state   (reg_state)
   );
 `else
   assign internal_media = '0;
   assign internal_ca    = '0;
   assign internal_reg   = 1'b0;
+  assign chan_clear     = '0;
+  assign chan_reset     = '0;
+  assign reg_clear      = 1'b0;
+  assign reg_reset      = 1'b0;
+  assign media_state    = '0;
+  assign ca_state       = '0;
+  assign reg_state      = '0;
 `endif
 
   // ==========================================================================
@@ -209,6 +239,17 @@ module sim_top_tb;
   // ==========================================================================
   // Asserted lead_cycles after time zero (0: from time zero) and released
   // between clock edges; the edge count then restarts.
+  // From a random start the div_clear delay shift register and the three
+  // clear registers hold random values, so a clear can come early. From the
+  // 11th edge of a power-on all four hold the design's values, and pulses
+  // under a clear are judged from the next edge on.
+  localparam int CLEAR_KNOWN_EDGE = 11;
+  bit            clear_judged;
+
+  initial begin
+    clear_judged = 1'b0;
+  end
+
   task automatic power_on();
     if (lead_cycles != 0) begin
       wait_edges(lead_cycles);
@@ -217,6 +258,13 @@ module sim_top_tb;
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
     rst_pass_n = 1'b0;
+    fork
+      begin
+        wait_edges(CLEAR_KNOWN_EDGE);
+        #(CORE_PERIOD_NS / 2.0);
+        clear_judged = 1'b1;
+      end
+    join_none
     wait_edges(power_on_cycles);
     #(CORE_PERIOD_NS / 4.0);
     rst_core_n = 1'b1;
@@ -352,12 +400,8 @@ module sim_top_tb;
     int unsigned after_edge;
     int          errors;
     int          internal_errors;
-    int          clear_pulses;
-    int          clear_edges;
     errors          = 0;
     internal_errors = 0;
-    clear_pulses    = 0;
-    clear_edges     = 0;
     first_rise      = -1;
     for (int unsigned sample = 0; sample < count; sample++) begin
       @(posedge clk_core);
@@ -367,11 +411,7 @@ module sim_top_tb;
 
       // While the counters are held at 0 the media gate stays enabled, so
       // clk_media pulses on every edge up to the release. Those pulses are
-      // counted apart.
-      if (after_edge <= zero_edge) begin
-        clear_pulses += $countones(internal_media);
-        clear_edges++;
-      end
+      // judged by the clear monitor below.
       for (int c = 0; c < CHANNELS; c++) begin
         code = {internal_ca[c], internal_media[c]};
         if (after_edge <= zero_edge) begin
@@ -416,8 +456,8 @@ module sim_top_tb;
       phase_checked++;
     end
     phase_errors += errors + internal_errors;
-    $display("DIVIDER phase %s edges %0d errors %0d internal_errors %0d first_media_rise_edge %0d clear_edges %0d clear_media_pulses %0d",
-             where, count, errors, internal_errors, first_rise, clear_edges, clear_pulses);
+    $display("DIVIDER phase %s edges %0d errors %0d internal_errors %0d first_media_rise_edge %0d",
+             where, count, errors, internal_errors, first_rise);
   endtask
 
   // In test mode every forwarded and internal divided clock is clk_core.
@@ -473,6 +513,104 @@ module sim_top_tb;
     end
   end
 
+  // ==========================================================================
+  // Divided-clock pulses while div_clear holds a counter
+  // ==========================================================================
+  // A divider whose clear register is set before a clk_core edge holds its
+  // counter at 0 on that edge. An internal divided-clock pulse on such an
+  // edge, outside test mode, must find the reset of that clock's registers
+  // asserted and must leave every one of them as it was. The values before
+  // the edge are taken at the falling edge ahead of it.
+  localparam int CLEAR_DETAILS = 8;
+
+  logic [CHANNELS-1:0]                       chan_clear_before;
+  logic [CHANNELS-1:0]                       chan_reset_before;
+  logic                                      reg_clear_before;
+  logic                                      reg_reset_before;
+  logic [CHANNELS-1:0][`MEDIA_REGISTERS-1:0] media_before;
+  logic [CHANNELS-1:0][`CA_REGISTERS-1:0]    ca_before;
+  logic [`REG_REGISTERS-1:0]                 reg_before;
+
+  int unsigned clear_edges;
+  int unsigned clear_media_pulses;
+  int unsigned clear_ca_pulses;
+  int unsigned clear_reg_pulses;
+  int unsigned clear_outside_reset;
+  int unsigned clear_changed_bits;
+  int unsigned clear_details;
+
+  task automatic clear_counts_start();
+    clear_edges         = 0;
+    clear_media_pulses  = 0;
+    clear_ca_pulses     = 0;
+    clear_reg_pulses    = 0;
+    clear_outside_reset = 0;
+    clear_changed_bits  = 0;
+    clear_details       = 0;
+  endtask
+
+  initial begin
+    clear_counts_start();
+  end
+
+  always @(negedge clk_core) begin
+    chan_clear_before = chan_clear;
+    chan_reset_before = chan_reset;
+    reg_clear_before  = reg_clear;
+    reg_reset_before  = reg_reset;
+    media_before      = media_state;
+    ca_before         = ca_state;
+    reg_before        = reg_state;
+  end
+
+  task automatic clear_pulse(input string clock, input string where, input logic in_reset, input int unsigned changed);
+    if (in_reset !== 1'b1) begin
+      clear_outside_reset++;
+    end
+    clear_changed_bits += changed;
+    if ((in_reset !== 1'b1 || changed != 0) && clear_details < CLEAR_DETAILS) begin
+      $display("DIVIDER clear_pulse %s %s edge %0d ports_low %0d in_reset %0d changed_bits %0d",
+               clock, where, edge_count, !rst_core_n && !rst_reg_n, in_reset, changed);
+      clear_details++;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    #(CORE_PERIOD_NS / 4.0);
+    if (clear_judged && !test_mode) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (chan_clear_before[c]) begin
+          clear_edges++;
+          if (internal_media[c]) begin
+            clear_media_pulses++;
+            clear_pulse("clk_media", $sformatf("chan%0d", c), chan_reset_before[c],
+                        $countones(media_before[c] ^ media_state[c]));
+          end
+          if (internal_ca[c]) begin
+            clear_ca_pulses++;
+            clear_pulse("clk_ca", $sformatf("chan%0d", c), chan_reset_before[c],
+                        $countones(ca_before[c] ^ ca_state[c]));
+          end
+        end
+      end
+      if (reg_clear_before) begin
+        clear_edges++;
+        if (internal_reg) begin
+          clear_reg_pulses++;
+          clear_pulse("clk_reg", "top", reg_reset_before, $countones(reg_before ^ reg_state));
+        end
+      end
+    end
+  end
+
+  // counts since the last report, in dividers times edges
+  task automatic clear_report(input string where);
+    $display("DIVIDER clear %s edges %0d media_pulses %0d ca_pulses %0d reg_pulses %0d outside_reset %0d changed_bits %0d",
+             where, clear_edges, clear_media_pulses, clear_ca_pulses, clear_reg_pulses, clear_outside_reset,
+             clear_changed_bits);
+    clear_counts_start();
+  endtask
+
   // One port reset alone, held for at least its minimum length from a random
   // clk_core edge, while every divider is checked against the count that the
   // last clear started.
@@ -521,11 +659,15 @@ module sim_top_tb;
     power_on();
     $display("DIVIDER step power_on");
     check_phase("power_on", 200, 5);
+    clear_report("power_on");
 
     // each reset alone, the count running on from the power-on
     reset_alone("core_reset", 5);
+    clear_report("core_reset");
     reset_alone("reg_reset", 5);
+    clear_report("reg_reset");
     reset_alone("pass_reset", 5);
+    clear_report("pass_reset");
 
     // random scan load
     wait_edges(2 + $urandom_range(0, 3));
@@ -552,10 +694,12 @@ module sim_top_tb;
     test_mode = 1'b0;
     restart_count();
     check_phase("scan_exit", 200, 3);
+    clear_report("scan_exit");
 
     // power-on reset after the test
     power_on();
     check_phase("power_on_after_scan", 200, 5);
+    clear_report("power_on_after_scan");
 
     $display("DIVIDER edges checked %0d late %0d", edge_checked, edge_errors);
     $display("DIVIDER total errors %0d samples %0d", phase_errors, phase_checked);
