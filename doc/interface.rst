@@ -739,7 +739,7 @@ the following table.
        ``clk_pass`` cycles later. Nothing else is affected.
    * - ``rst_core_n`` and ``rst_reg_n`` together
      - Everything that each does alone. In addition the divider counters are
-       cleared, so the divided and forwarded clocks (``phyN_clk_media``,
+       cleared, so the forwarded clocks (``phyN_clk_media``,
        ``phyN_clk_ca``, ``reg_clk``) stop low by the 12th ``clk_core`` edge
        after both resets are asserted and restart in phase 4 cycles after
        both synchronizers release. The core and register resets then stay

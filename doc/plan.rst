@@ -214,7 +214,8 @@ The top asserts ``div_clear`` while ``scan_en`` is 1, and during a power-on
 reset, in which the synchronized core and register resets are both asserted.
 At power-on it is raised only after the two resets have been asserted together
 for 8 ``clk_core`` cycles. Every divided-clock register then sees at least two
-of its own clock edges with its reset asserted before its clock stops.
+of its own clock edges with its reset asserted before the clear reaches its
+divider.
 ``div_clear`` reaches each counter through three ``clk_core`` registers, which
 are the source register in ``msch_clk_top``, one distribution register per
 divider, and the divider's own input register ``div_clear_q``. The ninth
@@ -231,6 +232,64 @@ stops the floorplan stage if any of them is a scan flop
 (``msch_divider_flops.tcl``; ``check_divider_flops.tcl`` makes the same check
 on a database of any later stage). A reset of one domain alone does not assert ``div_clear``,
 and the divided and forwarded clocks keep running in phase through it.
+
+While ``div_clear_q`` holds a counter at 0, the forwarded clocks stop low,
+since their toggle flops are cleared, and ``clk_ca`` and ``clk_reg`` stop,
+since their gates are enabled only while ``cnt`` is 1. The media gate's
+enable is the inverse of ``cnt[0]``, so the internal ``clk_media`` does not
+stop. It pulses on every ``clk_core`` edge at which its counter is held. The
+internal clocks under a clear are given in the following table, with the
+state of the registers that they clock. Edges are counted as in the
+power-on release table (section "Resets") and, after scan, from the first
+``clk_core`` edge after ``scan_en`` falls.
+
+.. list-table:: Internal divided clocks while ``div_clear`` holds the counters
+   :header-rows: 1
+   :widths: 16 28 24 32
+
+   * - Event
+     - Edges with the counters held
+     - Clocks that pulse there
+     - Registers on those clocks
+   * - Power-on
+     - From the 12th edge after both resets are asserted through edge 5 of
+       the release (10 edges with a 16-cycle port reset)
+     - ``clk_media`` on each edge. ``clk_ca`` or ``clk_reg`` only on the
+       first, when the count ends its cycle there.
+     - In reset, and unchanged
+   * - Scan exit
+     - Edges 1 to 3
+     - ``clk_media`` on each edge
+     - Not in reset. They hold the scan load and take new values at the
+       ``clk_core`` rate.
+   * - Reset of one domain alone
+     - None
+     - None
+     - Clocked at their own rate
+
+At power-on the pulses are harmless. ``rst_n`` of every partition is
+asserted from the third edge after both resets are asserted, and the top's
+``reg_rst`` by the sixth. They are released 18 and 20 edges after
+``div_clear_q`` falls (edges 23 and 25 of the release), because the stretch
+counts only while ``div_clear_q`` is 0. Every edge that holds a counter
+therefore finds the registers of its clocks in reset. By the
+12th edge each ``clk_media`` register has had at least four edges in reset,
+so those with a reset already hold their reset values. Those without one,
+the read beat register ``beat_data`` and the gather registers, are loaded only
+while ``phyN_rvalid`` or ``beat_valid`` is 1. ``beat_valid`` is held at 0, and
+the PHY changes ``phyN_rvalid`` only on a rising ``phyN_clk_media`` edge,
+which stops with the counters. At most a beat launched before the stop can
+reach ``beat_data``, and the block ignores it during a reset, as the
+interface specification requires (section 8). No other register on
+``clk_media`` changes at the ``clk_core`` rate, although its paths from the
+other ``clk_media`` registers are timed at the 2.222 ns period.
+
+After scan exit the three pulses load the ``clk_media`` registers from the
+scan load at the ``clk_core`` rate, and paths timed at the ``clk_media``
+period can fail there. The chip applies a power-on reset after scan test and
+before functional use (integration notes, section 3), which clears them. The
+divider-phase simulation judges both cases (section "Crossing skew and
+divider phase").
 
 Forwarded clocks
 ----------------
@@ -278,9 +337,11 @@ The resets and what they clear are listed in the following table.
 
 After a power-on reset the top holds the internal core and register resets for
 16 more ``clk_core`` cycles after ``div_clear_q`` falls, using a stretch
-counter in ``msch_clk_top``. The dividers are stopped while ``div_clear`` is
-asserted, and the stretch gives the divided domains running clocks while their
-resets are still asserted. Only a power-on restarts the stretch. A return from
+counter in ``msch_clk_top``. While ``div_clear`` holds the counters, the
+forwarded clocks, ``clk_ca`` and ``clk_reg`` are stopped and ``clk_media``
+pulses on every ``clk_core`` edge (section "Dividers and ``div_clear``"). The
+stretch gives every divided domain clocks at its own rate while its reset is
+still asserted. Only a power-on restarts the stretch. A return from
 scan shift and a reset of one domain leave it finished. The register front
 end's reset changes only on the ``clk_core`` edge that is a falling
 ``clk_reg`` edge, and it is steady at each rising ``clk_reg`` edge.
@@ -1934,16 +1995,42 @@ table.
      - As power-on
      - As power-on
 
-While a counter is held cleared its media gate stays enabled, so the internal
-``clk_media`` pulses on every ``clk_core`` edge until the release (five edges
-at power-on and three after scan exit), while ``clk_ca``, ``clk_reg`` and the
-forwarded clocks stay stopped. The ``clk_media`` registers are in reset at
-power-on, and a power-on reset follows scan test, so this changes no state
-that is used. The simulation counts these pulses and does not judge them.
+A monitor judges every internal divided-clock pulse on a ``clk_core`` edge
+at which the divider's clear register is set, outside test mode (section
+"Dividers and ``div_clear``"). Before each edge it reads the clear register,
+the reset of the clock's registers (``rst_n`` of the partition, ``reg_rst`` at
+the top) and every register on the clock, and after the edge it reads the
+registers again. On the RTL these are the 325 ``clk_media``, 24 ``clk_ca`` and
+57 ``clk_reg`` register bits by name. On the netlists they are the flops that
+each clock's tree reaches from its bypass mux, and their count must match.
+The rules are given in the following table.
+
+.. list-table:: Pulses under a clear, rules of the simulation
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Rule
+   * - Power-on, power-on after scan
+     - At least one pulse. Every pulse finds the clock's reset asserted and
+       changes no register on its clock.
+   * - Scan exit
+     - ``clk_media`` pulses once on each of edges 1 to 3 in every partition,
+       24 in all, and ``clk_ca`` and ``clk_reg`` never. The registers hold the
+       scan load, so their changes are reported and not judged.
+   * - Each reset alone
+     - No counter is held on any edge.
+
+From a random start, the ``div_clear`` delay register and the three clear
+registers hold random values until the 11th edge of the first power-on, and
+a clear can then come early. Pulses of that power-on are therefore judged
+from its 12th edge on, which is the edge at which the clear of the design
+reaches the counters.
 
 The runs of the simulation are given in the following table. Each seed
 checks the forwarded clocks at the pins, the internal clocks and the edge
-alignment in every step, 14 checks a seed.
+alignment in every step, 14 checks a seed, and from commit 881ac34 the
+pulses under a clear as well, 22 checks a seed.
 
 .. list-table:: Divider-phase simulation runs
    :header-rows: 1
@@ -1985,6 +2072,52 @@ alignment in every step, 14 checks a seed.
        top_route_3
      - 1
      - 14 of 14 pass
+   * - RTL, pulses under a clear judged
+     - none
+     - 1, 2, 3
+     - 66 of 66 pass
+   * - Netlists, pulses under a clear judged
+     - Partition ``eco/6_final.v`` of run chan_eco_3; top ``eco/6_final.v``
+       of the fourth ECO round of run top_eco_3
+     - 1, 2, 3
+     - 66 of 66 pass
+
+The pulses under a clear in the last two runs are given in the following
+table, summed over the eight partitions and the top.
+
+.. list-table:: Pulses under a clear, commit 881ac34
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Step
+     - RTL
+     - Netlists
+     - Registers
+   * - Power-on
+     - 80 ``clk_media`` in seeds 1 and 3. In seed 2 72 ``clk_media``, 8
+       ``clk_ca`` and 1 ``clk_reg``.
+     - 80 ``clk_media`` in each seed
+     - All in reset, no register bit changed
+   * - Scan exit
+     - 24 ``clk_media``
+     - 24 ``clk_media``
+     - Not in reset on the RTL. In the netlists 11, 13 and 6 pulses outside
+       reset and 336, 426 and 557 register bits changed, all in the scan load
+   * - Power-on after scan
+     - 80 ``clk_media``
+     - 80 ``clk_media``
+     - All in reset, no register bit changed
+   * - Each reset alone
+     - None
+     - None
+     -
+
+In seed 2 of the RTL the counters were at 1 when the clear reached them, so
+the first held edge ended a ``clk_ca`` and a ``clk_reg`` cycle instead of a
+``clk_media`` one. The simulation drives no host or PHY traffic, so at the
+power-on after scan the RTL's divided-clock registers already hold their reset
+values. On the netlists they hold what 200 edges made of the scan load, and
+the reset clears them before the clear reaches the counters.
 
 The cause of the failure with run top_grt_5's top netlist is found. Bit 0
 of the ``clk_reg`` divider's counter was named ``reg_phase[0]`` by synthesis,
@@ -2004,10 +2137,16 @@ chan_eco_3's partition. Databases built before that commit, runs top_grt_5
 and top_route_5 among them, keep the scan flop. With three seeds and a random
 load, the simulation alone misses such a flop with a chance of one in eight.
 
-Each of the three cases of ``make sim-dividers-bad`` fails on its own lines:
+Each of the four cases of ``make sim-dividers-bad`` fails on its own lines:
 a partition clear taken one register early, a ``clk_ca`` gate enabled one
-count late (internal clock only, the forwarded clocks stay in phase) and a
-core reset alone that clears the dividers.
+count late (internal clock only, the forwarded clocks stay in phase), a
+core reset alone that clears the dividers, and a core reset without its
+stretch. In the last, ``rst_n`` of every partition is released at edge 4 of
+the power-on release, and the ``clk_media`` pulse at edge 5, while the clear
+still holds the counters, falls outside reset in all eight partitions. The
+first and third cases break the rules for pulses under a clear as well, with
+16 ``clk_media`` pulses at scan exit and 54 divider edges under a clear during
+the core reset.
 
 Sign-off
 --------

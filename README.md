@@ -89,6 +89,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_7's routed top netlist (before its ECO) and chan_eco_3 42 of 42; with run top_grt_5's top netlist 39 of 42 (fails at scan exit, fixed since) | `make sim-dividers`, 1e34ac6; top_route_7 with chan_eco_3 (runs/top_route_7.rst) |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
+| Divided-clock pulses while `div_clear` holds the counters | at power-on each in reset and no register changed; after scan exit `clk_media` alone, 3 edges | RTL 66 of 66; fourth ECO round's top netlist with chan_eco_3 66 of 66 (80 `clk_media` pulses per power-on, all in reset, 0 bits changed) | `make sim-dividers`, 881ac34; top_eco_3 with chan_eco_3 |
 | Four-state reset, divider phase and top scan flush, fourth ECO round's netlist | no unknown control output; dividers in phase; every chain | 22 of 22; 42 of 42; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_3 with chan_eco_3 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
@@ -156,13 +157,14 @@ of run top_eco_3, stand in signoff/pending):
 - Utilization at placement entry: the partition reads 59.1% against 58%
   (64.6% final, run chan_eco_3); the top passes with 51.2% (run top_route_2).
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
-- The partition's internal `clk_media` pulses on every `clk_core` edge while
-  `div_clear` holds its counter at zero (5 pulses at power-on, 3 after scan
-  exit), since the media gate's enable is the counter's inverted bit 0. The
-  plan says that the dividers stop during a clear. The registers behind it
-  are in reset at those times, so no failure is known, but the plan and the
-  RTL disagree; the divider-phase simulation counts the pulses and does not
-  judge them.
+- After scan exit the partition's internal `clk_media` pulses on the three
+  `clk_core` edges that `div_clear` still holds its counter at zero, since
+  the media gate's enable is the counter's inverted bit 0, and its registers
+  take new values from the scan load at the `clk_core` rate (336 to 557 bits
+  in the netlist runs). The integration notes require a power-on reset after
+  scan test, which clears them; nothing in the block enforces it. At
+  power-on the same pulses fall in reset and change no register (plan,
+  section "Dividers and `div_clear`").
 - Two mutants of the partition survive (plan, section "Mutants"), and no
   run that passes on the RTL can catch them at the ports. One only moves the
   load of a held-write table entry half a cycle earlier with the same data.
