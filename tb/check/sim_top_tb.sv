@@ -237,8 +237,6 @@ module sim_top_tb;
   // ==========================================================================
   // Power-on reset
   // ==========================================================================
-  // Asserted lead_cycles after time zero (0: from time zero) and released
-  // between clock edges; the edge count then restarts.
   // From a random start the div_clear delay shift register and the three
   // clear registers hold random values, so a clear can come early. From the
   // 11th edge of a power-on all four hold the design's values, and pulses
@@ -250,6 +248,8 @@ module sim_top_tb;
     clear_judged = 1'b0;
   end
 
+  // Asserted lead_cycles after time zero (0: from time zero) and released
+  // between clock edges; the edge count then restarts.
   task automatic power_on();
     if (lead_cycles != 0) begin
       wait_edges(lead_cycles);
