@@ -215,7 +215,10 @@ had been written. The cases found are listed in the following table.
        cycles after ``div_clear`` falls, which gives more than two ``clk_ca``
        and ``clk_reg`` edges.
      - ``test=reset_all``. ``make sim-reset`` (four-state, RTL), from
-       unknown values with both reset ports low from time zero.
+       unknown values with both reset ports low from time zero. The
+       divider-phase simulation, in which every ``clk_media``, ``clk_ca`` and
+       ``clk_reg`` pulse while ``div_clear`` holds a counter at power-on must
+       find its registers in reset and leave them unchanged.
    * - 18
      - A suspended write starved while reads kept arriving at its bank. Its
        write credit never came back, and the channel's writes stopped.
