@@ -263,19 +263,60 @@ if {$phase ne "route"} {
   source $::env(TOP_HOME)/flow/scripts/top_clock_wires.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 
-  # Parasitics: the routed extraction (TOP_ECO_SPEF) for every net that it
-  # holds, and the placement estimate for the nets that the ECO makes or
-  # changes. A net that the extraction holds keeps its routed wire when this
-  # session's repeaters or a later session's repairs split its loads off
-  # (STA-1651 names their pins), so its driver still sees the whole old wire
-  # until a repair estimates the net again. In the first round on run
-  # top_route_8 that read -119.8 ps after legalization where the setup repair
-  # had ended at +20.3 ps on its own estimates. Estimates from the stored global routes were tried first, but
+  # Parasitics: the routed extraction (TOP_ECO_SPEF) for every net whose
+  # pins and their cells' places are as in the routed database
+  # (TOP_ECO_START), and the placement estimate for every other net, read
+  # again after each step that changes nets outside the resizer. Read whole,
+  # the extraction kept its routed wire on a net whose loads the repairs had
+  # split off, so that its driver still saw the whole old wire (STA-1651
+  # names the lost pins): in the first round on run top_route_8, 27.6 fF on
+  # dn_data[1474] against 2.5 fF estimated for its 15 um to the new buffer,
+  # and -119.8 ps after legalization where the setup repair had ended at
+  # +20.3 ps. Estimates from the stored global routes were tried first, but
   # repair_design stopped on a net whose route tree it could not rebuild
   # (RSZ-0074), with stored and with fresh global routes alike.
+  proc eco_net_pins {block} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+      }
+      foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+      }
+      dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+  }
+
+  proc eco_parasitics {block} {
+    estimate_parasitics -placement
+    set changed {}
+    dict for {name pins} [eco_net_pins $block] {
+      if {![dict exists $::eco_start_pins $name] || [dict get $::eco_start_pins $name] ne $pins} {
+        lappend changed $name
+      }
+    }
+    set stem [file rootname $::env(TOP_ECO_OUT)]
+    set handle [open ${stem}_changed.txt w]
+    puts $handle [join $changed "\n"]
+    close $handle
+    set result [exec python3 $::env(TOP_HOME)/flow/scripts/spef_drop_nets.py \
+      $::env(TOP_ECO_SPEF) ${stem}_routed.spef ${stem}_changed.txt]
+    read_spef ${stem}_routed.spef
+    file delete ${stem}_routed.spef
+    utl::info FLW 854 "top_eco: [llength $changed] nets changed since the routed database take the placement estimate ($result)"
+  }
+
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(TOP_ECO_START)
+  set ::eco_start_pins [eco_net_pins [[$start_db getChip] getBlock]]
+
   remove_fillers
-  estimate_parasitics -placement
-  read_spef $::env(TOP_ECO_SPEF)
+  eco_parasitics $block
   set_propagated_clock [all_clocks]
 
   report_worst_slack -max
@@ -303,16 +344,13 @@ if {$phase ne "route"} {
     # every TOP_ECO_CLOCK_SPAN um of the straight line between driver and
     # sink, of the trunk's cell (TOP_ECO_CLOCK_CELL), takes the sink alone.
     eco_clock_repeaters $block $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SPAN) $::env(TOP_ECO_CLOCK_CELL)
-    estimate_parasitics -placement
-    read_spef $::env(TOP_ECO_SPEF)
+    eco_parasitics $block
     if {[eco_clock_rehang $block $::env(TOP_ECO_CLOCK_LATE)]} {
-      estimate_parasitics -placement
-      read_spef $::env(TOP_ECO_SPEF)
+      eco_parasitics $block
     }
     eco_wire_repeaters $block $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_REACH) \
       $::env(TOP_ECO_WIRE_SPAN) $::env(TOP_ECO_WIRE_CELL)
-    estimate_parasitics -placement
-    read_spef $::env(TOP_ECO_SPEF)
+    eco_parasitics $block
 
     # The placement estimate reads lower than the extraction on long nets,
     # hence the margins.
