@@ -229,8 +229,10 @@ TOP_ECO_CLOCK_CELL   ?= BUFx12f_ASAP7_75t_SL
 # at SS hangs one tree level earlier (port skew limit 55.6 ps).
 TOP_ECO_CLOCK_LATE   ?= 30
 # Loads at least TOP_ECO_WIRE_REACH um from their driver and over 90% of the
-# 320 ps slew limit at SS get repeaters every TOP_ECO_WIRE_SPAN um.
+# 320 ps slew limit at SS (partition inputs: 90% of the views' 150 ps) get
+# repeaters every TOP_ECO_WIRE_SPAN um.
 TOP_ECO_WIRE_SLEW    ?= 288
+TOP_ECO_MACRO_SLEW   ?= 135
 TOP_ECO_WIRE_REACH   ?= 20
 TOP_ECO_WIRE_SPAN    ?= 60
 TOP_ECO_WIRE_CELL    ?= BUFx6f_ASAP7_75t_R
@@ -260,7 +262,7 @@ top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
   TOP_ECO_START=$(call top_eco_results,$(2))/6_final.odb \
   TOP_ECO_SPEF=$(call top_eco_results,$(2))/6_final.spef \
   TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) TOP_ECO_CLOCK_CELL=$(TOP_ECO_CLOCK_CELL) TOP_ECO_CLOCK_LATE=$(TOP_ECO_CLOCK_LATE) \
-  TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_WIRE_REACH=$(TOP_ECO_WIRE_REACH) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) TOP_ECO_WIRE_CELL=$(TOP_ECO_WIRE_CELL) \
+  TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) TOP_ECO_WIRE_REACH=$(TOP_ECO_WIRE_REACH) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) TOP_ECO_WIRE_CELL=$(TOP_ECO_WIRE_CELL) \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \
   TOP_ROUTE_DRC=$(call top_eco_drc,$(2))

@@ -75,14 +75,24 @@ proc footprint {master_name} {
 }
 
 # A chain of repeaters of master from the driver's net to the load alone,
-# one every span um of the straight line between the two cells, named
+# one every span um of the straight line between the driving cell and the
+# load's cell (or the load pin's centre, for a partition's pin), named
 # PREFIX_<serial>_<i>; the new nets take sigtype where one is given. Returns
 # the repeater count and the line's length in um.
+proc eco_load_point {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [$inst getLocation]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
   set vdd [$block findNet VDD]
   set vss [$block findNet VSS]
   lassign [[$driver getInst] getLocation] x0 y0
-  lassign [[$iterm getInst] getLocation] x1 y1
+  lassign [eco_load_point $iterm] x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
   set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
   set input  [$iterm getNet]
@@ -210,8 +220,11 @@ proc eco_clock_rehang {block late} {
 # the nets that it changes and left two such pins over the slew limit in the
 # second round on run top_route_7: wire36818/A at 345 ps (a BUFx16f driving
 # 170 um of scan-enable wire, 57.8 fF) and wire41638/A at 321 ps (a BUFx2
-# driving 50 um), against 320 ps.
-proc eco_wire_repeaters {block limit reach span cell} {
+# driving 50 um), against 320 ps. A partition's input takes macro_limit, 90%
+# of the views' 150 ps: repair_design left test_mode at 739 ps at u_chan7
+# (a constant in both modes) in the first round on run top_route_8. The
+# SRAMs' inputs stay with repair_design, which met their limit there.
+proc eco_wire_repeaters {block limit macro_limit reach span cell} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     utl::error FLW 845 "top_eco: no repeater cell $cell"
@@ -226,10 +239,12 @@ proc eco_wire_repeaters {block limit reach span cell} {
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      # A partition's or SRAM's input is left to repair_design: the line
-      # from the driver would run to the macro's origin, not to its pin.
-      if {[[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x1 y1
+      set load_limit $limit
+      if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getName] ne "msch_chan"} continue
+        set load_limit $macro_limit
+      }
+      lassign [eco_load_point $iterm] x1 y1
       if {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 < $reach} continue
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq ""} {
@@ -237,7 +252,7 @@ proc eco_wire_repeaters {block limit reach span cell} {
         continue
       }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $limit} {
+      if {$slew > $load_limit} {
         lappend loads [list $iterm $driver $slew]
       }
     }
@@ -249,7 +264,7 @@ proc eco_wire_repeaters {block limit reach span cell} {
     incr added $count
     utl::info FLW 846 "top_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
   }
-  utl::info FLW 847 "top_eco: $added repeaters ($cell) for [llength $loads] loads over [format %.1f $limit] ps of slew at least [format %.1f $reach] um from their driver"
+  utl::info FLW 847 "top_eco: $added repeaters ($cell) for [llength $loads] loads over [format %.1f $limit] ps of slew ([format %.1f $macro_limit] ps at a partition) at least [format %.1f $reach] um from their driver"
   if {$unnamed} {
     utl::warn FLW 852 "top_eco: $unnamed far loads not found by name in the timer and not judged"
   }
@@ -348,7 +363,7 @@ if {$phase ne "route"} {
     if {[eco_clock_rehang $block $::env(TOP_ECO_CLOCK_LATE)]} {
       eco_parasitics $block
     }
-    eco_wire_repeaters $block $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_WIRE_REACH) \
+    eco_wire_repeaters $block $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_MACRO_SLEW) $::env(TOP_ECO_WIRE_REACH) \
       $::env(TOP_ECO_WIRE_SPAN) $::env(TOP_ECO_WIRE_CELL)
     eco_parasitics $block
 
