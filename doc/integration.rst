@@ -588,6 +588,16 @@ are as at the top.
      - output 2.0 ns
      - output 4.0 ns
 
+The partition's timing views give each input's setup and hold as single
+values, taken at the edge of the budget's BUFx4 driver over a short wire. A
+slower edge at the pin delays the partition's first cell beyond what the view
+holds, so every input but ``clk_core`` carries a ``max_transition`` of
+150 ps in the views, and the top's repairs and sign-off's slew check bind the
+nets into the partitions. On run top_eco_3, whose views had no such limit, a
+top net reached ``u_chan7/cfg_resume_wait[6]`` with 744.5 ps of slew at SS,
+and flat timing read -68.7 ps at the register behind it where the view read
++50.6 ps; 1,092 of 3,264 partition input pins were then over 150 ps.
+
 The partition met these budgets in its sign-off run (run chan_eco_3) with the
 figures in the following table, all in functional mode.
 
