@@ -1589,7 +1589,12 @@ budgets are not yet revised from these figures.
 
 Port drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF at both levels. At the
 top, the partitions are timed through their Liberty views, which refer the PHY
-paths to the ``clk_core`` pin. The top constraints therefore carry multicycle
+paths to the ``clk_core`` pin. The views give each input's setup and hold as
+single values at that driver's edge, so every partition input but
+``clk_core`` carries a ``max_transition`` of 150 ps in them, and the top's
+repairs and sign-off's slew check hold the nets into the partitions to it
+(at 150 ps the first cell inside takes about 15 ps more than the view holds;
+at 744.5 ps, on run top_eco_3, 98 ps more). The top constraints therefore carry multicycle
 paths in both directions: from ``clk_core`` to the ``clk_media`` and ``clk_ca``
 clocks, setup 2 and 4 and hold 1 and 3 with ``-start``, and from ``clk_media``
 to ``clk_core``, setup 2 and hold 1 with ``-end``. Their reason is the common
