@@ -433,10 +433,10 @@ before the clock tree.
    * - top_route_8
      - yuma_msch
      - 72e05db on run top_grt_10 (trunk rule 96 nm)
-     - detailed route (report and GDS unfinished at the stop)
+     - detailed route, extraction, GDS
+     - -44.4 (flow extraction, 43 endpoints)
      - not recorded
-     - not recorded
-     - not recorded
+     - -21.5 (FF, 356 endpoints)
      - 0
      - 0 router violations after 29 passes
      - not recorded
