@@ -1,0 +1,126 @@
+=======================================================
+Run record: top ECO 4 (ECO rounds on run top_route_8)
+=======================================================
+
+The top ECO on the routed database of run top_route_8 (the trunk at 96 nm,
+``base/6_final.odb`` with the flow's extraction ``6_final.spef``), with the
+signed-off partition of run chan_eco_3, in a worktree of its own with a copy
+of run top_route_8's build folder. Before it, two causes were read on run
+top_eco_3's databases.
+
+Flat timing against the partition views
+========================================
+
+Run top_eco_3's flat check failed setup at SS by -68.7 ps at
+``u_chan7/resume_wait[6]``, where the top's sign-off through the partition
+views read -17.3 ps at another endpoint. A probe in ``sta`` (commit 1e08df7,
+4 threads) reported the path both ways on the fourth round's sign-off netlist
+and SS extraction.
+
+.. list-table:: The path from ``cfg_resume_wait[6]`` to ``u_chan7``, SS
+   :header-rows: 1
+
+   * - Figure
+     - Flat (both netlists)
+     - Top with the partition's view
+   * - Arrival at the partition pin
+     - 1,331.7 ps, slew 744.5 ps
+     - 1,331.6 ps, slew 744.5 ps
+   * - Behind the pin
+     - hold buffer 132.2 ps at 744.5 ps of input slew, input buffer 34.0 ps,
+       hold buffer 39.9 ps, library setup 28.7 ps
+     - scalar setup arc of -61.6 ps to the ``clk_core`` pin
+   * - Slack
+     - -68.7 ps
+     - +50.6 ps
+
+The net ``net25958`` (a BUFx5 driving three partition pins, 56.0 fF) brings
+744.5 ps of slew to the pin. ``write_timing_model`` gives each input's setup
+and hold as single values, taken at the edge of the partition SDC's BUFx4
+driver; the partition's first cell takes 98 ps more at 744.5 ps than it did
+there. The views had no slew limit on their inputs, so neither the top's
+repairs nor sign-off's slew check saw such nets: on the same extraction,
+1,092 of the 3,264 partition input pins read over 150 ps and 247 over
+320 ps (worst 1,178.6 ps at ``u_chan3/cfg_pulse_limit[0]``); the SRAM
+inputs stayed at or under 217.2 ps. From commit d67f045 every partition input
+but ``clk_core`` carries a ``max_transition`` of 150 ps in the views
+(top_chan_views.tcl), which keeps the first cell within about 15 ps of the
+view.
+
+Stale parasitics in the repair sessions
+=======================================
+
+Each repair session read the round's routed extraction whole after its own
+steps. A net that the extraction holds then kept its routed wire after the
+repairs had split its loads off: ``dn_data[1474]``, whose AO21x2 driver
+now reaches a new buffer 15 um away, carried 27.62 fF from the old route
+against 2.54 fF estimated, and the first session's slack read -119.8 ps
+after legalization where the setup repair had ended at +20.3 ps (a probe on
+this run's first round; with the placement estimate for every net it read
++17.7 ps). From commit 11966f7 each repair session drops from the extraction
+every net whose pins or their cells' places changed since the round's routed
+database (``spef_drop_nets.py``, FLW-0854) and estimates those.
+
+Partition inputs in the ECO
+===========================
+
+With the views' limit, repair_design buffered the partition inputs in the
+first round below, but left ``test_mode`` (a constant in both modes) at up
+to 739 ps at seven partitions. From commit ed2d4a6 the data repeaters
+(FLW-0846/0847) take the partitions' inputs against 135 ps, on the line to
+the pin's centre; the SRAMs' inputs stay with repair_design.
+
+A first session of this code, tried alone on run top_route_8 (not a round):
+1,917 repeaters for 1,429 loads, then 491 buffers from repair_design, setup
++20.3 ps after the setup repair and +3.5 ps after legalization (both from
+the session's parasitics), with 2 partition pins over 150 ps left (245.0 ps
+at ``u_chan0/dn_data[53]`` and 220.9 ps at ``u_chan6/cfg_pulse_limit[0]``).
+
+Rounds
+======
+
+Each round is ``make -f flow/top.mk top-eco`` in the worktree, the earlier
+targets given by ``-o``, with 4 threads for the repair sessions and 8 for
+the route. Rounds 1 to 4 ran at commit d67f045 (the views' limit, and
+neither the filtered extraction nor the partition inputs' repeaters); the
+fourth round's variant was then renamed ``eco_4`` and a fifth round ran with
+``TOP_ECO_ROUNDS=5`` at commit bce4ffe. Start figures are on the last
+round's routed database and the flow's extraction (setup at SS from the
+first session, hold at FF from the third); the first session's figures are
+its own.
+
+.. list-table:: ECO rounds on run top_route_8
+   :header-rows: 1
+
+   * - Round (variant, commit)
+     - Start (setup SS / hold FF)
+     - First session
+     - Hold sessions
+     - Route session
+   * - 1 (eco_1, d67f045)
+     - -44.4 / -21.5 ps
+     - 6 clock repeaters for 4 register clock pins; 256 data repeaters for
+       232 loads; slew: 1,543 misses, 2,348 buffers on 1,535 nets, 55
+       resized; setup: 7 buffers, 141 threshold swaps, 3 buffers removed,
+       +20.3 ps
+     - 2 + 834 + 8 hold buffers
+     - 5,397 cells, 5,954 nets; 24,141 -> 941 -> 649 -> 16 -> 1 -> 1 -> 0
+       violations, 17.7 min, 18.3 GB peak
+   * - 2 (eco_2, d67f045)
+     - -32.6 / -3.1 ps
+     - 17 data repeaters for 15 loads; slew: 81 misses, 76 buffers; setup:
+       22 threshold swaps, 2 buffers removed, +20.8 ps
+     - 109 + 1 hold buffers
+     - 471 cells, 401 nets; 1,996 -> 66 -> 50 -> 0, 13.3 min, 22.4 GB peak
+   * - 3 (eco_3, d67f045)
+     - +3.4 / -7.6 ps
+     - 3 data repeaters; slew: 17 misses, 4 buffers; setup: 6 buffers, 12
+       threshold swaps, 1 clone, +20.3 ps
+     - 51 hold buffers
+     - 155 cells, 130 nets; 539 -> 45 -> 49 -> 14 -> 14 -> 0, 13.3 min
+   * - 4 (eco_4, d67f045)
+     - +19.9 / +1.4 ps
+     - 2 data repeaters; slew: 15 misses, 1 buffer; setup: 1 threshold swap,
+       +20.5 ps
+     - 2 hold buffers
+     - 10 cells, 10 nets; 203 -> 5 -> 5 -> 0, 12.2 min
