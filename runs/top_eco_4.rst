@@ -124,3 +124,17 @@ its own.
        +20.5 ps
      - 2 hold buffers
      - 10 cells, 10 nets; 203 -> 5 -> 5 -> 0, 12.2 min
+   * - 5 (eco, bce4ffe)
+     - +20.5 / +5.1 ps
+     - 29 data repeaters for 11 loads, all at partition inputs:
+       ``test_mode`` at all eight partitions (179.3 to 835.3 ps before),
+       ``scan_en`` at ``u_chan5`` and two ``scan_in`` pins of ``u_chan0``,
+       and one earlier repeater's input at 288.1 ps; no slew, setup or hold
+       repair needed
+     - none
+     - 37 cells, 36 nets; 548 -> 3 -> 2 -> 0, 12.9 min, 17.0 GB peak
+
+The first round did most of the work: 5,397 cells and 5,954 nets, routed
+clean in 17.7 min. The setup repair's own figure stayed near +20 ps in every
+round, and the routes came out 52.9, 17.4 and 0.4 ps slower than it in
+rounds 1 to 3 and equal in round 4; from round 3 on the start held setup.

@@ -76,16 +76,29 @@ proc footprint {master_name} {
 
 # A chain of repeaters of master from the driver's net to the load alone,
 # one every span um of the straight line between the driving cell and the
-# load's cell (or the load pin's centre, for a partition's pin), named
-# PREFIX_<serial>_<i>; the new nets take sigtype where one is given. Returns
-# the repeater count and the line's length in um.
+# load's cell, named PREFIX_<serial>_<i>; the new nets take sigtype where one
+# is given. At a partition's pin the line ends 2 um outside the partition's
+# edge, beside the pin, and the last repeater stands there: in the fifth
+# round on run top_route_8 a repeater placed halfway to u_chan0/scan_in[4]
+# fell inside the partition, was legalized beside its driver 73 um away, and
+# the pin still read 213.8 ps against 150 ps. Returns the repeater count and
+# the line's length in um.
 proc eco_load_point {iterm} {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
     return [$inst getLocation]
   }
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set pin   [$iterm getBBox]
+  set block [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap 2000
+  set sides [list \
+    [list [expr {[$pin yMin] - [$block yMin]}] $x [expr {[$block yMin] - $gap}]] \
+    [list [expr {[$block yMax] - [$pin yMax]}] $x [expr {[$block yMax] + $gap}]] \
+    [list [expr {[$pin xMin] - [$block xMin]}] [expr {[$block xMin] - $gap}] $y] \
+    [list [expr {[$block xMax] - [$pin xMax]}] [expr {[$block xMax] + $gap}] $y]]
+  return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
 }
 
 proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
@@ -95,6 +108,9 @@ proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
   lassign [eco_load_point $iterm] x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
   set count  [expr {max(1, int(ceil($length / $span)) - 1)}]
+  # The last repeater ends the line at a partition's pin, else it stands
+  # one span short of the load.
+  set tail [expr {[[[$iterm getInst] getMaster] isBlock] ? 0 : 1}]
   set input  [$iterm getNet]
   $iterm disconnect
   for {set i 1} {$i <= $count} {incr i} {
@@ -104,8 +120,8 @@ proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
     }
     set name   "${prefix}_${serial}_$i"
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1))}] \
-      [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1))}]
+    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + $tail))}] \
+      [expr {int($y0 + ($y1 - $y0) * $i / ($count + $tail))}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_out]
     if {$sigtype ne ""} {
