@@ -440,6 +440,26 @@ before the clock tree.
      - 0
      - 0 router violations after 29 passes
      - not recorded
+   * - top_eco_4
+     - yuma_msch
+     - d67f045 (rounds 1 to 4), bce4ffe (5), 40a87fa (6) on run top_route_8
+     - ECO rounds, fill, GDS; sign-off on the sixth round
+     - SIXTH_SETUP
+     - SIXTH_TNS
+     - SIXTH_HOLD
+     - 0
+     - SIXTH_DRC
+     - not recorded
+   * - top_eco_5
+     - yuma_msch
+     - ed2d4a6 on run top_route_8 (four ECO rounds of one commit)
+     - ECO rounds, fill, GDS
+     - +20.2 (flow extraction)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
 
 Run top_eco_3's figures are from sign-off's run on the fourth round.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs

@@ -138,3 +138,36 @@ The first round did most of the work: 5,397 cells and 5,954 nets, routed
 clean in 17.7 min. The setup repair's own figure stayed near +20 ps in every
 round, and the routes came out 52.9, 17.4 and 0.4 ps slower than it in
 rounds 1 to 3 and equal in round 4; from round 3 on the start held setup.
+
+Sign-off on the fifth round
+===========================
+
+``signoff run signoff/yuma_msch.toml -j 8 --record`` in the worktree (a
+link to the lock folder beside it, so lock passed), started 19:16 UTC. The
+process was killed by the kernel for memory at about 19:35 UTC, while two
+detailed routes of other ECO runs (about 16 GB each) ran beside it; no
+verdict was written. The checks that had ended:
+
+.. list-table:: Sign-off of the fifth round, checks ended before the stop
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, placement, design, bench, grid, crossings,
+       coverage, equiv, macros, parasitics, gatesim, corners, power, rtl
+     - pass
+   * - slack
+     - every item of setup and hold passes in both modes at SS, TT and FF;
+       the check failed only on the pending row of run top_eco_3's setup
+       miss (removed)
+   * - electrical
+     - slew: 3 pins over at SS, 2 at TT and FF, in both modes, among them
+       ``u_chan0/scan_in[4]`` at 213.8 ps and ``u_chan0/scan_in[5]`` at
+       213.2 ps against the views' 150 ps; capacitance passes
+
+Clocks, routing, drc, lvs, ir, mutants, levels and goals had not ended.
+
+On the fifth round's final netlist (``eco/6_final.v``) with run chan_eco_3's
+partition: ``make -f flow/sim.mk sim-dividers SIM_DESIGNS=netlist`` 66 of 66
+(735 s), ``sim-scan SIM_SCAN_LEVELS=top`` 73 chains, 148 of 148 (241 s),
+``sim-reset SIM_DESIGNS=netlist`` 22 of 22 (142 s).
