@@ -4,16 +4,19 @@
 
 # The trunk runs in the global route's tile row on the spine's middle line,
 # nine M6 tracks of 64 nm (576 nm), enough for three trunk nets side by side
-# at the trunk rule's width and spacing (3 x 96 + 4 x 64 = 544 nm). The
+# at the trunk rule's width and spacing (3 x 96 + 4 x 72 = 576 nm). The
 # blockage reaches a tile beyond it on both sides, so that the row stays free
 # whatever the tile size.
 set ::top_band_half 0.60
 
 # The trunk rule on M6 and M7 (top_pre_drt.tcl, top_eco.tcl), in um: three
 # times the 32 nm minimum width, since the kit's deck forbids an even
-# multiple across a wire (M6.W.3, M7.W.3), and twice the minimum spacing.
+# multiple across a wire (M6.W.3, M7.W.3), and the spacing that the LEF's
+# table asks beside a wire over 32 nm wide (72 nm). With 64 nm the router
+# kept 64 nm from the trunk, and sign-off's routing check found 25 M6
+# spacing violations against the table at the trunk nets (run top_eco_4).
 set ::trunk_rule_width   0.096
-set ::trunk_rule_spacing 0.064
+set ::trunk_rule_spacing 0.072
 
 # The nets driven by the trunk's buffers.
 proc top_trunk_nets {} {
