@@ -1255,11 +1255,16 @@ removed and the trunk nets' guides are set to the one routing tile row on the
 line (nine M6 tracks), with drops on M7 and each pin on the router's own
 tile. The trunk buffers are then fixed and kept from the repairs. Before
 detailed routing the trunk nets get a rule of triple width (96 nm) and
-double spacing on M6 and M7. The kit's deck forbids a width that is an even
+72 nm spacing on M6 and M7. The kit's deck forbids a width that is an even
 multiple of the minimum across a wire (M6.W.3, M7.W.3); the double width of
 runs up to top_route_7 broke M6.W.3 at 8 places in the windows that
 sign-off's deck read (runs/top_eco_3.rst); with the triple width the
-detailed route of run top_route_8 reached 0 violations in 29 passes. Without the reservation the router had taken the trunk off the line
+detailed route of run top_route_8 reached 0 violations in 29 passes. The
+LEF's spacing table asks 72 nm beside a wire over 32 nm wide, and the
+router keeps a rule's own spacing from its wires: with the 64 nm of run
+top_route_8, sign-off's routing check found 25 M6 spacing violations at the
+trunk nets after the ECO (runs/top_eco_4.rst). No route has yet run with
+72 nm. Without the reservation the router had taken the trunk off the line
 over the SRAMs, and its segments came out twice as long as estimated (run
 top_route_2). The rule is left out of global routing, because the router
 counted each such net about ten times over against a tile's capacity and

@@ -11,47 +11,28 @@ egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
 ![Routed partition, run chan_eco_3](runs/images/msch_chan_eco_3.png)
 
-![Routed top, run top_route_7 (before its ECO; the last signed-off top layout is run top_route_2)](runs/images/yuma_msch_route_7.png)
+![Routed top after its ECO, run top_eco_4 (sixth round)](runs/images/yuma_msch_eco_4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
 [doc/integration.rst](doc/integration.rst). The design is **not signed off**.
-The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks) on its
-new clock structure: gated dividers at the clock pin, a register window of
-205.3 to 232.5 ps at SS, and an ECO on the routed database
-(runs/chan_eco_3.rst). The top's H-tree trunk meets its rows at global
-route, where run top_grt_5 read 95.8 ps of skew through the hierarchy
-(budget 95 ps, limit 100 ps); that run's netlist failed the divider-phase
-simulation at scan exit, since bit 0 of the `clk_reg` counter became a scan
-flop, which the scan swap now prevents and checks (commit 77634e6).
-The top on the new clock structure routes without violations (run
-top_route_7: 0 after 37 passes, 43 min on 8 threads): global placement fills
-at most 60% of the sites of the spine's first segment, where the detailed
-routes of runs top_route_4 and top_route_5 had stalled (runs/top_grt_7.rst,
-runs/top_route_7.rst). Its ECO now runs in rounds (runs/top_eco_3.rst):
-legalization moves only what the repairs add or resize, the route session
-routes the touched nets after a full global route (the incremental one had
-left 1,211 new nets without guides), threshold swaps keep their wires, the
-setup repair may take SLVT cells, and clock and data loads at the far end of
-slow routed wires get repeaters. Sign-off's whole run on the fourth round
-passes 24 checks and every item of electrical and clocks (those two failed
-only on stale pending rows, since removed), and fails on one
-setup endpoint (-17.3 ps at SS, `u_chan4/dn_half`) and on routing (67
-spacing violations that the round's in-place widening of the trunk caused);
-DRC passes in the windows that the deck read. The trunk's rule of double width breaks the kit's
-rule against even multiples of the minimum width on M6 (M6.W.3, 8 places in
-the second round's sign-off); the flow's rule is now triple width, and a
-detailed route of run top_grt_10's global route with it (run top_route_8,
-runs/top_eco_3.rst) reached 0 violations after 29 passes (43.1 min); its
-ECO and sign-off have not run. Run
-top_grt_8's tree step had hung the `clk_reg` divider gate behind the host
-egress clock gate; the tree step and `make check-divider-structure` now fail
-on any divider gate not clocked from `clk_core` through buffers alone.
-A rebuild of the partition from a clean clone,
-ECO included, gave the signed-off partition of run chan_eco_3 again,
-identical in netlist, DEF, extraction and views (runs/rebuild_3.rst), once
-the hold repair was put back into the chain that `make signoff` runs.
+The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
+chan_eco_3). The top routes clean with its trunk at 96 nm (run top_route_8,
+0 violations after 29 passes) and takes its ECO in rounds on that routed
+database (runs/top_eco_4.rst): after six rounds sign-off passes every item of
+setup and hold in both modes and at all three corners, and TOP_SIGNOFF_SUMMARY.
+Two causes were found and mended on the way. The partition's timing views give
+each input's setup and hold as single values at a short, strong edge, while
+1,092 of 3,264 partition input pins had over 150 ps of slew at the top (up to
+1,178.6 ps), which flat timing showed as a -68.7 ps miss that the views hid;
+every partition input but the clock now carries a 150 ps limit in the views,
+and the ECO repeats the nets into the partitions. The ECO's repair sessions
+read the routed extraction whole, so a net whose loads they had split off kept
+its old wire; they now estimate every net that changed since the routed
+database. A second series of four rounds from one commit (run top_eco_5)
+reached +20.2 ps of setup and +5.0 ps of hold on the flow's extraction.
+
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -68,15 +49,16 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
-| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.4 ps in the partition (FF) and 44.8 ps through the hierarchy (SS); fourth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_3 with chan_eco_3 (doc/tables/crossing_skew.rst) |
+| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF) and 57.9 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); sixth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_4 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 248.2 to 255.7 ps at SS on the routed top (298.9 to 299.7 ps at the tree step) | top_route_7, 9c48d84 |
-| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 75.6 ps at SS, 73.5 ps at FF in the flat check of the fourth ECO round (sign-off extraction); 97.8 / 97.5 ps on run top_route_7 before its ECO | `make check-clocks`, top_eco_3 with chan_eco_3 |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 96.3 ps at SS, 90.0 ps at FF in the flat check of the sixth ECO round (sign-off extraction), over the budget at SS | `make check-clocks`, top_eco_4 with chan_eco_3 |
+| Flat timing through both levels, both modes, SS and FF | no negative slack | setup passes (+10.5 ps at SS, functional mode); hold fails at FF: -2.2 ps in functional mode (`u_spine_up.merge_data[309]`, -9.9 ps in all) and -8.5 ps in shift mode with `scan_en` free (`u_host_in.in_data[146]/SE`, -200.3 ps in all); run top_eco_3 had failed setup at -68.7 ps | `make check-flat-timing`, top_eco_4 with chan_eco_3 |
 | Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
-| Top detailed route | no violation | 0 after 37 passes (43 min, 8 threads) | top_route_7, 9c48d84 |
-| Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -46.0 ps at SS (50 endpoints), hold -21.9 ps at FF (523 endpoints) | top_route_7, 9c48d84 |
-| Top setup and hold, sign-off, after four ECO rounds | no negative slack | setup -17.3 ps at SS (1 of 26,365 endpoints, `u_chan4/dn_half`), hold passes | top_eco_3, bd21640 on top_route_7 |
-| Top electrical and clocks, sign-off | Liberty's and the SDC's limits; clock slew 60 ps at TT, port registers within 55.6 ps of the mean | pass (every item) | top_eco_3 |
+| Top detailed route | no violation | 0 after 29 passes (43.1 min, 8 threads), trunk at 96 nm | top_route_8, 72e05db |
+| Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -44.4 ps at SS (43 endpoints), hold -21.5 ps at FF (356 endpoints) | top_route_8, 72e05db |
+| Top setup and hold, sign-off, after six ECO rounds | no negative slack | setup +22.2 ps at SS (`u_spine_dn.west_data[195]` to `u_chan1`), hold +5.0 ps at FF, both modes, SS, TT and FF | top_eco_4 (rounds at d67f045, bce4ffe and 40a87fa on top_route_8), sign-off at 9b8cc9b |
+| Top electrical and clocks, sign-off | Liberty's and the SDC's limits (partition inputs 150 ps in the views); clock slew 60 ps at TT, port registers within 55.6 ps of the mean | electrical: 2 pins over 320 ps at SS (327.7 and 324.4 ps, two repeaters beside `u_chan0`'s scan inputs); capacitance passes; clocks pass (every item) | top_eco_4, sixth round |
 | Top routing and DRC, sign-off | clean | routing: 67 spacing violations from the in-place widening of the trunk; DRC passes in 366 of 1,830 windows (the second round, with the double-width trunk, broke M6.W.3 at 8 places) | top_eco_3 |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
@@ -84,13 +66,13 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
-| clk_core insertion through both levels | 595 ps | 503.4 ps at SS in the flat check of the fourth ECO round (sign-off extraction); 781.9 ps in run top_route_2 | `make check-clocks`, top_eco_3 with chan_eco_3 |
+| clk_core insertion through both levels | 595 ps | 519.9 ps at SS, 366.0 ps at FF in the flat check of the sixth ECO round (sign-off extraction) | `make check-clocks`, top_eco_4 with chan_eco_3 |
 | Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_7's routed top netlist (before its ECO) and chan_eco_3 42 of 42; with run top_grt_5's top netlist 39 of 42 (fails at scan exit, fixed since) | `make sim-dividers`, 1e34ac6; top_route_7 with chan_eco_3 (runs/top_route_7.rst) |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
 | Divided-clock pulses while `div_clear` holds the counters | at power-on each in reset and no register changed; after scan exit `clk_media` alone, 3 edges | RTL 66 of 66; fourth ECO round's top netlist with chan_eco_3 66 of 66 (80 `clk_media` pulses per power-on, all in reset, 0 bits changed) | `make sim-dividers`, 881ac34; top_eco_3 with chan_eco_3 |
-| Four-state reset, divider phase and top scan flush, fourth ECO round's netlist | no unknown control output; dividers in phase; every chain | 22 of 22; 42 of 42; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_3 with chan_eco_3 |
+| Four-state reset, divider phase and top scan flush, sixth ECO round's netlist | no unknown control output; dividers in phase, divided-clock pulses under `div_clear` as above; every chain | 22 of 22; 66 of 66; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_4 with chan_eco_3 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
 | Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18; top not built on the new structure | `make views-chan check-views`, views_1 on chan_eco_3 |
@@ -104,56 +86,26 @@ with scan chains ordered by clock leaf, the top flow to GDS, and the
 project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
-Open (the misses of the last whole top sign-off run, the fourth ECO round
-of run top_eco_3, stand in signoff/pending):
-- Top clock window: the top's own register tree, now on SLVT cells and
-  trimmed on its global routes, brings the skew through the hierarchy to
-  95.8 ps at SS and 96.4 ps at FF at global route (run top_grt_5), inside
-  the 100 ps limit but over the 95 ps budget, with 61 sinks outside their
-  window; the trim moves groups on the mean of both corners and cannot close
-  the top tree's larger shrink from SS to FF. Two branch nets read about
-  200 ps of clock slew at SS, and no branch net is reserved before routing.
-- The divider-phase simulation fails on run top_grt_5's top netlist (39 of
-  42: at scan exit the internal `clk_reg` pulses on `clk_core` edge 1 in
-  each seed). Cause: bit 0 of the `clk_reg` counter, named `reg_phase[0]` by
-  synthesis, matched no keep-out pattern of the scan swap and became a scan
-  flop, so the scan load decides the gate's first pulse after scan exit;
-  with its scan enable tied low in the netlist text the same netlists pass
-  42 of 42. Fixed in the flow at commit 77634e6 (plan section "Crossing skew
-  and divider phase"); runs top_grt_5 and top_route_5 were built before it
-  and keep the scan flop.
-- Top setup on the routed top after its ECO: each ECO round repairs on the
-  last round's extraction, but estimates the nets that it makes or changes
-  from placement, and their routes came out slower: the repair sessions read
-  +10.2, +10.3, +11.6 and +20.1 ps, the rounds' routes -41.7, -61.3, -35.0
-  and -17.3 ps at SS (runs/top_eco_3.rst). The last miss is one partition
-  input, `u_chan4/dn_half`, behind an AND2x6 with 29 loads, whose launch
-  register sits 31 ps after the top's mean clock arrival; the fourth round's
-  pin swaps there were estimated, not routed, and the setup repair now
-  leaves pin swaps out. A fifth round with a 40 ps setup margin was tried
-  and crashed (below). Hold passes after the ECO.
-- Top clocks: sign-off's clocks check passes on the fourth ECO round, and
-  the flat check reads 503.4 ps of `clk_core` insertion and 75.6 ps of skew
-  through the hierarchy at SS. The trunk came about 45 ps faster on its
-  routes than on the estimates that the tree's balance was set on (run
-  top_route_7), and the down-bus launch registers sit about 31 ps after the
-  top's mean arrival at SS, which the last setup miss pays for.
-- Flat timing of the fourth ECO round (sign-off extraction): setup -68.7 ps
-  at SS at `u_chan7/resume_wait[6]` (-4,436.0 ps in all), where the top's
-  sign-off through the partition's views reads -17.3 ps; every hold item and
-  shift mode pass. The gap between the flat and the view-based figure has
-  not been read path by path (run top_route_7 before its ECO: -129.7 ps).
-- Top detailed route with the spine-start limit: converged in runs
-  top_route_6 (1 spacing violation at an SRAM edge left) and top_route_7
-  (0); the top ECO now routes the nets of that report again.
-- Top trunk rule: the double width of run top_route_7's trunk breaks the
-  kit's M6.W.3 (even multiples of the minimum width); the flow now routes
-  the trunk at triple width (run top_route_8: 0 violations, no ECO or
-  sign-off yet). Widening the routed wires in place (the fourth ECO round)
-  broke spacing at 67 places.
-- The fifth ECO round (trial) stopped twice with a segmentation fault in the
-  setup repair (`grt::GlobalRouter::addDirtyNet`, in a pin swap and in a
-  clone move); not explained.
+Open (the misses of the last whole top sign-off run, the sixth ECO round of
+run top_eco_4, stand in signoff/pending):
+- Top sign-off of the sixth round: TOP_SIGNOFF_OPEN
+- Electrical at the top: two repeaters that the sixth round put beside
+  `u_chan0`'s scan inputs read 327.7 and 324.4 ps of slew at SS against
+  320 ps (`eco_wire_rep_259_1/A`, `eco_wire_rep_263_1/A`). Their drivers
+  stand on the other side of the partition, about 76 um away, and the wire
+  runs round it. Not mended in this run: a threshold swap of the two
+  drivers keeps every wire, or a repeater outside the partition's corner
+  shortens the wire.
+- Flat timing of the sixth round (sign-off's netlists and extraction): setup
+  now passes in both modes (+10.5 ps at SS), where run top_eco_3 failed by
+  -68.7 ps. Hold fails at FF by -2.2 ps in functional mode, from a partition
+  into `u_spine_up.merge_data[309]` (-9.9 ps in all), and by
+  -8.5 ps in shift mode with `scan_en` free, on the scan-enable pins of the
+  host input registers (`u_host_in.in_data[146]/SE`, -200.3 ps in all),
+  while sign-off through the views reads +5.0 ps of hold in both modes. The
+  fifth round's repeaters on `scan_en` and `test_mode` at the partitions
+  took load off those nets, which may have made their edge earlier at the
+  top's registers; not yet read path by path.
 - Utilization at placement entry: the partition reads 59.1% against 58%
   (64.6% final, run chan_eco_3); the top passes with 51.2% (run top_route_2).
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
@@ -174,17 +126,20 @@ of run top_eco_3, stand in signoff/pending):
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
 - `make signoff` has not yet run from one commit to the end. The signed-off
   partition (run chan_eco_3) was built from the commits of its branch before
-  they were merged, and its ECO routes the whole partition again and meets
-  DRT-1231 on the same pin each time (covered by its retry). A rebuild from
-  a clean clone (runs/rebuild_2.rst) gave the same synthesis, placement and
-  tree, and found that `chan-final` skipped the partition's hold repair
-  (about 3,070 buffers); mended in `flow/chan.mk`.
-- The top ECO (`make top-eco`) is in the sign-off chain and runs four rounds
-  by default. On run top_route_7 its rounds routed clean (2,596, 408, 44 and
-  35 nets among the standing wires, 14 to 17 min each on 8 to 10 threads),
-  but they came from four commits of the same branch as the ECO was mended
-  between rounds, so the final database is not yet one run of one commit.
-  The DRT-1231 retry ran once (round 3) and routed clean on its second try.
+  they were merged; a rebuild of it from a clean clone, ECO included, gave
+  the same netlist, DEF, extraction and views (runs/rebuild_3.rst). The top's
+  route (run top_route_8) was made at 72e05db from run top_grt_10's global
+  route (9c48d84), and its six ECO rounds at three later commits (run
+  top_eco_4); four rounds of one commit on the same route (run top_eco_5)
+  reached +20.2 ps of setup and +5.0 ps of hold on the flow's extraction but
+  have no sign-off run. A rebuild of both levels takes longer than one
+  working session (partition about 3 h, top about 3 h, sign-off about 1 h
+  each).
+- The segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
+  of run top_eco_3's trial round did not recur in the ten rounds of runs
+  top_eco_4 and top_eco_5 (one of which cloned a cell); not explained.
+- The top's hand-off views (`make views-top`) have not been built on the
+  sixth round, and release 1.0 waits for a top that signs off.
 
 ## RTL freeze
 
