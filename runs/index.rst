@@ -444,11 +444,11 @@ before the clock tree.
      - yuma_msch
      - d67f045 (rounds 1 to 4), bce4ffe (5), 40a87fa (6) on run top_route_8
      - ECO rounds, fill, GDS; sign-off on the sixth round
-     - SIXTH_SETUP
-     - SIXTH_TNS
-     - SIXTH_HOLD
+     - +22.2 (sign-off)
      - 0
-     - SIXTH_DRC
+     - +5.0 (FF)
+     - 0
+     - sign-off routing: 25 M6 spacing violations at the trunk; DRC passes
      - not recorded
    * - top_eco_5
      - yuma_msch
@@ -461,7 +461,8 @@ before the clock tree.
      - 0 router violations
      - not recorded
 
-Run top_eco_3's figures are from sign-off's run on the fourth round.
+Run top_eco_3's figures are from sign-off's run on the fourth round, run
+top_eco_4's from its run on the sixth.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
 its routed database. The other figures before routing rest on placement

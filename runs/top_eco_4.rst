@@ -84,7 +84,10 @@ targets given by ``-o``, with 4 threads for the repair sessions and 8 for
 the route. Rounds 1 to 4 ran at commit d67f045 (the views' limit, and
 neither the filtered extraction nor the partition inputs' repeaters); the
 fourth round's variant was then renamed ``eco_4`` and a fifth round ran with
-``TOP_ECO_ROUNDS=5`` at commit bce4ffe. Start figures are on the last
+``TOP_ECO_ROUNDS=5`` at commit bce4ffe; after its sign-off (below), a copy of
+the build folder in a second worktree took the fifth round as ``eco_5`` and
+ran a sixth with ``TOP_ECO_ROUNDS=6`` at commit 40a87fa (6 threads for the
+route). Start figures are on the last
 round's routed database and the flow's extraction (setup at SS from the
 first session, hold at FF from the third); the first session's figures are
 its own.
@@ -134,6 +137,17 @@ its own.
      - none
      - 37 cells, 36 nets; 548 -> 3 -> 2 -> 0, 12.9 min, 17.0 GB peak
 
+   * - 6 (eco, 40a87fa; in a second worktree with a copy of the build
+       folder, the fifth round renamed ``eco_5``)
+     - +19.7 / +5.1 ps
+     - 3 data repeaters for 3 loads: ``u_chan0/scan_in[4]`` and ``[5]``
+       (213.8 and 213.1 ps) now beside the pin, outside the partition, and
+       one earlier repeater's input at 338.8 ps; slew: 1 buffer; setup
+       +22.2 ps
+     - none
+     - 9 cells, 9 nets; 270 -> 8 -> 5 -> 0, 15.7 min on 6 threads, 16.5 GB
+       peak
+
 The first round did most of the work: 5,397 cells and 5,954 nets, routed
 clean in 17.7 min. The setup repair's own figure stayed near +20 ps in every
 round, and the routes came out 52.9, 17.4 and 0.4 ps slower than it in
@@ -171,3 +185,74 @@ On the fifth round's final netlist (``eco/6_final.v``) with run chan_eco_3's
 partition: ``make -f flow/sim.mk sim-dividers SIM_DESIGNS=netlist`` 66 of 66
 (735 s), ``sim-scan SIM_SCAN_LEVELS=top`` 73 chains, 148 of 148 (241 s),
 ``sim-reset SIM_DESIGNS=netlist`` 22 of 22 (142 s).
+
+Sign-off on the sixth round
+===========================
+
+``signoff run signoff/yuma_msch.toml -j 8 --record`` in the second worktree
+at commit 9b8cc9b (the pending rows of run top_eco_3's setup miss and trunk
+spacing removed), from 20:03 to 20:48 UTC, with nothing else heavy beside
+it. Layout picture: ``runs/images/yuma_msch_eco_4.png``.
+
+.. list-table:: Sign-off of the sixth round
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, placement, bench, design, grid, crossings,
+       coverage, equiv, parasitics, corners, power, macros, gatesim, rtl,
+       lvs, ir, clocks, constrained, exceptions, sdc, mutants, levels, goals
+     - pass
+   * - slack
+     - pass, every item: setup +22.2 ps at SS (``u_spine_dn.west_data[195]``
+       to ``u_chan1``), hold +5.0 ps at FF, in both modes
+   * - electrical
+     - slew at SS, both modes: ``eco_wire_rep_259_1/A`` 327.7 ps and
+       ``eco_wire_rep_263_1/A`` 324.4 ps against 320 ps, the repeaters that
+       this round put beside ``u_chan0``'s scan inputs; their drivers, the
+       fifth round's repeaters, stand about 76 um away on the far side of
+       the partition; every partition input passes against the views'
+       150 ps
+   * - routing
+     - 25 M6 spacing violations between trunk nets (``clk_trunk_centre_out``,
+       ``clk_trunk_east_out``, ``clk_trunk_feed1_out``, ``clk_trunk_feed2_out``,
+       ``clk_trunk_tap1_out``, ``clk_trunk_west_out``) and the nets beside
+       them at y = 149.4 to 150.0 um: the trunk rule's 64 nm against the
+       LEF's 72 nm beside a wire over 32 nm wide; sign-off holds a rule's
+       nets to the LEF's spacing
+   * - drc
+     - pass in the 366 of 1,830 windows that the deck read (ended 43 min
+       into the run)
+   * - record
+     - N/A: the run wrote its 17 figures to runs/signoff.csv (copied to the
+       repository)
+
+Verdict: SIGNOFF FAIL, 27 checks passed; failed routing and electrical.
+
+The flow's trunk rule now keeps 72 nm (commit after this run); the trunk
+must be routed again with it, and the two repeaters need a threshold swap
+of their drivers or a repeater at the partition's corner.
+
+Checks and simulations on the sixth round
+=========================================
+
+In the second worktree, with run chan_eco_3's partition and sign-off's
+netlists and extraction of the sixth round:
+
+* ``make -k -j1 -f flow/checks.mk check-flat-timing check-clocks
+  check-crossing-skew``: flat setup passes (+10.5 ps at SS in functional
+  mode at ``u_chan7/mask[808]``; run top_eco_3 had -68.7 ps); flat hold
+  fails at FF by -2.2 ps in functional mode at
+  ``u_spine_up.merge_data[309]`` (-9.9 ps in all) and by -8.5 ps in shift
+  mode with ``scan_en`` free at ``u_host_in.in_data[146]/SE`` (-200.3 ps in
+  all). Clocks pass: ``clk_core`` 519.9 ps at SS and 366.0 ps at FF through
+  both levels (limit 595 ps), skew through the hierarchy 96.3 ps at SS and
+  90.0 ps at FF (limit 100 ps, budget 95 ps), skew in each partition
+  27.2 ps at most. Crossing skew passes in all eight partitions: worst
+  25.1 ps in a partition (FF) and 57.9 ps through the hierarchy (SS,
+  ``u_chan3``, ``clk_core`` to ``clk_ca``); tables in doc/tables
+  (``make doc-tables``).
+* On the sixth round's ``eco/6_final.v``: ``sim-dividers
+  SIM_DESIGNS=netlist`` 66 of 66 (417 s), ``sim-scan SIM_SCAN_LEVELS=top``
+  73 chains, 148 of 148 (248 s), ``sim-reset SIM_DESIGNS=netlist`` 22 of 22
+  (132 s).

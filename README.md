@@ -21,7 +21,12 @@ The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
 chan_eco_3). The top routes clean with its trunk at 96 nm (run top_route_8,
 0 violations after 29 passes) and takes its ECO in rounds on that routed
 database (runs/top_eco_4.rst): after six rounds sign-off passes every item of
-setup and hold in both modes and at all three corners, and TOP_SIGNOFF_SUMMARY.
+setup and hold in both modes and at all three corners (setup +22.2 ps at SS,
+hold +5.0 ps at FF), clocks, LVS, IR drop and every other check that ended
+but two: electrical, where two repeaters read 327.7 and 324.4 ps of slew
+against 320 ps, and routing, with 25 M6 spacing violations at the trunk,
+whose rule kept 64 nm where the LEF's table asks 72 nm; DRC passes in the
+366 of 1,830 windows that the deck read.
 Two causes were found and mended on the way. The partition's timing views give
 each input's setup and hold as single values at a short, strong edge, while
 1,092 of 3,264 partition input pins had over 150 ps of slew at the top (up to
@@ -59,7 +64,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -44.4 ps at SS (43 endpoints), hold -21.5 ps at FF (356 endpoints) | top_route_8, 72e05db |
 | Top setup and hold, sign-off, after six ECO rounds | no negative slack | setup +22.2 ps at SS (`u_spine_dn.west_data[195]` to `u_chan1`), hold +5.0 ps at FF, both modes, SS, TT and FF | top_eco_4 (rounds at d67f045, bce4ffe and 40a87fa on top_route_8), sign-off at 9b8cc9b |
 | Top electrical and clocks, sign-off | Liberty's and the SDC's limits (partition inputs 150 ps in the views); clock slew 60 ps at TT, port registers within 55.6 ps of the mean | electrical: 2 pins over 320 ps at SS (327.7 and 324.4 ps, two repeaters beside `u_chan0`'s scan inputs); capacitance passes; clocks pass (every item) | top_eco_4, sixth round |
-| Top routing and DRC, sign-off | clean | routing: 67 spacing violations from the in-place widening of the trunk; DRC passes in 366 of 1,830 windows (the second round, with the double-width trunk, broke M6.W.3 at 8 places) | top_eco_3 |
+| Top routing and DRC, sign-off | clean | routing: 25 M6 spacing violations at the trunk nets (the rule's 64 nm against the LEF's 72 nm); DRC passes in 366 of 1,830 windows | top_eco_4, sixth round |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
@@ -88,7 +93,14 @@ fails on its case under tests/cases.
 
 Open (the misses of the last whole top sign-off run, the sixth ECO round of
 run top_eco_4, stand in signoff/pending):
-- Top sign-off of the sixth round: TOP_SIGNOFF_OPEN
+- Top sign-off of the sixth round (run top_eco_4): SIGNOFF FAIL, 27 checks
+  pass; routing and electrical fail (both below).
+- Routing at the top: 25 M6 spacing violations between the trunk nets and
+  nets beside them on the spine's middle line. The trunk's rule (96 nm wide)
+  had 64 nm of spacing, the router kept that, and the LEF's table asks 72 nm
+  beside any wire over 32 nm wide. The flow's rule is now 72 nm, which still
+  fits three trunk nets in the nine reserved tracks; no route has run with
+  it.
 - Electrical at the top: two repeaters that the sixth round put beside
   `u_chan0`'s scan inputs read 327.7 and 324.4 ps of slew at SS against
   320 ps (`eco_wire_rep_259_1/A`, `eco_wire_rep_263_1/A`). Their drivers
