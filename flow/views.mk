@@ -22,7 +22,9 @@ VIEWS_TOP_SIGNOFF  ?= $(VIEWS_ROOT)/build/signoff/yuma_msch
 
 # The partition views that the top's flow read, which the handed-over ones
 # must equal.
-VIEWS_CHAN_BUILT_WITH ?= $(CHAN_ABSTRACT)
+# The partition views that the top's flow read (top.mk's CHAN_ABSTRACT, whose
+# default folder serves when this file runs alone).
+VIEWS_CHAN_BUILT_WITH ?= $(or $(CHAN_ABSTRACT),$(VIEWS_ROOT)/build/msch_chan/views)
 
 # Netlist and extraction come from sign-off where its run left them and is not
 # older than the database, else from the flow. Arguments: sign-off folder, flow

@@ -450,6 +450,16 @@ before the clock tree.
      - 0
      - sign-off routing: 25 M6 spacing violations at the trunk; DRC passes
      - not recorded
+   * - views_2
+     - both
+     - 9b8cc9b on chan_eco_3 and top_eco_4's sixth round
+     - hand-off views of both levels (top not signed off), check-views 35 of 35
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - top_eco_5
      - yuma_msch
      - ed2d4a6 on run top_route_8 (four ECO rounds of one commit)

@@ -80,7 +80,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Four-state reset, divider phase and top scan flush, sixth ECO round's netlist | no unknown control output; dividers in phase, divided-clock pulses under `div_clear` as above; every chain | 22 of 22; 66 of 66; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_4 with chan_eco_3 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
-| Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18; top not built on the new structure | `make views-chan check-views`, views_1 on chan_eco_3 |
+| Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18, top 17 of 17 (on the sixth ECO round, not signed off) | `make views check-views`, views_2 on chan_eco_3 and top_eco_4 |
 
 ## What is closed and what is open
 
@@ -150,8 +150,8 @@ run top_eco_4, stand in signoff/pending):
 - The segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
   of run top_eco_3's trial round did not recur in the ten rounds of runs
   top_eco_4 and top_eco_5 (one of which cloned a cell); not explained.
-- The top's hand-off views (`make views-top`) have not been built on the
-  sixth round, and release 1.0 waits for a top that signs off.
+- The top's hand-off views were built on the sixth round (runs/views_2.rst),
+  which is not signed off; release 1.0 waits for a top that signs off.
 
 ## RTL freeze
 
