@@ -27,6 +27,7 @@ but two: electrical, where two repeaters read 327.7 and 324.4 ps of slew
 against 320 ps, and routing, with 25 M6 spacing violations at the trunk,
 whose rule kept 64 nm where the LEF's table asks 72 nm; DRC passes in the
 366 of 1,830 windows that the deck read.
+
 Two causes were found and mended on the way. The partition's timing views give
 each input's setup and hold as single values at a short, strong edge, while
 1,092 of 3,264 partition input pins had over 150 ps of slew at the top (up to
