@@ -230,8 +230,15 @@ it. Layout picture: ``runs/images/yuma_msch_eco_4.png``.
 Verdict: SIGNOFF FAIL, 27 checks passed; failed routing and electrical.
 
 The flow's trunk rule now keeps 72 nm (commit after this run); the trunk
-must be routed again with it, and the two repeaters need a threshold swap
-of their drivers or a repeater at the partition's corner.
+must be routed again with it.
+
+A probe in OpenROAD on sign-off's database and SS extraction of this round
+swapped the two slow loads' drivers to SLVT cells of the same outline
+(``wire44960``, BUFx6f, and the port buffer ``input1138``, BUFx3; no wire
+changes): the two pins then read 310.1 and 293.7 ps against 320 ps, and the
+worst setup (+22.2 ps) and the session's hold figure stayed as they were.
+The swap was not applied to the database; it is the ECO step for these two
+pins.
 
 Checks and simulations on the sixth round
 =========================================

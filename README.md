@@ -106,9 +106,9 @@ run top_eco_4, stand in signoff/pending):
   `u_chan0`'s scan inputs read 327.7 and 324.4 ps of slew at SS against
   320 ps (`eco_wire_rep_259_1/A`, `eco_wire_rep_263_1/A`). Their drivers
   stand on the other side of the partition, about 76 um away, and the wire
-  runs round it. Not mended in this run: a threshold swap of the two
-  drivers keeps every wire, or a repeater outside the partition's corner
-  shortens the wire.
+  runs round it. A probe that swapped the two drivers to SLVT cells of the
+  same outline (no wire changes) read 310.1 and 293.7 ps with setup and hold
+  unchanged; the swap has not been applied to the database.
 - Flat timing of the sixth round (sign-off's netlists and extraction): setup
   now passes in both modes (+10.5 ps at SS), where run top_eco_3 failed by
   -68.7 ps. Hold fails at FF by -2.2 ps in functional mode, from a partition
