@@ -21,9 +21,8 @@ VIEWS_TOP_FLOW     ?= $(VIEWS_ROOT)/build/yuma_msch/work/results/asap7/yuma_msch
 VIEWS_TOP_SIGNOFF  ?= $(VIEWS_ROOT)/build/signoff/yuma_msch
 
 # The partition views that the top's flow read, which the handed-over ones
-# must equal.
-# The partition views that the top's flow read (top.mk's CHAN_ABSTRACT, whose
-# default folder serves when this file runs alone).
+# must equal: top.mk's CHAN_ABSTRACT, or its default folder when this file
+# runs alone.
 VIEWS_CHAN_BUILT_WITH ?= $(or $(CHAN_ABSTRACT),$(VIEWS_ROOT)/build/msch_chan/views)
 
 # Netlist and extraction come from sign-off where its run left them and is not
