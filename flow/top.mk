@@ -218,6 +218,11 @@ TOP_ECO_PHASES       = slow_func slow_shift fast_func fast_shift
 # slower than their estimate in each round on run top_route_7 (runs/top_eco_3.rst).
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN  ?= 5
+# More hold margin at the fast corner on paths from the partitions' outputs
+# and from scan_en (shift mode, scan_en free), where the flat check read
+# 9.3 and 19.4 ps less slack than the views (top_eco.tcl).
+TOP_ECO_CHAN_HOLD_EXTRA    ?= 15
+TOP_ECO_SCAN_EN_HOLD_EXTRA ?= 20
 TOP_ECO_ROUTE_CORES  ?= 6
 TOP_ECO_WIRES        ?= touched
 # Register clock pins over sign-off's clock slew limit (60 ps at TT) at SS
@@ -236,6 +241,9 @@ TOP_ECO_MACRO_SLEW   ?= 135
 TOP_ECO_WIRE_REACH   ?= 20
 TOP_ECO_WIRE_SPAN    ?= 60
 TOP_ECO_WIRE_CELL    ?= BUFx6f_ASAP7_75t_R
+# A load over its limit whose line from the driver crosses a partition or an
+# SRAM, where no repeater can stand, is driven across by this cell.
+TOP_ECO_CROSS_CELL   ?= BUFx16f_ASAP7_75t_R
 # Rounds of the ECO, each on the last one's routed database and extraction.
 # The repair sessions work from the extraction of the database they start
 # from, and estimate only the nets that they make or change; a second round
@@ -262,8 +270,9 @@ top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
   TOP_ECO_START=$(call top_eco_results,$(2))/6_final.odb \
   TOP_ECO_SPEF=$(call top_eco_results,$(2))/6_final.spef \
   TOP_ECO_WIRES=$(TOP_ECO_WIRES) TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) TOP_ECO_CLOCK_CELL=$(TOP_ECO_CLOCK_CELL) TOP_ECO_CLOCK_LATE=$(TOP_ECO_CLOCK_LATE) \
-  TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) TOP_ECO_WIRE_REACH=$(TOP_ECO_WIRE_REACH) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) TOP_ECO_WIRE_CELL=$(TOP_ECO_WIRE_CELL) \
+  TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) TOP_ECO_WIRE_REACH=$(TOP_ECO_WIRE_REACH) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) TOP_ECO_WIRE_CELL=$(TOP_ECO_WIRE_CELL) TOP_ECO_CROSS_CELL=$(TOP_ECO_CROSS_CELL) \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  TOP_ECO_CHAN_HOLD_EXTRA=$(TOP_ECO_CHAN_HOLD_EXTRA) TOP_ECO_SCAN_EN_HOLD_EXTRA=$(TOP_ECO_SCAN_EN_HOLD_EXTRA) \
   TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \
   TOP_ROUTE_DRC=$(call top_eco_drc,$(2))
 

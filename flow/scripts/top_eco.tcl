@@ -240,10 +240,93 @@ proc eco_clock_rehang {block late} {
 # of the views' 150 ps: repair_design left test_mode at 739 ps at u_chan7
 # (a constant in both modes) in the first round on run top_route_8. The
 # SRAMs' inputs stay with repair_design, which met their limit there.
-proc eco_wire_repeaters {block limit macro_limit reach span cell} {
+#
+# A load whose straight line from its driver crosses a partition or an SRAM
+# gets no chain, since a repeater on the line would stand inside the block's
+# outline and legalization would take it out again: in the sixth round on
+# run top_route_8 the repeater halfway to eco_wire_rep_248_1/A, 86.5 um
+# across u_chan0 from port buffer input1138, was legalized beside its load,
+# and sign-off read 324.4 ps at its input against 320 ps. The leg across the
+# block is driven by cross_cell instead: a buffer that drives the load alone
+# takes that cell in its place, any other driver gets a repeater of that cell
+# beside it that takes the load alone. On the sixth round's database and
+# sign-off's extraction at SS, BUFx16f in place of wire44960 (BUFx6f) and
+# input1138 (BUFx3) read 296.1 and 253.4 ps at their loads against 327.7 and
+# 324.4 ps (an SLVT BUFx6f 310.1 ps, BUFx12f 301.9 ps, BUFx24 291.6 ps).
+proc eco_segment_crosses {x0 y0 x1 y1 box} {
+  lassign $box bx0 by0 bx1 by1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set t0 0.0
+  set t1 1.0
+  foreach {p q} [list [expr {-$dx}] [expr {$x0 - $bx0}] $dx [expr {$bx1 - $x0}] \
+                      [expr {-$dy}] [expr {$y0 - $by0}] $dy [expr {$by1 - $y0}]] {
+    if {$p == 0} {
+      if {$q <= 0} {
+        return 0
+      }
+      continue
+    }
+    set r [expr {double($q) / $p}]
+    if {$p < 0} {
+      if {$r >= $t1} { return 0 }
+      if {$r > $t0} { set t0 $r }
+    } else {
+      if {$r <= $t0} { return 0 }
+      if {$r < $t1} { set t1 $r }
+    }
+  }
+  return [expr {$t0 < $t1}]
+}
+
+proc eco_crossed_block {block x0 y0 x1 y1} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[eco_segment_crosses $x0 $y0 $x1 $y1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc eco_crossing_driver {block master driver iterm} {
+  set inst [$driver getInst]
+  set net  [$iterm getNet]
+  set name [[$inst getMaster] getName]
+  if {[string match BUF* $name] && [$net getITermCount] == 2 && [$net getBTermCount] == 0} {
+    if {$name eq [$master getName]} {
+      return "kept"
+    }
+    $inst swapMaster $master
+    return "resized"
+  }
+  set serial 0
+  while {[$block findInst "eco_cross_rep_$serial"] ne "NULL"} {
+    incr serial
+  }
+  set buffer [odb::dbInst_create $block $master eco_cross_rep_$serial]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block eco_cross_rep_${serial}_out]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $iterm connect $output
+  return "repeated"
+}
+
+proc eco_wire_repeaters {block limit macro_limit reach span cell cross_cell} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     utl::error FLW 845 "top_eco: no repeater cell $cell"
+  }
+  set cross_master [[ord::get_db] findMaster $cross_cell]
+  if {$cross_master eq "NULL"} {
+    utl::error FLW 845 "top_eco: no repeater cell $cross_cell"
   }
   set loads {}
   set unnamed 0
@@ -274,13 +357,23 @@ proc eco_wire_repeaters {block limit macro_limit reach span cell} {
     }
   }
   set added 0
+  set crossings 0
   foreach load $loads {
     lassign $load iterm driver slew
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [eco_load_point $iterm] x1 y1
+    set crossed [eco_crossed_block $block $x0 $y0 $x1 $y1]
+    if {$crossed ne ""} {
+      set done [eco_crossing_driver $block $cross_master $driver $iterm]
+      incr crossings
+      utl::info FLW 855 "top_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f $slew] ps of slew, across $crossed from [[$driver getInst] getName]: $cross_cell $done"
+      continue
+    }
     lassign [eco_repeater_chain $block $master eco_wire_rep "" $driver $iterm $span] count length
     incr added $count
     utl::info FLW 846 "top_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f $slew] ps of slew, $count repeaters over [format %.1f $length] um from [[$driver getInst] getName]"
   }
-  utl::info FLW 847 "top_eco: $added repeaters ($cell) for [llength $loads] loads over [format %.1f $limit] ps of slew ([format %.1f $macro_limit] ps at a partition) at least [format %.1f $reach] um from their driver"
+  utl::info FLW 847 "top_eco: $added repeaters ($cell) for [expr {[llength $loads] - $crossings}] loads and $crossings crossings ($cross_cell) over [format %.1f $limit] ps of slew ([format %.1f $macro_limit] ps at a partition) at least [format %.1f $reach] um from their driver"
   if {$unnamed} {
     utl::warn FLW 852 "top_eco: $unnamed far loads not found by name in the timer and not judged"
   }
@@ -380,7 +473,7 @@ if {$phase ne "route"} {
       eco_parasitics $block
     }
     eco_wire_repeaters $block $::env(TOP_ECO_WIRE_SLEW) $::env(TOP_ECO_MACRO_SLEW) $::env(TOP_ECO_WIRE_REACH) \
-      $::env(TOP_ECO_WIRE_SPAN) $::env(TOP_ECO_WIRE_CELL)
+      $::env(TOP_ECO_WIRE_SPAN) $::env(TOP_ECO_WIRE_CELL) $::env(TOP_ECO_CROSS_CELL)
     eco_parasitics $block
 
     # The placement estimate reads lower than the extraction on long nets,
@@ -431,9 +524,39 @@ if {$phase ne "route"} {
   # shift mode with scan_en free as well: OpenSTA passes no clock edge through
   # a clock gate whose SE is held at 1, so the gated registers' scan paths are
   # timed only then.
+  #
+  # At the fast corner two classes of path take more margin, as minimum
+  # delays on those paths alone (repair targets of this session, not timing
+  # exceptions of the design; the SDC is unchanged). The flat check (both
+  # levels' sign-off netlists and extraction) read them slower to fail hold
+  # than the views do, on the sixth round of run top_eco_4:
+  #   - paths from a partition's outputs: u_chan7/up_data[53] to
+  #     u_spine_up.merge_data[309] -2.2 ps flat against +7.1 ps here (the
+  #     view's clock-to-output arc reads later than the flat path through
+  #     the partition's tree; not read further); TOP_ECO_CHAN_HOLD_EXTRA;
+  #   - scan_en in shift mode with scan_en free: scan_en to
+  #     u_host_in.in_data[146]/SE -8.5 ps flat against +10.9 ps here, since
+  #     the port's reference register (nearest the clock's mean arrival) is
+  #     chosen among all registers of both levels flat and among the top's
+  #     own here; TOP_ECO_SCAN_EN_HOLD_EXTRA.
+  if {$corner eq "fast"} {
+    set chan_outputs {}
+    foreach pin [get_pins -of_objects [get_cells u_chan*] -filter "direction==output"] {
+      if {[string match *clk* [get_name $pin]]} continue
+      lappend chan_outputs $pin
+    }
+    set_min_delay $::env(TOP_ECO_CHAN_HOLD_EXTRA) -through $chan_outputs
+    utl::info FLW 860 "top_eco: [llength $chan_outputs] partition outputs take $::env(TOP_ECO_CHAN_HOLD_EXTRA) ps more hold margin"
+    report_worst_slack -min
+  }
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 30 -verbose
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+    if {$corner eq "fast"} {
+      set_min_delay $::env(TOP_ECO_SCAN_EN_HOLD_EXTRA) -from [get_ports scan_en]
+      utl::info FLW 861 "top_eco: scan_en takes $::env(TOP_ECO_SCAN_EN_HOLD_EXTRA) ps more hold margin"
+      report_worst_slack -min
+    }
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 30 -verbose
   }
   report_worst_slack -max
@@ -549,6 +672,126 @@ foreach net [$block getNets] {
 }
 utl::info FLW 840 "top_eco: $bare more nets without wires routed again"
 
+# A database routed with an older trunk rule spacing takes the flow's, and
+# every other net with a wire or via on M6 or M7 that comes within the rule's
+# spacing and one minimum width (32 nm) of a trunk wire on the same layer is
+# routed again, so that the router keeps the rule's spacing from the trunk,
+# whose own wires stay as they are. Run top_route_8 was routed at 64 nm, and
+# sign-off's routing check found 25 M6 spacing violations against the LEF's
+# 72 nm beside the trunk's 96 nm wires (sixth round of run top_eco_4).
+source [file join $::env(TOP_HOME) flow scripts top_trunk_band.tcl]
+
+# Boxes of a wire on the given layers, as {layer xMin yMin xMax yMax}; a via
+# counts on its bottom and its top layer with its whole outline.
+proc eco_wire_boxes {wire layers} {
+  set boxes {}
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set on [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set on [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $on {
+        if {$layer in $layers} {
+          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc eco_trunk_neighbours {block reach} {
+  set bin 2000
+  set trunk {}
+  foreach net [top_trunk_nets] {
+    dict set trunk [$net getName] 1
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach box [eco_wire_boxes $wire {M6 M7}] {
+      lassign $box layer x0 y0 x1 y1
+      set grown [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      for {set i [expr {[lindex $grown 0] / $bin}]} {$i <= [lindex $grown 2] / $bin} {incr i} {
+        for {set j [expr {[lindex $grown 1] / $bin}]} {$j <= [lindex $grown 3] / $bin} {incr j} {
+          dict lappend bins "$layer $i $j" $grown
+        }
+      }
+    }
+  }
+  if {![dict size $trunk] || ![info exists bins]} {
+    utl::error FLW 857 "top_eco: no trunk wires found on M6 or M7"
+  }
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[dict exists $trunk [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    foreach box [eco_wire_boxes $wire {M6 M7}] {
+      lassign $box layer x0 y0 x1 y1
+      for {set i [expr {$x0 / $bin}]} {!$hit && $i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {!$hit && $j <= $y1 / $bin} {incr j} {
+          if {![dict exists $bins "$layer $i $j"]} continue
+          foreach grown [dict get $bins "$layer $i $j"] {
+            lassign $grown gx0 gy0 gx1 gy1
+            if {$x0 < $gx1 && $x1 > $gx0 && $y0 < $gy1 && $y1 > $gy0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend near $net
+    }
+  }
+  return $near
+}
+
+set trunk_rule [$block findNonDefaultRule clk_trunk]
+if {$trunk_rule ne "NULL"} {
+  set spacing [ord::microns_to_dbu $::trunk_rule_spacing]
+  set respaced {}
+  foreach layer_name {M6 M7} {
+    set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
+    if {$layer_rule eq "NULL"} {
+      utl::error FLW 850 "top_eco: trunk rule has no $layer_name width"
+    }
+    if {[$layer_rule getSpacing] != $spacing} {
+      utl::info FLW 856 "top_eco: trunk rule spacing on $layer_name [$layer_rule getSpacing], the flow's $spacing (database units); set to the flow's"
+      $layer_rule setSpacing $spacing
+      lappend respaced $layer_name
+    }
+  }
+  if {[llength $respaced]} {
+    set neighbours 0
+    foreach net [eco_trunk_neighbours $block [expr {$spacing + [ord::microns_to_dbu 0.032]}]] {
+      if {[$net isDoNotTouch]} {
+        utl::warn FLW 858 "top_eco: dont-touch net [$net getName] beside the trunk keeps its wires"
+        continue
+      }
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+    utl::info FLW 859 "top_eco: $neighbours more nets beside the trunk routed again"
+  }
+}
+
 dict for {name net} $touched {
   if {[$net isDoNotTouch]} {
     utl::error FLW 830 "top_eco: touched net $name is dont-touch"
@@ -653,8 +896,7 @@ if {![design_is_routed -verbose]} {
 # within the layers' spacing of 60 wires on M6 and 7 on M7 in sign-off's
 # routing check, since the router had not kept the rule's spacing from every
 # wire end and via. Widening the trunk needs its nets routed again with the
-# rule. The session says so where the rule differs from the flow's.
-source [file join $::env(TOP_HOME) flow scripts top_trunk_band.tcl]
+# rule. The session says so where the rule's width differs from the flow's.
 set trunk_rule [$block findNonDefaultRule clk_trunk]
 if {$trunk_rule ne "NULL"} {
   set width [ord::microns_to_dbu $::trunk_rule_width]
