@@ -672,13 +672,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 840 "top_eco: $bare more nets without wires routed again"
 
-# A database routed with an older trunk rule spacing takes the flow's, and
-# every other net with a wire or via on M6 or M7 that comes within the rule's
-# spacing and one minimum width (32 nm) of a trunk wire on the same layer is
-# routed again, so that the router keeps the rule's spacing from the trunk,
-# whose own wires stay as they are. Run top_route_8 was routed at 64 nm, and
-# sign-off's routing check found 25 M6 spacing violations against the LEF's
-# 72 nm beside the trunk's 96 nm wires (sixth round of run top_eco_4).
+# The trunk's wires on M6 keep the trunk rule's spacing (72 nm, the LEF's
+# table beside a wire over 32 nm wide) from every other net's wires and vias.
+# The router does not keep it by itself: in run top_eco_6 the database's rule
+# was set from 64 to 72 nm and the 15 nets within 104 nm of the trunk were
+# routed again, and sign-off's routing check still found 16 M6 spacing
+# violations at 64 nm, 9 of them at the places of run top_eco_4. Each route
+# session therefore rings every trunk shape on M6 with a keep-out, an M6
+# obstruction from the rule's spacing to 16 nm beyond it, cut back wherever
+# it would come within the rule's spacing of a trunk shape, so that no other
+# wire can come nearer than the rule's spacing; every net with an M6 wire or
+# via within the ring's outer edge and one minimum spacing (32 nm) is routed
+# again, and the obstructions are taken out after the route. The rule in a
+# database routed with another spacing is set to the flow's.
 source [file join $::env(TOP_HOME) flow scripts top_trunk_band.tcl]
 
 # Boxes of a wire on the given layers, as {layer xMin yMin xMax yMax}; a via
@@ -711,25 +717,92 @@ proc eco_wire_boxes {wire layers} {
   return $boxes
 }
 
-proc eco_trunk_neighbours {block reach} {
+# The trunk's boxes on the layer, as {xMin yMin xMax yMax}.
+proc eco_trunk_boxes {layer} {
+  set boxes {}
+  foreach net [top_trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach box [eco_wire_boxes $wire [list $layer]] {
+      lappend boxes [lrange $box 1 4]
+    }
+  }
+  return $boxes
+}
+
+# Rectangle a less rectangle c, as up to four rectangles.
+proc eco_rect_minus {a c} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $c cx0 cy0 cx1 cy1
+  if {$cx0 >= $ax1 || $cx1 <= $ax0 || $cy0 >= $ay1 || $cy1 <= $ay0} {
+    return [list $a]
+  }
+  set pieces {}
+  if {$cy0 > $ay0} { lappend pieces [list $ax0 $ay0 $ax1 $cy0] }
+  if {$cy1 < $ay1} { lappend pieces [list $ax0 $cy1 $ax1 $ay1] }
+  set y0 [expr {max($ay0, $cy0)}]
+  set y1 [expr {min($ay1, $cy1)}]
+  if {$cx0 > $ax0} { lappend pieces [list $ax0 $y0 $cx0 $y1] }
+  if {$cx1 < $ax1} { lappend pieces [list $cx1 $y0 $ax1 $y1] }
+  return $pieces
+}
+
+# Keep-out rings on the layer from inner to outer database units off each
+# trunk box, less every trunk box grown by inner. Returns the obstructions.
+proc eco_trunk_keepout {block layer_name inner outer} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set boxes [eco_trunk_boxes $layer_name]
+  if {![llength $boxes]} {
+    utl::error FLW 857 "top_eco: no trunk wires found on $layer_name"
+  }
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {$x0 - $inner}] [expr {$y0 - $inner}] [expr {$x1 + $inner}] [expr {$y1 + $inner}]]
+  }
+  set obstructions {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set ring [list \
+      [list [expr {$x0 - $outer}] [expr {$y0 - $outer}] [expr {$x1 + $outer}] [expr {$y0 - $inner}]] \
+      [list [expr {$x0 - $outer}] [expr {$y1 + $inner}] [expr {$x1 + $outer}] [expr {$y1 + $outer}]] \
+      [list [expr {$x0 - $outer}] [expr {$y0 - $inner}] [expr {$x0 - $inner}] [expr {$y1 + $inner}]] \
+      [list [expr {$x1 + $inner}] [expr {$y0 - $inner}] [expr {$x1 + $outer}] [expr {$y1 + $inner}]]]
+    foreach cut $grown {
+      set left {}
+      foreach piece $ring {
+        lappend left {*}[eco_rect_minus $piece $cut]
+      }
+      set ring $left
+    }
+    foreach piece $ring {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 <= $px0 || $py1 <= $py0} continue
+      lappend obstructions [odb::dbObstruction_create $block $layer $px0 $py0 $px1 $py1]
+    }
+  }
+  return $obstructions
+}
+
+# Signal nets other than the trunk's with a wire or via on the layer within
+# reach of a trunk box on it.
+proc eco_trunk_neighbours {block layer reach} {
   set bin 2000
   set trunk {}
   foreach net [top_trunk_nets] {
     dict set trunk [$net getName] 1
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach box [eco_wire_boxes $wire {M6 M7}] {
-      lassign $box layer x0 y0 x1 y1
-      set grown [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-      for {set i [expr {[lindex $grown 0] / $bin}]} {$i <= [lindex $grown 2] / $bin} {incr i} {
-        for {set j [expr {[lindex $grown 1] / $bin}]} {$j <= [lindex $grown 3] / $bin} {incr j} {
-          dict lappend bins "$layer $i $j" $grown
-        }
+  }
+  foreach box [eco_trunk_boxes $layer] {
+    lassign $box x0 y0 x1 y1
+    set grown [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    for {set i [expr {[lindex $grown 0] / $bin}]} {$i <= [lindex $grown 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $grown 1] / $bin}]} {$j <= [lindex $grown 3] / $bin} {incr j} {
+        dict lappend bins "$i $j" $grown
       }
     }
   }
-  if {![dict size $trunk] || ![info exists bins]} {
-    utl::error FLW 857 "top_eco: no trunk wires found on M6 or M7"
+  if {![info exists bins]} {
+    utl::error FLW 857 "top_eco: no trunk wires found on $layer"
   }
   set near {}
   foreach net [$block getNets] {
@@ -738,12 +811,12 @@ proc eco_trunk_neighbours {block reach} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set hit 0
-    foreach box [eco_wire_boxes $wire {M6 M7}] {
-      lassign $box layer x0 y0 x1 y1
+    foreach box [eco_wire_boxes $wire [list $layer]] {
+      lassign $box layer_name x0 y0 x1 y1
       for {set i [expr {$x0 / $bin}]} {!$hit && $i <= $x1 / $bin} {incr i} {
         for {set j [expr {$y0 / $bin}]} {!$hit && $j <= $y1 / $bin} {incr j} {
-          if {![dict exists $bins "$layer $i $j"]} continue
-          foreach grown [dict get $bins "$layer $i $j"] {
+          if {![dict exists $bins "$i $j"]} continue
+          foreach grown [dict get $bins "$i $j"] {
             lassign $grown gx0 gy0 gx1 gy1
             if {$x0 < $gx1 && $x1 > $gx0 && $y0 < $gy1 && $y1 > $gy0} {
               set hit 1
@@ -761,10 +834,10 @@ proc eco_trunk_neighbours {block reach} {
   return $near
 }
 
+set trunk_keepout {}
 set trunk_rule [$block findNonDefaultRule clk_trunk]
 if {$trunk_rule ne "NULL"} {
   set spacing [ord::microns_to_dbu $::trunk_rule_spacing]
-  set respaced {}
   foreach layer_name {M6 M7} {
     set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
     if {$layer_rule eq "NULL"} {
@@ -773,23 +846,22 @@ if {$trunk_rule ne "NULL"} {
     if {[$layer_rule getSpacing] != $spacing} {
       utl::info FLW 856 "top_eco: trunk rule spacing on $layer_name [$layer_rule getSpacing], the flow's $spacing (database units); set to the flow's"
       $layer_rule setSpacing $spacing
-      lappend respaced $layer_name
     }
   }
-  if {[llength $respaced]} {
-    set neighbours 0
-    foreach net [eco_trunk_neighbours $block [expr {$spacing + [ord::microns_to_dbu 0.032]}]] {
-      if {[$net isDoNotTouch]} {
-        utl::warn FLW 858 "top_eco: dont-touch net [$net getName] beside the trunk keeps its wires"
-        continue
-      }
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
+  set outer [expr {$spacing + [ord::microns_to_dbu 0.016]}]
+  set neighbours 0
+  foreach net [eco_trunk_neighbours $block M6 [expr {$outer + [ord::microns_to_dbu 0.032]}]] {
+    if {[$net isDoNotTouch]} {
+      utl::warn FLW 858 "top_eco: dont-touch net [$net getName] beside the trunk keeps its wires"
+      continue
     }
-    utl::info FLW 859 "top_eco: $neighbours more nets beside the trunk routed again"
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr neighbours
+    }
   }
+  set trunk_keepout [eco_trunk_keepout $block M6 $spacing $outer]
+  utl::info FLW 859 "top_eco: $neighbours more nets beside the trunk routed again, [llength $trunk_keepout] M6 keep-out obstructions round the trunk"
 }
 
 dict for {name net} $touched {
@@ -884,6 +956,17 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas
+
+foreach obstruction $trunk_keepout {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $trunk_keepout]} {
+  set near [eco_trunk_neighbours $block M6 $spacing]
+  foreach net $near {
+    utl::warn FLW 862 "top_eco: net [$net getName] has an M6 shape within the trunk rule's spacing of the trunk"
+  }
+  utl::info FLW 863 "top_eco: [llength $trunk_keepout] keep-out obstructions taken out, [llength $near] nets within the rule's spacing of the trunk on M6"
+}
 
 if {![design_is_routed -verbose]} {
   set unrouted [file rootname $::env(TOP_ECO_OUT)]_unrouted.odb
