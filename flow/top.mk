@@ -98,7 +98,7 @@ top-picture: top-place
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: top-cts top-grt top-route top-final top-clocks top-timing top-image-routed
+.PHONY: top-cts top-grt top-route top-final top-clocks top-timing top-image-routed top-image-congestion
 
 # Each stage starts from the previous stage's database as it stands, and a
 # missing one is built first.
@@ -343,6 +343,12 @@ top-clocks:
 	    cat $(TOP_BUILD)/clocks_$${stage}_$$corner.txt; \
 	  done; \
 	done
+
+# The flow's congestion picture of the ECO's final database, scaled down for
+# the run records (ImageMagick's convert).
+top-image-congestion: $(TOP_ECO_RESULTS)/6_final.gds
+	convert $(TOP_BUILD)/work/reports/asap7/yuma_msch/eco/final_congestion.webp.png -resize 1000x -colors 64 -strip \
+	  $(TOP_BUILD)/routed_congestion.png
 
 top-image-routed: $(TOP_ECO_RESULTS)/6_final.gds
 	cd $(TOP_HOME) && TOP_BUILD=$(TOP_BUILD) TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_OUTLINES=routed_outlines.txt \
