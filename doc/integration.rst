@@ -15,14 +15,18 @@ protocols and registers are specified in the interface specification
 (Yuma-MSCH Interface Specification), and its clocking and floorplan in the
 specification (Yuma-MSCH Specification).
 
-The block is not signed off (section 11). Every figure in this document names
-the run that produced it. Partition figures come from run chan_eco_3 (the
-routed partition of run chan_clock_1 after its ECO), whose whole sign-off run
-passed and is the source of the partition's timing, clock, power and IR
-figures. Routed top figures come from the fourth ECO round of run top_eco_3
-(run top_route_7's routed top after four ECO rounds), whose sign-off run
-failed on one setup endpoint and on routing (section 11); the others come
-from runs top_grt_4 and top_grt_5 at global route, timed through the
+The block is not signed off (section 11): each level passes its whole
+sign-off run, and one item of the specification (the partition's utilization
+at placement entry) stays open. Every figure in this document names the run
+that produced it. Partition figures come from run chan_eco_3 (the routed
+partition of run chan_clock_1 after its ECO), whose whole sign-off run passed
+and is the source of the partition's timing, clock, power and IR figures.
+The top's sign-off, flat-check and clock-through-both-levels figures come
+from the eighth ECO round of run top_eco_6 (run top_route_8's routed top
+after eight ECO rounds), whose whole sign-off run passed. Older routed top
+figures come from the fourth ECO round of run top_eco_3 (run top_route_7),
+whose sign-off run failed (section 11), and are named as such; the others
+come from runs top_grt_4 and top_grt_5 at global route, timed through the
 partition views, and are estimates.
 
 Hand-off views
@@ -463,11 +467,12 @@ table, in ps at SS and FF.
      - 130.7
      - Run chan_eco_3, views (148.7 at TT; 184.9 and 130.8 at SS and FF)
    * - Top port through both levels, latest register of either level
-     - 503.4
-     - 350.4
-     - At most 595 (``clk_core``) and 714 (divided). Run top_eco_3 (fourth
-       ECO round), flat check with sign-off's extraction; 484.9 at SS in
-       run top_grt_4 (estimate)
+     - 518.5
+     - 364.8
+     - At most 595 (``clk_core``) and 714 (divided). Run top_eco_6 (eighth
+       ECO round), flat check with sign-off's extraction; 503.4 and 350.4 in
+       run top_eco_3 (fourth ECO round); 484.9 at SS in run top_grt_4
+       (estimate)
 
 The sign-off figures count the partition's clock port with a
 ``BUFx4_ASAP7_75t_R`` driver, as the partition's SDC sets it. The Liberty
@@ -481,7 +486,8 @@ top_grt_4, because the top's own ``clk_core`` registers spread over 140 ps,
 and 95.8 ps (SS) and 96.4 ps (FF) in run top_grt_5 after its register tree was
 trimmed on the global routes, against 100 ps. On the routed top after four
 ECO rounds (run top_eco_3) the flat check reads 75.6 ps at SS and 73.5 ps at
-FF with sign-off's extraction.
+FF with sign-off's extraction, and on the signed-off top after eight (run
+top_eco_6) 95.6 ps at SS and 88.8 ps at FF.
 
 Port budgets
 ============
@@ -547,6 +553,10 @@ the egress occupancy count behind ``host_out_ready`` and at the partitions'
 top_grt_5 (estimates). On the routed top after four ECO rounds (run
 top_eco_3) sign-off reads setup -17.3 ps at SS on one endpoint, the
 partition input ``u_chan4/dn_half``, and hold, port skew and every port
+budget pass. On the signed-off top after eight ECO rounds (run top_eco_6)
+sign-off reads setup +22.0 ps at SS (``u_spine_dn.west_data[195]`` to
+``u_chan1/dn_data[195]``) and hold +4.1 ps at FF in both modes, and the flat
+check through both levels +9.1 ps and +2.3 ps; port skew and every port
 budget pass.
 
 Partition ports
@@ -766,8 +776,9 @@ edge in four. That chip-level form has not been used or checked.
 Status and estimates
 ====================
 
-Neither level is signed off. The status of each level is given in the
-following table.
+Each level passes its whole sign-off run; the block is not signed off while
+the partition's utilization at placement entry stays open. The status of
+each level is given in the following table.
 
 .. list-table:: Sign-off status
    :header-rows: 1
@@ -781,16 +792,18 @@ following table.
        over the 320 ps slew limit at FF, worst 333.4 ps), which the far-load
        buffers of the ECO now remove.
    * - ``yuma_msch``
-     - Not signed off. The last whole sign-off run (the fourth ECO round of
-       run top_eco_3, on run top_route_7) passed electrical and clocks and
-       failed on one setup endpoint (-17.3 ps) and on routing (spacing at
-       the trunk, widened in place by that round); its DRC passed. The
-       trunk's earlier rule of double width breaks the kit's M6.W.3.
+     - SIGNOFF PASS on the eighth ECO round of run top_eco_6 (29 checks; run
+       top_route_8 with ECO rounds at five commits). Earlier whole runs: the
+       fourth round of run top_eco_3 failed on one setup endpoint and on
+       routing, the sixth round of run top_eco_4 on electrical (2 pins) and
+       routing (25 spacing violations at the trunk), the seventh on routing
+       (16).
 
 The following figures rest on the partition's Liberty views or on the
 typical-only SRAM view, and are estimates: every top timing and clock figure
 of run top_grt_4, the top's Liberty views (which time the partitions by their
 views and the SRAMs by their typical view), and every path through an SRAM.
 The routed top's figures of run top_eco_3 are measured on a layout that did
-not pass sign-off (above), so they may move when the trunk is routed again
-at its new width.
+not pass sign-off (above); those not given again for run top_eco_6 (the
+trunk's pin arrivals above) have not been measured on the signed-off
+layout.

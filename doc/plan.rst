@@ -1261,10 +1261,15 @@ runs up to top_route_7 broke M6.W.3 at 8 places in the windows that
 sign-off's deck read (runs/top_eco_3.rst); with the triple width the
 detailed route of run top_route_8 reached 0 violations in 29 passes. The
 LEF's spacing table asks 72 nm beside a wire over 32 nm wide, and the
-router keeps a rule's own spacing from its wires: with the 64 nm of run
-top_route_8, sign-off's routing check found 25 M6 spacing violations at the
-trunk nets after the ECO (runs/top_eco_4.rst). No route has yet run with
-72 nm. Without the reservation the router had taken the trunk off the line
+router keeps neither the table nor the rule's spacing from the trunk's
+wires: with the 64 nm of run top_route_8, sign-off's routing check found 25
+M6 spacing violations at the trunk nets after the ECO (runs/top_eco_4.rst),
+and 16 were left when the seventh ECO round set the rule to 72 nm and routed
+the nets beside the trunk again (runs/top_eco_6.rst). Each ECO route session
+therefore rings the trunk's M6 shapes with keep-out obstructions from 72 to
+88 nm for its detailed route and routes again the nets within 120 nm (see
+the ECO below). The flow's own detailed route has not yet run with 72 nm or
+with the keep-out; its misses at the trunk are left to the ECO. Without the reservation the router had taken the trunk off the line
 over the SRAMs, and its segments came out twice as long as estimated (run
 top_route_2). The rule is left out of global routing, because the router
 counted each such net about ten times over against a tile's capacity and
@@ -2168,11 +2173,11 @@ partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
 and runs the command and the scripts above. The design is signed off when one
 such run passes at both levels and the scripts pass. The partition passed
 its whole run after an ECO on its routed database (run chan_eco_1, and on
-its gated dividers run chan_eco_3); the top's last whole run (the fourth
-ECO round of run top_eco_3, on run top_route_7) passes electrical and
-clocks and fails on one setup endpoint (-17.3 ps) and on routing (spacing
-at the trunk, widened in place by that round); its DRC passes
-(runs/top_eco_3.rst).
+its gated dividers run chan_eco_3); the top passed its whole run on the
+eighth ECO round of its routed database (run top_route_8 with the rounds of
+runs top_eco_4 and top_eco_6, at five commits; runs/top_eco_6.rst), and the
+project's flat checks and simulations pass on that database. The
+partition's utilization at placement entry stays open.
 A rebuild from a clean checkout (runs rebuild_1 and rebuild_2) has not yet
 reached the end of the chain. Rebuild 2 gave the signed-off partition's
 synthesis, placement and tree again, and showed that ``chan-final`` ran the
@@ -2193,15 +2198,27 @@ SS repeaters of the trunk's cell along the wire from their driver, then
 repairs slew, setup (SLVT cells allowed there alone, no pin swaps) and hold
 at both corners and in both modes; a chain of clock repeaters whose register
 lands more than 30 ps after the mean hangs one tree level earlier, and data
-loads over 288 ps of slew far from their driver get repeaters too. Legalization moves only the cells that the
-repairs added or resized. The route session takes the wires off the nets of
+loads over 288 ps of slew far from their driver get repeaters too, except
+where the line from the driver crosses a partition or an SRAM, in which case
+the driver becomes a BUFx16f or gets one beside it (a repeater on that line
+would stand inside the block). At FF, paths through the partitions' data
+outputs take 15 ps more hold margin and paths from ``scan_en`` with
+``scan_en`` free 20 ps more, since the flat check read 9.3 and 19.4 ps less
+slack on them than the views (runs/top_eco_6.rst). Legalization moves only
+the cells that the repairs added or resized. The route session takes the wires off the nets of
 those cells (a cell that only had a pin moved to another net touches that
 pin's old and new nets), of the detailed route's last violations, of any
 net without wires and, after a stop on a pin without an access point
 (DRT-1231), of those pins, up to three times; a full global route then
 gives them guides and the detailed route routes them among the standing
 wires of all others, and the session stops on a net left without wires or
-guides. Routing the whole top again did not converge (run top_eco_1). It is
+guides. Each route session also rings the trunk's M6 shapes with keep-out
+obstructions from the rule's spacing to 16 nm beyond it (cut back where they
+would come within the spacing of a trunk shape), routes again every net with
+an M6 wire or via within 120 nm of the trunk, takes the obstructions out
+after the route and names any net left within 72 nm; a database's trunk
+rule with another spacing is set to the flow's. Routing the whole top again
+did not converge (run top_eco_1). It is
 part of ``make signoff``, and its last round's database is the top's final
 one. Its first session also makes plain any scan flop behind a divider
 gate's enable, for databases built before the scan swap kept the

@@ -470,9 +470,30 @@ before the clock tree.
      - 0
      - 0 router violations
      - not recorded
+   * - top_eco_6
+     - yuma_msch
+     - 7edebce (round 7), bbd0fa3 (round 8) on run top_eco_4's sixth round
+     - ECO rounds, fill, GDS; sign-off on both rounds
+     - +22.0 (sign-off, round 8)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - round 7: 16 M6 spacing violations at the trunk; round 8: SIGNOFF PASS
+     - 9,898.9 (cell area, sign-off)
+   * - views_3
+     - both
+     - bbd0fa3 on chan_eco_3 and top_eco_6's eighth round
+     - hand-off views of both levels (top signed off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
-top_eco_4's from its run on the sixth.
+top_eco_4's from its run on the sixth, run top_eco_6's from its run on the
+eighth.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
 its routed database. The other figures before routing rest on placement

@@ -1,11 +1,11 @@
 .. crossing_skew.rst is written by make doc-tables
 .. (scripts/checks/check_crossing_skew.py) from the flat timing figures of the
-.. top of run top_eco_4 (sixth round) and the partitions of run chan_eco_3.
+.. top of run top_eco_6 (eighth round) and the partitions of run chan_eco_3.
 .. Parasitics: SS top SS.spef, partition SS.spef; FF top FF.spef, partition
 .. FF.spef.
 
-The crossing skew at SS in functional mode, with the top of run top_eco_4
-(sixth round) and the partitions of run chan_eco_3, is given in the following
+The crossing skew at SS in functional mode, with the top of run top_eco_6
+(eighth round) and the partitions of run chan_eco_3, is given in the following
 table as capture latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at SS (ps)
@@ -22,91 +22,91 @@ table as capture latency minus launch latency of the worst register pair.
      - ``clk_core``, ``clk_media``
      - -20.1
      - ``u_chan0/half_data[109]`` to ``u_chan0/up_data[109]``
-     - -21.6
+     - -22.4
      - ``chan_rst_n[0]`` to ``u_chan0/phy_wdata[37]``
    * - ``u_chan0``
      - ``clk_core``, ``clk_ca``
      - -9.5
      - ``u_chan0/cmd_next[8]`` to ``u_chan0/phy_cmd[8]``
-     - -23.3
+     - -24.1
      - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[8]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_media``
      - -20.2
      - ``u_chan1/half_data[109]`` to ``u_chan1/up_data[109]``
-     - -21.2
+     - -20.1
      - ``chan_rst_n[1]`` to ``u_chan1/phy_wdata[37]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_ca``
      - -9.4
      - ``u_chan1/cmd_next[8]`` to ``u_chan1/phy_cmd[8]``
-     - -22.9
+     - -21.9
      - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[8]``
    * - ``u_chan2``
      - ``clk_core``, ``clk_media``
      - -20.2
      - ``u_chan2/half_data[109]`` to ``u_chan2/up_data[109]``
-     - 8.7
+     - 9.4
      - ``chan_rst_n[2]`` to ``u_chan2/half_index``
    * - ``u_chan2``
      - ``clk_core``, ``clk_ca``
      - -9.4
      - ``u_chan2/cmd_next[8]`` to ``u_chan2/phy_cmd[8]``
-     - -2.0
+     - -1.3
      - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[8]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_media``
      - -20.2
      - ``u_chan3/half_data[109]`` to ``u_chan3/up_data[109]``
-     - -56.2
+     - -56.9
      - ``chan_rst_n[3]`` to ``u_chan3/phy_wdata[37]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_ca``
      - -9.5
      - ``u_chan3/cmd_next[8]`` to ``u_chan3/phy_cmd[8]``
-     - -57.9
+     - -58.6
      - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[8]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_media``
      - -20.1
      - ``u_chan4/half_data[109]`` to ``u_chan4/up_data[109]``
-     - -43.3
+     - -42.7
      - ``chan_rst_n[4]`` to ``u_chan4/phy_wdata[37]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_ca``
      - -9.5
      - ``u_chan4/cmd_next[8]`` to ``u_chan4/phy_cmd[8]``
-     - -45.0
+     - -44.4
      - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[8]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_media``
      - -20.2
      - ``u_chan5/half_data[109]`` to ``u_chan5/up_data[109]``
-     - -8.7
+     - -7.7
      - ``chan_rst_n[5]`` to ``u_chan5/phy_wdata[37]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_ca``
      - -9.4
      - ``u_chan5/cmd_next[8]`` to ``u_chan5/phy_cmd[8]``
-     - -10.5
+     - -9.4
      - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[8]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_media``
      - -20.3
      - ``u_chan6/half_data[109]`` to ``u_chan6/up_data[109]``
-     - -5.2
+     - -4.7
      - ``chan_rst_n[6]`` to ``u_chan6/phy_wdata[37]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_ca``
      - -9.4
      - ``u_chan6/cmd_next[8]`` to ``u_chan6/phy_cmd[8]``
-     - -7.0
+     - -6.4
      - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[8]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_media``
      - -20.2
      - ``u_chan7/half_data[109]`` to ``u_chan7/up_data[109]``
-     - -30.5
+     - -30.6
      - ``chan_rst_n[7]`` to ``u_chan7/phy_wdata[37]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_ca``
@@ -115,8 +115,8 @@ table as capture latency minus launch latency of the worst register pair.
      - -32.3
      - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[8]``
 
-The crossing skew at FF in functional mode, with the top of run top_eco_4
-(sixth round) and the partitions of run chan_eco_3, is given in the following
+The crossing skew at FF in functional mode, with the top of run top_eco_6
+(eighth round) and the partitions of run chan_eco_3, is given in the following
 table as capture latency minus launch latency of the worst register pair.
 
 .. list-table:: Crossing skew at FF (ps)
@@ -133,85 +133,85 @@ table as capture latency minus launch latency of the worst register pair.
      - ``clk_core``, ``clk_media``
      - 25.1
      - ``u_chan0/u_phy_rd.beat_valid`` to ``u_chan0/u_out.g_entry[4].data[31]``
-     - 4.3
-     - ``chan_rst_n[0]`` to ``u_chan0/half_index``
+     - -4.8
+     - ``chan_rst_n[0]`` to ``u_chan0/phy_wdata[37]``
    * - ``u_chan0``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan0/cmd_next[8]`` to ``u_chan0/phy_cmd[8]``
-     - -2.2
+     - -2.8
      - ``chan_rst_n[0]`` to ``u_chan0/phy_cmd[8]``
    * - ``u_chan1``
      - ``clk_core``, ``clk_media``
      - 25.0
      - ``u_chan1/u_phy_rd.beat_valid`` to ``u_chan1/u_out.g_entry[4].data[31]``
-     - -5.0
-     - ``chan_rst_n[1]`` to ``u_chan1/phy_wdata[37]``
+     - 4.5
+     - ``chan_rst_n[1]`` to ``u_chan1/half_index``
    * - ``u_chan1``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan1/cmd_next[8]`` to ``u_chan1/phy_cmd[8]``
-     - -3.0
+     - -2.0
      - ``chan_rst_n[1]`` to ``u_chan1/phy_cmd[8]``
    * - ``u_chan2``
      - ``clk_core``, ``clk_media``
      - 25.0
      - ``u_chan2/u_phy_rd.beat_valid`` to ``u_chan2/u_out.g_entry[4].data[31]``
-     - 14.1
+     - 14.7
      - ``chan_rst_n[2]`` to ``u_chan2/half_index``
    * - ``u_chan2``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan2/cmd_next[8]`` to ``u_chan2/phy_cmd[8]``
-     - 9.3
+     - 9.9
      - ``chan_rst_n[2]`` to ``u_chan2/phy_cmd[4]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_media``
      - 25.1
      - ``u_chan3/u_phy_rd.beat_valid`` to ``u_chan3/u_out.g_entry[4].data[31]``
-     - -40.5
+     - -41.1
      - ``chan_rst_n[3]`` to ``u_chan3/phy_wdata[37]``
    * - ``u_chan3``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan3/cmd_next[8]`` to ``u_chan3/phy_cmd[8]``
-     - -38.5
+     - -39.0
      - ``chan_rst_n[3]`` to ``u_chan3/phy_cmd[8]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_media``
      - 25.1
      - ``u_chan4/u_phy_rd.beat_valid`` to ``u_chan4/u_out.g_entry[4].data[31]``
-     - -21.3
+     - -20.8
      - ``chan_rst_n[4]`` to ``u_chan4/phy_wdata[37]``
    * - ``u_chan4``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan4/cmd_next[8]`` to ``u_chan4/phy_cmd[8]``
-     - -19.3
+     - -18.7
      - ``chan_rst_n[4]`` to ``u_chan4/phy_cmd[8]``
    * - ``u_chan5``
      - ``clk_core``, ``clk_media``
      - 25.0
      - ``u_chan5/u_phy_rd.beat_valid`` to ``u_chan5/u_out.g_entry[4].data[31]``
-     - 8.4
+     - 9.4
      - ``chan_rst_n[5]`` to ``u_chan5/half_index``
    * - ``u_chan5``
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan5/cmd_next[8]`` to ``u_chan5/phy_cmd[8]``
-     - 3.6
+     - 4.6
      - ``chan_rst_n[5]`` to ``u_chan5/phy_cmd[4]``
    * - ``u_chan6``
      - ``clk_core``, ``clk_media``
      - 25.1
      - ``u_chan6/u_phy_rd.beat_valid`` to ``u_chan6/u_out.g_entry[4].data[31]``
-     - 11.8
+     - 12.3
      - ``chan_rst_n[6]`` to ``u_chan6/half_index``
    * - ``u_chan6``
      - ``clk_core``, ``clk_ca``
      - -15.3
      - ``u_chan6/cmd_next[8]`` to ``u_chan6/phy_cmd[8]``
-     - 6.9
+     - 7.5
      - ``chan_rst_n[6]`` to ``u_chan6/phy_cmd[4]``
    * - ``u_chan7``
      - ``clk_core``, ``clk_media``
@@ -223,5 +223,5 @@ table as capture latency minus launch latency of the worst register pair.
      - ``clk_core``, ``clk_ca``
      - -15.2
      - ``u_chan7/cmd_next[8]`` to ``u_chan7/phy_cmd[8]``
-     - -19.1
+     - -19.0
      - ``chan_rst_n[7]`` to ``u_chan7/phy_cmd[8]``

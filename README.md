@@ -11,33 +11,36 @@ egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
 ![Routed partition, run chan_eco_3](runs/images/msch_chan_eco_3.png)
 
-![Routed top after its ECO, run top_eco_4 (sixth round)](runs/images/yuma_msch_eco_4.png)
+![Routed top after its ECO, run top_eco_6 (eighth round)](runs/images/yuma_msch_eco_6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
-[doc/integration.rst](doc/integration.rst). The design is **not signed off**.
-The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
-chan_eco_3). The top routes clean with its trunk at 96 nm (run top_route_8,
-0 violations after 29 passes) and takes its ECO in rounds on that routed
-database (runs/top_eco_4.rst): after six rounds sign-off passes every item of
-setup and hold in both modes and at all three corners (setup +22.2 ps at SS,
-hold +5.0 ps at FF), clocks, LVS, IR drop and every other check that ended
-but two: electrical, where two repeaters read 327.7 and 324.4 ps of slew
-against 320 ps, and routing, with 25 M6 spacing violations at the trunk,
-whose rule kept 64 nm where the LEF's table asks 72 nm; DRC passes in the
-366 of 1,830 windows that the deck read.
+[doc/integration.rst](doc/integration.rst). The design is **not signed off**:
+each level passes its own whole sign-off run, but the partition's utilization
+at placement entry (59.1% against 58%) stays open in signoff/pending, and no
+`make signoff` has run from one commit to the end.
 
-Two causes were found and mended on the way. The partition's timing views give
-each input's setup and hold as single values at a short, strong edge, while
-1,092 of 3,264 partition input pins had over 150 ps of slew at the top (up to
-1,178.6 ps), which flat timing showed as a -68.7 ps miss that the views hid;
-every partition input but the clock now carries a 150 ps limit in the views,
-and the ECO repeats the nets into the partitions. The ECO's repair sessions
-read the routed extraction whole, so a net whose loads they had split off kept
-its old wire; they now estimate every net that changed since the routed
-database. A second series of four rounds from one commit (run top_eco_5)
-reached +20.2 ps of setup and +5.0 ps of hold on the flow's extraction.
+The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
+chan_eco_3). The top passes its whole sign-off run on the eighth ECO round of
+its routed database (SIGNOFF PASS, 29 checks, runs/top_eco_6.rst):
+setup +22.0 ps at SS and hold +4.1 ps at FF in both modes and at all
+three corners, electrical, clocks, routing, LVS, IR drop and DRC in the
+windows that the deck read. That database comes from run top_route_8 (trunk
+at 96 nm) and eight ECO rounds at five commits (runs top_eco_4 and
+top_eco_6). The project's own flat checks pass on it (setup +9.1 ps at SS,
+hold +2.3 ps at FF, both modes; `clk_core` 518.5 ps through both levels;
+crossing skew in all eight partitions), and the divider-phase, four-state
+reset and top scan-flush simulations pass on its netlist.
+
+The last three misses were mended at their causes. The router kept 64 nm
+between the trunk's 96 nm wires and other nets where the LEF asks 72 nm,
+even with the rule at 72 nm; each ECO route now rings the trunk with
+keep-out obstructions. Two loads whose drivers stood across `u_chan0` got
+repeaters that legalization took out of the partition's outline; such a leg
+is now driven by a BUFx16f. Flat hold at FF read 9.3 and 19.4 ps less than
+the views on paths from partition outputs and from `scan_en`; the ECO now
+repairs those two classes at FF with 15 and 20 ps more margin.
 
 The RTL is frozen (see below).
 
@@ -55,33 +58,33 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
-| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF) and 57.9 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); sixth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_4 with chan_eco_3 (doc/tables/crossing_skew.rst) |
+| Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF, `u_chan0`) and 58.6 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); eighth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_6 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 248.2 to 255.7 ps at SS on the routed top (298.9 to 299.7 ps at the tree step) | top_route_7, 9c48d84 |
-| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 96.3 ps at SS, 90.0 ps at FF in the flat check of the sixth ECO round (sign-off extraction), over the budget at SS | `make check-clocks`, top_eco_4 with chan_eco_3 |
-| Flat timing through both levels, both modes, SS and FF | no negative slack | setup passes (+10.5 ps at SS, functional mode); hold fails at FF: -2.2 ps in functional mode (`u_spine_up.merge_data[309]`, -9.9 ps in all) and -8.5 ps in shift mode with `scan_en` free (`u_host_in.in_data[146]/SE`, -200.3 ps in all); run top_eco_3 had failed setup at -68.7 ps | `make check-flat-timing`, top_eco_4 with chan_eco_3 |
+| Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.6 ps at SS, 88.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction), over the budget at SS by 0.6 ps | `make check-clocks`, top_eco_6 with chan_eco_3 |
+| Flat timing through both levels, both modes, SS and FF | no negative slack | pass: setup +9.1 ps at SS (`u_chan7/mask[808]`), hold +2.3 ps at FF (`u_spine_up.merge_data[410]`) in both modes, +7.3 ps at SS; the sixth round had failed hold at FF by -2.2 and -8.5 ps | `make check-flat-timing`, top_eco_6 (eighth round) with chan_eco_3 |
 | Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
 | Top detailed route | no violation | 0 after 29 passes (43.1 min, 8 threads), trunk at 96 nm | top_route_8, 72e05db |
 | Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -44.4 ps at SS (43 endpoints), hold -21.5 ps at FF (356 endpoints) | top_route_8, 72e05db |
-| Top setup and hold, sign-off, after six ECO rounds | no negative slack | setup +22.2 ps at SS (`u_spine_dn.west_data[195]` to `u_chan1`), hold +5.0 ps at FF, both modes, SS, TT and FF | top_eco_4 (rounds at d67f045, bce4ffe and 40a87fa on top_route_8), sign-off at 9b8cc9b |
-| Top electrical and clocks, sign-off | Liberty's and the SDC's limits (partition inputs 150 ps in the views); clock slew 60 ps at TT, port registers within 55.6 ps of the mean | electrical: 2 pins over 320 ps at SS (327.7 and 324.4 ps, two repeaters beside `u_chan0`'s scan inputs); capacitance passes; clocks pass (every item) | top_eco_4, sixth round |
-| Top routing and DRC, sign-off | clean | routing: 25 M6 spacing violations at the trunk nets (the rule's 64 nm against the LEF's 72 nm); DRC passes in 366 of 1,830 windows | top_eco_4, sixth round |
+| Top setup and hold, sign-off, after eight ECO rounds | no negative slack | setup +22.0 ps at SS (`u_spine_dn.west_data[195]` to `u_chan1/dn_data[195]`), hold +4.1 ps at FF (`u_spine_dn.stage1_data[33]` to `u_spine_dn.west_data[33]`), both modes, SS, TT and FF | top_eco_6 (rounds 7 at 7edebce and 8 at bbd0fa3 on top_eco_4's sixth), sign-off at bbd0fa3 |
+| Top electrical and clocks, sign-off | Liberty's and the SDC's limits (partition inputs 150 ps in the views); clock slew 60 ps at TT, port registers within 55.6 ps of the mean | pass, every item (slew at most 122.6 ps at a partition input, `u_chan4/test_mode` at SS, limit 150 ps; capacitance at most 9.65 fF against 23.04 fF; clock slew 48.8 ps at TT; port registers at most 34.5 ps from the mean) | top_eco_6, eighth round |
+| Top routing and DRC, sign-off | clean | routing passes (the sixth round had 25 M6 spacing violations at the trunk, the seventh 16); DRC passes in 366 of 1,830 windows; LVS passes | top_eco_6, eighth round |
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
 | SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
-| clk_core insertion through both levels | 595 ps | 519.9 ps at SS, 366.0 ps at FF in the flat check of the sixth ECO round (sign-off extraction) | `make check-clocks`, top_eco_4 with chan_eco_3 |
+| clk_core insertion through both levels | 595 ps | 518.5 ps at SS, 364.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction) | `make check-clocks`, top_eco_6 with chan_eco_3 |
 | Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_7's routed top netlist (before its ECO) and chan_eco_3 42 of 42; with run top_grt_5's top netlist 39 of 42 (fails at scan exit, fixed since) | `make sim-dividers`, 1e34ac6; top_route_7 with chan_eco_3 (runs/top_route_7.rst) |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
 | Divided-clock pulses while `div_clear` holds the counters | at power-on each in reset and no register changed; after scan exit `clk_media` alone, 3 edges | RTL 66 of 66; fourth ECO round's top netlist with chan_eco_3 66 of 66 (80 `clk_media` pulses per power-on, all in reset, 0 bits changed) | `make sim-dividers`, 881ac34; top_eco_3 with chan_eco_3 |
-| Four-state reset, divider phase and top scan flush, sixth ECO round's netlist | no unknown control output; dividers in phase, divided-clock pulses under `div_clear` as above; every chain | 22 of 22; 66 of 66; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_4 with chan_eco_3 |
+| Four-state reset, divider phase and top scan flush, eighth ECO round's netlist | no unknown control output; dividers in phase, divided-clock pulses under `div_clear` as above; every chain | 22 of 22; 66 of 66; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_6 with chan_eco_3 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
-| Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18, top 17 of 17 (on the sixth ECO round, not signed off) | `make views check-views`, views_2 on chan_eco_3 and top_eco_4 |
+| Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18, top 17 of 17 (on the eighth ECO round, which passes its sign-off run) | `make views check-views`, views_3 on chan_eco_3 and top_eco_6 |
 
 ## What is closed and what is open
 
@@ -92,33 +95,7 @@ with scan chains ordered by clock leaf, the top flow to GDS, and the
 project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
-Open (the misses of the last whole top sign-off run, the sixth ECO round of
-run top_eco_4, stand in signoff/pending):
-- Top sign-off of the sixth round (run top_eco_4): SIGNOFF FAIL, 27 checks
-  pass; routing and electrical fail (both below).
-- Routing at the top: 25 M6 spacing violations between the trunk nets and
-  nets beside them on the spine's middle line. The trunk's rule (96 nm wide)
-  had 64 nm of spacing, the router kept that, and the LEF's table asks 72 nm
-  beside any wire over 32 nm wide. The flow's rule is now 72 nm, which still
-  fits three trunk nets in the nine reserved tracks; no route has run with
-  it.
-- Electrical at the top: two repeaters that the sixth round put beside
-  `u_chan0`'s scan inputs read 327.7 and 324.4 ps of slew at SS against
-  320 ps (`eco_wire_rep_259_1/A`, `eco_wire_rep_263_1/A`). Their drivers
-  stand on the other side of the partition, about 76 um away, and the wire
-  runs round it. A probe that swapped the two drivers to SLVT cells of the
-  same outline (no wire changes) read 310.1 and 293.7 ps with setup and hold
-  unchanged; the swap has not been applied to the database.
-- Flat timing of the sixth round (sign-off's netlists and extraction): setup
-  now passes in both modes (+10.5 ps at SS), where run top_eco_3 failed by
-  -68.7 ps. Hold fails at FF by -2.2 ps in functional mode, from a partition
-  into `u_spine_up.merge_data[309]` (-9.9 ps in all), and by
-  -8.5 ps in shift mode with `scan_en` free, on the scan-enable pins of the
-  host input registers (`u_host_in.in_data[146]/SE`, -200.3 ps in all),
-  while sign-off through the views reads +5.0 ps of hold in both modes. The
-  fifth round's repeaters on `scan_en` and `test_mode` at the partitions
-  took load off those nets, which may have made their edge earlier at the
-  top's registers; not yet read path by path.
+Open (the items in signoff/pending, and the rest below):
 - Utilization at placement entry: the partition reads 59.1% against 58%
   (64.6% final, run chan_eco_3); the top passes with 51.2% (run top_route_2).
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
@@ -140,19 +117,30 @@ run top_eco_4, stand in signoff/pending):
 - `make signoff` has not yet run from one commit to the end. The signed-off
   partition (run chan_eco_3) was built from the commits of its branch before
   they were merged; a rebuild of it from a clean clone, ECO included, gave
-  the same netlist, DEF, extraction and views (runs/rebuild_3.rst). The top's
-  route (run top_route_8) was made at 72e05db from run top_grt_10's global
-  route (9c48d84), and its six ECO rounds at three later commits (run
-  top_eco_4); four rounds of one commit on the same route (run top_eco_5)
-  reached +20.2 ps of setup and +5.0 ps of hold on the flow's extraction but
-  have no sign-off run. A rebuild of both levels takes longer than one
-  working session (partition about 3 h, top about 3 h, sign-off about 1 h
-  each).
+  the same netlist, DEF, extraction and views (runs/rebuild_3.rst). The
+  signed-off top (the eighth ECO round, run top_eco_6) comes from run
+  top_route_8's route at 72e05db (from run top_grt_10's global route at
+  9c48d84) and ECO rounds at five commits: d67f045 (rounds 1 to 4), bce4ffe
+  (5), 40a87fa (6), 7edebce (7) and bbd0fa3 (8). The flow's own detailed
+  route has not run with the 72 nm trunk rule and the keep-out, which only
+  the ECO's route sessions use so far; a route from a clean checkout would
+  leave its misses at the trunk to the ECO's first round. A rebuild of both
+  levels takes longer than one working session (partition about 3 h, top
+  about 3 h, sign-off about 1 h each).
+- Skew through the hierarchy is 95.6 ps at SS on the eighth round, within
+  the 100 ps limit and 0.6 ps over the plan's budget of 95 ps.
+- The ECO's extra hold margins (15 ps on paths from partition outputs,
+  20 ps from `scan_en`, at FF) stand for gaps measured on one path each;
+  the flat check's worst hold at FF is +2.3 ps (`u_spine_up.merge_data[410]`),
+  so the gap on that path was at least 17.7 ps. The cause of the gap on
+  the partition-output paths (the views' clock-to-output arcs against the
+  flat path through the partition's tree) has not been read.
 - The segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
   of run top_eco_3's trial round did not recur in the ten rounds of runs
   top_eco_4 and top_eco_5 (one of which cloned a cell); not explained.
-- The top's hand-off views were built on the sixth round (runs/views_2.rst),
-  which is not signed off; release 1.0 waits for a top that signs off.
+- The top's hand-off views are built on the eighth round (runs/views_3.rst),
+  a top that passes its sign-off run; release 1.0 waits for a design with
+  nothing open.
 
 ## RTL freeze
 
@@ -170,7 +158,9 @@ are listed in the plan, section "RTL freeze".
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
 platform at `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Python
-3 with pytest, Icarus Verilog, and rumur (Debian package) for `make model`.
+3 with pytest, Icarus Verilog, rumur (Debian package) for `make model`, and
+ImageMagick's `convert` for the scaled congestion picture of the run records
+(`make -f flow/top.mk top-image-congestion`).
 
 ## Build and test
 
