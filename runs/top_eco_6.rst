@@ -255,7 +255,16 @@ extraction of the eighth round:
   22 of 22 (171 s), ``sim-scan SIM_SCAN_LEVELS=top`` 148 of 148 (301 s).
 * ``make views check-views``: runs/views_3.rst.
 
-The flat hold path into ``u_spine_up.merge_data[410]`` had at least 20 ps
-through the views after this round's repair (the partition outputs' 15 ps
-and the session's 5 ps), and reads +2.3 ps flat: the gap on that class is
-at least 17.7 ps, more than the 9.3 ps measured on the sixth round's path.
+The flat hold path into ``u_spine_up.merge_data[410]`` was read after the
+run (probes in OpenROAD, 4 threads, not committed). Through the views at FF
+it reads +10.5 ps with sign-off's extraction and with the flow's, against
++2.3 ps flat: 8.8 ps of the gap lie in the partition's clock-to-output
+(``u_chan3/clk_core`` to ``up_data[154]``, 177.1 ps in the view against
+168.3 ps flat), the rest of the path agrees within 0.5 ps. On the seventh
+round's database the same path read +18.0 ps through the views, with no hold
+buffer and 52.1 ps in the AND-OR gate ``_35101_`` at the far end of the wire
+from the partition pin; with the 15 ps margin that was +3.0 ps, so the
+eighth round's repair gave it ``hold45099``. Routed, the buffer took the
+slow edge off the gate (19.4 ps) and the path came out at +10.5 ps, 7.5 ps
+faster than before the buffer and 9.5 ps below what the repair had
+estimated. Why the view's arc is later than the flat path was not read.

@@ -130,11 +130,18 @@ Open (the items in signoff/pending, and the rest below):
 - Skew through the hierarchy is 95.6 ps at SS on the eighth round, within
   the 100 ps limit and 0.6 ps over the plan's budget of 95 ps.
 - The ECO's extra hold margins (15 ps on paths from partition outputs,
-  20 ps from `scan_en`, at FF) stand for gaps measured on one path each;
-  the flat check's worst hold at FF is +2.3 ps (`u_spine_up.merge_data[410]`),
-  so the gap on that path was at least 17.7 ps. The cause of the gap on
-  the partition-output paths (the views' clock-to-output arcs against the
-  flat path through the partition's tree) has not been read.
+  20 ps from `scan_en`, at FF) stand for gaps measured on one path each.
+  On the eighth round the flat check's worst hold at FF, +2.3 ps from
+  `u_chan3/up_data[154]` to `u_spine_up.merge_data[410]`, reads +10.5 ps
+  through the views with sign-off's extraction: a gap of 8.2 ps, of which
+  8.8 ps lie in the partition's clock-to-output (177.1 ps in the view
+  against 168.3 ps flat from the pin). The repair had held that path at
+  20 ps through the views on its estimate; the round's hold buffer on the
+  long wire from the partition pin took the slow edge off the AND-OR gate
+  behind it (52.1 to 19.4 ps), and the routed path came out 7.5 ps faster
+  than the 18.0 ps it had before the buffer. Why the view's arc is later
+  than the flat path has not been read (probes in OpenROAD on the eighth
+  and seventh rounds' databases, not committed).
 - The segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
   of run top_eco_3's trial round did not recur in the ten rounds of runs
   top_eco_4 and top_eco_5 (one of which cloned a cell); not explained.
