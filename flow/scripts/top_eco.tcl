@@ -527,9 +527,9 @@ if {$phase ne "route"} {
   #
   # At the fast corner two classes of path take more margin, as minimum
   # delays on those paths alone (repair targets of this session, not timing
-  # exceptions of the design; the SDC is unchanged). The flat check (both
-  # levels' sign-off netlists and extraction) read them slower to fail hold
-  # than the views do, on the sixth round of run top_eco_4:
+  # exceptions of the design; the SDC is unchanged). On them the flat check
+  # (both levels' sign-off netlists and extraction) read less hold slack than
+  # the views, on the sixth round of run top_eco_4:
   #   - paths from a partition's outputs: u_chan7/up_data[53] to
   #     u_spine_up.merge_data[309] -2.2 ps flat against +7.1 ps here (the
   #     view's clock-to-output arc reads later than the flat path through
