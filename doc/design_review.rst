@@ -142,7 +142,8 @@ run passes only when the model then finds the counterexample.
        and partition outlines over the top's core area.
      - The top's floorplan script sizes the die by this definition, 52.0% at
        the floorplan (run top_cts_5). The own utilization check
-       (``make check-utilization``) is not yet run on a routed top.
+       (``make check-utilization``) reads 51.3% at placement entry and 53.5%
+       in the signed-off top's final layout (run top_eco_6).
    * - 12
      - The partition views refer PHY paths to the ``clk_core`` pin.
        Multicycles only from ``clk_core`` left every PHY input with 0.044 ns,
@@ -447,13 +448,17 @@ form.
        the standing wires converged slowly and then stopped on a broken
        connectivity check (DRT-0206).
      - Medium
-     - Open. The top ECO (``make top-eco``) times the routed extraction,
-       with the placement estimate for the nets it changes, and repairs at
-       each corner and mode in a session of its own; that closed setup and
-       hold in its sessions. Its 1,728 cells then made the whole top's
-       detailed route converge slowly (2,898 violations after 11 passes),
-       so the target stays out of the sign-off chain.
-     - Run top_eco_1 (route stopped)
+     - Closed on a routed top. The top ECO (``make top-eco``) times the
+       routed extraction, with the placement estimate for the nets it
+       changes, and repairs at each corner and mode in a session of its own.
+       Its 1,728 cells of run top_eco_1 made the whole top's detailed route
+       converge slowly (2,898 violations after 11 passes); it now runs in
+       rounds and routes only the nets it touched among the standing wires,
+       and is part of ``make signoff``. Eight rounds on run top_route_8
+       (runs top_eco_4 and top_eco_6, at five commits) gave SIGNOFF PASS at
+       the top; no rebuild from one commit has run it yet.
+     - Run top_eco_1 (route stopped); runs top_eco_4 and top_eco_6 (sign-off
+       pass on the eighth round)
    * - 33
      - The partition rebuilt from a clean checkout differed from the
        signed-off one (a check-only RTL edit moved the ABC mapping by 40

@@ -254,6 +254,14 @@ extraction of the eighth round:
   SIM_DESIGNS=netlist`` 66 of 66 (507 s), ``sim-reset SIM_DESIGNS=netlist``
   22 of 22 (171 s), ``sim-scan SIM_SCAN_LEVELS=top`` 148 of 148 (301 s).
 * ``make views check-views``: runs/views_3.rst.
+* ``make -k -f flow/checks.mk check-utilization check-vt``, with the entry
+  databases named (``CHECK_CHAN_ENTRY_ODB`` from run chan_eco_3's build,
+  ``CHECK_TOP_ENTRY_ODB`` from run top_route_8's floorplan; the worktree
+  holds neither at the default path, where the first try failed on the
+  missing files): the top's utilization passes, 51.3% at placement entry
+  and 53.5% in this round's layout (limit 52% at entry); the partition's
+  fails as before, 59.1% against 58% (64.6% final); SLVT share passes, top
+  3.9% (2,406 of 62,285 cells), partition 9.7%.
 
 The flat hold path into ``u_spine_up.merge_data[410]`` was read after the
 run (probes in OpenROAD, 4 threads, not committed). Through the views at FF

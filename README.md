@@ -72,9 +72,9 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
 | Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
-| SLVT share | at most 32% of cells | 9.7% (partition final, 3,165 of 32,777 cells, read by check_areas.tcl) | chan_eco_3, 6fe1b50 |
+| SLVT share | at most 32% of cells | partition 9.7% (3,165 of 32,777 cells), top 3.9% (2,406 of 62,285), final layouts, read by check_areas.tcl | `make check-vt`, chan_eco_3 and top_eco_6 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
-| Top utilization | 52% at placement entry | 51.2% at entry, 52.9% routed | `make check-utilization`, top_route_2 |
+| Top utilization | 52% at placement entry | 51.3% at entry, 53.5% in the final layout of the eighth ECO round | `make check-utilization`, top_eco_6 (entry: the floorplan of top_route_8's build) |
 | clk_core insertion through both levels | 595 ps | 518.5 ps at SS, 364.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction) | `make check-clocks`, top_eco_6 with chan_eco_3 |
 | Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
@@ -97,7 +97,8 @@ fails on its case under tests/cases.
 
 Open (the items in signoff/pending, and the rest below):
 - Utilization at placement entry: the partition reads 59.1% against 58%
-  (64.6% final, run chan_eco_3); the top passes with 51.2% (run top_route_2).
+  (64.6% final, run chan_eco_3); the top passes with 51.3% (53.5% in the
+  eighth ECO round's layout, run top_eco_6).
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
 - After scan exit the partition's internal `clk_media` pulses on the three
   `clk_core` edges that `div_clear` still holds its counter at zero, since
