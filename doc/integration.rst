@@ -799,6 +799,14 @@ each level is given in the following table.
        routing (25 spacing violations at the trunk), the seventh on routing
        (16).
 
+The partition's fast Liberty view holds one clock-to-output arc per edge,
+taken from the partition's latest path, so hold at a top register behind a
+partition output reads later through the view than through the flat
+netlists, by the spread between the partition's latest and earliest path to
+that output (8.8 ps on ``u_chan3/up_data[154]`` at FF in run top_eco_6). The
+top's ECO repairs those paths with 15 ps more hold margin at FF, and the
+flat check times them through both netlists.
+
 The following figures rest on the partition's Liberty views or on the
 typical-only SRAM view, and are estimates: every top timing and clock figure
 of run top_grt_4, the top's Liberty views (which time the partitions by their

@@ -275,4 +275,18 @@ from the partition pin; with the 15 ps margin that was +3.0 ps, so the
 eighth round's repair gave it ``hold45099``. Routed, the buffer took the
 slow edge off the gate (19.4 ps) and the path came out at +10.5 ps, 7.5 ps
 faster than before the buffer and 9.5 ps below what the repair had
-estimated. Why the view's arc is later than the flat path was not read.
+estimated.
+
+The view's arc was then read in the partition's view session at FF
+(``top_chan_views.tcl`` up to ``write_timing_model``, run chan_eco_3's
+database and extraction, reports in place of the model): the earliest path
+to ``up_data[154]`` reaches the port at 172.0 ps with the SDC's early
+derate (clock 112.0 ps at ``up_data[154]$_DFF_P_/CLK``, output buffer
+20.5 ps at 10 fF), the latest at 203.4 ps with the late derate. The fast
+view's arcs for that pin (several ``rising_edge`` groups, all with the same
+tables) read 193.0 ps at 10 fF and about 186.6 ps at the top's 4.6 fF: the
+latest path without its derate. The top derates that arc early (177.1 ps
+at the pin's 76.5 ps of clock slew) and so reads the partition's output
+later than its earliest path, by the spread between the two. This is the
+cause of the gap on the partition-output class; the views were not changed
+in this run.

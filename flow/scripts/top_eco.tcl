@@ -531,9 +531,10 @@ if {$phase ne "route"} {
   # (both levels' sign-off netlists and extraction) read less hold slack than
   # the views, on the sixth round of run top_eco_4:
   #   - paths from a partition's outputs: u_chan7/up_data[53] to
-  #     u_spine_up.merge_data[309] -2.2 ps flat against +7.1 ps here (the
-  #     view's clock-to-output arc reads later than the flat path through
-  #     the partition's tree; not read further); TOP_ECO_CHAN_HOLD_EXTRA;
+  #     u_spine_up.merge_data[309] -2.2 ps flat against +7.1 ps here: the
+  #     view holds one clock-to-output arc per edge, the partition's latest
+  #     path, which the top derates early but which stays later than the
+  #     earliest path (runs/top_eco_6.rst); TOP_ECO_CHAN_HOLD_EXTRA;
   #   - scan_en in shift mode with scan_en free: scan_en to
   #     u_host_in.in_data[146]/SE -8.5 ps flat against +10.9 ps here, since
   #     the port's reference register (nearest the clock's mean arrival) is

@@ -140,9 +140,17 @@ Open (the items in signoff/pending, and the rest below):
   20 ps through the views on its estimate; the round's hold buffer on the
   long wire from the partition pin took the slow edge off the AND-OR gate
   behind it (52.1 to 19.4 ps), and the routed path came out 7.5 ps faster
-  than the 18.0 ps it had before the buffer. Why the view's arc is later
-  than the flat path has not been read (probes in OpenROAD on the eighth
-  and seventh rounds' databases, not committed).
+  than the 18.0 ps it had before the buffer. The cause of the gap: the
+  partition's fast view holds one clock-to-output arc per edge, the latest
+  path (`up_data[154]`: 193.0 ps at 10 fF in the view, the max path of
+  the view's own session without its derate), which the top then derates
+  early; the earliest path in the same session reads 172.0 ps with the
+  derate (181.1 ps without). Hold at the top through the views is thus
+  optimistic on every partition output by the spread between the
+  partition's latest and earliest clock-to-output. The views are unchanged;
+  the ECO's 15 ps stands in for that spread (probes in OpenROAD on the
+  eighth and seventh rounds' databases and on the view's session, not
+  committed).
 - The segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
   of run top_eco_3's trial round did not recur in the ten rounds of runs
   top_eco_4 and top_eco_5 (one of which cloned a cell); not explained.
