@@ -284,8 +284,9 @@ to ``up_data[154]`` reaches the port at 172.0 ps with the SDC's early
 derate (clock 112.0 ps at ``up_data[154]$_DFF_P_/CLK``, output buffer
 20.5 ps at 10 fF), the latest at 203.4 ps with the late derate. The fast
 view's arcs for that pin (several ``rising_edge`` groups, all with the same
-tables) read 193.0 ps at 10 fF and about 186.6 ps at the top's 4.6 fF: the
-latest path without its derate. The top derates that arc early (177.1 ps
+tables) read 193.0 ps at 10 fF and about 186.6 ps at the top's 4.6 fF:
+close to the latest path without its late derate (203.4 / 1.05 =
+193.7 ps), not the earliest (172.0 / 0.95 = 181.1 ps). The top derates that arc early (177.1 ps
 at the pin's 76.5 ps of clock slew) and so reads the partition's output
 later than its earliest path, by the spread between the two. This is the
 cause of the gap on the partition-output class; the views were not changed

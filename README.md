@@ -142,12 +142,13 @@ Open (the items in signoff/pending, and the rest below):
   behind it (52.1 to 19.4 ps), and the routed path came out 7.5 ps faster
   than the 18.0 ps it had before the buffer. The cause of the gap: the
   partition's fast view holds one clock-to-output arc per edge, the latest
-  path (`up_data[154]`: 193.0 ps at 10 fF in the view, the max path of
-  the view's own session without its derate), which the top then derates
-  early; the earliest path in the same session reads 172.0 ps with the
-  derate (181.1 ps without). Hold at the top through the views is thus
-  optimistic on every partition output by the spread between the
-  partition's latest and earliest clock-to-output. The views are unchanged;
+  path (`up_data[154]`: 193.0 ps at 10 fF in the view, close to the
+  latest path of the view's own session without its late derate,
+  203.4 / 1.05 = 193.7 ps), which the top then derates early; the earliest
+  path in the same session reads 172.0 ps with the early derate (181.1 ps
+  without). Hold at the top through the views is thus optimistic on a
+  partition output by the spread between the partition's latest and
+  earliest path to it (read on this output alone). The views are unchanged;
   the ECO's 15 ps stands in for that spread (probes in OpenROAD on the
   eighth and seventh rounds' databases and on the view's session, not
   committed).
