@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run record: top ECO 6 (rounds 7 and 8 on run top_eco_4's database)
-=================================================================
+==================================================================
 
 Two more ECO rounds on the sixth round's routed database of run top_eco_4,
 in the worktree of that run: the seventh at commit 7edebce on ``eco/6_final``
