@@ -449,10 +449,11 @@ table, in ps at SS and FF.
      - FF
      - Budget, run
    * - Top ``clk_core`` port to the eight partition pins
-     - 253.5 to 260.7
-     - 185.3 to 193.5
-     - At most 300, within 15. Run top_eco_3 (fourth ECO round), flow
-       extraction (``top_clocks.tcl``); 275.9 to 277.9 at SS in run
+     - 245.6 to 252.3
+     - 178.3 to 184.5
+     - At most 300, within 15. Run top_eco_6 (eighth ECO round), flow
+       extraction (``top_clocks.tcl``); 253.5 to 260.7 and 185.3 to 193.5
+       in run top_eco_3 (fourth ECO round); 275.9 to 277.9 at SS in run
        top_grt_5's global route
    * - Partition pin to every register of all three clocks
      - 205.3 to 232.5
@@ -812,6 +813,5 @@ typical-only SRAM view, and are estimates: every top timing and clock figure
 of run top_grt_4, the top's Liberty views (which time the partitions by their
 views and the SRAMs by their typical view), and every path through an SRAM.
 The routed top's figures of run top_eco_3 are measured on a layout that did
-not pass sign-off (above); those not given again for run top_eco_6 (the
-trunk's pin arrivals above) have not been measured on the signed-off
-layout.
+not pass sign-off (above); those not given again for run top_eco_6 have
+not been measured on the signed-off layout.

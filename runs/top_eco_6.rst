@@ -254,6 +254,12 @@ extraction of the eighth round:
   SIM_DESIGNS=netlist`` 66 of 66 (507 s), ``sim-reset SIM_DESIGNS=netlist``
   22 of 22 (171 s), ``sim-scan SIM_SCAN_LEVELS=top`` 148 of 148 (301 s).
 * ``make views check-views``: runs/views_3.rst.
+* ``top_clocks.tcl`` (as ``make -f flow/top.mk top-clocks`` runs it, for
+  this round's database alone, flow extraction): the eight partition
+  ``clk_core`` pins at 245.6 to 252.3 ps at SS and 178.3 to 184.5 ps at FF
+  (limit 300 ps, within 15 ps); the top's ``clk_core`` registers 424.7 to
+  518.5 ps at SS, the SRAM clock pins 436.2 to 472.0 ps; host port
+  registers at most 25.4 ps from their mean at SS.
 * ``make -k -f flow/checks.mk check-utilization check-vt``, with the entry
   databases named (``CHECK_CHAN_ENTRY_ODB`` from run chan_eco_3's build,
   ``CHECK_TOP_ENTRY_ODB`` from run top_route_8's floorplan; the worktree

@@ -60,7 +60,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF, `u_chan0`) and 58.6 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); eighth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_6 with chan_eco_3 (doc/tables/crossing_skew.rst) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
-| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 248.2 to 255.7 ps at SS on the routed top (298.9 to 299.7 ps at the tree step) | top_route_7, 9c48d84 |
+| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 245.6 to 252.3 ps at SS, 178.3 to 184.5 ps at FF on the signed-off top (flow extraction; 298.9 to 299.7 ps at the tree step of run top_route_7) | `top_clocks.tcl`, top_eco_6 (eighth round) |
 | Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.6 ps at SS, 88.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction), over the budget at SS by 0.6 ps | `make check-clocks`, top_eco_6 with chan_eco_3 |
 | Flat timing through both levels, both modes, SS and FF | no negative slack | pass: setup +9.1 ps at SS (`u_chan7/mask[808]`), hold +2.3 ps at FF (`u_spine_up.merge_data[410]`) in both modes, +7.3 ps at SS; the sixth round had failed hold at FF by -2.2 and -8.5 ps | `make check-flat-timing`, top_eco_6 (eighth round) with chan_eco_3 |
 | Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
