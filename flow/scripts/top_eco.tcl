@@ -101,9 +101,24 @@ proc eco_load_point {iterm} {
   return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
 }
 
+# A buffer of master named name at x y, its input on net input and its output
+# on a new net name_out of sigtype (if one is given), which it returns.
+proc eco_new_buffer {block master name x y input sigtype} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  if {$sigtype ne ""} {
+    $output setSigType $sigtype
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  return $output
+}
+
 proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
-  set vdd [$block findNet VDD]
-  set vss [$block findNet VSS]
   lassign [[$driver getInst] getLocation] x0 y0
   lassign [eco_load_point $iterm] x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
@@ -118,20 +133,9 @@ proc eco_repeater_chain {block master prefix sigtype driver iterm span} {
     while {[$block findInst "${prefix}_${serial}_$i"] ne "NULL"} {
       incr serial
     }
-    set name   "${prefix}_${serial}_$i"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + $tail))}] \
-      [expr {int($y0 + ($y1 - $y0) * $i / ($count + $tail))}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    if {$sigtype ne ""} {
-      $output setSigType $sigtype
-    }
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    [$buffer findITerm VDD] connect $vdd
-    [$buffer findITerm VSS] connect $vss
-    set input $output
+    set input [eco_new_buffer $block $master "${prefix}_${serial}_$i" \
+      [expr {int($x0 + ($x1 - $x0) * $i / ($count + $tail))}] \
+      [expr {int($y0 + ($y1 - $y0) * $i / ($count + $tail))}] $input $sigtype]
   }
   $iterm connect $input
   return [list $count $length]
@@ -305,17 +309,9 @@ proc eco_crossing_driver {block master driver iterm} {
   while {[$block findInst "eco_cross_rep_$serial"] ne "NULL"} {
     incr serial
   }
-  set buffer [odb::dbInst_create $block $master eco_cross_rep_$serial]
   lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_cross_rep_${serial}_out]
   $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $iterm connect $output
+  $iterm connect [eco_new_buffer $block $master eco_cross_rep_$serial $x $y $net ""]
   return "repeated"
 }
 
@@ -835,14 +831,24 @@ proc eco_trunk_neighbours {block layer reach} {
   return $near
 }
 
+# A database routed with an older trunk rule keeps it: the trunk's wires
+# widened in place from 64 to 96 nm (fourth round on run top_route_7) came
+# within the layers' spacing of 60 wires on M6 and 7 on M7 in sign-off's
+# routing check, since the router had not kept the rule's spacing from every
+# wire end and via. Widening the trunk needs its nets routed again with the
+# rule. The session says so where the rule's width differs from the flow's.
 set trunk_keepout {}
 set trunk_rule [$block findNonDefaultRule clk_trunk]
 if {$trunk_rule ne "NULL"} {
+  set width   [ord::microns_to_dbu $::trunk_rule_width]
   set spacing [ord::microns_to_dbu $::trunk_rule_spacing]
   foreach layer_name {M6 M7} {
     set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
     if {$layer_rule eq "NULL"} {
       utl::error FLW 850 "top_eco: trunk rule has no $layer_name width"
+    }
+    if {[$layer_rule getWidth] != $width} {
+      utl::warn FLW 851 "top_eco: trunk rule on $layer_name is [$layer_rule getWidth] wide, the flow's is $width (database units); the trunk is not routed again"
     }
     if {[$layer_rule getSpacing] != $spacing} {
       utl::info FLW 856 "top_eco: trunk rule spacing on $layer_name [$layer_rule getSpacing], the flow's $spacing (database units); set to the flow's"
@@ -973,26 +979,6 @@ if {![design_is_routed -verbose]} {
   set unrouted [file rootname $::env(TOP_ECO_OUT)]_unrouted.odb
   write_db $unrouted
   utl::error FLW 792 "top_eco: nets are left unrouted (database kept as $unrouted)"
-}
-
-# A database routed with an older trunk rule keeps it: the trunk's wires
-# widened in place from 64 to 96 nm (fourth round on run top_route_7) came
-# within the layers' spacing of 60 wires on M6 and 7 on M7 in sign-off's
-# routing check, since the router had not kept the rule's spacing from every
-# wire end and via. Widening the trunk needs its nets routed again with the
-# rule. The session says so where the rule's width differs from the flow's.
-set trunk_rule [$block findNonDefaultRule clk_trunk]
-if {$trunk_rule ne "NULL"} {
-  set width [ord::microns_to_dbu $::trunk_rule_width]
-  foreach layer_name {M6 M7} {
-    set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
-    if {$layer_rule eq "NULL"} {
-      utl::error FLW 850 "top_eco: trunk rule has no $layer_name width"
-    }
-    if {[$layer_rule getWidth] != $width} {
-      utl::warn FLW 851 "top_eco: trunk rule on $layer_name is [$layer_rule getWidth] wide, the flow's is $width (database units); the trunk is not routed again"
-    }
-  }
 }
 
 filler_placement $::env(FILL_CELLS)
