@@ -61,22 +61,40 @@ ci: lock test function mutants sim-rtl sim-bad chan-ci chan-check-floorplan-bad 
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES     ?= 6
+SIGNOFF_TOP_CORES ?= 12
 
 # Both levels from their sources, the command at each level, then the own
-# checks and simulations on the final databases. Every step runs, and any
-# failure fails the target at the end.
+# checks and simulations on the final databases. The partition's sign-off runs
+# beside the top's flow once the partition's ECO is done, and the simulations
+# beside the checks; each of those writes its own log under build/signoff_logs.
+# Every step runs, and any failure fails the target at the end.
 signoff-chan: chan-eco
 	$(SIGNOFF) run signoff/msch_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/msch_chan
 
 signoff-top: top-eco
-	$(SIGNOFF) run signoff/yuma_msch.toml -j $(SIGNOFF_CORES) --out build/signoff/yuma_msch
+	$(SIGNOFF) run signoff/yuma_msch.toml -j $(SIGNOFF_TOP_CORES) --out build/signoff/yuma_msch
+
+SIGNOFF_LOGS := $(ROOT)/build/signoff_logs
+SIGNOFF_STEP  = $(MAKE) --no-print-directory $(1) TOP_CHAN_ODB=$(CHAN_ECO_RESULTS)/6_final.odb \
+	TOP_CHAN_SPEF=$(CHAN_ECO_RESULTS)/6_final.spef
 
 signoff:
+	mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
-	for step in chan-final chan-eco top-chan-views top-final top-eco signoff-chan signoff-top views checks sim checks-bad sim-scan-bad; do \
-		echo "signoff: make $$step"; \
-		$(MAKE) --no-print-directory $$step TOP_CHAN_ODB=$(CHAN_ECO_RESULTS)/6_final.odb \
-			TOP_CHAN_SPEF=$(CHAN_ECO_RESULTS)/6_final.spef || { status=1; echo "signoff: FAILED make $$step"; }; \
-	done; \
+	step() { echo "signoff: make $$1 ($$(date -u +%H:%M) UTC)"; \
+		$(call SIGNOFF_STEP,$$1) || { status=1; echo "signoff: FAILED make $$1"; }; }; \
+	beside() { echo "signoff: make $$1 beside the next steps, log $(SIGNOFF_LOGS)/$$1.log ($$(date -u +%H:%M) UTC)"; \
+		( $(call SIGNOFF_STEP,$$1) > $(SIGNOFF_LOGS)/$$1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$1.status ) & }; \
+	joined() { wait; tail -n 20 $(SIGNOFF_LOGS)/$$1.log; \
+		test "$$(cat $(SIGNOFF_LOGS)/$$1.status 2>/dev/null)" = 0 || { status=1; echo "signoff: FAILED make $$1"; }; }; \
+	rm -f $(SIGNOFF_LOGS)/*.status; \
+	step chan-final; step chan-eco; \
+	beside signoff-chan; \
+	step top-chan-views; step top-final; step top-eco; \
+	joined signoff-chan; \
+	step signoff-top; step views; \
+	beside sim; step checks; joined sim; \
+	step checks-bad; step sim-scan-bad; \
+	echo "signoff: end ($$(date -u +%H:%M) UTC), status $$status"; \
 	exit $$status

@@ -13,8 +13,13 @@ CHAN_RESULTS := $(CHAN_WORK)/results/asap7/msch_chan/base
 CHAN_REPORTS := $(CHAN_WORK)/reports/asap7/msch_chan/base
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
-# DFFHQx4 has no scan twin.
-CHAN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin. The platform's list also bars the xp gates (fewer
+# fins, the same height), first for their pin access. With them barred,
+# synthesis gave 4,325 um2 and 59.1% at placement entry against the outline's
+# 58% (run chan_clock_1); with them, 3,743 um2 and 52.0%, and 52.9% after
+# placement's own repairs against 58.1% (run chan_xp_1). The hold repair takes
+# the same list, so its HB delay cells are free too.
+CHAN_DONT_USE ?= *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CHAN_CONFIG) \
@@ -64,7 +69,7 @@ chan-hold:
 		margin=$${pair##*:}; \
 		for mode in func shift; do \
 			cd $(CHAN_ROOT) && CHAN_ODB=$(CHAN_RESULTS)/4_cts.odb CHAN_CORNER=$$corner \
-				CHAN_HOLD_MARGIN=$$margin \
+				CHAN_HOLD_MARGIN=$$margin CHAN_DONT_USE='$(CHAN_DONT_USE)' \
 				CHAN_SDC=$(CHAN_ROOT)/constraints/msch_chan_$$mode.sdc \
 				openroad -exit -no_init -threads $(CHAN_CORES) flow/scripts/msch_hold_repair.tcl \
 				> $(CHAN_WORK)/hold_repair_$${mode}_$$corner.log || exit 1; \

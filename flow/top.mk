@@ -249,8 +249,12 @@ TOP_ECO_CROSS_CELL   ?= BUFx16f_ASAP7_75t_R
 # from, and estimate only the nets that they make or change; a second round
 # repairs again on the first round's own extraction. The last round is the
 # flow variant eco, earlier ones eco_1, eco_2 and so on. Run top_route_7 took
-# four rounds (runs/top_eco_3.rst).
-TOP_ECO_ROUNDS       ?= 4
+# four rounds (runs/top_eco_3.rst). Run top_route_8 took eight at five
+# commits (runs top_eco_4 and top_eco_6): timing held from the fourth, and
+# rounds 5 to 8 mended partition-input slew, hold through the partitions'
+# outputs and the trunk's spacing, which the first round now does; two rounds
+# are kept for what the first rounds' routes leave.
+TOP_ECO_ROUNDS       ?= 6
 
 # $(1): flow variant of the round, $(2): flow variant it starts from.
 define top_eco_round

@@ -59,7 +59,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # each of 7,146 flops, so 4,750 um2 enter placement. At 58% that needs a core
 # of 8,190 um2. With the long edge at 120 um toward the spine, that is 2223
 # sites by 253 rows (120.042 x 68.31 um), with 1.08 um to the die edge, four
-# rows and twenty sites.
+# rows and twenty sites. Since run chan_xp_1 the xp gates are free
+# (flow/chan.mk), and 4,263 um2 enter placement (52.0%).
 export DIE_AREA  = 0 0 122.202 70.47
 export CORE_AREA = 1.08 1.08 121.122 69.39
 

@@ -30,7 +30,8 @@ if {[string match *_shift.sdc $::env(CHAN_SDC)]} {
   unset_case_analysis [get_ports scan_en]
 }
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The flow's list (flow/chan.mk, CHAN_DONT_USE).
+set_dont_use $::env(CHAN_DONT_USE)
 
 estimate_parasitics -placement
 report_worst_slack -min
