@@ -1042,8 +1042,14 @@ following table. The top figures are its own logic.
 The flow's synthesis of the partition is about 10% above the quick mapping,
 because it adds clock gates and maps enables differently. At the top it is
 about 37% above. The flow bars ``DFFHQx4``, which has no scan twin, so every
-flop needs an inverter. It also bars the weak ``xp`` gates, and ABC adds
-buffers.
+flop needs an inverter. The platform also bars the ``xp`` gates (fewer fins
+at the same height), first for their pin access, and ABC adds buffers. The
+top keeps that bar. The partition lifts it from run chan_xp_1 on: its
+synthesis had grown from 4,229 um2 at RTL freeze, where its outline was sized
+at 58% (section RTL freeze), to 4,325 um2 after the RTL changes listed there,
+59.1% at placement entry. With the ``xp`` gates it maps to 3,743 um2, 52.0%
+at placement entry and 52.9% after placement's repairs (run chan_xp_1, to
+placement). Its hold repair may then use the kit's HB delay cells too.
 
 Floorplan and clocking
 ======================

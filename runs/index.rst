@@ -490,6 +490,16 @@ before the clock tree.
      - n/a
      - n/a
      - n/a
+   * - chan_xp_1
+     - msch_chan
+     - 5f60c7c with the xp gates free (taken at e8a5759)
+     - placement; utilization 52.0% at entry, 52.9% placed
+     - +13.5 (placement, ideal clocks)
+     - 0
+     - -8.8 (FF, before hold repair)
+     - n/a
+     - n/a
+     - 4,335.1
 
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
 top_eco_4's from its run on the sixth, run top_eco_6's from its run on the
