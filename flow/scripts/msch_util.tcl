@@ -268,3 +268,63 @@ proc pin_file_nets {block path id who} {
   close $handle
   return $nets
 }
+
+# Nets of the scan flops that stand beside cells an ECO added, resized or
+# moved. An ECO's detailed route among the standing wires stopped on pins of
+# such flops without an access point (DRT-1231): u_sched.bank_wait[4][1]/SE
+# and u_out.g_entry[2].data[135]/SI in the partition (run signoff_1), and
+# dn_tag[31]/SI and dn_tag[32]/SI at the top (trial on a fresh route), where
+# the two flops had new repeaters and a crossing driver within 2 um and two
+# rows. Each stop cost a route attempt. These nets are therefore routed again
+# with the changed ones: every signal net on a pin other than the clock pin
+# of a scan flop whose outline comes within halo_x um across and halo_rows
+# rows above or below a changed cell. Returns a dict from net name to net.
+proc eco_scan_neighbour_nets {block insts halo_x halo_rows} {
+  set dbu  [[$block getTech] getDbUnitsPerMicron]
+  set halo [expr {round($halo_x * $dbu)}]
+  set bin  [expr {4 * $dbu}]
+  set row  0
+  foreach r [$block getRows] {
+    set row [[$r getSite] getHeight]
+    break
+  }
+  # Scan flops in bins of 4 um across and one row high.
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set key "[expr {[$box yMin] / $row}],[expr {[$box xMin] / $bin}]"
+    dict lappend bins $key $inst
+  }
+  set found {}
+  foreach inst $insts {
+    set box  [$inst getBBox]
+    set xlo  [expr {[$box xMin] - $halo}]
+    set xhi  [expr {[$box xMax] + $halo}]
+    set ylo  [expr {[$box yMin] - $halo_rows * $row}]
+    set yhi  [expr {[$box yMax] + $halo_rows * $row}]
+    for {set r [expr {$ylo / $row - 1}]} {$r <= $yhi / $row} {incr r} {
+      for {set b [expr {$xlo / $bin - 1}]} {$b <= $xhi / $bin} {incr b} {
+        if {![dict exists $bins "$r,$b"]} continue
+        foreach flop [dict get $bins "$r,$b"] {
+          if {$flop eq $inst} continue
+          set fbox [$flop getBBox]
+          if {[$fbox xMax] < $xlo || [$fbox xMin] > $xhi} continue
+          if {[$fbox yMax] <= $ylo || [$fbox yMin] >= $yhi} continue
+          dict set found [$flop getName] $flop
+        }
+      }
+    }
+  }
+  set nets {}
+  dict for {name flop} $found {
+    foreach iterm [$flop getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  utl::info FLW 864 "eco: [dict size $found] scan flops beside [llength $insts] changed cells, [dict size $nets] nets"
+  return $nets
+}

@@ -609,6 +609,7 @@ set before [eco_cells [[$original getChip] getBlock]]
 # top_route_6, which is dont-touch.
 set touched {}
 set changed 0
+set placed  {}
 dict for {name cell} [eco_cells $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
     continue
@@ -616,6 +617,7 @@ dict for {name cell} [eco_cells $block] {
   incr changed
   set inst [$block findInst $name]
   if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $cell 0 2]} {
+    lappend placed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -646,6 +648,7 @@ dict for {name cell} [eco_cells $block] {
 # target then runs this session again with those pins in TOP_ECO_PINS, whose
 # nets are routed again as well.
 source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
+set touched [dict merge $touched [eco_scan_neighbour_nets $block $placed 2.0 2]]
 if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
   foreach net [pin_file_nets $block $::env(TOP_ECO_PINS) 831 top_eco] {
     dict set touched [$net getName] $net
@@ -938,7 +941,12 @@ utl::info FLW 793 "top_eco: wires taken off $cleared nets ($wire_scope)"
 # made, and the detailed route left them open without a violation (FLW-0792
 # after 20 minutes, the first two sessions with the locked legalization on
 # run top_route_7); a full global route of that database took 17 s.
-global_route -verbose
+# Overflow is allowed and left to the detailed route: on a trial round on a
+# fresh route of the top, with about 6,000 nets to route again and the
+# trunk's keep-out in place, the global route stopped with GRT-0116 on an
+# overflow of 28 (9 on M6 and 18 on M7, where the keep-out and the trunk's
+# drops stand); the detailed route's own result is checked after it.
+global_route -verbose -allow_congestion
 utl::info FLW 790 "top_eco: $changed cells added, changed or moved, [dict size $touched] nets to route again"
 
 set unguided 0

@@ -193,13 +193,15 @@ partition flow through global placement with its checks, the floorplan check
 and its failing case, and the early sign-off of both levels.
 
 `make signoff` builds both levels to GDS from the checkout, runs the sign-off
-command at each level, writes the hand-off views (`make views`: GDS, LEF,
+command at each level (the partition's beside the top's flow, once the
+partition's ECO is done), writes the hand-off views (`make views`: GDS, LEF,
 Liberty per corner, netlist, SPEF per corner and the written SDC of both
 modes for each level, plus the PHY pin table and the run records for the
 top, under build/views; a check fails on a missing, empty or cut-short view
 and on partition views that differ from the ones the top was built with, and
 `make check-views-bad` shows it failing) and runs the own checks (`make checks`, `make checks-bad`) and
-simulations (`make sim`). Other targets: `make model` (protocol models,
+simulations (`make sim`, beside the checks; steps run beside others log to
+build/signoff_logs). Other targets: `make model` (protocol models,
 outside CI), `make chan-cts` (with `chan-hold`), `make chan-route`,
 `make chan-final`, `make chan-eco`,
 `make top-cts`, `make top-final`, `make top-eco`.
