@@ -2183,7 +2183,11 @@ its gated dividers run chan_eco_3); the top passed its whole run on the
 eighth ECO round of its routed database (run top_route_8 with the rounds of
 runs top_eco_4 and top_eco_6, at five commits; runs/top_eco_6.rst), and the
 project's flat checks and simulations pass on that database. The
-partition's utilization at placement entry stays open.
+partition's utilization at placement entry stays open. The first clean
+``make signoff`` with the partition's ``xp`` gates free (run signoff_1)
+stopped in the partition's ECO on one open net; its cause and the route
+stops before it are mended (runs/signoff_1.rst) and have not yet run to the
+end of a clean build.
 A rebuild from a clean checkout (runs rebuild_1 and rebuild_2) has not yet
 reached the end of the chain. Rebuild 2 gave the signed-off partition's
 synthesis, placement and tree again, and showed that ``chan-final`` ran the

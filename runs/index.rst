@@ -500,6 +500,16 @@ before the clock tree.
      - n/a
      - n/a
      - 4,335.1
+   * - signoff_1
+     - both
+     - e8a5759, clean clone, make signoff
+     - partition routed clean; its ECO left one net open (stopped); no top step ran
+     - +19.8 (partition ECO's slow session, flow extraction)
+     - 0
+     - +10.2 (FF, ECO session)
+     - 0
+     - 0 router violations; 1 open net after the ECO
+     - 4,834.5 (partition, routed base)
 
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
 top_eco_4's from its run on the sixth, run top_eco_6's from its run on the

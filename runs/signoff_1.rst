@@ -1,0 +1,106 @@
+=======================================================
+Run record: make signoff from a clean clone (signoff_1)
+=======================================================
+
+``make signoff`` with the make defaults (``CHAN_CORES=8``, ``TOP_CORES=4``,
+``TOP_ROUTE_CORES=10``, ``TOP_ECO_ROUTE_CORES=6``, six top ECO rounds,
+``SIGNOFF_CORES=6``, ``SIGNOFF_TOP_CORES=12``) in a fresh clone of commit
+e8a5759 with a build folder of its own, started at 03:00 UTC. It is the
+first clean build with the partition's ``xp`` gates free (run chan_xp_1).
+The partition reached a clean detailed route; its ECO routed clean on the
+third attempt but left one net open, so ``chan-eco`` failed, and every top
+step after it failed for want of the partition's final database. The run
+was stopped at 07:25 UTC, when the partition's sign-off, started beside the
+top's steps, had begun the ECO again.
+
+Partition to its routed database
+================================
+
+.. list-table:: Run signoff_1, partition (flow figures; SS setup, FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Run chan_clock_1 (the base of the signed-off partition), where read
+   * - Synthesis
+     - 27,975 cells, 3,742.8 um2
+     - 29,840 cells, 4,325.1 um2
+   * - Placement entry (after the scan swap, 7,125 scan flops)
+     - 4,263 um2, 52.0% of the 8,200.1 um2 core
+     - 4,845 um2, 59.1%
+   * - After placement
+     - 27,987 cells, 4,335.1 um2, 52.9% (equal to run chan_xp_1 at 4 threads)
+     - 28,366 cells, 4,762.8 um2, 58.1%
+   * - Setup repair after the tree
+     - 1,455 endpoints under the 40 ps margin; 2 buffers, 86 cells resized
+       (64 threshold swaps), 4 pin swaps; the margin reached
+     - not read
+   * - Hold buffers after the tree (func FF, func SS, shift FF, shift SS)
+     - 1,794, 3, 112, 0 (1,909 in all); hold +10.0 ps at FF
+     - 2,567, 13, 468, 25 (3,073 in all); +10.0 ps
+   * - Global route
+     - no overflow, 278,983 um, 2 extra iterations
+     - no overflow
+   * - Detailed route (8 threads)
+     - 13,714, 2,815, 2,373, 130, 47, 12, 9, 2, 2, 0 violations, 96 min
+     - 12,777, 2,035, 1,613, 73, 1, 1, 0
+   * - Routed database
+     - 31,187 cells, 4,834.5 um2, 59.0% of the core
+     - 64.6% in the final layout of run chan_eco_3
+
+The ``HB`` delay cells, freed with the ``xp`` gates, took the hold repair
+from 3,073 to 1,909 buffers, and the routed area from 64.6% to 59.0%.
+
+Partition ECO
+=============
+
+``make chan-eco`` (two sessions: the slow corner's repairs, then the fast
+corner's hold repair and the route):
+
+* Slow session, on the flow's extraction: setup -78.85 ps and hold +26.47 ps
+  at the start; 6 nets split at their far loads (net5432: 58 of 72 loads
+  over 272 ps), slew repair 37 buffers on 32 nets and 10 cells resized, 247
+  cells swapped to SLVT for 196 endpoints under 5 ps; setup +19.82 ps.
+* Fast session: hold -15.02 ps, 29 hold buffers, +10.15 ps; 350 nets routed
+  again. The detailed route stopped twice on a pin without an access point
+  (DRT-1231): ``u_sched.bank_wait[4][1]$_DFFE_PP_/SE`` in the first
+  iteration of the first attempt and ``u_out.g_entry[2].data[135]$_DFF_P_/SI``
+  in the third iteration of the second, each an attempt of about 25 to 40
+  minutes. The third attempt, with both pins' nets routed again (352 nets),
+  ran 3,408, 905, 839, ..., 0 violations.
+* ``msch_route_check.py`` on the third attempt's database: 1 of 31,208 signal
+  nets open, ``_04822_``, with ``_36747_/B2`` not reached. The make target
+  failed there.
+
+Causes
+======
+
+* The open net: the slow session's slew repair resized ``_36747_`` from
+  ``OAI22xp33_ASAP7_75t_R`` to ``OAI22xp5_ASAP7_75t_R`` (read from the base
+  database and ``eco/6_0_eco_slow.odb``). The two share the outline but not
+  the pin shapes, and the ECO compared cells by outline and place only, a
+  rule made when the only same-outline change was a threshold swap, so the
+  cell's nets kept their wires and the one on ``B2`` no longer reached the
+  pin. The ECO now compares cells by master without the threshold suffix
+  (``_R``, ``_L``, ``_SL``), as the top's ECO does (commit 27f3b2e).
+* The stops on ``SI`` and ``SE`` pins: a trial of the top's ECO on a fresh
+  route (a worktree at e8a5759 with run chan_eco_3's partition views) stopped
+  twice the same way, on ``dn_tag[31]$_DFF_P_/SI`` and
+  ``dn_tag[32]$_DFF_P_/SI``. Read against the start and the last repair
+  session's database, new data repeaters, a crossing driver
+  (``eco_cross_rep_3``) and a resized gate stood within 2 um and two rows of
+  both flops. The ECO route sessions at both levels now route again the nets
+  of scan flops within 2 um and two rows of a cell that was added, resized
+  or moved (commit 27f3b2e). On the trial round that took 3,392 nets of
+  1,401 flops beside 1,352 changed cells.
+* On that trial round the global route of the ECO then stopped with GRT-0116
+  on an overflow of 28 (M6 9, M7 18, M2 1), near the trunk's keep-out; the
+  top's ECO global route now allows overflow and leaves it to the detailed
+  route (commit 27f3b2e).
+
+What was not done
+=================
+
+The partition's ECO has not run to its end at commit 27f3b2e in this
+record, and no top step of this run ran. The fixes above were under trial
+when this record was written; their results belong to a later record.

@@ -17,9 +17,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
 [doc/integration.rst](doc/integration.rst). The design is **not signed off**:
-each level passes its own whole sign-off run, but the partition's utilization
-at placement entry (59.1% against 58%) stays open in signoff/pending, and no
-`make signoff` has run from one commit to the end.
+each level passes its own whole sign-off run, but the signed-off partition's
+utilization at placement entry (59.1% against 58%) stays open in
+signoff/pending, and no `make signoff` has run from one commit to the end.
+With the kit's `xp` gates free in the partition (run chan_xp_1) the
+partition enters placement at 52.0%. The first clean `make signoff` with them
+(run signoff_1, commit e8a5759) routed the partition clean and stopped in its
+ECO on one open net, whose cause was found and mended (commit 27f3b2e); that
+partition is not yet signed off, and no top step of that run ran.
 
 The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
 chan_eco_3). The top passes its whole sign-off run on the eighth ECO round of
@@ -54,7 +59,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_eco_3, 6fe1b50 |
 | Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_eco_3, 6fe1b50 |
 | Partition cells | about 25,000 (ceiling 50,000) | 29,840 at synthesis, 32,777 in the final layout | chan_eco_3, 6fe1b50 |
-| Partition utilization | 58% at placement entry | 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers) | `make check-utilization`, chan_clock_1 and chan_eco_3 |
+| Partition utilization | 58% at placement entry | signed-off partition: 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers); with the `xp` gates free: 52.0% at entry, 52.9% placed, 59.0% routed before the ECO (1,909 hold buffers), not signed off | `make check-utilization`, chan_clock_1 and chan_eco_3; floorplan and routed logs, chan_xp_1 and signoff_1 (e8a5759) |
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
@@ -96,9 +101,14 @@ project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
 Open (the items in signoff/pending, and the rest below):
-- Utilization at placement entry: the partition reads 59.1% against 58%
-  (64.6% final, run chan_eco_3); the top passes with 51.3% (53.5% in the
-  eighth ECO round's layout, run top_eco_6).
+- Utilization at placement entry: the signed-off partition reads 59.1%
+  against 58% (64.6% final, run chan_eco_3); the top passes with 51.3%
+  (53.5% in the eighth ECO round's layout, run top_eco_6). The partition's
+  synthesis had grown from 4,229 um2 at RTL freeze to 4,325 um2; with the
+  kit's `xp` gates free it maps to 3,743 um2, 52.0% at entry and 59.0%
+  routed with 1,909 hold buffers instead of 3,073 (runs chan_xp_1 and
+  signoff_1). The row stays in signoff/pending until that partition passes
+  its sign-off and `make check-utilization` reads it.
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
 - After scan exit the partition's internal `clk_media` pulses on the three
   `clk_core` edges that `div_clear` still holds its counter at zero, since
@@ -115,7 +125,16 @@ Open (the items in signoff/pending, and the rest below):
   for, where the RTL's own assertion stops the run.
 - The top's own logic is 33,949 cells against an estimate of 15,000 (the size
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
-- `make signoff` has not yet run from one commit to the end. The signed-off
+- `make signoff` has not yet run from one commit to the end. Run signoff_1
+  (clean clone of e8a5759) stopped in the partition's ECO: two route
+  attempts stopped on scan-flop pins without an access point (DRT-1231)
+  beside new cells, and the third left one net open where a slew repair had
+  resized an `OAI22xp33` to an `OAI22xp5` of the same outline but other pins
+  while the ECO kept its wires. Both ECOs now route again the nets of scan
+  flops beside changed cells, the partition's compares cells by master (as
+  the top's did), and the top's ECO global route allows overflow (a trial
+  round on a fresh top route stopped on an overflow of 28 at the trunk's
+  keep-out); none of these has yet run to the end of a clean build. The signed-off
   partition (run chan_eco_3) was built from the commits of its branch before
   they were merged; a rebuild of it from a clean clone, ECO included, gave
   the same netlist, DEF, extraction and views (runs/rebuild_3.rst). The
