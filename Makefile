@@ -68,7 +68,10 @@ SIGNOFF_TOP_CORES ?= 12
 # checks and simulations on the final databases. The partition's sign-off runs
 # beside the top's flow once the partition's ECO is done, and the simulations
 # beside the checks; each of those writes its own log under build/signoff_logs.
-# Every step runs, and any failure fails the target at the end.
+# Every step runs, and any failure fails the target at the end, but the
+# partition's sign-off does not start without the partition's ECO database,
+# whose rule it would otherwise run again beside the top's steps (run
+# signoff_1).
 signoff-chan: chan-eco
 	$(SIGNOFF) run signoff/msch_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/msch_chan
 
@@ -90,7 +93,9 @@ signoff:
 		test "$$(cat $(SIGNOFF_LOGS)/$$1.status 2>/dev/null)" = 0 || { status=1; echo "signoff: FAILED make $$1"; }; }; \
 	rm -f $(SIGNOFF_LOGS)/*.status; \
 	step chan-final; step chan-eco; \
-	beside signoff-chan; \
+	if test -f $(CHAN_ECO_RESULTS)/6_final.gds; then beside signoff-chan; \
+	else status=1; echo "signoff: FAILED make signoff-chan, not started without the partition's ECO database"; \
+		echo 1 > $(SIGNOFF_LOGS)/signoff-chan.status; : > $(SIGNOFF_LOGS)/signoff-chan.log; fi; \
 	step top-chan-views; step top-final; step top-eco; \
 	joined signoff-chan; \
 	step signoff-top; step views; \
