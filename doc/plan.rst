@@ -2198,8 +2198,7 @@ now a file target with its hold repair. Each open item stands in
 Each level has an ECO stage on its routed database, with one corner and one
 mode loaded in each repair session. The partition's (``make chan-eco``)
 repairs slew with ``repair_design``, setup by threshold swaps and hold with
-10 ps of margin, and routes what changed together with the nets of the
-scan flops beside it (below). The top's (``make top-eco``) runs
+10 ps of margin, and routes what changed. The top's (``make top-eco``) runs
 in rounds (``TOP_ECO_ROUNDS``, six by default), each on the last one's
 routed database and its own extraction, since the repairs estimate the nets
 that they make from placement: on run top_route_7 the first round's setup
@@ -2218,13 +2217,14 @@ outputs take 15 ps more hold margin and paths from ``scan_en`` with
 slack on them than the views (runs/top_eco_6.rst). Legalization moves only
 the cells that the repairs added or resized. The route session takes the wires off the nets of
 those cells (a cell that only had a pin moved to another net touches that
-pin's old and new nets), of the scan flops within 2 um across and two rows
-of a cell that was added, resized or moved (every pin but the clock), of the
-detailed route's last violations, of any net without wires and, after a stop
-on a pin without an access point (DRT-1231), of those pins, up to three
-times. The scan flops' nets were added after such stops on the ``SI`` and
-``SE`` pins of flops beside new cells, two at each level in run signoff_1
-and a trial route of the top, each of which cost a route attempt; a full global route then
+pin's old and new nets), of the detailed route's last violations, of any
+net without wires and, after a stop on a pin without an access point
+(DRT-1231), of those pins, up to six times. Such stops came on the ``SI``
+and ``SE`` pins of scan flops, two in the partition's ECO of run signoff_1
+and three in a trial round on a fresh top route, each costing an attempt;
+routing again beforehand the nets of scan flops beside changed cells did
+not prevent the third at the top, whose flop had no changed cell within
+4 um (runs/signoff_1.rst); a full global route then
 gives them guides and the detailed route routes them among the standing
 wires of all others, and the session stops on a net left without wires or
 guides. Each route session also rings the trunk's M6 shapes with keep-out

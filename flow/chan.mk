@@ -213,7 +213,12 @@ chan-abstract-routed:
 # The last setup, hold, slew and port-buffer fixes on the routed database, as
 # a flow variant of its own, whose final report and GDS the flow then writes.
 # A fast session that stops on pins without access (DRT-1231) is run again
-# with those pins' nets routed afresh, up to three times. The routed database
+# with those pins' nets routed afresh, up to six times: in run signoff_1 the
+# partition's ECO stopped twice on scan-flop pins (SI, SE) and routed on its
+# third attempt. Routing again beforehand the nets of every scan flop within
+# 2 um and two rows of a changed cell was tried and left out: a trial round
+# of the top's ECO still stopped, on a flop with no changed cell within 4 um
+# and five rows (runs/signoff_1.rst). The routed database
 # must then join every pin of every signal net through its wires.
 CHAN_ECO_PINS := $(CHAN_ECO_RESULTS)/6_0_eco_pins.txt
 CHAN_ECO_LOG  := $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_fast.log
@@ -227,13 +232,13 @@ $(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_FINAL_ODB)
 	CHAN_ECO_PHASE=slow CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
 		CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_slow run
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5 6; do \
 		CHAN_ECO_PHASE=fast CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
 			CHAN_ECO_PINS=$(CHAN_ECO_PINS) \
 			CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco_fast run && break; \
 		grep -q 'DRT-1231' $(CHAN_ECO_LOG) || exit 1; \
-		test $$attempt -lt 3 || exit 1; \
+		test $$attempt -lt 6 || exit 1; \
 		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(CHAN_ECO_LOG) >> $(CHAN_ECO_PINS); \
 		echo "chan-eco: attempt $$attempt stopped on $$(wc -l < $(CHAN_ECO_PINS)) pins without access"; \
 	done

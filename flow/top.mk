@@ -263,7 +263,8 @@ $(TOP_BUILD)/work/results/asap7/yuma_msch/$(1)/6_final.gds: $(TOP_BUILD)/work/re
 endef
 
 # Pins on which the route session stopped without an access point (DRT-1231);
-# the session then runs again with their nets routed afresh, up to three times.
+# the session then runs again with their nets routed afresh, up to six times
+# (flow/chan.mk gives the reason).
 # The route session also routes again the nets that the starting database's
 # last detailed-route report names (5_route_drc.rpt after the flow's route,
 # 6_eco_drc.rpt after an ECO round).
@@ -293,13 +294,13 @@ for phase in $(TOP_ECO_PHASES); do \
   grep -h 'worst slack\|RSZ-00[34]\|Inserted\|Resized' $(call top_eco_logs,$(1))/6_0_eco_$$phase.log; \
   in=$$out; \
 done; \
-for attempt in 1 2 3; do \
+for attempt in 1 2 3 4 5 6; do \
   $(call top_eco_run,$(1),$(2)) TOP_ECO_PHASE=route TOP_ECO_IN=$$in TOP_ECO_OUT=$(call top_eco_results,$(1))/6_1_fill.odb \
     TOP_ECO_PINS=$(call top_eco_results,$(1))/6_0_eco_pins.txt \
     $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null && break; \
   grep -q 'DRT-1231' $(call top_eco_logs,$(1))/6_0_eco_route.log || exit 1; \
-  test $$attempt -lt 3 || exit 1; \
+  test $$attempt -lt 6 || exit 1; \
   sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(call top_eco_logs,$(1))/6_0_eco_route.log \
     >> $(call top_eco_results,$(1))/6_0_eco_pins.txt; \
   echo "top-eco: route attempt $$attempt stopped on $$(wc -l < $(call top_eco_results,$(1))/6_0_eco_pins.txt) pins without access"; \

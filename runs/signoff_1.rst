@@ -84,19 +84,34 @@ Causes
   pin. The ECO now compares cells by master without the threshold suffix
   (``_R``, ``_L``, ``_SL``), as the top's ECO does (commit 27f3b2e).
 * The stops on ``SI`` and ``SE`` pins: a trial of the top's ECO on a fresh
-  route (a worktree at e8a5759 with run chan_eco_3's partition views) stopped
-  twice the same way, on ``dn_tag[31]$_DFF_P_/SI`` and
+  route (a worktree at e8a5759 with run chan_eco_3's partition views, six
+  route threads) stopped twice the same way, on ``dn_tag[31]$_DFF_P_/SI`` and
   ``dn_tag[32]$_DFF_P_/SI``. Read against the start and the last repair
   session's database, new data repeaters, a crossing driver
   (``eco_cross_rep_3``) and a resized gate stood within 2 um and two rows of
-  both flops. The ECO route sessions at both levels now route again the nets
-  of scan flops within 2 um and two rows of a cell that was added, resized
-  or moved (commit 27f3b2e). On the trial round that took 3,392 nets of
-  1,401 flops beside 1,352 changed cells.
-* On that trial round the global route of the ECO then stopped with GRT-0116
-  on an overflow of 28 (M6 9, M7 18, M2 1), near the trunk's keep-out; the
+  both flops. A rule that routed again the nets of every scan flop within
+  2 um and two rows of a cell that was added, resized or moved (commit
+  27f3b2e) was tried on the same round with the stopped pins' list emptied:
+  it took 3,392 nets of 1,401 flops beside 1,352 changed cells, and the
+  route stopped again, on ``u_host_out.g_buffer[0].g_entry[1].data_q[166]``
+  ``$_DFF_P_/SI``, a flop with no changed cell within 4 um and five rows. The
+  rule was taken out again (commit after c5061d1); the cause of these stops
+  is not known. Both ECOs now allow six route attempts instead of three.
+  The third attempt of the first trial, which had run past its global route,
+  was lost when the worktree's scripts were replaced while it ran (the
+  OpenSTA ``source`` reads a script as it goes, STA-0341).
+* On that trial round the global route of the ECO stopped with GRT-0116 on
+  an overflow of 28 (M6 9, M7 18, M2 1), near the trunk's keep-out; the
   top's ECO global route now allows overflow and leaves it to the detailed
-  route (commit 27f3b2e).
+  route (commit 27f3b2e). With it the round ran 50 extra global-route
+  iterations and went on to the detailed route (5,792 nets, 21,934
+  violations after the first iteration) before the stop above.
+* The partition's ECO with commit 27f3b2e (the neighbours' nets and the
+  comparison by master) was started on run signoff_1's routed partition in
+  a worktree (9 threads): 155 changed cells, 1,632 neighbours' nets, 1,922
+  nets routed again, 8,077 violations after the first iteration, 1,322
+  after the second, no stop by then. It had not ended when this record was
+  written.
 
 What was not done
 =================

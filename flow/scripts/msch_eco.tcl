@@ -262,9 +262,8 @@ report_check_types -max_slew -violators
 # session again with those pins in CHAN_ECO_PINS, whose nets lose their
 # wires as well.
 set touched [changed_nets $block $before]
-source $::env(CHAN_ROOT)/flow/scripts/msch_util.tcl
-set touched [dict merge $touched [eco_scan_neighbour_nets $block [changed_insts $block $before] 2.0 2]]
 if {[info exists ::env(CHAN_ECO_PINS)] && [file exists $::env(CHAN_ECO_PINS)]} {
+  source $::env(CHAN_ROOT)/flow/scripts/msch_util.tcl
   foreach net [pin_file_nets $block $::env(CHAN_ECO_PINS) 781 eco] {
     dict set touched [$net getName] $net
   }

@@ -609,7 +609,6 @@ set before [eco_cells [[$original getChip] getBlock]]
 # top_route_6, which is dont-touch.
 set touched {}
 set changed 0
-set placed  {}
 dict for {name cell} [eco_cells $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
     continue
@@ -617,7 +616,6 @@ dict for {name cell} [eco_cells $block] {
   incr changed
   set inst [$block findInst $name]
   if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $cell 0 2]} {
-    lappend placed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -648,7 +646,6 @@ dict for {name cell} [eco_cells $block] {
 # target then runs this session again with those pins in TOP_ECO_PINS, whose
 # nets are routed again as well.
 source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
-set touched [dict merge $touched [eco_scan_neighbour_nets $block $placed 2.0 2]]
 if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
   foreach net [pin_file_nets $block $::env(TOP_ECO_PINS) 831 top_eco] {
     dict set touched [$net getName] $net

@@ -130,11 +130,14 @@ Open (the items in signoff/pending, and the rest below):
   attempts stopped on scan-flop pins without an access point (DRT-1231)
   beside new cells, and the third left one net open where a slew repair had
   resized an `OAI22xp33` to an `OAI22xp5` of the same outline but other pins
-  while the ECO kept its wires. Both ECOs now route again the nets of scan
-  flops beside changed cells, the partition's compares cells by master (as
-  the top's did), and the top's ECO global route allows overflow (a trial
-  round on a fresh top route stopped on an overflow of 28 at the trunk's
-  keep-out); none of these has yet run to the end of a clean build. The signed-off
+  while the ECO kept its wires. The partition's ECO now compares cells by
+  master (as the top's did), both ECOs allow six route attempts instead of
+  three, and the top's ECO global route allows overflow (a trial round on a
+  fresh top route stopped on an overflow of 28 at the trunk's keep-out). The
+  cause of the stops on scan-flop pins is not known: routing again the nets
+  of scan flops beside changed cells did not prevent one at the top, on a
+  flop with no changed cell within 4 um. None of these changes has yet run
+  to the end of a clean build. The signed-off
   partition (run chan_eco_3) was built from the commits of its branch before
   they were merged; a rebuild of it from a clean clone, ECO included, gave
   the same netlist, DEF, extraction and views (runs/rebuild_3.rst). The
