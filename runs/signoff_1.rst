@@ -95,7 +95,7 @@ Causes
   it took 3,392 nets of 1,401 flops beside 1,352 changed cells, and the
   route stopped again, on ``u_host_out.g_buffer[0].g_entry[1].data_q[166]``
   ``$_DFF_P_/SI``, a flop with no changed cell within 4 um and five rows. The
-  rule was taken out again (commit after c5061d1); the cause of these stops
+  rule was taken out again (commit af34d5c); the cause of these stops
   is not known. Both ECOs now allow six route attempts instead of three.
   The third attempt of the first trial, which had run past its global route,
   was lost when the worktree's scripts were replaced while it ran (the
