@@ -94,8 +94,8 @@ signoff:
 	rm -f $(SIGNOFF_LOGS)/*.status; \
 	step chan-final; step chan-eco; \
 	if test -f $(CHAN_ECO_RESULTS)/6_final.gds; then beside signoff-chan; \
-	else status=1; echo "signoff: FAILED make signoff-chan, not started without the partition's ECO database"; \
-		echo 1 > $(SIGNOFF_LOGS)/signoff-chan.status; : > $(SIGNOFF_LOGS)/signoff-chan.log; fi; \
+	else echo "not started: no partition ECO database" > $(SIGNOFF_LOGS)/signoff-chan.log; \
+		echo 1 > $(SIGNOFF_LOGS)/signoff-chan.status; fi; \
 	step top-chan-views; step top-final; step top-eco; \
 	joined signoff-chan; \
 	step signoff-top; step views; \

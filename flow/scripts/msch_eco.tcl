@@ -184,21 +184,18 @@ if {$phase eq "slow"} {
 # Hold at the fast corner
 # ------------------------------------------------------------------------------
 
-# Cells that the slow session added or moved, by name, outline and place. A
-# threshold swap keeps all three.
 # Cells by name, kind and place. The kind is the master's name without its
-# threshold suffix: the kit's flavours _R, _L and _SL of a cell share the
-# outline and the pin shapes, so a threshold swap keeps the cell's wires,
-# while a resize keeps them only where the pins stand as before. An xp33 and
-# an xp5 gate share the outline but not the pins: in run signoff_1 the slow
-# session resized _36747_ from OAI22xp33 to OAI22xp5, a comparison of
-# outlines alone kept its wires, and the net on its B2 pin was left open
-# after the route (msch_route_check.py).
+# threshold suffix (footprint, msch_util.tcl), so a threshold swap keeps the
+# cell's wires, while a resize keeps them only where the pins stand as before.
+# An xp33 and an xp5 gate share the outline but not the pins: in run
+# signoff_1 the slow session resized _36747_ from OAI22xp33 to OAI22xp5, a
+# comparison of outlines alone kept its wires, and the net on its B2 pin was
+# left open after the route (msch_route_check.py).
+source $::env(CHAN_ROOT)/flow/scripts/msch_util.tcl
 proc eco_cells {block} {
   set cells {}
   foreach inst [$block getInsts] {
-    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} kind
-    dict set cells [$inst getName] [list $kind [$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
 }
@@ -207,21 +204,13 @@ set original [odb::dbDatabase_create]
 odb::read_db $original $::env(CHAN_ECO_START)
 set before [eco_cells [[$original getChip] getBlock]]
 
-proc changed_insts {block before} {
-  set insts {}
+proc changed_nets {block before} {
+  set nets {}
   dict for {name cell} [eco_cells $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
       continue
     }
-    lappend insts [$block findInst $name]
-  }
-  return $insts
-}
-
-proc changed_nets {block before} {
-  set nets {}
-  foreach inst [changed_insts $block $before] {
-    foreach iterm [$inst getITerms] {
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set nets [$net getName] $net
@@ -263,7 +252,6 @@ report_check_types -max_slew -violators
 # wires as well.
 set touched [changed_nets $block $before]
 if {[info exists ::env(CHAN_ECO_PINS)] && [file exists $::env(CHAN_ECO_PINS)]} {
-  source $::env(CHAN_ROOT)/flow/scripts/msch_util.tcl
   foreach net [pin_file_nets $block $::env(CHAN_ECO_PINS) 781 eco] {
     dict set touched [$net getName] $net
   }

@@ -269,3 +269,14 @@ proc pin_file_nets {block path id who} {
   return $nets
 }
 
+# The kit's three flavours of a cell (suffixes _R, _L and _SL) share one
+# outline and the same pin shapes and differ only in their threshold layers,
+# so a swap between them keeps the cell in place and its wires connected.
+# In the third round on run top_route_7 the nets of 99 cells swapped by the
+# second round's setup repair were routed again, and the worst path lost
+# 17 ps on them (-17.8 to -35.0 ps at u_chan4/dn_half: 31.4 to 36.5 fF on
+# one net).
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}

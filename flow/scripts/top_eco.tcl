@@ -62,17 +62,8 @@ if {$phase eq "slow_func"} {
   check_divider_flops $block
 }
 
-# The kit's three flavours of a cell (suffixes _R, _L and _SL) share one
-# outline and the same pin shapes and differ only in their threshold layers,
-# so a swap between them keeps the cell in place and its wires connected.
-# In the third round on run top_route_7 the nets of 99 cells swapped by the
-# second round's setup repair were routed again, and the worst path lost
-# 17 ps on them (-17.8 to -35.0 ps at u_chan4/dn_half: 31.4 to 36.5 fF on
-# one net).
-proc footprint {master_name} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
-  return $base
-}
+# footprint and the other netlist helpers (msch_util.tcl).
+source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
 
 # A chain of repeaters of master from the driver's net to the load alone,
 # one every span um of the straight line between the driving cell and the
@@ -376,7 +367,6 @@ proc eco_wire_repeaters {block limit macro_limit reach span cell cross_cell} {
 }
 
 if {$phase ne "route"} {
-  source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
   set ::clock_tree_built 1
   read_sdc $::env(TOP_HOME)/constraints/yuma_msch_${mode}.sdc
   source $platform/setRC.tcl
@@ -645,7 +635,6 @@ dict for {name cell} [eco_cells $block] {
 # beside the standing wires (DRT-1231, a trial on run top_route_6). The make
 # target then runs this session again with those pins in TOP_ECO_PINS, whose
 # nets are routed again as well.
-source [file join $::env(TOP_HOME) flow scripts msch_util.tcl]
 if {[info exists ::env(TOP_ECO_PINS)] && [file exists $::env(TOP_ECO_PINS)]} {
   foreach net [pin_file_nets $block $::env(TOP_ECO_PINS) 831 top_eco] {
     dict set touched [$net getName] $net
