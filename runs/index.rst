@@ -510,6 +510,16 @@ before the clock tree.
      - 0
      - 0 router violations; 1 open net after the ECO
      - 4,834.5 (partition, routed base)
+   * - signoff_2
+     - both
+     - 5123bba, clean clone, make signoff (running at the record's time)
+     - partition ECO routed, no open net; partition sign-off: all checks but record pass (SIGNOFF PASS with --record on an equal database); top flow running
+     - +19.1 (partition, sign-off, SS)
+     - 0
+     - +6.8 (partition, sign-off, FF)
+     - 0
+     - 0 (partition)
+     - 4,840.6 (partition, sign-off cell area)
 
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
 top_eco_4's from its run on the sixth, run top_eco_6's from its run on the

@@ -107,15 +107,17 @@ Causes
   iterations and went on to the detailed route (5,792 nets, 21,934
   violations after the first iteration) before the stop above.
 * The partition's ECO with commit 27f3b2e (the neighbours' nets and the
-  comparison by master) was started on run signoff_1's routed partition in
-  a worktree (9 threads): 155 changed cells, 1,632 neighbours' nets, 1,922
-  nets routed again, 8,077 violations after the first iteration, 1,322
-  after the second, no stop by then. It had not ended when this record was
-  written.
+  comparison by master) was run on run signoff_1's routed partition in a
+  worktree (9 threads): the same slow session (setup +19.82 ps), 29 hold
+  buffers, 155 changed cells, 1,632 neighbours' nets of 704 scan flops,
+  1,922 nets routed again. The detailed route did not stop: 8,077, 1,322,
+  1,145, 64, 1, 1, 0 violations in 72 min, and ``msch_route_check.py`` found
+  0 of 31,208 signal nets open. Its result was not signed off; the
+  neighbours' rule had been taken out by then (see above), so no later
+  commit builds this database.
 
 What was not done
 =================
 
-The partition's ECO has not run to its end at commit 27f3b2e in this
-record, and no top step of this run ran. The fixes above were under trial
-when this record was written; their results belong to a later record.
+No top step of this run ran. The partition's ECO without the neighbours'
+rule (commit 5123bba) belongs to run signoff_2.
