@@ -2185,9 +2185,12 @@ runs top_eco_4 and top_eco_6, at five commits; runs/top_eco_6.rst), and the
 project's flat checks and simulations pass on that database. The
 partition's utilization at placement entry stays open. The first clean
 ``make signoff`` with the partition's ``xp`` gates free (run signoff_1)
-stopped in the partition's ECO on one open net; its cause and the route
-stops before it are mended (runs/signoff_1.rst) and have not yet run to the
-end of a clean build.
+stopped in the partition's ECO on one open net, whose cause was mended
+(runs/signoff_1.rst). The second (run signoff_2, 5123bba) built that
+partition through its ECO with no open net, and its sign-off run passed
+every check but ``record``, whose figures have since been renewed; the top
+of that run had not reached its ECO when its record was written
+(runs/signoff_2.rst).
 A rebuild from a clean checkout (runs rebuild_1 and rebuild_2) has not yet
 reached the end of the chain. Rebuild 2 gave the signed-off partition's
 synthesis, placement and tree again, and showed that ``chan-final`` ran the
@@ -2220,8 +2223,9 @@ those cells (a cell that only had a pin moved to another net touches that
 pin's old and new nets), of the detailed route's last violations, of any
 net without wires and, after a stop on a pin without an access point
 (DRT-1231), of those pins, up to six times. Such stops came on the ``SI``
-and ``SE`` pins of scan flops, two in the partition's ECO of run signoff_1
-and three in a trial round on a fresh top route, each costing an attempt;
+and ``SE`` pins of scan flops, two in the partition's ECO of runs signoff_1
+and signoff_2 (the same pins, at 8 and 6 threads) and two or three in trial
+rounds on a fresh top route, each costing an attempt;
 routing again beforehand the nets of scan flops beside changed cells did
 not prevent the third at the top, whose flop had no changed cell within
 4 um (runs/signoff_1.rst); a full global route then

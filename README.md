@@ -21,10 +21,14 @@ each level passes its own whole sign-off run, but the signed-off partition's
 utilization at placement entry (59.1% against 58%) stays open in
 signoff/pending, and no `make signoff` has run from one commit to the end.
 With the kit's `xp` gates free in the partition (run chan_xp_1) the
-partition enters placement at 52.0%. The first clean `make signoff` with them
-(run signoff_1, commit e8a5759) routed the partition clean and stopped in its
-ECO on one open net, whose cause was found and mended (commit 27f3b2e); that
-partition is not yet signed off, and no top step of that run ran.
+partition enters placement at 52.0%. The second clean `make signoff` (run
+signoff_2, commit 5123bba, still running when this was written) built that
+partition to its ECO with no open net, and its whole sign-off run passed
+every check but `record`, whose figures were those of the older partition
+(setup +19.1 ps at SS, hold +6.8 ps at FF, 59.4% of the core in the final
+layout). The same run with `--record` on an equal database (same netlist
+and DEF) gave SIGNOFF PASS, and `runs/signoff.csv` now holds its figures. The top of that run had
+not yet reached its ECO.
 
 The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
 chan_eco_3). The top passes its whole sign-off run on the eighth ECO round of
@@ -59,7 +63,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_eco_3, 6fe1b50 |
 | Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_eco_3, 6fe1b50 |
 | Partition cells | about 25,000 (ceiling 50,000) | 29,840 at synthesis, 32,777 in the final layout | chan_eco_3, 6fe1b50 |
-| Partition utilization | 58% at placement entry | signed-off partition: 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers); with the `xp` gates free: 52.0% at entry, 52.9% placed, 59.0% routed before the ECO (1,909 hold buffers), not signed off | `make check-utilization`, chan_clock_1 and chan_eco_3; floorplan and routed logs, chan_xp_1 and signoff_1 (e8a5759) |
+| Partition utilization | 58% at placement entry | signed-off partition: 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers); with the `xp` gates free: 52.0% at entry, 52.9% placed, 59.0% routed before the ECO (1,909 hold buffers), 59.4% in the final layout; its sign-off run passes every check but `record` (the older partition's figures), and SIGNOFF PASS with `--record` on an equal database | `make check-utilization`, chan_clock_1 and chan_eco_3; floorplan and routed logs, chan_xp_1 and signoff_1 (e8a5759); sign-off, signoff_2 (5123bba) |
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
@@ -107,8 +111,11 @@ Open (the items in signoff/pending, and the rest below):
   synthesis had grown from 4,229 um2 at RTL freeze to 4,325 um2; with the
   kit's `xp` gates free it maps to 3,743 um2, 52.0% at entry and 59.0%
   routed with 1,909 hold buffers instead of 3,073 (runs chan_xp_1 and
-  signoff_1). The row stays in signoff/pending until that partition passes
-  its sign-off and `make check-utilization` reads it.
+  signoff_1). In run signoff_2 that partition passed
+  every check of its sign-off run but `record`, and its run with
+  `--record` on an equal database gave SIGNOFF PASS; the row
+  stays in signoff/pending until `make check-utilization` reads it at the
+  end of a `make signoff` run.
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
 - After scan exit the partition's internal `clk_media` pulses on the three
   `clk_core` edges that `div_clear` still holds its counter at zero, since
@@ -126,18 +133,23 @@ Open (the items in signoff/pending, and the rest below):
 - The top's own logic is 33,949 cells against an estimate of 15,000 (the size
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
 - `make signoff` has not yet run from one commit to the end. Run signoff_1
-  (clean clone of e8a5759) stopped in the partition's ECO: two route
-  attempts stopped on scan-flop pins without an access point (DRT-1231)
-  beside new cells, and the third left one net open where a slew repair had
-  resized an `OAI22xp33` to an `OAI22xp5` of the same outline but other pins
-  while the ECO kept its wires. The partition's ECO now compares cells by
-  master (as the top's did), both ECOs allow six route attempts instead of
-  three, and the top's ECO global route allows overflow (a trial round on a
-  fresh top route stopped on an overflow of 28 at the trunk's keep-out). The
-  cause of the stops on scan-flop pins is not known: routing again the nets
-  of scan flops beside changed cells did not prevent one at the top, on a
-  flop with no changed cell within 4 um. None of these changes has yet run
-  to the end of a clean build. The signed-off
+  (clean clone of e8a5759) stopped in the partition's ECO on one open net
+  (a resized cell of the same outline kept its wires); run signoff_2 (clean
+  clone of 5123bba) passed that point with no open net. Both partition ECOs
+  stopped twice on the same scan-flop pins without an access point
+  (DRT-1231) and routed on the third attempt; a trial round of the top's
+  ECO stopped twice the same way and routed on its third. The stops repeat
+  exactly for the same database, at 6 and 8 threads; the stopped flops are
+  unchanged cells whose nets the ECO did not route again, and the cause
+  inside the router is not known. Each stop costs an attempt of 25 to 40
+  minutes. On that trial round (a fresh top route with the older
+  partition's views) the repair sessions read setup +20.8 ps and hold
+  +5.3 ps, while the routed round read setup -217.2 ps at SS
+  (`u_chan0/dn_data[164]`, a gate taking 228.6 ps into 8.9 fF) and hold
+  -30.3 ps at FF (`u_spine_dn.west_data[116]`, with 87 ps of clock skew
+  between launch and capture); its global route had needed 38 extra
+  iterations. Whether the later rounds of `make signoff` close that gap is
+  not yet known (runs/signoff_2.rst). The signed-off
   partition (run chan_eco_3) was built from the commits of its branch before
   they were merged; a rebuild of it from a clean clone, ECO included, gave
   the same netlist, DEF, extraction and views (runs/rebuild_3.rst). The
@@ -148,8 +160,10 @@ Open (the items in signoff/pending, and the rest below):
   route has not run with the 72 nm trunk rule and the keep-out, which only
   the ECO's route sessions use so far; a route from a clean checkout would
   leave its misses at the trunk to the ECO's first round. A rebuild of both
-  levels takes longer than one working session (partition about 3 h, top
-  about 3 h, sign-off about 1 h each).
+  levels takes longer than one working session: in run signoff_2 the
+  partition took 4 h 25 min to the end of its ECO (about an hour of it in
+  the two stopped attempts); the top takes about 3 h to its routed
+  database, its six ECO rounds and the sign-off runs some hours more.
 - Skew through the hierarchy is 95.6 ps at SS on the eighth round, within
   the 100 ps limit and 0.6 ps over the plan's budget of 95 ps.
 - The ECO's extra hold margins (15 ps on paths from partition outputs,
