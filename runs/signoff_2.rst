@@ -61,10 +61,12 @@ One round (``TOP_ECO_ROUNDS=1``) at 5123bba in a worktree on the top that
 run signoff_1's trial had routed at e8a5759 with run chan_eco_3's partition
 views (the top's flow is the same at both commits):
 
-* Repair sessions: setup -76.99 ps and hold -16.50 ps at the start; 271
-  slew buffers on 249 nets, 20 setup buffers and 236 cells resized (231
-  threshold swaps), 9 and 1 hold buffers; setup +20.80 ps and hold +5.29 ps
-  on the sessions' estimate. 2,996 cells added, changed or moved; about
+* Repair sessions: at the start setup -76.99 ps at SS, hold -16.50 ps at
+  SS and -30.41 ps at FF (functional mode); 271 slew buffers on 249 nets,
+  20 setup buffers and 236 cells resized (231 threshold swaps); hold
+  buffers 9 (functional, SS), 1 (shift, SS), 863 (functional, FF) and 15
+  (shift, FF); setup +20.80 ps and hold +5.00 ps at FF on the sessions'
+  estimate. 2,996 cells added, changed or moved; about
   2,625 nets routed again (1,300 with their wires taken off).
 * Global route: it needed 38 extra iterations and ended with no overflow
   (the trial at e8a5759 had stopped on an overflow of 28; the route now
@@ -78,7 +80,7 @@ views (the top's flow is the same at both commits):
 * ``make top-timing`` on the round's database (flow extraction, partition
   views): setup -217.2 ps at SS in functional mode (334 of 25,463
   ``clk_core`` endpoints, TNS -28.0 ns) and hold -30.3 ps at FF (257
-  endpoints) against +20.8 and +5.3 ps on the repair sessions' estimate.
+  endpoints) against +20.8 and +5.0 ps on the repair sessions' estimate.
   The worst setup path, ``u_spine_dn.west_chan[1]`` to
   ``u_chan0/dn_data[164]``, has ``_42598_`` (NAND2x2) taking 228.6 ps into
   8.9 fF and ``_42825_`` (AO21x1) 146.4 ps into 18.4 fF with 297.4 ps of
@@ -118,7 +120,8 @@ Excerpts of the run's report (``build/signoff/msch_chan/report.json``):
 * Electrical: no pin over; worst slew 277.6 ps at SS (``_46703_/B``, limit
   320), worst load 14.77 fF (``output783/Y``, limit 23.04).
 * Routing: 0 of 31,208 signal nets open, 0 rule violations, 0 shorts.
-* DRC: the deck's 258 rules on 36 of 104 windows, no marker judged; IR drop
+* DRC: the deck's 258 rules on 36 of the die's 104 windows, 0 violations
+  (18,217 markers in 14 rules that stock blocks break too are not judged); IR drop
   0.29% (VSS) and 0.24% (VDD); 5.835 mW on the workload at TT.
 * Utilization 59.4% of the core in the final layout (4,840.6 um2 of cells
   on 8,200.1 um2).
@@ -127,8 +130,8 @@ Excerpts of the run's report (``build/signoff/msch_chan/report.json``):
 Status at the time of this record
 =================================
 
-At 14:15 UTC the top's flow of this run (``make top-final``, started 13:32
-UTC) was in its clock-tree stage; no top figure of this run is recorded
+At 13:52 UTC, the last reading before this record, the top's flow of this
+run (``make top-final``, started 13:32 UTC) was in its clock-tree stage; no top figure of this run is recorded
 yet. The run was left going until the end of the working session; the rest of the chain (the top's route, six
 ECO rounds, the top's sign-off, views, checks and simulations) belongs to a
 later record. The partition's sign-off above used the old record, so this

@@ -144,7 +144,7 @@ Open (the items in signoff/pending, and the rest below):
   inside the router is not known. Each stop costs an attempt of 25 to 40
   minutes. On that trial round (a fresh top route with the older
   partition's views) the repair sessions read setup +20.8 ps and hold
-  +5.3 ps, while the routed round read setup -217.2 ps at SS
+  +5.0 ps at FF (after 863 hold buffers at FF), while the routed round read setup -217.2 ps at SS
   (`u_chan0/dn_data[164]`, a gate taking 228.6 ps into 8.9 fF) and hold
   -30.3 ps at FF (`u_spine_dn.west_data[116]`, with 87 ps of clock skew
   between launch and capture); its global route had needed 38 extra
