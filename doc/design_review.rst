@@ -120,9 +120,10 @@ run passes only when the model then finds the counterexample.
        core reset alone, and its 33rd write overran the write buffer or
        blocked all channels.
      - High
-     - ``host_in_reset`` is high during a core reset until the initial credits
-       are returned, and the host then discards its credits and outstanding
-       tags. A core reset drops the requests in flight.
+     - ``host_in_reset`` is high during a core reset and until the block
+       starts to return the initial credits, and the host then discards its
+       credits and outstanding tags. A core reset drops the requests in
+       flight.
      - ``test=reset_core``
    * - 10
      - Over an SRAM only M6 is free to the top (about 730 tracks, fewer after
@@ -234,9 +235,10 @@ had been written. The cases found are listed in the following table.
        pulse in progress, and read beats of a cut burst could arrive after the
        reset.
      - High
-     - Each partition sends ABORT after each core reset and ignores read
-       beats until the ABORT wait is over. Initial credits are returned only
-       after the wait.
+     - Each partition sends ABORT after each core reset, sends no other
+       command before the ABORT wait is over, and ignores read beats until
+       its scheduler is ready near the end of the wait. Initial credits are
+       returned only after every partition is ready.
      - ``test=reset_core``, in which beats of a cut VERIFY arrive before the
        ABORT
 

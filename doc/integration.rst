@@ -173,6 +173,9 @@ in the following table.
      - The nine divider counters are cleared by the 12th edge after both
        resets are asserted, and the rest is margin
 
+Core and register resets may also overlap for a shorter time. What such an
+overlap does is given in the interface specification, section 8.
+
 Reset of one domain
 -------------------
 
@@ -192,16 +195,15 @@ in the interface specification, section 8.
        buffers, checkpoints, credits and register file are reset. Each PHY
        sees NOP commands and ``phyN_wvalid`` low within 8 cycles. The
        forwarded clocks run on in phase. After release each channel sends
-       ABORT, waits 96 ``clk_ca`` cycles, and then ``host_in_reset`` falls and
-       the initial credits follow, about 400 ``clk_core`` cycles after the
-       release (estimate from the RTL's register counts).
+       ABORT, and ``host_in_reset`` falls and the initial credits follow at
+       the times given in the interface specification, section 3.7.
    * - ``rst_reg_n``
      - ``reg_ack`` stays low and an access in progress is lost. ``reg_clk``
        runs on in phase. The register file, host interface, PHYs and
        pass-through are not affected.
    * - ``rst_pass_n``
-     - ``pass_out`` is 0 until two ``clk_pass`` cycles after release. Nothing
-       else is affected.
+     - ``pass_out`` is 0 until the first value taken after release reaches
+       it (interface specification, section 8). Nothing else is affected.
 
 Power-on release
 ----------------

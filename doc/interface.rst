@@ -291,11 +291,12 @@ Flit transfer
 
 A flit moves on a rising ``clk_core`` edge at which both valid and ready are
 high. The host may leave idle cycles between the flits of a request. The block
-lowers ``host_in_ready`` while ``host_in_reset`` is high, for one cycle after
-each write's second data flit, and while checkpoint restore data waits for the
-down bus. It never lowers ``host_in_ready`` because one channel's queues are
-full. Once the block raises ``host_out_valid`` it holds the flit and all
-``host_out_*`` fields steady until the flit is taken.
+lowers ``host_in_ready`` from a core reset until one cycle after
+``host_in_reset`` falls (section 3.7), for one cycle after each write's second
+data flit, and for at most five cycles per checkpoint restore while the
+restore data waits for the down bus. It never lowers ``host_in_ready`` because
+one channel's queues are full. Once the block raises ``host_out_valid`` it
+holds the flit and all ``host_out_*`` fields steady until the flit is taken.
 
 Requests
 --------
@@ -384,25 +385,28 @@ Nothing else changes, and the other requests go on as before.
 ``host_in_reset`` and initial credits
 -------------------------------------
 
-``host_in_reset`` is high while the core reset is active and until all
-channels have finished its post-reset PHY abort wait. While it is high:
+``host_in_reset`` is high while the core reset is active and after it, until
+every channel's scheduler is ready following its ABORT (section 5.6). It
+falls on the 379th ``clk_core`` edge after the ABORT's command edge, 5 cycles
+before the dies accept commands again. While it is high:
 
 * ``host_in_ready`` is low,
 * no credit is pulsed,
 * the host holds its credit counters at zero, discards its outstanding tags
   and expects no response to any request sent before.
 
-The first initial credit is pulsed one cycle after ``host_in_reset`` falls. All
-channels start in the same cycle. Each channel pulses one read and one write
-credit per cycle until its 8 read and 32 write credits have gone, which takes
-8 and 32 cycles when no credit is returned at the same time. A credit returned
-by traffic goes out first, and the initial credits then continue in the next
-free cycles.
+``host_in_ready`` rises one cycle after ``host_in_reset`` falls, and the first
+initial credit is pulsed in the same cycle. All channels start in the same
+cycle. Each channel pulses one read and one write credit per cycle until its 8
+read and 32 write credits have gone, which takes 8 and 32 cycles when no
+credit is returned at the same time. A credit returned by traffic goes out
+first, and the initial credits then continue in the next free cycles.
 
-After a core reset alone, ``host_in_reset`` stays high for about 400
-``clk_core`` cycles after ``rst_core_n`` rises, most of them the 96 ``clk_ca``
-cycles (384 ``clk_core`` cycles) of the PHY abort wait. This figure is an
-estimate from the RTL's register counts.
+After a core reset alone, ``host_in_reset`` falls 389 to 392 ``clk_core``
+edges after ``rst_core_n`` rises, where edge 1 is the first rising edge after
+the rise. The figure depends on the ``clk_ca`` phase at the release. After a
+power-on reset it falls on edge 410 of the power-on release (specification,
+section 2.4).
 
 Register port
 =============
@@ -423,9 +427,10 @@ The register port uses a four-phase handshake on ``reg_clk``:
 The front end runs on ``clk_reg`` and the register file on ``clk_core``, with
 no synchronizer between them. ``reg_ack`` rises one ``reg_clk`` cycle after
 the edge that samples ``reg_req``, or later while the register file is in
-reset. ``reg_ack`` and ``reg_rdata`` come straight from ``clk_reg`` registers.
-``reg_ack`` is low whenever the front end is in reset, including the first
-``reg_clk`` edges after a power-on reset.
+reset. ``reg_ack`` and ``reg_rdata`` come from ``clk_reg`` registers, and
+``reg_ack`` also falls at once when ``rst_reg_n`` is asserted, without waiting
+for a clock edge. It is low whenever the front end is in reset, including the
+first ``reg_clk`` edges after a power-on reset.
 Register writes take effect in the partitions a few ``clk_core`` cycles after
 the acknowledge. The settings should be written before traffic starts. A value
 written during traffic is used from the next decision that reads it.
@@ -483,9 +488,12 @@ a core reset, and a register reset alone leaves them unchanged.
    * - 0x06
      - ``STATUS``
      - RO, W1C
-     - 0
+     - [0] 0
      - [0] protocol error, sticky, cleared by writing 1. [1] ``host_in_reset``.
-       [2] all channels ready.
+       [2] all channels ready. Bits 1 and 2 have no reset value and follow
+       ``host_in_reset`` and the channels' ready, so with bit 0 clear the
+       register reads 0b010 after a core reset until ``host_in_reset`` falls
+       and 0b100 after it.
    * - 0x07
      - ``PROT_ERR_COUNT``
      - RO
@@ -644,13 +652,14 @@ write beats until a new LOAD or PULSE. It accepts commands again
 ``ABORT_WAIT`` ``clk_ca`` cycles after the command edge. A line whose PULSE was
 ended by ABORT holds an undefined mix of old and new values.
 
-The block sends one ABORT after each core reset, alone or at power-on, and
-sends nothing else until the wait is over. Its first command after the ABORT
-has its command edge exactly ``ABORT_WAIT`` ``clk_ca`` cycles after the
-ABORT's. A core reset alone does not reset the dies, so beats of a burst cut
-by the reset can still arrive after it. The block ignores ``phyN_rvalid`` and
-``phyN_rdata`` from the start of the core reset until the wait is over, so
-that these beats are not taken as data.
+The block sends one ABORT on every channel after each core reset, alone or at
+power-on, with the same command edge on all channels. No command after the
+ABORT has its command edge earlier than ``ABORT_WAIT`` ``clk_ca`` cycles after
+the ABORT's. A core reset alone does not reset the dies, so beats of a burst
+cut by the reset can still arrive after it. The block ignores ``phyN_rvalid``
+and ``phyN_rdata`` from the start of the core reset until its scheduler is
+ready, 375 ``clk_core`` cycles after the ABORT's command edge, so that these
+beats are not taken as data.
 
 Pass-through
 ============
@@ -700,9 +709,14 @@ Each reset port is asserted asynchronously and must stay low for its minimum
 length, 8 ``clk_core`` cycles for ``rst_core_n`` and ``rst_reg_n``, 4
 ``clk_pass`` cycles for ``rst_pass_n``, and 16 ``clk_core`` cycles with both
 ``rst_core_n`` and ``rst_reg_n`` low at power-on. The derivation of these
-lengths is given in the specification, section 2.5. No port accepts a transfer
-while the logic behind it is in reset. The behaviour of each reset is given in
-the following table.
+lengths is given in the specification, section 2.5. Core and register resets
+that overlap by less than 16 cycles, or that lie less than two ``clk_core``
+cycles apart, are allowed and restart the 16-cycle stretch of both internal
+resets, which are then released 19 to 25 ``clk_core`` edges after the earlier
+port rise. An overlap of L cycles, with L of 7 or more, also holds the divider
+counters cleared for up to L - 6 cycles, so the forwarded clocks stop low and
+restart in phase. No port accepts a transfer while the logic behind it is in
+reset. The behaviour of each reset is given in the following table.
 
 .. list-table:: Reset behaviour
    :header-rows: 1
@@ -719,9 +733,8 @@ the following table.
        and ``phyN_wvalid`` low within 8 ``clk_core`` cycles. The
        dividers and the forwarded clocks run on in phase. After release each
        channel sends ABORT and waits, ``host_in_reset`` falls and the initial
-       credits follow (section 3.7). A register access waits without an
-       acknowledge until the register file leaves reset, then completes. The
-       pass-through is not affected.
+       credits follow (section 3.7). A register access in progress completes
+       as section 9 gives. The pass-through is not affected.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` is low. An access in progress is lost without an
        acknowledge. A write that was in progress may or may not have taken
@@ -741,16 +754,19 @@ the following table.
      - Everything that each does alone. In addition the divider counters are
        cleared, so the forwarded clocks (``phyN_clk_media``,
        ``phyN_clk_ca``, ``reg_clk``) stop low by the 12th ``clk_core`` edge
-       after both resets are asserted and restart in phase 4 cycles after
-       both synchronizers release. The core and register resets then stay
-       active inside for 16 more ``clk_core`` cycles. The release sequence is
-       given in the specification, section 2.4.
+       after both resets are asserted. The last high phase of ``phyN_clk_ca``
+       and ``reg_clk`` before the stop can be one ``clk_core`` cycle long.
+       The clocks restart in phase 4 cycles after both synchronizers release.
+       The core and register resets then stay active inside for 16 more
+       ``clk_core`` cycles. The release sequence is given in the
+       specification, section 2.4.
 
 The first transfer after each reset is accepted as follows. On the host port,
 a READ sent in the cycle after the first read credit pulse is accepted. On the
 register port, a request raised in the first ``reg_clk`` cycle after the front
 end leaves reset is served. On the pass-through, the first ``pass_in`` value
-sampled after release reaches ``pass_out`` two cycles later.
+taken after ``rst_pass_n`` rises is the one sampled at the third rising
+``clk_pass`` edge after the rise, and it reaches ``pass_out`` at the fourth.
 
 Requests that meet
 ==================
@@ -832,7 +848,10 @@ channel.
    * - Register access during a core reset
      - The access waits without an acknowledge and completes once the register
        file leaves reset. A read returns the reset value, and a write takes
-       effect after the reset.
+       effect after the reset. An access that the register file answered
+       before the core reset reached it is acknowledged within one ``reg_clk``
+       cycle of the assertion with that answer, and a write so acknowledged is
+       undone by the reset.
    * - Register access during a register reset
      - The access is lost without an acknowledge (section 8).
    * - Egress back-pressure (``host_out_ready`` low)

@@ -369,11 +369,21 @@ first ``clk_core`` rising edge after both port resets have gone high.
      - The register front end's reset releases, on the first falling
        ``clk_reg`` edge after the stretch
 
-After the core reset is released, each partition sends one ABORT command to its
-PHY and waits ``ABORT_WAIT`` (96 ``clk_ca`` cycles) before it raises
-``sts_ready``. The host interface stays in reset (``host_in_reset`` high) until
-all eight partitions are ready. The port-level sequence is given in the
-interface specification, section 8.
+After the core reset is released, each partition's scheduler picks one ABORT
+command for its PHY in its first pick cycle. It raises ``sts_ready`` 95
+``clk_ca`` cycles after that pick, which is 375 ``clk_core`` cycles after the
+ABORT's command edge, and until then it picks no other command and the
+partition ignores read beats. Its first pick after ``sts_ready`` has its
+command edge exactly ``ABORT_WAIT`` (96 ``clk_ca`` cycles) after the ABORT's,
+when the die accepts commands again. The host interface stays in reset
+(``host_in_reset`` high) until all eight partitions are ready. The port-level
+sequence is given in the interface specification, sections 3.7 and 8.
+
+Port resets whose low times overlap, or lie less than two ``clk_core`` cycles
+apart, are both asserted at once behind their synchronizers. They therefore
+count as a power-on, which restarts the stretch. They clear the dividers only
+when the synchronized resets stay asserted together for more than 8 cycles.
+The port-level figures are given in the interface specification, section 8.
 
 Minimum reset lengths
 ---------------------
