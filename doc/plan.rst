@@ -698,7 +698,7 @@ one more when the host stops taking them.
 ``host_rd_credit`` pulses 2 cycles after the partition's ``up_rd_credit``.
 Per-channel counters of owed credits start at 8 and 32 after a core reset and
 send the initial credits. A returned credit that meets an initial pulse is sent
-one cycle later and is never lost. ``host_in_reset`` falls 3 cycles after the
+one cycle later and is never lost. ``host_in_reset`` falls 4 cycles after the
 last partition raises ``sts_ready`` and stays low until the next core reset.
 
 Data flow
