@@ -20,7 +20,7 @@ module msch_phy_rd
   logic [2:0]        beat_count;
   logic [BEAT_W-1:0] gather [3];
 
-  // Beats are ignored until the abort wait is over, because a READ issued
+  // Beats are ignored until sts_ready, because a READ issued
   // before a core reset can still return after rst_n is released.
   always_ff @(posedge clk_media) begin
     if (!rst_n) begin
