@@ -680,7 +680,9 @@ within each class. An entry granted in cycle ``g`` is freed at the end of
 ``g``, its ``up_credit`` pulses in ``g + 1``, and a read or completion flit is
 in the egress register from the end of ``g + 1``. Within one channel the two
 halves of a read leave in order with no other flit of that channel between
-them. The grant does not depend on ``host_out_ready``, which arrives late from
+them, because the partition pushes them into its up FIFO with nothing between
+(section 6, rule 7) and the up bus, return buffer and egress keep that order.
+The grant does not depend on ``host_out_ready``, which arrives late from
 the port. It stops instead when three flits are held or in flight, and the
 egress register and a two-entry skid queue hold the two flits in flight and
 one more when the host stops taking them.
@@ -758,8 +760,10 @@ specification, section 9.
    counting every read that was issued and not yet gathered, because the PHY
    cannot be stalled. Read halves therefore always win the push into the up
    FIFO. Engine messages are pushed only in the cycles with ``ca_phase`` 1 to
-   3. A suspend needs two free entries for its save and a completion needs one,
-   and the engine waits at the pulse boundary until it has them.
+   3, and never from the push of a read's first half until the push of its
+   second half, which follows 8 cycles later. A suspend needs two free entries
+   for its save and a completion needs one, and the engine waits at the pulse
+   boundary until it has them.
 8. A bank is in program from the LOAD of its write until the write is
    suspended or completes, and no READ is issued to it in that time. A READ
    clears the die's load buffer, and a read in that window would undo the LOAD.
@@ -2317,4 +2321,9 @@ reasons.
      - The counter was clocked ahead of the tree and gave the ``clk_reg``
        registers 129.5 ps of clock slew and about 150 ps of lateness (run
        top_route_2); the counter is now an ordinary balanced sink
-
+   * - ``msch_chan_out.sv``
+     - No engine message is pushed into the up FIFO from a read's first half
+       until its second half
+     - Under egress back-pressure a write completion was granted the push
+       between the two halves of a read of its channel and reached
+       ``host_out`` between them (``test=read_halves``)

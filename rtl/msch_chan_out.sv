@@ -63,9 +63,20 @@ module msch_chan_out
   logic               pop;
   logic [HEAD_W-1:0]  push_head;
   logic [FLIT_W-1:0]  push_data;
+  logic               read_open;
+
+  // An engine message waits from a read's half 0 until its half 1, so that
+  // no other flit of the channel comes between the two halves upstream.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_open <= 1'b0;
+    end else if (read_push) begin
+      read_open <= ~read_half;
+    end
+  end
 
   assign free_now    = COUNT_W'(DEPTH) - count - reserved;
-  assign other_grant = other_req & other_allowed & ~read_push & (free_now >= COUNT_W'(other_need));
+  assign other_grant = other_req & other_allowed & ~read_push & ~read_open & (free_now >= COUNT_W'(other_need));
   assign push        = read_push | other_grant;
   assign pop         = up_valid & up_ready;
 
