@@ -795,7 +795,8 @@ therefore sampled exactly 4 + ``T_PULSE`` ``clk_ca`` cycles after the PULSE.
    * - Rank
      - Command
    * - 1
-     - VERIFY of a running write whose bank has a waiting unblocked read
+     - VERIFY of a running write whose bank has a waiting unblocked read, or
+       whose age has reached 8
    * - 2
      - READ, the oldest unblocked read of a bank, banks taken round-robin
    * - 3
@@ -805,9 +806,44 @@ therefore sampled exactly 4 + ``T_PULSE`` ``clk_ca`` cycles after the PULSE.
    * - 5
      - LOAD, a resumed write ahead of a new write
 
-Rank 1 makes sure that a write under read pressure reaches its next pulse
-boundary. Without it a running write's VERIFY, which needs the same return
-beats as reads, would wait behind reads at full load.
+Each engine slot keeps an age count for its VERIFY, which is ready from the
+pick of its PULSE until its own pick. The count goes up by one in every
+``clk_ca`` cycle in which the VERIFY is ready and its bank is not busy but
+another command, or none, is picked. It stops at 8, and it is cleared when the
+VERIFY is picked and whenever the slot has no VERIFY ready.
+Rank 1 makes sure that a running write reaches its next pulse boundary under
+read pressure, whether the reads go to its own bank or to the others. A
+VERIFY needs the same return beats as reads. Without rank 1 it would wait
+behind reads at full load, and without the age it would wait for as long as
+reads to other banks go on.
+
+A VERIFY's command edge is therefore at most 19 + ``T_PULSE`` ``clk_ca``
+cycles after the command edge of its PULSE, under any read load. The bound is
+made up as given in the following table. For engine slot 0 the last row does
+not apply, and its bound is 15 + ``T_PULSE``.
+
+.. list-table:: Longest wait from a PULSE to its VERIFY
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ``clk_ca`` cycles
+   * - Bank busy after the PULSE
+     - 4 + ``T_PULSE``
+   * - VERIFY passed over until its age reaches 8
+     - 8
+   * - Return bus held by a READ picked in the last of those cycles
+     - 3
+   * - Rank 1 VERIFY of the other slot picked first, slot 1 only
+     - 4
+   * - Total
+     - 19 + ``T_PULSE``
+
+PULSE and LOAD use the write beats, which reads never take. After each READ or
+VERIFY the return bus is busy for 3 ``clk_ca`` cycles, in which only a PULSE
+or LOAD can be picked. Reads therefore delay a PULSE or LOAD by at most one
+``clk_ca`` cycle each time its bank and the write bus come free, and the rest
+of its wait comes from the other slot's PULSE and LOAD alone.
 
 The round-robin pointer of rank 2 is set at every pick to a bank whose write
 is suspended while that bank holds an unblocked queued read, the lowest such
@@ -2327,3 +2363,10 @@ reasons.
      - Under egress back-pressure a write completion was granted the push
        between the two halves of a read of its channel and reached
        ``host_out`` between them (``test=read_halves``)
+   * - ``msch_sched.sv``
+     - Each engine slot counts the ``clk_ca`` cycles in which its ready VERIFY
+       is passed over with its bank free, and a VERIFY with a count of 8 takes
+       rank 1 of the issue priority
+     - A write to a bank without reads got no VERIFY while the sustained read
+       workload ran on the channel's other banks, and it completed only once
+       the reads had ended (``test=write_under_reads``)

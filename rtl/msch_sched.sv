@@ -116,6 +116,8 @@ module msch_sched
   localparam int ABORT_W = $clog2(ABORT_WAIT);
   localparam int TRACK   = 4;
   localparam int TRK_W   = $clog2(TRACK);
+  localparam int AGE_MAX = 8;
+  localparam int AGE_W   = $clog2(AGE_MAX + 1);
 
   // ==========================================================================
   // Cycle phases of clk_ca and clk_media
@@ -239,6 +241,7 @@ module msch_sched
 
   logic [NUM_BANK-1:0]   read_eligible;
   logic [PROG_SLOTS-1:0] slot_bank_free;
+  logic [PROG_SLOTS-1:0] verify_aged;
   logic [PROG_SLOTS-1:0] verify_first;
   logic [PROG_SLOTS-1:0] verify_go;
   logic [PROG_SLOTS-1:0] pulse_go;
@@ -256,7 +259,8 @@ module msch_sched
     end
     for (int e = 0; e < PROG_SLOTS; e++) begin
       slot_bank_free[e] = bank_free[slot_bank[e]];
-      verify_first[e]   = verify_ready[e] & slot_bank_free[e] & read_bus_free & bq_cand_valid[slot_bank[e]];
+      verify_first[e]   = verify_ready[e] & slot_bank_free[e] & read_bus_free
+                        & (bq_cand_valid[slot_bank[e]] | verify_aged[e]);
       verify_go[e]      = verify_ready[e] & slot_bank_free[e] & read_bus_free;
       pulse_go[e]       = pulse_ready[e] & slot_bank_free[e] & write_bus_free;
       load_go[e]        = load_ready[e] & slot_bank_free[e] & write_bus_free;
@@ -421,6 +425,28 @@ module msch_sched
   assign issue_verify    = (pick == P_VERIFY);
   assign issue_slot      = pick_slot;
   assign read_reserve    = (pick == P_READ) | (pick == P_DIRECT);
+
+  // VERIFY age, in picks with the bank free. An aged VERIFY takes rank 1,
+  // because reads of other banks can otherwise take the return bus in every
+  // cycle in which it comes free. The pick of the VERIFY itself may count,
+  // since the slot leaves VERIFY_READY in the next cycle and the age clears.
+  logic [AGE_W-1:0] verify_age [PROG_SLOTS];
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < PROG_SLOTS; e++) begin
+      if (!verify_ready[e]) begin
+        verify_age[e] <= '0;
+      end else if (pick_cycle && slot_bank_free[e] && !verify_aged[e]) begin
+        verify_age[e] <= verify_age[e] + AGE_W'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < PROG_SLOTS; e++) begin
+      verify_aged[e] = (verify_age[e] == AGE_W'(AGE_MAX));
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < NUM_BANK; b++) begin
