@@ -1796,10 +1796,11 @@ following table.
      - The partition's queues, scheduler and engine step by step with their
        tables, for suspend, resume, forced resume and same-line reads, with
        only the stalls and bypasses of this specification. Progress is
-       checked as at most 4 steps with work held and nothing done.
+       checked as at most 4 steps with work held and nothing done, and a
+       VERIFY may be passed over in at most 3 steps.
      - 2 banks, 3 lines, read intake 2, read queue 1 per bank, write queue
        2 per bank, 2 write-buffer lines, 2 engine slots
-     - 281,101 states, 5 s, no error
+     - 302,978 states, 5 s, no error
 
 The message model leaves out cycle timing, the scheduler's priorities, mask and
 line contents beyond one bit, reset, the registers and the egress arbiter. A
@@ -1809,7 +1810,8 @@ The host stops after 5 requests to the full channel and 1 to the other. The
 pipeline model leaves out the clock ratios (one step is one command slot), the
 up FIFO and return credits, the LOAD fetch and the PHY beat timing (a pulse
 takes 2 steps), and the mask, since each VERIFY passes or fails the whole line.
-It takes at most 3 writes and one request per step.
+Its VERIFY age limit is 2 steps instead of 8 ``clk_ca`` cycles. It takes at
+most 3 writes and one request per step.
 
 Each model has switches that put back one rule as the plan first wrote it.
 ``make model`` builds each switched model and fails unless it finds the
@@ -1852,13 +1854,18 @@ the following table.
      - ``NO_WRITE_START_RULE``
      - A read of a half-programmed line
      - Write-start rule (review 15)
+   * - ``msch_pipe``
+     - ``NO_VERIFY_AGE``
+     - A VERIFY of a write to one bank waits as long as reads to the other
+       bank arrive
+     - VERIFY age in rank 1 (section 6.1)
 
 Each counterexample is also written as a trace in ``tests/cases`` and run by
 ``make test`` against the reference model ``model/msch_ref.py``. The traces
 cover the read that overtakes a write in the intake, reads behind a queued
 write and to a suspended line, the write-start rule, resume under steady
 reads, the held bank and its credits, restore after save, the pipeline
-model's three counterexamples and a write that fails at its pulse limit. One
+model's four counterexamples and a write that fails at its pulse limit. One
 trace is wrong on purpose and must be rejected. The reference model leaves out
 timing and works per beat rather than per cell.
 

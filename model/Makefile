@@ -29,7 +29,8 @@ SWITCHES := msch_msg:EARLY_RD_CREDIT:down.bus.waits \
             msch_msg:RESTORE_SIDEBAND:restore.reads.a.checkpoint.slot.before \
             msch_pipe:PLAN_SUSPEND_RULES:no.deadlock \
             msch_pipe:NO_FORCED_RESUME:resumes.in.bounded.time \
-            msch_pipe:NO_WRITE_START_RULE:half-programmed
+            msch_pipe:NO_WRITE_START_RULE:half-programmed \
+            msch_pipe:NO_VERIFY_AGE:VERIFY.waits.a.bounded
 
 .PHONY: model murphi plan-rules reference clean tools run-variant
 .SECONDARY:

@@ -13,11 +13,12 @@
 --     credits, at most one request per step
 --   - deadlock is checked as a bound of 4 steps with work held and nothing
 --     issued, moved, saved or resumed
+--   - the VERIFY age limit is 2 steps instead of 8 clk_ca cycles
 --
 -- Sizes: 2 banks (A = 0, B = 1), 3 lines (0 and 1 in A, 2 in B), read
 -- intake 2, read queue 1 per bank, write queue 2 per bank, 2 write-buffer
 -- lines, 2 engine slots, pulse limit 3, suspend limit 1, high-water mark 1,
--- resume wait 3 steps.
+-- resume wait 3 steps, VERIFY age limit 2 steps.
 
 const
   NUM_BANK       : 2;
@@ -36,11 +37,14 @@ const
   NUM_READ       : RD_CREDITS + NUM_BANK * RD_Q_DEPTH;
   STALL_LIMIT    : 4;
   RESUME_BOUND   : RESUME_WAIT + 1;
+  AGE_LIMIT      : 2;
+  VERIFY_BOUND   : AGE_LIMIT + 1;
 
   -- Rules as the plan first stated them (true) or as fixed (false)
   PLAN_SUSPEND_RULES  : false;
   NO_FORCED_RESUME    : false;
   NO_WRITE_START_RULE : false;
+  NO_VERIFY_AGE       : false;
 
 type
   bank_t   : 0 .. NUM_BANK - 1;
@@ -62,6 +66,7 @@ type
     no_suspend  : boolean;
     wait_cycles : 0 .. RESUME_BOUND + 1;
     busy        : 0 .. T_PULSE;
+    age         : 0 .. VERIFY_BOUND + 1;
   end;
 
   rstate_t : enum { R_FREE, R_INTAKE, R_QUEUED };
@@ -270,6 +275,7 @@ end;
 -- VERIFY result ends a pulse round
 procedure Verify(s : slot_t; pass : boolean);
 begin
+  undefine writes[s].age;
   writes[s].pulses := writes[s].pulses + 1;
   if pass | writes[s].pulses = PULSE_LIMIT then
     Complete(s);
@@ -286,10 +292,11 @@ var done : boolean;
 begin
   done := false;
 
-  -- verify ahead of reads where its bank has a read
+  -- verify ahead of reads where its bank has a read or once it has aged
   for s : slot_t do
     if !done & writes[s].state = W_VERIFY_WAIT
-       & WaitingRead(BankOf(writes[s].line)) then
+       & (WaitingRead(BankOf(writes[s].line))
+          | (!NO_VERIFY_AGE & writes[s].age >= AGE_LIMIT)) then
       Verify(s, pass);
       done := true;
     end;
@@ -402,6 +409,7 @@ ruleset arrival : arrival_t; l : line_t; pass : boolean do
         if writes[t].busy = 0 then
           undefine writes[t].busy;
           writes[t].state := W_VERIFY_WAIT;
+          writes[t].age   := 0;
         end;
       case W_SAVE:
         writes[t].suspends    := writes[t].suspends + 1;
@@ -445,9 +453,14 @@ ruleset arrival : arrival_t; l : line_t; pass : boolean do
       end;
     end;
 
-    -- command slot
+    -- command slot, then the age of every VERIFY passed over
     Issue(pass, moved);
     progress := progress | moved;
+    for t : slot_t do
+      if writes[t].state = W_VERIFY_WAIT & writes[t].age <= VERIFY_BOUND then
+        writes[t].age := writes[t].age + 1;
+      end;
+    end;
 
     -- intake heads to bank queues
     moved := false;
@@ -544,6 +557,11 @@ invariant "no deadlock: work pending without progress"
 invariant "suspended write resumes in bounded time"
   forall s : slot_t do
     writes[s].state = W_SUSP -> writes[s].wait_cycles <= RESUME_BOUND
+  endforall;
+
+invariant "a VERIFY waits a bounded number of steps"
+  forall s : slot_t do
+    writes[s].state = W_VERIFY_WAIT -> writes[s].age <= VERIFY_BOUND
   endforall;
 
 invariant "engine slots match the writes that hold them"
