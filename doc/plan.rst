@@ -690,7 +690,9 @@ within each class. An entry granted in cycle ``g`` is freed at the end of
 ``g``, its ``up_credit`` pulses in ``g + 1``, and a read or completion flit is
 in the egress register from the end of ``g + 1``. Within one channel the two
 halves of a read leave in order with no other flit of that channel between
-them. The grant does not depend on ``host_out_ready``, which arrives late from
+them, because the partition pushes them into its up FIFO with nothing between
+(section 6, rule 7) and the up bus, return buffer and egress keep that order.
+The grant does not depend on ``host_out_ready``, which arrives late from
 the port. It stops instead when three flits are held or in flight, and the
 egress register and a two-entry skid queue hold the two flits in flight and
 one more when the host stops taking them.
@@ -768,8 +770,10 @@ specification, section 9.
    counting every read that was issued and not yet gathered, because the PHY
    cannot be stalled. Read halves therefore always win the push into the up
    FIFO. Engine messages are pushed only in the cycles with ``ca_phase`` 1 to
-   3. A suspend needs two free entries for its save and a completion needs one,
-   and the engine waits at the pulse boundary until it has them.
+   3, and never from the push of a read's first half until the push of its
+   second half, which follows 8 cycles later. A suspend needs two free entries
+   for its save and a completion needs one, and the engine waits at the pulse
+   boundary until it has them.
 8. A bank is in program from the LOAD of its write until the write is
    suspended or completes, and no READ is issued to it in that time. A READ
    clears the die's load buffer, and a read in that window would undo the LOAD.
@@ -801,7 +805,8 @@ therefore sampled exactly 4 + ``T_PULSE`` ``clk_ca`` cycles after the PULSE.
    * - Rank
      - Command
    * - 1
-     - VERIFY of a running write whose bank has a waiting unblocked read
+     - VERIFY of a running write whose bank has a waiting unblocked read, or
+       whose age has reached 8
    * - 2
      - READ, the oldest unblocked read of a bank, banks taken round-robin
    * - 3
@@ -811,9 +816,44 @@ therefore sampled exactly 4 + ``T_PULSE`` ``clk_ca`` cycles after the PULSE.
    * - 5
      - LOAD, a resumed write ahead of a new write
 
-Rank 1 makes sure that a write under read pressure reaches its next pulse
-boundary. Without it a running write's VERIFY, which needs the same return
-beats as reads, would wait behind reads at full load.
+Each engine slot keeps an age count for its VERIFY, which is ready from the
+pick of its PULSE until its own pick. The count goes up by one in every
+``clk_ca`` cycle in which the VERIFY is ready and its bank is not busy but
+another command, or none, is picked. It stops at 8, and it is cleared when the
+VERIFY is picked and whenever the slot has no VERIFY ready.
+Rank 1 makes sure that a running write reaches its next pulse boundary under
+read pressure, whether the reads go to its own bank or to the others. A
+VERIFY needs the same return beats as reads. Without rank 1 it would wait
+behind reads at full load, and without the age it would wait for as long as
+reads to other banks go on.
+
+A VERIFY's command edge is therefore at most 19 + ``T_PULSE`` ``clk_ca``
+cycles after the command edge of its PULSE, under any read load. The bound is
+made up as given in the following table. For engine slot 0 the last row does
+not apply, and its bound is 15 + ``T_PULSE``.
+
+.. list-table:: Longest wait from a PULSE to its VERIFY
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ``clk_ca`` cycles
+   * - Bank busy after the PULSE
+     - 4 + ``T_PULSE``
+   * - VERIFY passed over until its age reaches 8
+     - 8
+   * - Return bus held by a READ picked in the last of those cycles
+     - 3
+   * - Rank 1 VERIFY of the other slot picked first, slot 1 only
+     - 4
+   * - Total
+     - 19 + ``T_PULSE``
+
+PULSE and LOAD use the write beats, which reads never take. After each READ or
+VERIFY the return bus is busy for 3 ``clk_ca`` cycles, in which only a PULSE
+or LOAD can be picked. Reads therefore delay a PULSE or LOAD by at most one
+``clk_ca`` cycle each time its bank and the write bus come free, and the rest
+of its wait comes from the other slot's PULSE and LOAD alone.
 
 The round-robin pointer of rank 2 is set at every pick to a bank whose write
 is suspended while that bank holds an unblocked queued read, the lowest such
@@ -1766,10 +1806,11 @@ following table.
      - The partition's queues, scheduler and engine step by step with their
        tables, for suspend, resume, forced resume and same-line reads, with
        only the stalls and bypasses of this specification. Progress is
-       checked as at most 4 steps with work held and nothing done.
+       checked as at most 4 steps with work held and nothing done, and a
+       VERIFY may be passed over in at most 3 steps.
      - 2 banks, 3 lines, read intake 2, read queue 1 per bank, write queue
        2 per bank, 2 write-buffer lines, 2 engine slots
-     - 281,101 states, 5 s, no error
+     - 302,978 states, 5 s, no error
 
 The message model leaves out cycle timing, the scheduler's priorities, mask and
 line contents beyond one bit, reset, the registers and the egress arbiter. A
@@ -1779,7 +1820,8 @@ The host stops after 5 requests to the full channel and 1 to the other. The
 pipeline model leaves out the clock ratios (one step is one command slot), the
 up FIFO and return credits, the LOAD fetch and the PHY beat timing (a pulse
 takes 2 steps), and the mask, since each VERIFY passes or fails the whole line.
-It takes at most 3 writes and one request per step.
+Its VERIFY age limit is 2 steps instead of 8 ``clk_ca`` cycles. It takes at
+most 3 writes and one request per step.
 
 Each model has switches that put back one rule as the plan first wrote it.
 ``make model`` builds each switched model and fails unless it finds the
@@ -1822,13 +1864,18 @@ the following table.
      - ``NO_WRITE_START_RULE``
      - A read of a half-programmed line
      - Write-start rule (review 15)
+   * - ``msch_pipe``
+     - ``NO_VERIFY_AGE``
+     - A VERIFY of a write to one bank waits as long as reads to the other
+       bank arrive
+     - VERIFY age in rank 1 (section 6.1)
 
 Each counterexample is also written as a trace in ``tests/cases`` and run by
 ``make test`` against the reference model ``model/msch_ref.py``. The traces
 cover the read that overtakes a write in the intake, reads behind a queued
 write and to a suspended line, the write-start rule, resume under steady
 reads, the held bank and its credits, restore after save, the pipeline
-model's three counterexamples and a write that fails at its pulse limit. One
+model's four counterexamples and a write that fails at its pulse limit. One
 trace is wrong on purpose and must be rejected. The reference model leaves out
 timing and works per beat rather than per cell.
 
@@ -2327,4 +2374,16 @@ reasons.
      - The counter was clocked ahead of the tree and gave the ``clk_reg``
        registers 129.5 ps of clock slew and about 150 ps of lateness (run
        top_route_2); the counter is now an ordinary balanced sink
-
+   * - ``msch_chan_out.sv``
+     - No engine message is pushed into the up FIFO from a read's first half
+       until its second half
+     - Under egress back-pressure a write completion was granted the push
+       between the two halves of a read of its channel and reached
+       ``host_out`` between them (``test=read_halves``)
+   * - ``msch_sched.sv``
+     - Each engine slot counts the ``clk_ca`` cycles in which its ready VERIFY
+       is passed over with its bank free, and a VERIFY with a count of 8 takes
+       rank 1 of the issue priority
+     - A write to a bank without reads got no VERIFY while the sustained read
+       workload ran on the channel's other banks, and it completed only once
+       the reads had ended (``test=write_under_reads``)
