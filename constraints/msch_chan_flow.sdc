@@ -26,17 +26,22 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set media_mux [get_pins -hierarchical u_clkdiv*u_mux_media*u_ao/Y]
 set ca_mux    [get_pins -hierarchical u_clkdiv*u_mux_ca*u_ao/Y]
 
-create_generated_clock -name clk_media -source [get_ports clk_core] -edges {1 2 5} $media_mux
-create_generated_clock -name clk_ca    -source [get_ports clk_core] -edges {1 2 9} $ca_mux
+# The counter passes clk_media as it leaves 0 and 2 and clk_ca as it leaves 1,
+# so every clk_ca pulse comes one clk_core cycle after a clk_media pulse. A
+# clk_media path into clk_ca therefore gets one clk_core period, not two.
+create_generated_clock -name clk_media -source [get_ports clk_core] -edges {1 2 5}  $media_mux
+create_generated_clock -name clk_ca    -source [get_ports clk_core] -edges {3 4 11} $ca_mux
 
 # ------------------------------------------------------------------------------
 # Forwarded PHY clocks
 # ------------------------------------------------------------------------------
 
 # The forwarded clocks are 50% toggle flops on the clk_core tree, through
-# their own bypass muxes, so each is divided from clk_core at its port.
-create_generated_clock -name clk_media_phy -source [get_ports clk_core] -divide_by 2 [get_ports phy_clk_media]
-create_generated_clock -name clk_ca_phy    -source [get_ports clk_core] -divide_by 4 [get_ports phy_clk_ca]
+# their own bypass muxes, so each is divided from clk_core at its port. Each
+# rises with its internal clock, so phy_clk_ca rises on a falling edge of
+# phy_clk_media.
+create_generated_clock -name clk_media_phy -source [get_ports clk_core] -edges {1 3 5}  [get_ports phy_clk_media]
+create_generated_clock -name clk_ca_phy    -source [get_ports clk_core] -edges {3 7 11} [get_ports phy_clk_ca]
 
 # ------------------------------------------------------------------------------
 # Uncertainty and derates

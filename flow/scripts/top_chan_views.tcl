@@ -58,9 +58,9 @@ read_sdc constraints/msch_chan_func.sdc
 set media_mux [get_pins -hierarchical u_clkdiv*u_mux_media*u_ao/Y]
 set ca_mux    [get_pins -hierarchical u_clkdiv*u_mux_ca*u_ao/Y]
 
-create_generated_clock -name clk_media -source [get_ports clk_core] -edges {1 2 5} -add \
+create_generated_clock -name clk_media -source [get_ports clk_core] -edges {1 2 5}  -add \
   -master_clock clk_core [list $media_mux [get_ports clk_core]]
-create_generated_clock -name clk_ca    -source [get_ports clk_core] -edges {1 2 9} -add \
+create_generated_clock -name clk_ca    -source [get_ports clk_core] -edges {3 4 11} -add \
   -master_clock clk_core [list $ca_mux [get_ports clk_core]]
 
 delete_clock [get_clocks {clk_media_phy clk_ca_phy}]
