@@ -21,12 +21,14 @@ create_clock -name clk_pass -period $pass_period [get_ports clk_pass]
 # clk_reg divider
 # ------------------------------------------------------------------------------
 
-# The clock gate passes one clk_core pulse in four: high for edges 1 to 2,
-# next rise at edge 9. The clock is created on the bypass mux output after
-# the gate, where the tree builder takes it as the root of the clk_reg tree.
+# The clock gate passes one clk_core pulse in four, high for edges 3 to 4,
+# next rise at edge 11. The counter clears with the partitions' counters, so
+# clk_reg pulses with clk_ca, one clk_core cycle after a clk_media pulse. The
+# clock is created on the bypass mux output after the gate, where the tree
+# builder takes it as the root of the clk_reg tree.
 set reg_mux [get_pins -hierarchical *clk_top*u_clk_mux*u_ao/Y]
 
-create_generated_clock -name clk_reg -source [get_ports clk_core] -edges {1 2 9} $reg_mux
+create_generated_clock -name clk_reg -source [get_ports clk_core] -edges {3 4 11} $reg_mux
 
 # ------------------------------------------------------------------------------
 # Forwarded clocks
@@ -34,14 +36,15 @@ create_generated_clock -name clk_reg -source [get_ports clk_core] -edges {1 2 9}
 
 # reg_clk comes from the counter's top bit, a clk_core register, through its
 # own bypass mux. It rises on the same clk_core edge as clk_reg.
-create_generated_clock -name clk_reg_out -source [get_ports clk_core] -divide_by 4 [get_ports reg_clk]
+create_generated_clock -name clk_reg_out -source [get_ports clk_core] -edges {3 7 11} [get_ports reg_clk]
 
 # The partitions divide clk_core inside their views, so each PHY clock is
-# generated from clk_core straight onto its output port.
+# generated from clk_core straight onto its output port. phyN_clk_ca rises one
+# clk_core cycle after phyN_clk_media, on its falling edge, with clk_reg.
 for {set channel 0} {$channel < 8} {incr channel} {
-  create_generated_clock -name clk_media_phy$channel -source [get_ports clk_core] -divide_by 2 \
+  create_generated_clock -name clk_media_phy$channel -source [get_ports clk_core] -edges {1 3 5} \
     [get_ports phy${channel}_clk_media]
-  create_generated_clock -name clk_ca_phy$channel -source [get_ports clk_core] -divide_by 4 \
+  create_generated_clock -name clk_ca_phy$channel -source [get_ports clk_core] -edges {3 7 11} \
     [get_ports phy${channel}_clk_ca]
 }
 

@@ -104,7 +104,7 @@ the top's SDC carries the matching multicycle paths (section 10). The top's
 Liberty view refers every arc to ``clk_core`` or ``clk_pass``. Its forwarded
 clock outputs (``reg_clk``, ``phyN_clk_media`` and ``phyN_clk_ca``) appear as
 clock-to-output arcs from ``clk_core``, and the chip creates the forwarded
-clocks on these pins as the top's SDC does.
+clocks on these pins with the edges of section 3, as the top's SDC does.
 
 Timing figures through an SRAM at the slow and fast corners are estimates,
 because the SRAM has a typical-only timing view (section 11).
@@ -142,7 +142,34 @@ the west edge.
 The block provides the clocks of its own interfaces. ``reg_clk`` (225 MHz)
 times the register port, and ``phyN_clk_media`` (450 MHz) and ``phyN_clk_ca``
 (225 MHz) time PHY ``N``. All three have a 50% duty cycle and rise on
-``clk_core`` rising edges.
+``clk_core`` rising edges. ``phyN_clk_ca`` and ``reg_clk`` rise one
+``clk_core`` cycle after a rising edge of ``phyN_clk_media``, on its falling
+edge. The chip creates them on the block's pins as generated clocks of the
+``clk_core`` pin with the edges in the following table, counted as in SDC
+(edge 1 is a rising ``clk_core`` edge, edge 2 the falling edge after it).
+A plain ``-divide_by 4`` would put ``phyN_clk_ca`` and ``reg_clk`` one
+``clk_core`` period early.
+
+.. list-table:: Forwarded clocks at the block's pins
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Pin
+     - SDC name in the block
+     - Period
+     - ``create_generated_clock`` edges
+   * - ``phyN_clk_media``
+     - ``clk_media_phyN``
+     - 2.222 ns
+     - ``-edges {1 3 5}``
+   * - ``phyN_clk_ca``
+     - ``clk_ca_phyN``
+     - 4.444 ns
+     - ``-edges {3 7 11}``
+   * - ``reg_clk``
+     - ``clk_reg_out``
+     - 4.444 ns
+     - ``-edges {3 7 11}``
 
 Minimum reset lengths
 ---------------------
@@ -769,8 +796,8 @@ SRAM an estimate.
 
 At the chip, the top's Liberty view refers the register port and the PHY
 ports to ``clk_core``, without the divided-clock relation. The chip creates the
-forwarded clocks on the block's pins and applies the PHY multicycle paths of
-this table, as the top's own SDC does. The register port would need the same
+forwarded clocks on the block's pins with the edges of section 3 and applies
+the PHY multicycle paths of this table, as the top's own SDC does. The register port would need the same
 treatment with 4 and 3 cycles, because ``clk_reg`` rises on one ``clk_core``
 edge in four. That chip-level form has not been used or checked.
 

@@ -68,7 +68,7 @@ set divided {}
 if {$mode eq "func"} {
   set core_period [get_property [get_clocks clk_core] period]
   foreach instance $partitions {
-    foreach {name divisor edges} {clk_media 2 {1 2 5} clk_ca 4 {1 2 9}} {
+    foreach {name divisor edges} {clk_media 2 {1 2 5} clk_ca 4 {3 4 11}} {
       set suffix [string range $name 4 end]
       set mux [get_pins $instance/u_clkdiv*u_mux_${suffix}*u_ao/Y]
       if {[llength $mux] != 1} {

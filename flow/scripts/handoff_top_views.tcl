@@ -73,7 +73,7 @@ delete_clock [get_clocks {clk_reg_out clk_media_phy* clk_ca_phy*}]
 # the partition views, clk_reg is defined on the clk_core port as well, so that
 # the register port's arcs refer to clk_core.
 set reg_mux [get_pins -hierarchical *clk_top*u_clk_mux*u_ao/Y]
-create_generated_clock -name clk_reg -source [get_ports clk_core] -edges {1 2 9} -add \
+create_generated_clock -name clk_reg -source [get_ports clk_core] -edges {3 4 11} -add \
   -master_clock clk_core [list $reg_mux [get_ports clk_core]]
 set_propagated_clock [all_clocks]
 

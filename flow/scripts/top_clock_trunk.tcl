@@ -682,14 +682,16 @@ set reg_step  25.0
 
 # The clk_reg registers' arrivals are read at their clock pins. The latency
 # records of the generated clock came out about 135 ps early here against
-# a separate timing session.
+# a separate timing session. A pin's arrival counts from time 0, and clk_reg
+# rises one clk_core period later, so that edge is taken off.
 proc top_reg_difference {corner} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set edge  [sta::time_sta_ui [[sta::find_clock clk_reg] time rise]]
   set total 0.0
   set pins  [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_reg]]
   foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins [get_full_name $pin]] arrival_max_rise]}]
+    set total [expr {$total + [get_property [get_pins [get_full_name $pin]] arrival_max_rise] - $edge}]
   }
   return [expr {$total / [llength $pins] - [top_register_mean clk_core $corner]}]
 }

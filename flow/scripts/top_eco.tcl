@@ -179,8 +179,9 @@ proc eco_clock_repeaters {block limit span cell} {
 
 # A chain of clock repeaters (this round's or an earlier one's) whose
 # register arrives more than TOP_ECO_CLOCK_LATE ps after the mean of the
-# clock's registers hangs one tree level earlier: its first repeater takes
-# the input net of the buffer that drove it. In the third round on run
+# clk_core registers hangs one tree level earlier: its first repeater takes
+# the input net of the buffer that drove it. A chain to a clk_reg register
+# is left alone, since that clock rises one clk_core period after time 0. In the third round on run
 # top_route_7, u_regs.resume_q[7] sat 74.5 ps after the mean at SS (port
 # skew limit 55.6 ps) behind two repeaters on a level-5 tree net, about
 # 40 ps later than a register on a leaf buffer of the same net.
@@ -210,6 +211,7 @@ proc eco_clock_rehang {block late} {
     }
     if {$sink eq ""} continue
     set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    if {![dict exists [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise] clk_core]} continue
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     if {$arrival - $mean <= $late} continue
     set upper [[[$driver getInst] findITerm A] getNet]
