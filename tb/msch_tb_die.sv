@@ -46,6 +46,10 @@ module msch_tb_die
   int unsigned   pulse_edge  [NUM_BANK];
   int unsigned   verify_edge [NUM_BANK];
 
+  // each PULSE owes its bank a VERIFY by a clk_ca count
+  bit            verify_owed [NUM_BANK];
+  int unsigned   verify_due  [NUM_BANK];
+
   // shared buses and ABORT wait, in clk_ca edges
   int unsigned   ca_count;
   int unsigned   rbus_free;
@@ -146,6 +150,8 @@ module msch_tb_die
       load_row[b]    = '0;
       pulse_edge[b]  = 0;
       verify_edge[b] = 0;
+      verify_owed[b] = 1'b0;
+      verify_due[b]  = 0;
     end
     for (int i = 0; i < 64; i++) begin
       ret_beat[i]  = '0;
@@ -241,9 +247,10 @@ module msch_tb_die
     burst_active[0] = 1'b0;
     burst_active[1] = 1'b0;
     for (int b = 0; b < NUM_BANK; b++) begin
-      load_valid[b] = 1'b0;
-      load_done[b]  = 1'b0;
-      bank_free[b]  = ca_count + ABORT_WAIT;
+      load_valid[b]  = 1'b0;
+      load_done[b]   = 1'b0;
+      verify_owed[b] = 1'b0;
+      bank_free[b]   = ca_count + ABORT_WAIT;
     end
     rbus_free      = ca_count + ABORT_WAIT;
     wbus_free      = ca_count + ABORT_WAIT;
@@ -355,6 +362,11 @@ module msch_tb_die
         if (die_log_gaps) begin
           die_gap_log.push_back({5'd0, channel, bank, 5'd0, 16'(ca_count - pulse_edge[bank])});
         end
+        if (verify_owed[bank] && ca_count > verify_due[bank]) begin
+          tb_error($sformatf("channel %0d: VERIFY bank %0d sampled %0d clk_ca cycles after its PULSE, bound %0d",
+                             channel, bank, ca_count - pulse_edge[bank], verify_due[bank] - pulse_edge[bank]));
+        end
+        verify_owed[bank] = 1'b0;
         schedule_return(edge_cycle, flags);
         rbus_free       = ca_count + 4;
         bank_free[bank] = ca_count + 4;
@@ -383,9 +395,11 @@ module msch_tb_die
           tb_error($sformatf("channel %0d: PULSE bank %0d row %05h after the write verified complete", channel, bank, row));
         end
         start_burst(edge_cycle, 1'b1, bank, row);
-        pulse_edge[bank] = ca_count;
-        wbus_free        = ca_count + 4;
-        bank_free[bank]  = ca_count + 4 + die_t_pulse;
+        pulse_edge[bank]  = ca_count;
+        verify_owed[bank] = 1'b1;
+        verify_due[bank]  = ca_count + die_t_pulse + VERIFY_SLACK;
+        wbus_free         = ca_count + 4;
+        bank_free[bank]   = ca_count + 4 + die_t_pulse;
         die_pulses[channel][bank]++;
       end
 
@@ -553,6 +567,17 @@ module msch_tb_die
           release_edges++;
         end
         do_command(cycle - 1, p_cmd, p_since);
+
+        // VERIFY overdue, reported once
+        for (int b = 0; b < NUM_BANK; b++) begin
+          if (reset_window) begin
+            verify_owed[b] = 1'b0;
+          end else if (verify_owed[b] && ca_count > verify_due[b]) begin
+            tb_error($sformatf("channel %0d: no VERIFY of bank %0d within %0d clk_ca cycles of its PULSE",
+                               channel, b, verify_due[b] - pulse_edge[b]));
+            verify_owed[b] = 1'b0;
+          end
+        end
       end
     end
 

@@ -33,6 +33,8 @@ module msch_tb_host
   int unsigned gap_percent;
   int unsigned stall_percent;
   bit          hold_out;
+  bit          ready_alternate;
+  bit          ready_parity;
   int unsigned queue_limit;
   bit          class_queues;
 
@@ -65,19 +67,21 @@ module msch_tb_host
   int unsigned writes_sent [NUM_CHAN];
 
   initial begin
-    gap_percent    = 0;
-    stall_percent  = 0;
-    hold_out       = 1'b0;
-    queue_limit    = 16;
-    class_queues   = 1'b0;
-    current        = '0;
-    current_busy   = 1'b0;
-    current_flit   = 0;
-    round_robin    = 0;
-    sent_count     = 0;
-    host_in_valid  = 1'b0;
-    host_in_data   = '0;
-    host_out_ready = 1'b1;
+    gap_percent     = 0;
+    stall_percent   = 0;
+    hold_out        = 1'b0;
+    ready_alternate = 1'b0;
+    ready_parity    = 1'b0;
+    queue_limit     = 16;
+    class_queues    = 1'b0;
+    current         = '0;
+    current_busy    = 1'b0;
+    current_flit    = 0;
+    round_robin     = 0;
+    sent_count      = 0;
+    host_in_valid   = 1'b0;
+    host_in_data    = '0;
+    host_out_ready  = 1'b1;
     for (int c = 0; c < NUM_CHAN; c++) begin
       rd_credit[c]   = 0;
       wr_credit[c]   = 0;
@@ -373,7 +377,8 @@ module msch_tb_host
       end
     end
 
-    host_out_ready <= !hold_out && !chance(stall_percent);
+    // with ready_alternate, taken only in cycles of one parity
+    host_out_ready <= !hold_out && !chance(stall_percent) && !(ready_alternate && cycle[0] != ready_parity);
   end
 
 endmodule

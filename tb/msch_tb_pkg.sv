@@ -18,6 +18,10 @@ package msch_tb_pkg;
   localparam int PHY_RL      = 6;
   localparam int ABORT_WAIT  = 96;
 
+  // longest wait from a PULSE's command edge to its VERIFY's, in clk_ca
+  // cycles beyond T_PULSE
+  localparam int VERIFY_SLACK = 19;
+
   localparam logic [1:0] OP_READ  = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
 

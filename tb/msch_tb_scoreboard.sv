@@ -71,6 +71,10 @@ module msch_tb_scoreboard
   bit           out_shown [NUM_TAGS];
   int unsigned  wr_done_shown [NUM_CHAN];
 
+  // read of each channel whose low half has left and whose high half has not
+  bit           half_open     [NUM_CHAN];
+  logic [11:0]  half_open_tag [NUM_CHAN];
+
   // counts for the tests
   int unsigned  lines_done;
   int unsigned  lines_done_chan [NUM_CHAN];
@@ -108,6 +112,8 @@ module msch_tb_scoreboard
     end
     for (int c = 0; c < NUM_CHAN; c++) begin
       wr_done_shown[c] = 0;
+      half_open[c]     = 1'b0;
+      half_open_tag[c] = '0;
     end
     for (int t = 0; t < NUM_TAGS; t++) begin
       out_shown[t] = 1'b0;
@@ -209,6 +215,7 @@ module msch_tb_scoreboard
       rd_pulses[c]     = 0;
       wr_pulses[c]     = 0;
       wr_done_shown[c] = 0;
+      half_open[c]     = 1'b0;
     end
     for (int q = 0; q < NUM_CHAN * NUM_BANK; q++) begin
       bank_writes[q].delete();
@@ -347,6 +354,18 @@ module msch_tb_scoreboard
         if (debug_sb) begin
           $display("SB %0d out tag %0d kind %0d data %h", cycle, tag, host_out_kind, host_out_data[63:0]);
         end
+
+        // nothing of the same channel between the two halves of a read
+        if (out_valid[tag]) begin
+          chan = chan_of(out_line[tag]);
+          if (half_open[chan] && !(tag == half_open_tag[chan] && host_out_kind == KIND_RD_HI)) begin
+            tb_error($sformatf("channel %0d: %s tag %0d kind %0d left between the two halves of read tag %0d",
+                               chan, out_write[tag] ? "write" : "read", tag, host_out_kind, half_open_tag[chan]));
+          end
+          half_open[chan]     = !out_write[tag] && host_out_kind == KIND_RD_LO;
+          half_open_tag[chan] = tag;
+        end
+
         if (!out_valid[tag]) begin
           tb_error($sformatf("response kind %0d for tag %0d, which has no request outstanding", host_out_kind, tag));
         end else if (out_write[tag]) begin

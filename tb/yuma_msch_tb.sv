@@ -2523,22 +2523,244 @@ module yuma_msch_tb;
   endtask
 
   // ==========================================================================
+  // Run: read_halves
+  // ==========================================================================
+  // Reads and writes of channel 3, among reads and fewer writes of the other
+  // channels, in bursts that start from an idle block: one with the egress
+  // ready in every other cycle, of a random parity, and five with it
+  // stalled at random. Writes need one pulse, so that every VERIFY ends one.
+  // Under back-pressure a completion of channel 3 waits for room in its up
+  // FIFO and may find it while a read of the channel is being gathered. The
+  // scoreboard checks in every run that nothing of the channel leaves
+  // between the two halves of a read.
+  localparam int HALVES_CHAN       = 3;
+  localparam int HALVES_BURST      = 100;
+  localparam int HALVES_ALTERNATES = 1;
+  localparam int HALVES_BURSTS     = 6;
+  localparam int HALVES_STALL      = 75;
+
+  task automatic halves_burst(input string where);
+    int unsigned lines_before;
+    int unsigned writes_before;
+    lines_before  = u_sb.lines_done_chan[HALVES_CHAN];
+    writes_before = u_sb.wr_done_shown[HALVES_CHAN];
+    for (int i = 0; i < HALVES_BURST; i++) begin
+      int          chan;
+      logic [23:0] line;
+      chan = chance(30) ? HALVES_CHAN : int'(rand_below(NUM_CHAN));
+      line = random_line(chan, rand_below(NUM_BANK));
+      if (chance(chan == HALVES_CHAN ? 40 : 15)) begin
+        write_line(line, rand_line());
+      end else begin
+        read_line(line);
+      end
+    end
+    u_host.wait_idle(20000, where);
+    $display("read halves: channel %0d returned %0d lines and %0d write completions %s", HALVES_CHAN,
+             u_sb.lines_done_chan[HALVES_CHAN] - lines_before, u_sb.wr_done_shown[HALVES_CHAN] - writes_before, where);
+    if (u_sb.lines_done_chan[HALVES_CHAN] == lines_before || u_sb.wr_done_shown[HALVES_CHAN] == writes_before) begin
+      tb_error($sformatf("read halves: channel %0d returned no read or no write %s", HALVES_CHAN, where));
+    end
+  endtask
+
+  task automatic test_read_halves();
+    watchdog_cycles = 20000;
+    start_up();
+    die_need_mode  = NEED_FIXED;
+    die_need_fixed = 1;
+    for (int k = 0; k < HALVES_BURSTS; k++) begin
+      if (k < HALVES_ALTERNATES) begin
+        u_host.ready_alternate = 1'b1;
+        u_host.ready_parity    = rand_below(2);
+        halves_burst("with the egress ready in every other cycle");
+      end else begin
+        u_host.ready_alternate = 1'b0;
+        u_host.stall_percent   = HALVES_STALL;
+        halves_burst("under random stalls");
+      end
+    end
+    u_host.stall_percent = 0;
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: write_under_reads
+  // ==========================================================================
+  // The sustained read workload on banks 0 to 6 of every channel, at reset
+  // settings, and then one write per channel to bank 7, which has no reads.
+  // The die model holds every VERIFY to its bound after the PULSE. Each write
+  // must complete, and its credit come back, while the reads go on. Each
+  // VERIFY takes the return bus from one READ, so the reads lose at most one
+  // line for each VERIFY while the writes run, and none once they are done.
+  localparam int UNDER_WARMUP   = 400;
+  localparam int UNDER_LINES    = 800;
+  localparam int UNDER_PULSES   = 3;
+  localparam int UNDER_DEADLINE = 2000;
+  localparam int UNDER_TAIL     = 200;
+
+  function automatic int unsigned total_verifies();
+    int unsigned total;
+    total = 0;
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      for (int b = 0; b < NUM_BANK; b++) begin
+        total += die_verifies[c][b];
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic test_write_under_reads();
+    logic [11:0] tags [NUM_CHAN];
+    int unsigned pulses_before   [NUM_CHAN];
+    int unsigned verifies_before [NUM_CHAN];
+    int unsigned write_start;
+    int unsigned write_end;
+    int unsigned write_lines;
+    int unsigned write_verifies;
+    int unsigned steady_start;
+    int unsigned steady_end;
+    int unsigned worst_gap;
+    int unsigned worst_write;
+    real         steady_per_line;
+    real         write_per_slot;
+    int          lines_lost;
+    bit          reads_held;
+    watchdog_cycles = 20000;
+    start_up();
+    u_host.queue_limit = 8;
+    die_need_mode      = NEED_FIXED;
+    die_need_fixed     = UNDER_PULSES;
+    die_gap_log.delete();
+    die_log_gaps  = 1'b1;
+    write_start   = 0;
+    write_end     = 0;
+    steady_start  = 0;
+    steady_end    = 0;
+    reads_held    = 1'b0;
+    fork
+      // reads of banks 0 to 6, round robin over the channels
+      begin
+        for (int unsigned i = 0; !traffic_stop; i++) begin
+          while (reads_held) begin
+            step();
+          end
+          read_line(random_line(i % NUM_CHAN, (i / NUM_CHAN) % (NUM_BANK - 1)));
+        end
+      end
+
+      begin
+        int unsigned lines_start;
+        int unsigned verifies_start;
+        while (u_sb.lines_done < UNDER_WARMUP) begin
+          step();
+        end
+
+        // One write per channel to bank 7. The host queues are full of reads,
+        // so new reads are held until each write has found room behind them.
+        write_start    = cycle;
+        lines_start    = u_sb.lines_done;
+        verifies_start = total_verifies();
+        reads_held     = 1'b1;
+        for (int c = 0; c < NUM_CHAN; c++) begin
+          pulses_before[c]   = die_pulses[c][NUM_BANK - 1];
+          verifies_before[c] = die_verifies[c][NUM_BANK - 1];
+          u_host.write(random_line(c, NUM_BANK - 1), rand_line(), tags[c]);
+        end
+        reads_held = 1'b0;
+        for (int c = 0; c < NUM_CHAN; c++) begin
+          while (!u_host.tag_done[tags[c]] && cycle < write_start + UNDER_DEADLINE) begin
+            step();
+          end
+        end
+        wait_cycles(UNDER_TAIL);
+        write_end      = cycle;
+        write_lines    = u_sb.lines_done - lines_start;
+        write_verifies = total_verifies() - verifies_start;
+
+        // the reads alone again
+        steady_start = cycle;
+        lines_start  = u_sb.lines_done;
+        while (u_sb.lines_done < lines_start + UNDER_LINES && cycle < steady_start + 4 * UNDER_LINES) begin
+          step();
+        end
+        steady_end   = cycle;
+        traffic_stop = 1'b1;
+      end
+    join
+    traffic_stop = 1'b0;
+    die_log_gaps = 1'b0;
+
+    // every write done, with its credit back, while the reads ran
+    worst_write = 0;
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      if (!u_host.tag_done[tags[c]]) begin
+        tb_error($sformatf("write under reads: channel %0d write to bank 7 not complete %0d cycles after it was queued",
+                           c, UNDER_DEADLINE));
+      end else begin
+        if (u_host.tag_status[tags[c]] != 2'd0) begin
+          tb_error($sformatf("write under reads: channel %0d write completed with status %0d", c, u_host.tag_status[tags[c]]));
+        end
+        if (u_host.tag_done_cycle[tags[c]] - u_host.tag_accept_cycle[tags[c]] > worst_write) begin
+          worst_write = u_host.tag_done_cycle[tags[c]] - u_host.tag_accept_cycle[tags[c]];
+        end
+        if (u_sb.wr_pulses[c] != WR_CREDITS + 1) begin
+          tb_error($sformatf("write under reads: channel %0d returned %0d write credits, expected %0d",
+                             c, u_sb.wr_pulses[c], WR_CREDITS + 1));
+        end
+      end
+      if (die_pulses[c][NUM_BANK - 1] - pulses_before[c] != UNDER_PULSES
+          || die_verifies[c][NUM_BANK - 1] - verifies_before[c] != UNDER_PULSES) begin
+        tb_error($sformatf("write under reads: channel %0d bank 7 got %0d PULSE and %0d VERIFY commands, expected %0d each",
+                           c, die_pulses[c][NUM_BANK - 1] - pulses_before[c],
+                           die_verifies[c][NUM_BANK - 1] - verifies_before[c], UNDER_PULSES));
+      end
+    end
+    worst_gap = 0;
+    foreach (die_gap_log[i]) begin
+      if (32'(die_gap_log[i][15:0]) > worst_gap) begin
+        worst_gap = 32'(die_gap_log[i][15:0]);
+      end
+    end
+    $display("write under reads: %0d VERIFY commands, at most %0d clk_ca cycles after their PULSE (bound %0d)",
+             die_gap_log.size(), worst_gap, die_t_pulse + VERIFY_SLACK);
+    $display("write under reads: writes completed at most %0d cycles after acceptance", worst_write);
+
+    // Read rate while the writes ran, each VERIFY counted as a line, and
+    // after. One line is allowed for where the window cuts the stream.
+    lines_lost      = int'(write_end - write_start) / 2 - int'(write_lines);
+    write_per_slot  = real'(write_end - write_start) / real'(write_lines + write_verifies);
+    steady_per_line = real'(steady_end - steady_start) / real'(UNDER_LINES);
+    $display("write under reads: %0d lines and %0d VERIFY commands in %0d cycles while the writes ran (%0.3f cycles each), %0.3f cycles per line after",
+             write_lines, write_verifies, write_end - write_start, write_per_slot, steady_per_line);
+    if (lines_lost > int'(write_verifies) + 1) begin
+      tb_error($sformatf("write under reads: the reads lost %0d lines to %0d VERIFY commands while the writes ran",
+                         lines_lost, write_verifies));
+    end
+    if (steady_per_line > 2.0) begin
+      tb_error($sformatf("write under reads: %0.3f cycles per line after the writes, more than 2", steady_per_line));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
     #0.2;
     case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "writes":     test_writes();
-      "sameline":   test_sameline();
-      "credits":    test_credits();
-      "reset_core": test_reset_core();
-      "reset_reg":  test_reset_reg();
-      "reset_pass": test_reset_pass();
-      "reset_all":  test_reset_all();
-      "regs":       test_regs();
-      "random":     test_random();
+      "workload":          test_workload();
+      "latency":           test_latency();
+      "writes":            test_writes();
+      "sameline":          test_sameline();
+      "credits":           test_credits();
+      "reset_core":        test_reset_core();
+      "reset_reg":         test_reset_reg();
+      "reset_pass":        test_reset_pass();
+      "reset_all":         test_reset_all();
+      "regs":              test_regs();
+      "random":            test_random();
+      "read_halves":       test_read_halves();
+      "write_under_reads": test_write_under_reads();
       default: begin
         tb_error($sformatf("unknown test %s", test_name));
         report_and_finish();
