@@ -77,17 +77,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+regs",
       "+test=writes",
       "+test=sameline",
       "+test=credits",
       "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_pass",
+      "+test=reset_reg+reset_pass",
       "+test=reset_all +seed=1",
-      "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=read_halves",
+      "+test=write_under_reads"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1632,10 +1632,12 @@ returns each cell's present value. The die model takes the beat timing of the
 interface specification, section 5.3, with beats counted from the first
 ``clk_media`` rising edge after the command edge.
 
-The testbench runs are listed in the following table. The twelve runs (two of
-them seeds of ``test=random``) simulate for 21 seconds together on the RTL in
-the sign-off command's bench check of commit 11bb42c, against an aim of 40
-seconds; with the build, the check takes 42 seconds.
+The testbench runs are listed in the following table. The sign-off command
+takes at most twelve runs, so two of them chain two tests with ``+``, each test
+starting from its own power-on reset. The twelve runs (two of them seeds of
+``test=random``) simulate for 25 seconds together in the sign-off command's
+bench check with four jobs, on the RTL of commit 3d492c2, against an aim of 40
+seconds; with the build, the check takes 66 seconds.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1646,10 +1648,12 @@ seconds; with the build, the check takes 42 seconds.
    * - ``test=workload``
      - Reads spread evenly over the channels at the credit limit. Reports
        ``FIGURE cycles_per_line`` (2.000) and gives the activity for power.
-   * - ``test=latency``
+   * - ``test=latency+regs``
      - One read at a time to an idle bank on every channel, accepted in each
        of the four cycles of a ``clk_ca`` period. Reports
-       ``FIGURE read_latency_cycles`` (10).
+       ``FIGURE read_latency_cycles`` (10). Then the registers: reset values,
+       read and write, read-only and unmapped addresses, the sticky error
+       bit.
    * - ``test=writes``
      - Writes needing one to three pulses and their read-back, suspend,
        checkpoint and resume, the suspend limit, the high-water mark, the
@@ -1677,37 +1681,51 @@ seconds; with the build, the check takes 42 seconds.
        Read beats of a burst cut by the reset arrive before the ABORT and must
        be ignored. A further core reset is asserted as a READ appears on each
        channel's ``phy_cmd`` in turn.
-   * - ``test=reset_reg``
+   * - ``test=reset_reg+reset_pass``
      - Register resets alone during an access and while ``reg_ack`` is high.
        The register file and core traffic are not disturbed. A request held
        high through the reset, released in each ``clk_core`` cycle of a
        ``reg_clk`` period, must get ``reg_ack`` at the edge that the
-       interface specification gives in section 8.
-   * - ``test=reset_pass``
-     - Pass-through resets alone at random points of a ``clk_pass`` cycle.
-       ``host_in_reset`` does not rise.
+       interface specification gives in section 8. Then pass-through resets
+       alone at random points of a ``clk_pass`` cycle. ``host_in_reset`` does
+       not rise in either part.
    * - ``test=reset_all``
      - Power-on resets at the minimum length in random traffic, asserted in
        each of the four ``clk_core`` cycles of a ``clk_ca`` period. The
        dividers must be stopped by cycle 15 of the 16-cycle reset. The fifth
        reset holds a scan shift with random scan data, during which the
        forwarded clocks are ``clk_core``, and they come back in one phase.
-   * - ``test=regs``
-     - Reset values, read and write, read-only and unmapped addresses, the
-       sticky error bit.
    * - ``test=random``
      - Random traffic with random settings, idle gaps and egress stalls.
+   * - ``test=read_halves``
+     - Reads and writes of channel 3 among reads and fewer writes of the
+       other channels, in six bursts from an idle block. In the first,
+       ``host_out_ready`` is high in every other cycle, and in the others it
+       is low at random in 75% of cycles. Writes need one pulse. Under this
+       back-pressure a write completion waits for room in its channel's up
+       FIFO while reads of the channel are gathered, and it must not leave
+       between the two halves of one of them (section 4.6).
+   * - ``test=write_under_reads``
+     - The sustained read workload at reset settings on banks 0 to 6 of every
+       channel, then one write per channel to bank 7, each needing three
+       pulses. Every VERIFY must come within the bound of section 6.1, and
+       every write must complete, with its credit back, while the reads go
+       on. The reads lose at most one line for each VERIFY (and one
+       for the ends of the window) while the writes run, and return to 2
+       cycles per line after them.
 
 In all runs a monitor checks that the forwarded clocks of all eight channels
-are in one phase after the first power-on reset, and that they stop only
-around a power-on reset. The runs also check that writes to one bank complete
-in order, that a write's credit returns no later than its completion, that
-each write is suspended at most ``SUSPEND_LIMIT`` times and resumed as often,
-and that ``wvalid`` beats outside a LOAD or PULSE come only during the ABORT
-wait. The testbench does not check ``scan_out``, which carries the chains on
-the final netlists. The die model checks that ``phy_cmd`` changes only on
-rising ``clk_ca`` edges, also through a core reset alone, and checks the held
-``phy_wdata`` and the PULSE beats against the rules of the interface
+are in one phase after the first power-on reset, and that they stop only around
+a power-on reset. The runs also check that writes to one bank complete in
+order, that no flit of a channel leaves ``host_out`` between the two halves of
+one of its reads, that every VERIFY's command edge comes within the bound of
+section 6.1 after its PULSE's, that a write's credit returns no later than its
+completion, that each write is suspended at most ``SUSPEND_LIMIT`` times and
+resumed as often, and that ``wvalid`` beats outside a LOAD or PULSE come only
+during the ABORT wait. The testbench does not check ``scan_out``, which carries
+the chains on the final netlists. The die model checks that ``phy_cmd`` changes
+only on rising ``clk_ca`` edges, also through a core reset alone, and checks
+the held ``phy_wdata`` and the PULSE beats against the rules of the interface
 specification, section 5.5. The RTL's own assertions are on in every run.
 
 The runs leave some behaviour unchecked. ``T_PULSE`` of 0 is not exercised,

@@ -25,6 +25,7 @@ module yuma_msch_tb;
   real         high_ns;
   real         low_ns;
   string       test_name;
+  string       current_test;
   int unsigned seed;
   int unsigned watchdog_cycles;
 
@@ -481,10 +482,14 @@ module yuma_msch_tb;
   // Watchdog and end of run
   // ==========================================================================
   bit          run_over;
+  bit          more_tests;
+  int unsigned test_start;
   int unsigned stop_countdown;
 
   initial begin
     run_over        = 1'b0;
+    more_tests      = 1'b0;
+    test_start      = 0;
     stop_countdown  = 0;
     watchdog_cycles = 60000;
   end
@@ -504,8 +509,8 @@ module yuma_msch_tb;
 
   always @(posedge clk_core) begin
     if (!run_over) begin
-      if (cycle == watchdog_cycles) begin
-        tb_error($sformatf("watchdog: run %s not finished after %0d cycles", test_name, watchdog_cycles));
+      if (cycle - test_start == watchdog_cycles) begin
+        tb_error($sformatf("watchdog: test %s not finished after %0d cycles", current_test, watchdog_cycles));
         report_and_finish();
       end
       if (error_count != 0) begin
@@ -743,6 +748,10 @@ module yuma_msch_tb;
     end
     if (u_sb.outstanding != 0 || u_sb.deferred_ref.size() != 0) begin
       tb_error($sformatf("end of run: %0d requests unanswered", u_sb.outstanding));
+    end
+    if (more_tests) begin
+      $display("test %s ended at cycle %0d", current_test, cycle);
+      return;
     end
     report_and_finish();
   endtask
@@ -2279,7 +2288,9 @@ module yuma_msch_tb;
   // ==========================================================================
   task automatic test_reset_pass();
     int unsigned rises_before;
+    int unsigned restarts_before;
     watchdog_cycles = 20000;
+    restarts_before = u_pass.restarts;
     start_up();
     rises_before = hir_rises;
     background_traffic(30);
@@ -2291,8 +2302,8 @@ module yuma_msch_tb;
     end
     wait_cycles(50);
     traffic_stop = 1'b1;
-    if (u_pass.restarts != 4) begin
-      tb_error($sformatf("pass-through restarted %0d times after 4 resets", u_pass.restarts));
+    if (u_pass.restarts - restarts_before != 4) begin
+      tb_error($sformatf("pass-through restarted %0d times after 4 resets", u_pass.restarts - restarts_before));
     end
     if (hir_rises != rises_before) begin
       tb_error("pass reset: host_in_reset rose");
@@ -2745,9 +2756,28 @@ module yuma_msch_tb;
   // ==========================================================================
   // Run selection
   // ==========================================================================
-  initial begin
-    #0.2;
-    case (test_name)
+  // A run may chain tests with '+' (test=reset_reg+reset_pass). Each test
+  // starts from its own power-on reset with the models' settings at their
+  // defaults, once the test before it has ended with every request answered.
+  task automatic model_defaults();
+    u_host.gap_percent     = 0;
+    u_host.stall_percent   = 0;
+    u_host.hold_out        = 1'b0;
+    u_host.ready_alternate = 1'b0;
+    u_host.queue_limit     = 16;
+    u_host.class_queues    = 1'b0;
+    u_sb.fail_allowed      = 1'b0;
+    die_t_pulse            = 8;
+    die_need_mode          = NEED_PER_BIT;
+    die_need_max           = 3;
+    die_need_fixed         = 1;
+    die_log_reads          = 1'b0;
+    die_log_gaps           = 1'b0;
+    traffic_stop           = 1'b0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":          test_workload();
       "latency":           test_latency();
       "writes":            test_writes();
@@ -2762,10 +2792,30 @@ module yuma_msch_tb;
       "read_halves":       test_read_halves();
       "write_under_reads": test_write_under_reads();
       default: begin
-        tb_error($sformatf("unknown test %s", test_name));
+        tb_error($sformatf("unknown test %s", name));
         report_and_finish();
       end
     endcase
+  endtask
+
+  initial begin
+    string names [$];
+    int    from;
+    #0.2;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      more_tests   = (i < names.size() - 1);
+      current_test = names[i];
+      test_start   = cycle;
+      model_defaults();
+      run_test(names[i]);
+    end
   end
 
 endmodule
