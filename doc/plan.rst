@@ -1876,7 +1876,7 @@ The sign-off command draws mutants over the RTL of each level and counts a
 mutant as caught when a testbench run fails or hangs (``make mutants``). The
 top's draw takes in the partitions inside it. The command asks for 26 of 30
 drawn over all modules and 14 of 20 drawn in control logic. The runs on commit
-11bb42c give the counts in the following table.
+3d492c2 give the counts in the following table.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -1886,11 +1886,11 @@ drawn over all modules and 14 of 20 drawn in control logic. The runs on commit
      - All modules
      - Control logic
    * - ``msch_chan``
-     - 28 of 30
+     - 27 of 30
      - 20 of 20
    * - ``yuma_msch``
      - 30 of 30
-     - 20 of 20
+     - 19 of 20
 
 At commit 64a5f77 the top's draw left one survivor, ``test_mode`` stuck at 1
 in the ``clk_ca`` bypass mux of channel 6 (``msch_clk_mux``). The mux then
@@ -1903,8 +1903,9 @@ on each channel's ``phy_cmd`` in turn, and the die model checks that
 in which the forwarded clocks run on (interface specification, sections 5.1
 and 8). The mutant fails this check on channel 6.
 
-The two survivors of the partition are listed in the following table, with the
-reason why no run that passes on the RTL can catch each.
+The survivors are listed in the following table. No run that passes on the
+RTL can catch the first two, for the reasons given. The last two change the
+block's outputs, but the present runs do not reach their cases.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1924,14 +1925,28 @@ reason why no run that passes on the RTL can catch each.
        gate's output inside the partition.
    * - ``msch_chan``
      - ``track_valid`` in ``msch_sched`` not cleared when its line is gathered
-       (``msch_sched.sv``, line 491)
+       (``msch_sched.sv``, line 517)
      - The bit stays set, which changes an output only when a half-line is
        gathered with no READ or VERIFY outstanding. The interface
        specification does not say what the block does with such beats, and
        the RTL's assertion ``a_return_owner`` stops the run in that case.
+   * - ``msch_chan``
+     - Bit 0 of the bank of write-buffer slot 24 stuck at 1 where the
+       held-write table marks the banks that hold writes
+       (``msch_chan_in.sv``, line 197)
+     - A read that reaches an empty read intake for the even bank of a write
+       held in slot 24 is not taken as blocked in its first cycle, and it can
+       go straight to the PHY ahead of that write. No run sends such a read.
+   * - ``yuma_msch``
+     - In channel 3, the up-FIFO pop left out of the clock-gate enable of
+       entry 4 (``msch_chan_out.sv``, line 109)
+     - A pop with six flits held leaves entry 4's data in place of entry
+       5's. In the runs this happens only to completions and restore
+       requests, whose data is not used, and to one save whose changed half
+       no later check reads.
 
-Both reasons were checked by hand in the partition's mutant build, with test
-code that is not part of the testbench. A die model that sent one line of
+The reasons for the first two were checked by hand in the partition's mutant
+build, with test code that is not part of the testbench. A die model that sent one line of
 beats with nothing outstanding, after the last read of ``test=workload``, made
 the second mutant send the halves of tag 472 a second time, and made the RTL
 stop on ``a_return_owner``. A checker bound to every clock gate cell, requiring
@@ -1942,7 +1957,7 @@ design's hierarchy, so this checker is not kept.
 
 The forced-resume window on channel 3 is checked to lie between 285 and 381
 ``clk_core`` cycles from the VERIFY at the pulse boundary to the repeated LOAD,
-with ``RESUME_WAIT`` at 256 (344 on the RTL). The lower end is the setting plus
+with ``RESUME_WAIT`` at 256 (352 on the RTL). The lower end is the setting plus
 the 29 cycles before the second SAVE flit can leave. The upper end allows
 96 cycles for the save, restore, fetch and the next ``clk_ca`` slot, a budget
 of the testbench that the specification does not otherwise bound.
