@@ -90,9 +90,10 @@ run passes only when the model then finds the counterexample.
        issued. Reads to that bank waited over 500 cycles.
      - Medium
      - While a bank has a waiting read, its write's next VERIFY ranks with that
-       read, ahead of reads to other banks.
+       read, ahead of reads to other banks. A VERIFY passed over in 8
+       ``clk_ca`` cycles with its bank free also takes that rank (finding 39).
      - ``test=sameline``, which bounds the wait of reads to the writing bank
-       and the time to complete the write
+       and the time to complete the write; ``test=write_under_reads``
    * - 7
      - The registers that carry ``div_clear`` were ordinary scan flops. During
        shift they held pattern bits, and each divider was cleared in a
@@ -475,3 +476,27 @@ form.
        global route, the ``scan_en`` tree is repaired with its case lifted,
        and a route check fails on any net whose pins its wires do not join.
      - Runs rebuild_1 and chan_eco_2
+   * - 38
+     - Under egress back-pressure a partition granted a write completion the
+       up FIFO in a cycle between the two halves of a read of its channel,
+       and ``host_out`` showed read half 0, the completion and then half 1
+       (channel 3, write tag 112 between the halves of read tag 115).
+     - Medium
+     - No engine message enters the up FIFO from a read's first half until
+       its second half, which follows 8 cycles later into space reserved at
+       the READ.
+     - ``test=read_halves``; the scoreboard checks the halves' order in every
+       run
+   * - 39
+     - Under the sustained read workload on banks 0 to 6, a write to bank 7
+       got its LOAD and first PULSE and then no VERIFY until the reads had
+       ended. Rank 1 covered only a write
+       whose own bank had a waiting read, and the reads of other banks took
+       the return beats in every cycle in which they came free.
+     - High
+     - A VERIFY passed over in 8 ``clk_ca`` cycles with its bank free takes
+       rank 1. Its command edge then comes at most 19 + ``T_PULSE``
+       ``clk_ca`` cycles after its PULSE's (specification, section "Issue
+       priority").
+     - ``test=write_under_reads``; the die model checks the bound in every
+       run. ``make model``, ``msch_pipe`` with ``NO_VERIFY_AGE``
