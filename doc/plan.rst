@@ -1928,12 +1928,13 @@ Crossing skew and divider phase
 The crossing skew of each partition is read from the functional sessions of
 the flat timing check, at SS and FF, with the top's and the partitions'
 netlists and parasitics (``make check-crossing-skew``). A crossing pair is a
-register of a partition's ``clk_media`` or ``clk_ca`` and a ``clk_core``
-register joined to it through a data pin, in either direction. Scan hops are
-left out, because they carry no data in functional mode. The skew of a pair is
-the capture register's clock latency minus the launch register's, each taken
-midway between its early and late arrival from the ``clk_core`` port. The worst
-pair of each partition and clock is judged in two columns:
+register of a divided clock (a partition's ``clk_media`` or ``clk_ca``, or the
+top's ``clk_reg``) and a ``clk_core`` register joined to it through a data pin,
+in either direction. Scan hops are left out, because they carry no data in
+functional mode. The skew of a pair is the capture register's clock latency
+minus the launch register's, each taken midway between its early and late
+arrival from the ``clk_core`` port. The worst pair of each partition and clock
+is judged in two columns:
 
 * In the partition, both registers lie behind the partition's ``clk_core``
   pin, so the trunk up to the pin is common to both and the pair is held to the
@@ -1944,9 +1945,19 @@ pair of each partition and clock is judged in two columns:
   both levels. They are held to the 100 ps limit through the hierarchy, which
   includes ``clk_core`` against the divided clocks at every crossing register.
 
-No divided register launches into a ``clk_core`` register at the top, and no
-``clk_ca`` register launches into ``clk_core`` at all, so those directions have
-no pairs. ``make doc-tables`` writes the tables below from the figures of the
+The top's ``clk_reg`` pairs join the register front end to the register file
+and the reset logic. In one direction ``core_ack``, ``core_rdata`` and
+``reg_rst`` launch into ``fe_wait``, ``ack_q`` and ``reg_rdata``, and in the
+other ``fe_wait``, ``fe_write``, ``fe_addr`` and ``fe_wdata`` launch into
+``core_ack``, ``core_rdata``, the settings registers and the protocol error
+bit. Both registers of such a pair lie at the top, but the ``clk_reg`` register
+sits behind the divider's clock gate and bypass mux, on a tree of its own, so
+the pair is held to the 100 ps limit as well. Each direction must have pairs,
+at SS and at FF.
+
+No divided register of a partition launches into a ``clk_core`` register at
+the top, and no ``clk_ca`` register launches into ``clk_core`` at all, so
+those directions have no pairs. ``make doc-tables`` writes the tables below from the figures of the
 runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 
 .. include:: tables/crossing_skew.rst
@@ -1963,6 +1974,13 @@ passes, and setup fails at SS in functional mode (-68.7 ps at
 ``u_chan7/resume_wait[6]``). Run top_route_7's routed top before its ECO
 read 49.4 ps through the hierarchy at SS, 97.8 ps of skew and -129.7 ps of
 flat setup.
+
+These sessions were run before the ``clk_reg`` pairs were judged, so the
+tables hold no figure for them. The top's clock reports put the ``clk_reg``
+registers (375.8 to 377.7 ps) 50 to 147 ps before the top's ``clk_core``
+registers on run top_route_7's routed top, and (532.9 ps) up to 110 ps after
+them at global route in run top_grt_8. Those figures compare with every
+``clk_core`` register of the top, not with the pairs alone.
 
 The forwarded clocks are generated clocks on the output ports, so their
 phase at the pins is read from the same sessions. Each is compared with the

@@ -207,13 +207,17 @@ check-clocks-bad: $(CHECK_FLAT_FIGURES)
 	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clocks.py \
 		--targets $(CHECK_TIGHT) $^,$(CHECK_OUT)/clocks_tight.log,^FAIL  func/slow clk_core insertion)
 
-# Tightened targets, and a fast session that lost the figures of u_chan5.
+# Tightened targets, a fast session that lost the figures of u_chan5, and one
+# that found no clk_reg register launching into a clk_core register.
 check-crossing-skew-bad: $(CHECK_FUNC_FIGURES)
 	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py \
 		--targets $(CHECK_TIGHT) $^,$(CHECK_OUT)/crossing_tight.log,^FAIL  func/slow u_chan0 clk_core and clk_media skew in the partition)
 	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py \
 		--targets $(CHECK_TARGETS) $(CHECK_OUT)/flat_func_slow.txt \
 		$(CHECK_CASES)/checks_crossing_missing.txt,$(CHECK_OUT)/crossing_missing.log,^FAIL  func/fast u_chan5: no crossing skew figures)
+	$(call check_expect_failure,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_crossing_skew.py \
+		--targets $(CHECK_TARGETS) $(CHECK_OUT)/flat_func_slow.txt \
+		$(CHECK_CASES)/checks_crossing_reg_unpaired.txt,$(CHECK_OUT)/crossing_reg_unpaired.log,^FAIL  func/fast top clk_reg -> clk_core skew: no register pair)
 
 # Tightened targets, and a top figure file cut short.
 check-utilization-bad: $(CHECK_AREA_FIGURES) $(CHECK_ENTRY_FIGURES)

@@ -81,6 +81,10 @@ if {$mode eq "func"} {
       dict set divided $instance $name $clock
     }
   }
+
+  # The top's register front end runs on clk_reg from the SDC, and its
+  # registers pair with the register file's clk_core registers.
+  dict set divided top clk_reg clk_reg
 }
 set_propagated_clock [all_clocks]
 
@@ -159,7 +163,7 @@ foreach key [lsort [dict keys $groups]] {
 }
 
 # ------------------------------------------------------------------------------
-# Crossings between each partition's divided clocks and clk_core
+# Crossings between the divided clocks and clk_core
 # ------------------------------------------------------------------------------
 
 # Hold slack of every crossing endpoint. Paths from or to a top port, such as
@@ -195,9 +199,10 @@ dict for {instance clocks} $divided {
 
 # Skew at the crossing registers, capture latency minus launch latency, over
 # every pair of a divided register and a clk_core register that a data pin
-# joins, in both directions. Scan hops reach SI and are left out. The pair is
-# a partition pair when the clk_core register is in the same partition, and a
-# hierarchy pair when it lies outside, at the top.
+# joins, in both directions. Scan hops reach SI and are left out. A
+# partition's pair is a partition pair when the clk_core register is in the
+# same partition, and a hierarchy pair when it lies outside, at the top. The
+# top's clk_reg pairs are top pairs.
 set crossing_skew {}
 dict for {instance clocks} $divided {
   dict for {name clock} $clocks {
@@ -240,7 +245,11 @@ dict for {instance clocks} $divided {
       foreach pair $pairs {
         lassign $pair from to launch capture skew
         set core [expr {$from eq "clk_core" ? $launch : $capture}]
-        set level [expr {[string match "$instance/*" $core] ? "partition" : "hierarchy"}]
+        if {$instance eq "top"} {
+          set level [expr {[string first / $core] < 0 ? "top" : "hierarchy"}]
+        } else {
+          set level [expr {[string match "$instance/*" $core] ? "partition" : "hierarchy"}]
+        }
         set key [list $instance $from $to $level]
         if {![dict exists $crossing_skew $key]} {
           dict set crossing_skew $key [list 0 0.0 - -]
@@ -260,9 +269,10 @@ dict for {instance clocks} $divided {
 # A direction or level without pairs is written with a count of 0, so that
 # the figures show what was searched.
 dict for {instance clocks} $divided {
+  set levels [expr {$instance eq "top" ? {top hierarchy} : {partition hierarchy}}]
   dict for {name clock} $clocks {
     foreach {from to} [list clk_core $name $name clk_core] {
-      foreach level {partition hierarchy} {
+      foreach level $levels {
         set key [list $instance $from $to $level]
         set found [expr {[dict exists $crossing_skew $key] ? [dict get $crossing_skew $key] : {0 0.0 - -}}]
         lassign $found count skew launch capture

@@ -14,6 +14,7 @@ DIVIDED    = ("clk_media", "clk_ca")
 CORNERS    = ("slow", "fast")
 CORNER_TAG = {"slow": "SS", "fast": "FF"}
 LEVELS     = ("partition", "hierarchy")
+DIRECTIONS = (("clk_core", "clk_reg"), ("clk_reg", "clk_core"))
 
 
 def worst_pair(rows):
@@ -75,6 +76,29 @@ def main():
                     verdict.check(abs(worst["skew"]) <= limits[level],
                                   f"{text} {worst['skew']:.1f} ps over {pairs} pairs, {worst['launch']} -> "
                                   f"{worst['capture']}, at most {limits[level]}")
+
+    # The register front end on clk_reg and the register file on clk_core
+    # exchange data both ways at the top, so each direction must have pairs.
+    # They span the top's clk_core and clk_reg trees from the clk_core port,
+    # and the limit through the hierarchy binds them.
+    for corner in CORNERS:
+        rows = [row for row in sessions[("func", corner)]["crossing_skew"]
+                if row["partition"] == "top" and "clk_reg" in (row["from"], row["to"])]
+        if not rows:
+            verdict.fail(f"func/{corner} top: no clk_reg crossing skew figures")
+            continue
+        for source, target in DIRECTIONS:
+            group = [row for row in rows if (row["from"], row["to"]) == (source, target)]
+            worst = worst_pair(group)
+            text = f"func/{corner} top {source} -> {target} skew"
+            if worst is None:
+                verdict.fail(f"{text}: no register pair")
+                continue
+            pairs = sum(row["pairs"] for row in group)
+            verdict.check(abs(worst["skew"]) <= limits["hierarchy"],
+                          f"{text} {worst['skew']:.1f} ps over {pairs} pairs, {worst['launch']} -> "
+                          f"{worst['capture']}, at most {limits['hierarchy']}")
+        figures[(corner, "top", "clk_reg", "hierarchy")] = worst_pair(rows)
 
     # ------------------------------------------------------------------------
     # Forwarded clocks at the ports
@@ -145,7 +169,9 @@ def write_tables(args, sessions, figures, arrivals, ports, limits):
     for corner in CORNERS:
         tag = CORNER_TAG[corner]
         lines += paragraph(f"The crossing skew at {tag} in functional mode, with {runs(args)}, is given in the "
-                           "following table as capture latency minus launch latency of the worst register pair.")
+                           "following table as capture latency minus launch latency of the worst register pair. "
+                           "The top's ``clk_reg`` pairs lie at the top and are held to the limit through the "
+                           "hierarchy.")
         lines += ["", f".. list-table:: Crossing skew at {tag} (ps)",
                   "   :header-rows: 1",
                   "   :widths: 10 10 10 30 10 30", "",
@@ -165,6 +191,13 @@ def write_tables(args, sessions, figures, arrivals, ports, limits):
                           f"     - {inner_pair}",
                           f"     - {outer}",
                           f"     - {outer_pair}"]
+        outer, outer_pair = cell(figures.get((corner, "top", "clk_reg", "hierarchy")))
+        lines += ["   * - Top",
+                  "     - ``clk_core``, ``clk_reg``",
+                  "     - none",
+                  "     - none",
+                  f"     - {outer}",
+                  f"     - {outer_pair}"]
         lines.append("")
     with open(os.path.join(args.tables, "crossing_skew.rst"), "w") as handle:
         handle.write("\n".join(lines))

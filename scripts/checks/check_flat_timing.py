@@ -36,7 +36,7 @@ def main():
                                           f"total {tns:.1f} ps, at {endpoint}")
 
     # ------------------------------------------------------------------------
-    # Hold between each partition's divided clocks and clk_core
+    # Hold between the divided clocks of each level and clk_core
     # ------------------------------------------------------------------------
 
     limit = targets["crossing_hold_slack_min_ps"]

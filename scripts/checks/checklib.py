@@ -137,7 +137,7 @@ FLAT_PATTERNS = {
     "worst":         rf"worst (setup|hold) {NUMBER} {NUMBER} (\S+)",
     "latency":       rf"latency (\S+) (\S+) (\d+) {NUMBER} {NUMBER} {NUMBER}",
     "crossing":      rf"crossing (\S+) (\S+) (\S+) (\d+) {NUMBER}",
-    "crossing_skew": rf"crossing_skew (\S+) (\S+) (\S+) (partition|hierarchy) (\d+) {NUMBER} (\S+) (\S+)",
+    "crossing_skew": rf"crossing_skew (\S+) (\S+) (\S+) (partition|hierarchy|top) (\d+) {NUMBER} (\S+) (\S+)",
     "forward":       rf"forward (\S+) (\S+) (\S+) {NUMBER}",
     "unclocked":     r"unclocked (\S+) (\d+) (\S+)",
     "slew_pins":     r"slew_pins (\S+) (\d+)",
