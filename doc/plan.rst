@@ -1308,11 +1308,17 @@ which ``cnt`` is 1, so ``clk_reg`` rises as ``cnt`` goes from 1 to 2, as
 before. ``reg_clk`` is ``cnt[1]`` through a bypass mux of its own, with a 50%
 duty cycle and the same rising edge. The gate's clock pin is moved to the net
 of the free ``clk_core`` register tree (not behind any other clock gate)
-within 40 um that brings the ``clk_reg`` registers to the ``clk_core``
-registers' mean, and the arrivals are read at the registers' clock pins.
-Where no such net is early enough, the gate takes a feed of its own: a
-buffer on the port net beside the trunk's root, with delay buffers in front
-of the gate (run top_grt_10: the gate stands 85 um north of the clock port).
+within 40 um that brings the ``clk_reg`` registers to the middle of their
+crossing partners, the ``clk_core`` registers that a data pin joins to them
+(section "Crossing skew and divider phase"). The partners lie on a few
+leaves of a register tree that spreads by about 100 ps (run top_route_7), so
+the target is their middle, not the mean of every ``clk_core`` register. The
+arrivals are read at the registers' clock pins. Where no such net is early
+enough, the gate takes a feed of its own: a buffer on the port net beside
+the trunk's root, with delay buffers in front of the gate (run top_grt_10:
+the gate stands 85 um north of the clock port). On the global routes, after
+the register tree is trimmed, the difference is read again at SS and FF and
+delay buffers in front of the gate are taken out or added for its mean.
 The tree step and ``make check-divider-structure`` fail on any divider gate
 whose clock passes any cell other than a buffer or an inverter on its way
 from ``clk_core`` (run top_grt_8 had hung the gate behind the host egress

@@ -506,4 +506,61 @@ foreach round {1 2 3 4} {
 }
 trim_report "after trim" $means
 
+# ------------------------------------------------------------------------------
+# clk_reg against its partners
+# ------------------------------------------------------------------------------
+
+# The tree step balanced the clk_reg registers against the clk_core registers
+# joined to them on placement estimates, and the rounds above moved those
+# partners. The difference is read again on the routes, at each corner as the
+# clk_reg registers' mean less the middle of the partners' span, and delay
+# buffers in front of the divider's gate are taken out or added for its
+# average over both corners.
+proc trim_reg_differences {partners corners} {
+  sta::worst_slack_cmd max
+  set registers  [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_reg]
+  set difference [dict create]
+  foreach corner $corners {
+    set total 0.0
+    dict for {pin corners_of_pin} $registers {
+      set total [expr {$total + 1e12 * [dict get $corners_of_pin $corner]}]
+    }
+    set mean [expr {$total / [dict size $registers]}]
+    lassign [top_reg_partner_span $partners $corner] low high
+    dict set difference $corner [list [expr {$mean - ($low + $high) / 2.0}] [expr {max($mean - $low, $high - $mean)}]]
+  }
+  return $difference
+}
+
+proc trim_reg_text {difference} {
+  return [join [dict values [dict map {corner values} $difference {
+    format "%s %.1f ps (pairs up to %.1f ps)" $corner {*}$values
+  }]] ", "]
+}
+
+set reg_partners [top_reg_partners]
+set reg_gate     [[sta::sta_to_db_pin [lindex [get_pins -hierarchical *clk_top*u_clk_gate*u_icg/CLK] 0]] getInst]
+set reg_clock    [$reg_gate findITerm CLK]
+set reg_before   [trim_reg_differences $reg_partners $corners]
+set reg_average  [expr {[tcl::mathop::+ {*}[lmap values [dict values $reg_before] {lindex $values 0}]] / [llength $corners]}]
+set reg_count    [expr {int(round(abs($reg_average) / $trim_step))}]
+set reg_result   "kept"
+
+trim_route_start
+if {$reg_average > $trim_step / 2.0} {
+  set removed [trim_undelay_pin $reg_clock $reg_count]
+  set reg_result "$removed delay buffers taken out"
+  if {$removed < $reg_count} {
+    utl::warn FLW 817 [format "top clock trim: clk_reg registers %.1f ps late on average, only %d delay buffers to take out" \
+      $reg_average $removed]
+  }
+} elseif {$reg_average < -$trim_step / 2.0} {
+  trim_delay_pin $reg_clock $reg_count
+  set reg_result "$reg_count delay buffers added"
+}
+trim_route_end
+
+utl::info FLW 816 "top clock trim: clk_reg registers against the middle of their [llength $reg_partners] partners [trim_reg_text $reg_before], $reg_result"
+utl::info FLW 816 "top clock trim: clk_reg registers now [trim_reg_text [trim_reg_differences $reg_partners $corners]]"
+
 write_db $::env(TOP_ODB)

@@ -674,7 +674,10 @@ utl::info FLW 751 [format "top clock trunk: %d delay buffers, final offset %.1f 
 # moves to the tree net near it (within reg_reach) whose arrival takes that
 # difference out, and delay buffers in front of it take out what is left if
 # the registers come early. A longer move stretched the gate's clock net
-# and broke the clock slew limit.
+# and broke the clock slew limit. The difference is taken against the middle
+# of the clk_core registers that exchange data with the clk_reg registers,
+# not against the mean of every clk_core register, because the crossing skew
+# is judged on those pairs and the register tree spreads by about 100 ps.
 set reg_gate  [[sta::sta_to_db_pin [lindex [get_pins -hierarchical *clk_top*u_clk_gate*u_icg/CLK] 0]] getInst]
 set reg_clock [$reg_gate findITerm CLK]
 set reg_reach 40.0
@@ -684,7 +687,7 @@ set reg_step  25.0
 # records of the generated clock came out about 135 ps early here against
 # a separate timing session. A pin's arrival counts from time 0, and clk_reg
 # rises one clk_core period later, so that edge is taken off.
-proc top_reg_difference {corner} {
+proc top_reg_mean {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set edge  [sta::time_sta_ui [[sta::find_clock clk_reg] time rise]]
@@ -693,13 +696,21 @@ proc top_reg_difference {corner} {
   foreach pin $pins {
     set total [expr {$total + [get_property [get_pins [get_full_name $pin]] arrival_max_rise] - $edge}]
   }
-  return [expr {$total / [llength $pins] - [top_register_mean clk_core $corner]}]
+  return [expr {$total / [llength $pins]}]
 }
+
+proc top_reg_difference {partners corner} {
+  set mean [top_reg_mean]
+  lassign [top_reg_partner_span $partners $corner] low high
+  return [expr {$mean - ($low + $high) / 2.0}]
+}
+
+set reg_partners [top_reg_partners]
 
 # Only nets of the free register tree qualify. Run top_grt_8 took a net
 # behind the host egress clock gate, which would have stopped clk_reg
 # whenever that gate was off.
-set difference [top_reg_difference $slow_corner]
+set difference [top_reg_difference $reg_partners $slow_corner]
 set before     $difference
 if {$difference > $reg_step / 2.0} {
   set target [expr {[top_arrival_ps [$reg_gate getName]/CLK $slow_corner] - $difference}]
@@ -728,7 +739,7 @@ if {$difference > $reg_step / 2.0} {
     $reg_clock disconnect
     $reg_clock connect $best_net
   }
-  set difference [top_reg_difference $slow_corner]
+  set difference [top_reg_difference $reg_partners $slow_corner]
 }
 
 # Where no free tree net near the gate comes early enough, the gate gets a
@@ -743,7 +754,7 @@ if {$difference > $reg_step / 2.0} {
   $reg_clock disconnect
   $reg_clock connect $feed_net
   set fed 1
-  set difference [top_reg_difference $slow_corner]
+  set difference [top_reg_difference $reg_partners $slow_corner]
 }
 # A delay buffer gave about 22 ps here, not the 25 of the first count (run
 # top_grt_10: 11 buffers left the registers 32.4 ps early), so buffers are
@@ -752,17 +763,21 @@ if {$difference > $reg_step / 2.0} {
 set count [expr {int(round(-$difference / $reg_step))}]
 if {$count > 0} {
   top_delay_gate $block [$reg_gate getName] $count
-  set difference [top_reg_difference $slow_corner]
+  set difference [top_reg_difference $reg_partners $slow_corner]
   while {$difference < -$reg_step / 2.0 && $count < 40} {
     top_delay_gate $block [$reg_gate getName] 1
     incr count
-    set difference [top_reg_difference $slow_corner]
+    set difference [top_reg_difference $reg_partners $slow_corner]
   }
 }
 source [file join [file dirname [info script]] msch_divider_flops.tcl]
 check_divider_clocks $block
-utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after clk_core, now %.1f ps, clock gate on %s%s, %d delay buffers" \
-  $before $difference [[$reg_clock getNet] getName] [expr {$fed ? " (own feed from the port)" : ""}] [expr {max($count, 0)}]]
+utl::info FLW 752 [format "top clock trunk: clk_reg registers were %.1f ps after the middle of their %d clk_core partners, now %.1f ps, clock gate on %s%s, %d delay buffers" \
+  $before [llength $reg_partners] $difference [[$reg_clock getNet] getName] [expr {$fed ? " (own feed from the port)" : ""}] [expr {max($count, 0)}]]
+set reg_mean [top_reg_mean]
+lassign [top_reg_partner_span $reg_partners $slow_corner] partner_low partner_high
+utl::info FLW 768 [format "top clock trunk: clk_reg registers %.1f ps, partners %.1f to %.1f ps, largest pair skew %.1f ps" \
+  $reg_mean $partner_low $partner_high [expr {max($reg_mean - $partner_low, $partner_high - $reg_mean)}]]
 
 # ------------------------------------------------------------------------------
 # SRAM trim
