@@ -1358,11 +1358,17 @@ which ``cnt`` is 1, so ``clk_reg`` rises as ``cnt`` goes from 1 to 2, as
 before. ``reg_clk`` is ``cnt[1]`` through a bypass mux of its own, with a 50%
 duty cycle and the same rising edge. The gate's clock pin is moved to the net
 of the free ``clk_core`` register tree (not behind any other clock gate)
-within 40 um that brings the ``clk_reg`` registers to the ``clk_core``
-registers' mean, and the arrivals are read at the registers' clock pins.
-Where no such net is early enough, the gate takes a feed of its own: a
-buffer on the port net beside the trunk's root, with delay buffers in front
-of the gate (run top_grt_10: the gate stands 85 um north of the clock port).
+within 40 um that brings the ``clk_reg`` registers to the middle of their
+crossing partners, the ``clk_core`` registers that a data pin joins to them
+(section "Crossing skew and divider phase"). The partners lie on a few
+leaves of a register tree that spreads by about 100 ps (run top_route_7), so
+the target is their middle, not the mean of every ``clk_core`` register. The
+arrivals are read at the registers' clock pins. Where no such net is early
+enough, the gate takes a feed of its own: a buffer on the port net beside
+the trunk's root, with delay buffers in front of the gate (run top_grt_10:
+the gate stands 85 um north of the clock port). On the global routes, after
+the register tree is trimmed, the difference is read again at SS and FF and
+delay buffers in front of the gate are taken out or added for its mean.
 The tree step and ``make check-divider-structure`` fail on any divider gate
 whose clock passes any cell other than a buffer or an inverter on its way
 from ``clk_core`` (run top_grt_8 had hung the gate behind the host egress
@@ -2018,12 +2024,13 @@ Crossing skew and divider phase
 The crossing skew of each partition is read from the functional sessions of
 the flat timing check, at SS and FF, with the top's and the partitions'
 netlists and parasitics (``make check-crossing-skew``). A crossing pair is a
-register of a partition's ``clk_media`` or ``clk_ca`` and a ``clk_core``
-register joined to it through a data pin, in either direction. Scan hops are
-left out, because they carry no data in functional mode. The skew of a pair is
-the capture register's clock latency minus the launch register's, each taken
-midway between its early and late arrival from the ``clk_core`` port. The worst
-pair of each partition and clock is judged in two columns:
+register of a divided clock (a partition's ``clk_media`` or ``clk_ca``, or the
+top's ``clk_reg``) and a ``clk_core`` register joined to it through a data pin,
+in either direction. Scan hops are left out, because they carry no data in
+functional mode. The skew of a pair is the capture register's clock latency
+minus the launch register's, each taken midway between its early and late
+arrival from the ``clk_core`` port. The worst pair of each partition and clock
+is judged in two columns:
 
 * In the partition, both registers lie behind the partition's ``clk_core``
   pin, so the trunk up to the pin is common to both and the pair is held to the
@@ -2034,9 +2041,19 @@ pair of each partition and clock is judged in two columns:
   both levels. They are held to the 100 ps limit through the hierarchy, which
   includes ``clk_core`` against the divided clocks at every crossing register.
 
-No divided register launches into a ``clk_core`` register at the top, and no
-``clk_ca`` register launches into ``clk_core`` at all, so those directions have
-no pairs. ``make doc-tables`` writes the tables below from the figures of the
+The top's ``clk_reg`` pairs join the register front end to the register file
+and the reset logic. In one direction ``core_ack``, ``core_rdata`` and
+``reg_rst`` launch into ``fe_wait``, ``ack_q`` and ``reg_rdata``, and in the
+other ``fe_wait``, ``fe_write``, ``fe_addr`` and ``fe_wdata`` launch into
+``core_ack``, ``core_rdata``, the settings registers and the protocol error
+bit. Both registers of such a pair lie at the top, but the ``clk_reg`` register
+sits behind the divider's clock gate and bypass mux, on a tree of its own, so
+the pair is held to the 100 ps limit as well. Each direction must have pairs,
+at SS and at FF.
+
+No divided register of a partition launches into a ``clk_core`` register at
+the top, and no ``clk_ca`` register launches into ``clk_core`` at all, so
+those directions have no pairs. ``make doc-tables`` writes the tables below from the figures of the
 runs that ``CHECK_RUN`` (top) and ``CHECK_CHAN_RUN`` (partition) name.
 
 .. include:: tables/crossing_skew.rst
@@ -2053,6 +2070,13 @@ passes, and setup fails at SS in functional mode (-68.7 ps at
 ``u_chan7/resume_wait[6]``). Run top_route_7's routed top before its ECO
 read 49.4 ps through the hierarchy at SS, 97.8 ps of skew and -129.7 ps of
 flat setup.
+
+These sessions were run before the ``clk_reg`` pairs were judged, so the
+tables hold no figure for them. The top's clock reports put the ``clk_reg``
+registers (375.8 to 377.7 ps) 50 to 147 ps before the top's ``clk_core``
+registers on run top_route_7's routed top, and (532.9 ps) up to 110 ps after
+them at global route in run top_grt_8. Those figures compare with every
+``clk_core`` register of the top, not with the pairs alone.
 
 The forwarded clocks are generated clocks on the output ports, so their
 phase at the pins is read from the same sessions. Each is compared with the
