@@ -500,3 +500,31 @@ form.
        priority").
      - ``test=write_under_reads``; the die model checks the bound in every
        run. ``make model``, ``msch_pipe`` with ``NO_VERIFY_AGE``
+   * - 40
+     - Both levels' constraints put ``clk_ca``, ``phy_clk_ca``, ``clk_reg``
+       and ``reg_clk`` at time 0 with ``clk_media``, while the dividers raise
+       them one ``clk_core`` cycle after ``clk_media``. A ``clk_media`` to
+       ``clk_ca`` path would have been timed over 2.222 ns instead of
+       1.111 ns, and the hand-off SDC gave the forwarded ``clk_ca`` one
+       ``clk_core`` period early.
+     - Medium
+     - The ``clk_ca`` family and ``clk_reg`` take edges {3 4 11}, the
+       forwarded ``clk_ca`` and ``reg_clk`` {3 7 11}, in both levels' SDCs,
+       the partition views and the flat check. The PHY multicycles keep their
+       relations, since both sides moved by whole ``clk_core`` periods.
+     - ``report_clock_properties`` on the synthesized netlists of both
+       levels (not kept as a check); the divider-phase simulation, which
+       reads the same phases at the pins
+   * - 41
+     - The crossing skew was judged only at the partitions' ``clk_media`` and
+       ``clk_ca`` registers. The top's ``clk_reg`` registers, which exchange
+       data with ``clk_core`` registers of the register file, were not paired,
+       and one routed top had them 50 to 147 ps ahead of the top's
+       ``clk_core`` registers (run top_route_7).
+     - Medium
+     - The flat check pairs every top ``clk_reg`` register with the
+       ``clk_core`` registers joined to it, both ways, against 100 ps at SS
+       and FF. The top's tree aims the ``clk_reg`` gate at the middle of its
+       partners' span and trims it again on the global routes.
+     - ``make check-crossing-skew`` and its failing case; the first layout
+       with the trim is run signoff_3
