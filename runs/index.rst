@@ -513,13 +513,23 @@ before the clock tree.
    * - signoff_2
      - both
      - 5123bba, clean clone, make signoff (running at the record's time)
-     - partition ECO routed, no open net; partition sign-off: all checks but record pass (SIGNOFF PASS with --record on an equal database); top flow running
+     - partition ECO routed, no open net; partition sign-off: all checks but record pass (SIGNOFF PASS with --record on an equal database); top global route, setup -52.83 ps after its repair (SS), detailed route ended by the end of the working session
      - +19.1 (partition, sign-off, SS)
      - 0
      - +6.8 (partition, sign-off, FF)
      - 0
      - 0 (partition)
      - 4,840.6 (partition, sign-off cell area)
+   * - top_clock_2
+     - yuma_msch
+     - e4bfc76, 09ad741
+     - global route (no hold repair, no detailed route)
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - not run
+     - not recorded
 
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
 top_eco_4's from its run on the sixth, run top_eco_6's from its run on the

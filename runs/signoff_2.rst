@@ -127,6 +127,21 @@ Excerpts of the run's report (``build/signoff/msch_chan/report.json``):
   on 8,200.1 um2).
 * The layout picture is runs/images/msch_chan_signoff_2.png.
 
+The top's flow after this record
+================================
+
+Read from the run's log after this record was written (the logs and the
+build folder were lost with the machine, so no further figure can be read):
+
+* The top's flow started at 13:32 UTC with the ``xp`` partition's views.
+  Its global route ended with no overflow.
+* The setup repair on the global routes went from -144.89 ps to -52.83 ps at
+  SS, a miss; run top_grt_10, with run chan_eco_3's partition views, had
+  reached +0.54 ps. Hold after its repair was +5.01 ps. The paths behind the
+  miss were not read.
+* The detailed route started at about 14:50 UTC and was ended by the end of
+  the working session. No later stage of this run exists.
+
 Status at the time of this record
 =================================
 
