@@ -1402,7 +1402,106 @@ module yuma_msch_tb;
     suspended_first_case();
     round_robin_case();
     ranking_case();
+
+    // reads of lines whose writes wait in the write intake
+    held_lines_case();
     finish_run();
+  endtask
+
+  // Reads of channel 0 lines whose writes wait in the write intake, one in
+  // each bank but bank 1, in write-buffer lines 7 to 13. Lines are taken
+  // lowest first, and seven writes of bank 1 take lines 0 to 6. The first of
+  // them runs three pulses, the next three fill the bank's write queue and the
+  // rest hold the intake. Each read reaches an empty read intake in a command
+  // slot just after one of those PULSEs, with its own bank and the return bus
+  // idle, and must still wait for the write to its line.
+  localparam int HELD_FILL  = 7;
+  localparam int HELD_BANK  = 1;
+  localparam int HELD_LINES = NUM_BANK - 1;
+
+  task automatic held_lines_case();
+    logic [23:0] lines        [HELD_LINES];
+    logic [11:0] tags         [HELD_LINES];
+    int          banks        [HELD_LINES];
+    int unsigned reads_before [HELD_LINES];
+    int unsigned loads_before [HELD_LINES];
+    bit          reported     [HELD_LINES];
+    logic [11:0] tag;
+    int unsigned credits_before;
+    int unsigned pulses_before;
+    int unsigned verifies_before;
+    int unsigned pulses_seen;
+    int unsigned waited;
+    u_host.wait_idle(20000, "held lines");
+    die_need_mode   = NEED_FIXED;
+    die_need_fixed  = 3;
+    credits_before  = u_sb.wr_pulses[0];
+    pulses_before   = die_pulses[0][HELD_BANK];
+    verifies_before = die_verifies[0][HELD_BANK];
+    for (int k = 0; k < HELD_LINES; k++) begin
+      banks[k]        = (k < HELD_BANK) ? k : k + 1;
+      lines[k]        = random_line(0, banks[k]);
+      reads_before[k] = die_reads[0][banks[k]];
+      loads_before[k] = die_loads[0][banks[k]];
+      reported[k]     = 1'b0;
+    end
+
+    fork
+      begin
+        repeat (HELD_FILL) begin
+          write_line(random_line(0, HELD_BANK), rand_line());
+        end
+        for (int k = 0; k < HELD_LINES; k++) begin
+          u_host.write(lines[k], rand_line(), tags[k]);
+        end
+      end
+
+      // every write after the first needs one pulse
+      begin
+        while (die_verifies[0][HELD_BANK] == verifies_before) begin
+          step();
+        end
+        die_need_fixed = 1;
+      end
+    join
+    while (!u_host.tag_sent[tags[HELD_LINES - 1]] && !u_host.tag_done[tags[HELD_LINES - 1]]) begin
+      step();
+    end
+
+    // A returned credit means that a line was freed before the last write
+    // took its own, and the lines are then not the ones named above.
+    pulses_seen = die_pulses[0][HELD_BANK];
+    if (u_sb.wr_pulses[0] != credits_before || pulses_seen - pulses_before >= 3) begin
+      tb_error($sformatf("held lines: %0d writes completed and the first write had %0d of 3 PULSEs before the last write was taken, the case was not set up",
+                         u_sb.wr_pulses[0] - credits_before, pulses_seen - pulses_before));
+    end
+    while (die_pulses[0][HELD_BANK] == pulses_seen) begin
+      step();
+    end
+    for (int k = 0; k < HELD_LINES; k++) begin
+      while (phase_of(cycle + 1) != DIRECT_PHASE) begin
+        step();
+      end
+      u_host.read(lines[k], tag);
+      step();
+    end
+    $display("sameline: reads of write-buffer lines %0d to %0d sent after PULSE %0d of 3 of the first write",
+             HELD_FILL, HELD_FILL + HELD_LINES - 1, die_pulses[0][HELD_BANK] - pulses_before);
+
+    // no READ of a bank before the LOAD of the older write to its line
+    waited = 0;
+    while (!u_host.idle() && waited < 20000) begin
+      step();
+      waited++;
+      for (int k = 0; k < HELD_LINES; k++) begin
+        if (!reported[k] && die_reads[0][banks[k]] != reads_before[k] && die_loads[0][banks[k]] == loads_before[k]) begin
+          tb_error($sformatf("held lines: READ of channel 0 bank %0d issued before the older write to its line, in write-buffer line %0d, started",
+                             banks[k], HELD_FILL + k));
+          reported[k] = 1'b1;
+        end
+      end
+    end
+    u_host.wait_idle(20000, "held lines");
   endtask
 
   // Forced resume window on channel 3. Reads keep the bank queue of a
