@@ -1685,9 +1685,10 @@ interface specification, section 5.3, with beats counted from the first
 The testbench runs are listed in the following table. The sign-off command
 takes at most twelve runs, so two of them chain two tests with ``+``, each test
 starting from its own power-on reset. The twelve runs (two of them seeds of
-``test=random``) simulate for 25 seconds together in the sign-off command's
-bench check with four jobs, on the RTL of commit 3d492c2, against an aim of 40
-seconds; with the build, the check takes 66 seconds.
+``test=random``) simulate 155,877 ``clk_core`` cycles together. In the sign-off
+command's bench check with four jobs they take 34 seconds on commit cc150ec,
+with other jobs loading the machine, against an aim of 40 seconds. The check
+takes 76 seconds with the build.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1717,7 +1718,11 @@ seconds; with the build, the check takes 66 seconds.
        to the writing bank wait at most one pulse round and 96 cycles longer
        than reads to the channel's other banks, and the write completes within
        2 x ``RESUME_WAIT`` + 6 rounds + 256 cycles. Egress back-pressure is
-       applied during part of the run.
+       applied during part of the run. Last, seven writes of channel 0, one
+       in each bank but bank 1, wait in the write intake behind seven writes
+       of bank 1 and hold write-buffer lines 7 to 13. Each of their lines is
+       read in a command slot in which the read could go straight to the
+       PHY, and no READ of such a bank may come before the LOAD of its write.
    * - ``test=credits``
      - Bank 5 of channel 2 held by a write that may not suspend while the host
        spends every channel 2 credit on it. The other seven channels stay
@@ -1780,8 +1785,9 @@ specification, section 5.5. The RTL's own assertions are on in every run.
 
 The runs leave some behaviour unchecked. ``T_PULSE`` of 0 is not exercised,
 and ``reg_rdata`` and ``host_out_data`` are not checked while they are not
-valid. Some directed cases depend on the write intake being a FIFO and on the
-up-FIFO size. The runs start the RTL from zeros. The netlist runs from random
+valid. Some directed cases depend on the write intake being a FIFO, on the
+up-FIFO size and on the lowest free write-buffer line being taken
+(section 4.4). The runs start the RTL from zeros. The netlist runs from random
 and all-ones start states are not yet made.
 
 From an all-ones or random start state, the register front end's clock can stop
@@ -1903,8 +1909,9 @@ Mutants
 The sign-off command draws mutants over the RTL of each level and counts a
 mutant as caught when a testbench run fails or hangs (``make mutants``). The
 top's draw takes in the partitions inside it. The command asks for 26 of 30
-drawn over all modules and 14 of 20 drawn in control logic. The runs on commit
-3d492c2 give the counts in the following table.
+drawn over all modules and 14 of 20 drawn in control logic. The runs of
+``make mutants`` with four jobs on commit cc150ec give the counts in the
+following table.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -1914,11 +1921,11 @@ drawn over all modules and 14 of 20 drawn in control logic. The runs on commit
      - All modules
      - Control logic
    * - ``msch_chan``
-     - 27 of 30
+     - 28 of 30
      - 20 of 20
    * - ``yuma_msch``
      - 30 of 30
-     - 19 of 20
+     - 20 of 20
 
 At commit 64a5f77 the top's draw left one survivor, ``test_mode`` stuck at 1
 in the ``clk_ca`` bypass mux of channel 6 (``msch_clk_mux``). The mux then
@@ -1931,9 +1938,25 @@ on each channel's ``phy_cmd`` in turn, and the die model checks that
 in which the forwarded clocks run on (interface specification, sections 5.1
 and 8). The mutant fails this check on channel 6.
 
+Two mutants that change the block's outputs are caught only by directed
+cases:
+
+* In the partition, bit 0 of the bank of write-buffer line 7 stuck at 1 where
+  the held-write table compares it with bank 0 (``msch_chan_in.sv``, line
+  197). Yosys numbers the bits of the unpacked ``write_bank`` array from
+  line 31, so the sign-off command's ``write_bank[72]`` is line 7. A write of
+  bank 0 in line 7 then does not mark its bank in ``bank_write_q``, and a
+  read of its line that reaches an empty read intake is not taken as
+  blocked in its first cycle and goes straight to the PHY. The last case of
+  ``test=sameline`` sends such a read, and the mutant fails it.
+* In channel 3 of the top, the up-FIFO pop left out of the clock-gate enable
+  of entry 4 (``msch_chan_out.sv``, line 109). A pop with six flits held
+  leaves entry 4's data in place of entry 5's. ``test=read_halves`` fills the
+  up FIFO of channel 3 with read halves under egress back-pressure, and the
+  scoreboard finds the wrong read data.
+
 The survivors are listed in the following table. No run that passes on the
-RTL can catch the first two, for the reasons given. The last two change the
-block's outputs, but the present runs do not reach their cases.
+RTL can catch them, for the reasons given.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1958,25 +1981,11 @@ block's outputs, but the present runs do not reach their cases.
        gathered with no READ or VERIFY outstanding. The interface
        specification does not say what the block does with such beats, and
        the RTL's assertion ``a_return_owner`` stops the run in that case.
-   * - ``msch_chan``
-     - Bit 0 of the bank of write-buffer slot 24 stuck at 1 where the
-       held-write table marks the banks that hold writes
-       (``msch_chan_in.sv``, line 197)
-     - A read that reaches an empty read intake for the even bank of a write
-       held in slot 24 is not taken as blocked in its first cycle, and it can
-       go straight to the PHY ahead of that write. No run sends such a read.
-   * - ``yuma_msch``
-     - In channel 3, the up-FIFO pop left out of the clock-gate enable of
-       entry 4 (``msch_chan_out.sv``, line 109)
-     - A pop with six flits held leaves entry 4's data in place of entry
-       5's. In the runs this happens only to completions and restore
-       requests, whose data is not used, and to one save whose changed half
-       no later check reads.
 
-The reasons for the first two were checked by hand in the partition's mutant
-build, with test code that is not part of the testbench. A die model that sent one line of
-beats with nothing outstanding, after the last read of ``test=workload``, made
-the second mutant send the halves of tag 472 a second time, and made the RTL
+The reasons for both were checked by hand in the partition's mutant build,
+with test code that is not part of the testbench. A die model that sent one
+line of beats with nothing outstanding, after the last read of
+``test=workload``, made the second mutant send the halves of tag 472 a second time, and made the RTL
 stop on ``a_return_owner``. A checker bound to every clock gate cell, requiring
 the gate's output to rise only with ``clk_core``, saw the gate of entry 9 rise
 with ``clk_core`` low in ``test=writes`` on the first mutant, while every port
