@@ -520,6 +520,16 @@ before the clock tree.
      - 0
      - 0 (partition)
      - 4,840.6 (partition, sign-off cell area)
+   * - signoff_3
+     - both
+     - a218701, clean clone, make chan-eco (running at the record's time)
+     - partition detailed route
+     - not recorded
+     - not recorded
+     - +10.00 (partition, hold repair estimate, FF)
+     - not recorded
+     - not recorded
+     - 4,302 (partition, placement entry)
    * - top_clock_2
      - yuma_msch
      - e4bfc76, 09ad741

@@ -9,40 +9,62 @@ hardened levels: the channel partition `msch_chan`, placed eight times, and the
 top `yuma_msch` with the host interface, write buffers, checkpoint store,
 egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
-![Routed partition, run chan_eco_3](runs/images/msch_chan_eco_3.png)
+![Routed partition, run chan_eco_3 (RTL before review findings 38 and 39)](runs/images/msch_chan_eco_3.png)
 
-![Routed top after its ECO, run top_eco_6 (eighth round)](runs/images/yuma_msch_eco_6.png)
+![Routed top after its ECO, run top_eco_6 (eighth round; RTL and constraints before review findings 38 to 41)](runs/images/yuma_msch_eco_6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
-[doc/integration.rst](doc/integration.rst). The design is **not signed off**:
-each level passes its own whole sign-off run, but the signed-off partition's
-utilization at placement entry (59.1% against 58%) stays open in
-signoff/pending, and no `make signoff` has run from one commit to the end.
-With the kit's `xp` gates free in the partition (run chan_xp_1) the
-partition enters placement at 52.0%. The second clean `make signoff` (run
-signoff_2, commit 5123bba, still running when this was written) built that
-partition to its ECO with no open net, and its whole sign-off run passed
-every check but `record`, whose figures were those of the older partition
-(setup +19.1 ps at SS, hold +6.8 ps at FF, 59.4% of the core in the final
-layout). The same run with `--record` on an equal database (same netlist
-and DEF) gave SIGNOFF PASS, and `runs/signoff.csv` now holds its figures. The top of that run had
-not yet reached its ECO.
+[doc/integration.rst](doc/integration.rst).
 
-The partition passes its whole sign-off run (SIGNOFF PASS, 26 checks, run
-chan_eco_3). The top passes its whole sign-off run on the eighth ECO round of
+The design is **not signed off**. The partition's RTL, both levels'
+constraints and the flat check changed after the last layout (review
+findings 38 to 41):
+
+- The up FIFO holds engine messages from a read's first half until its
+  second, so no other flit of the channel leaves between the two halves
+  (`test=read_halves`).
+- A VERIFY passed over in 8 `clk_ca` cycles with its bank free takes rank 1,
+  so its command edge comes at most 19 + `T_PULSE` `clk_ca` cycles after its
+  PULSE's under any read load (`test=write_under_reads`).
+- `clk_ca`, `clk_reg` and the forwarded `phyN_clk_ca` and `reg_clk` rise one
+  `clk_core` cycle after `clk_media` in both levels' SDCs, the partition
+  views and the flat check.
+- The flat check pairs the top's `clk_reg` registers with the `clk_core`
+  registers joined to them, and the top's tree balances `clk_reg` against
+  those partners.
+
+Every layout figure below comes from runs before these changes. A new
+`make signoff` from a clean clone (run signoff_3, partition stages at commit
+a218701) is building the partition; no stage of it has been signed off.
+The bench, coverage and mutant figures are of the present RTL.
+
+Before the changes, each level passed its own whole sign-off run, but the
+signed-off partition's utilization at placement entry (59.1% against 58%)
+stayed open in signoff/pending, and no `make signoff` ran from one commit to
+the end. With the kit's `xp` gates free the partition enters placement at
+52.0% (run chan_xp_1). The clean `make signoff` of run signoff_2 (commit
+5123bba) built that partition through its ECO with no open net, and its
+sign-off run with `--record` gave SIGNOFF PASS (setup +19.1 ps at SS, hold
++6.8 ps at FF, 59.4% of the core in the final layout). Its top reached
+global route with setup at -52.83 ps after repair, and its detailed route
+was ended by the end of the working session.
+
+The partition of run chan_eco_3 passed its whole sign-off run (SIGNOFF PASS,
+26 checks). The top passed its whole sign-off run on the eighth ECO round of
 its routed database (SIGNOFF PASS, 29 checks, runs/top_eco_6.rst):
 setup +22.0 ps at SS and hold +4.1 ps at FF in both modes and at all
 three corners, electrical, clocks, routing, LVS, IR drop and DRC in the
 windows that the deck read. That database comes from run top_route_8 (trunk
 at 96 nm) and eight ECO rounds at five commits (runs top_eco_4 and
-top_eco_6). The project's own flat checks pass on it (setup +9.1 ps at SS,
+top_eco_6). The project's own flat checks passed on it (setup +9.1 ps at SS,
 hold +2.3 ps at FF, both modes; `clk_core` 518.5 ps through both levels;
-crossing skew in all eight partitions), and the divider-phase, four-state
-reset and top scan-flush simulations pass on its netlist.
+crossing skew in all eight partitions, the top's `clk_reg` pairs not yet
+judged), and the divider-phase, four-state reset and top scan-flush
+simulations passed on its netlist.
 
-The last three misses were mended at their causes. The router kept 64 nm
+The last three misses of that top were mended at their causes. The router kept 64 nm
 between the trunk's 96 nm wires and other nets where the LEF asks 72 nm,
 even with the rule at 72 nm; each ECO route now rings the trunk with
 keep-out obstructions. Two loads whose drivers stood across `u_chan0` got
@@ -57,17 +79,21 @@ The RTL is frozen (see below).
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names the run record under [runs/](runs/) that made it.
+Layout figures of runs before signoff_3 were measured on the RTL and
+constraints before review findings 38 to 41.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | sign-off bench, chan_eco_3, 6fe1b50 |
-| Idle-bank read latency | at most 12 clk_core cycles | 10 | sign-off bench, chan_eco_3, 6fe1b50 |
+| Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | `make function` (sign-off bench on RTL), e4d4fc5 |
+| Idle-bank read latency | at most 12 clk_core cycles | 10 | `make function` (sign-off bench on RTL), e4d4fc5 |
+| VERIFY after its PULSE under reads | at most 19 + `T_PULSE` clk_ca cycles (specification, section "Issue priority") | at most 23 clk_ca cycles in `test=write_under_reads` (bound 27 at the reset `T_PULSE` of 8); the die model checks the bound in every bench run | `make function`, e4d4fc5 |
 | Partition cells | about 25,000 (ceiling 50,000) | 29,840 at synthesis, 32,777 in the final layout | chan_eco_3, 6fe1b50 |
 | Partition utilization | 58% at placement entry | signed-off partition: 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers); with the `xp` gates free: 52.0% at entry, 52.9% placed, 59.0% routed before the ECO (1,909 hold buffers), 59.4% in the final layout; its sign-off run passes every check but `record` (the older partition's figures), and SIGNOFF PASS with `--record` on an equal database | `make check-utilization`, chan_clock_1 and chan_eco_3; floorplan and routed logs, chan_xp_1 and signoff_1 (e8a5759); sign-off, signoff_2 (5123bba) |
 | Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF, `u_chan0`) and 58.6 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); eighth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_6 with chan_eco_3 (doc/tables/crossing_skew.rst) |
+| Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | not read on a routed top; 67.3 ps at SS and 75.7 ps at FF at global route after the `clk_reg` trim (estimate; 106.2 and 119.9 ps at the tree step before it) | `make check-crossing-skew`, top_clock_2 (09ad741) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 245.6 to 252.3 ps at SS, 178.3 to 184.5 ps at FF on the signed-off top (flow extraction; 298.9 to 299.7 ps at the tree step of run top_route_7) | `top_clocks.tcl`, top_eco_6 (eighth round) |
 | Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.6 ps at SS, 88.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction), over the budget at SS by 0.6 ps | `make check-clocks`, top_eco_6 with chan_eco_3 |
@@ -91,7 +117,7 @@ figures. Each figure names the run record under [runs/](runs/) that made it.
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
 | Divided-clock pulses while `div_clear` holds the counters | at power-on each in reset and no register changed; after scan exit `clk_media` alone, 3 edges | RTL 66 of 66; fourth ECO round's top netlist with chan_eco_3 66 of 66 (80 `clk_media` pulses per power-on, all in reset, 0 bits changed) | `make sim-dividers`, 881ac34; top_eco_3 with chan_eco_3 |
 | Four-state reset, divider phase and top scan flush, eighth ECO round's netlist | no unknown control output; dividers in phase, divided-clock pulses under `div_clear` as above; every chain | 22 of 22; 66 of 66; 73 chains, 148 of 148 | `make sim-reset sim-dividers sim-scan`, top_eco_6 with chan_eco_3 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 100% and 100% | `make mutants`, 11bb42c |
+| Mutants | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 100%, top 100% and 100% | `make mutants`, cc150ec |
 | Static IR drop, both levels added | 3% | 1.43% (0.25% + 1.18%) | `make check-ir`, chan_eco_1 and top_route_2 |
 | Hand-off views | every view present and whole, partition views equal to the top's | partition 18 of 18, top 17 of 17 (on the eighth ECO round, which passes its sign-off run) | `make views check-views`, views_3 on chan_eco_3 and top_eco_6 |
 
@@ -105,6 +131,15 @@ project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
 Open (the items in signoff/pending, and the rest below):
+- No layout has been made of the RTL and constraints of review findings 38
+  to 41. Run signoff_3 (`make signoff` from a clean clone) builds it;
+  runs/signoff_3.rst gives how far it got.
+- The top's `clk_reg` branch comes from the clock port through delay buffers
+  of its own and shrinks about 124 ps less from SS to FF than the leaves of
+  its `clk_core` partners, so a balance at one corner leaves about 60 ps
+  either way (67.3 ps at SS and 75.7 ps at FF at global route in run
+  top_clock_2, against 100 ps). Feeding the `clk_reg` gate from its
+  partners' branch would remove that spread; it has not been tried.
 - Utilization at placement entry: the signed-off partition reads 59.1%
   against 58% (64.6% final, run chan_eco_3); the top passes with 51.3%
   (53.5% in the eighth ECO round's layout, run top_eco_6). The partition's
