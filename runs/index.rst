@@ -523,13 +523,13 @@ before the clock tree.
    * - signoff_3
      - both
      - a218701, clean clone, make chan-eco (running at the record's time)
-     - partition detailed route
+     - partition routed (0 violations), ECO started
+     - -114.39 (partition, routed, flow extraction, SS)
      - not recorded
+     - +22.31 (partition, routed, flow extraction, SS)
      - not recorded
-     - +10.00 (partition, hold repair estimate, FF)
-     - not recorded
-     - not recorded
-     - 4,302 (partition, placement entry)
+     - 0 (partition, router)
+     - 4,917 (partition, routed)
    * - top_clock_2
      - yuma_msch
      - e4bfc76, 09ad741

@@ -25,9 +25,12 @@ Partition to its routed database
   (from -143.24 ps), 119 in shift mode at FF (from -44.07 ps), 7 in
   functional mode at SS and none in shift mode at SS; 1,904 in all against
   1,909 in run signoff_1.
-* Detailed route: 13,911 and 2,795 violations after the first two passes.
-
-Status at the time of this record
-=================================
-
-To be completed.
+* Detailed route (8 threads): 13,911, 2,795, 2,222, 166, 22, 10, 3, 3 and
+  0 violations, 215,362 um of wire, in 3 h 28 min against 98.8 min in run
+  signoff_2. The first three passes took 31, 54 and 42 min while the
+  project's CI and testbench runs shared the machine, and the last one, on
+  the router's stubborn tiles with 3 violations left (2 M4 spacing, 1 M2
+  short), took 32 min. The routed database has 4,917 um2 of cells, 60% of
+  the core (59.0% in run signoff_1).
+* The layout picture of the routed partition before its ECO is
+  runs/images/msch_chan_signoff_3.png.
