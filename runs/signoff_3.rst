@@ -34,3 +34,43 @@ Partition to its routed database
   the core (59.0% in run signoff_1).
 * The layout picture of the routed partition before its ECO is
   runs/images/msch_chan_signoff_3.png.
+
+Partition ECO
+=============
+
+The ``make chan-eco`` of 21:38 UTC reached the ECO at 01:41 UTC. It was
+stopped as the ECO's slow session began and started again at 01:42 UTC with
+``CHAN_CORES=14``, since nothing else was left to run beside it (the ECO
+repeats exactly across thread counts, run signoff_2); the ECO's rule starts
+from the routed database each time.
+
+* Slow session: setup -114.39 ps at SS on the routed extraction at its start
+  (-78.85 ps in run signoff_2), hold +22.31 ps at SS; 2 far-load splits,
+  45 slew buffers on 41 nets, 13 cells resized and 40 cells swapped to SLVT;
+  +7.98 ps on the session's estimate at its end.
+* Fast session: hold -44.55 ps at FF at its start, 24 hold buffers, +10.05 ps
+  on the estimate; 117 nets changed.
+* The first route attempt stopped on a pin without an access point
+  (DRT-1231) in its first pass, ``u_in.g_write[20].tag[6]$_DFF_P_/D``, a
+  data pin this time rather than a scan pin as in runs signoff_1 and
+  signoff_2. The make rule's retry routes that pin's net afresh in the
+  next attempt.
+
+Status at the time of this record
+=================================
+
+At 02:05 UTC the ECO's second route attempt was in its first pass, and the
+end of the working session ends it. The partition's routed database and
+every stage before it stay in the run's build folder, so a later session
+that finds the folder takes the ECO up with ``make chan-eco`` there. Then:
+
+* ``signoff run signoff/msch_chan.toml --record`` on the new partition, since
+  ``runs/signoff.csv`` still holds run signoff_2's partition figures, and the
+  renewed record committed;
+* ``make signoff`` in the same folder at the commit that holds it. The
+  partition's stages are kept, and the top's flow, its ECO rounds, the
+  sign-off at both levels, the views, the checks and the simulations
+  follow.
+
+Not run: the partition's ECO route to its end, its route check and
+sign-off, and every stage of the top.

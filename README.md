@@ -35,9 +35,11 @@ findings 38 to 41):
   registers joined to them, and the top's tree balances `clk_reg` against
   those partners.
 
-Every layout figure below comes from runs before these changes. A new
-`make signoff` from a clean clone (run signoff_3, partition stages at commit
-a218701) is building the partition; no stage of it has been signed off.
+Every layout figure below comes from runs before these changes. Run
+signoff_3, from a clean clone of commit a218701, routed the new partition
+with no violation (60% of the core). Its ECO was routing at the end of the
+working session, after one stop on a pin without an access point. No part
+of the new layout has been signed off.
 The bench, coverage and mutant figures are of the present RTL.
 
 Before the changes, each level passed its own whole sign-off run, but the
@@ -131,9 +133,15 @@ project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
 Open (the items in signoff/pending, and the rest below):
-- No layout has been made of the RTL and constraints of review findings 38
-  to 41. Run signoff_3 (`make signoff` from a clean clone) builds it;
-  runs/signoff_3.rst gives how far it got.
+- The layout of the RTL and constraints of review findings 38 to 41 is
+  not finished. Run signoff_3 routed the partition, and its ECO had not
+  ended (runs/signoff_3.rst). Its slow session started from -114.39 ps
+  of setup at SS (-78.85 ps in run signoff_2) and reached only +7.98 ps on
+  its estimate, and its first route attempt stopped on a data pin
+  (DRT-1231). The partition's sign-off record in runs/signoff.csv is still
+  that of run signoff_2's partition, so the next partition sign-off fails
+  `record` until a run with `--record` on the new partition is committed.
+  The top has not been laid out with the new partition.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves about 60 ps
