@@ -48,6 +48,25 @@ from the routed database each time.
   (-78.85 ps in run signoff_2), hold +22.31 ps at SS; 2 far-load splits,
   45 slew buffers on 41 nets, 13 cells resized and 40 cells swapped to SLVT;
   +7.98 ps on the session's estimate at its end.
+* The worst setup path of the routed partition before the ECO, read with
+  ``msch_chan_report.tcl`` on its database and flow extraction at SS
+  (140 failing ``clk_core`` endpoints, TNS -7,934.7 ps), runs from the
+  intake's bank register through the line compare into a bank queue's wait
+  mask. A weak NAND4 drives a long wire, and the capture clock is 41.8 ps
+  earlier than the launch clock::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+                          231.8  231.8   clock network delay (propagated)
+         6    4.9   72.0   88.1  319.9 ^ u_in.in_bank[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         1    9.1  356.8  183.6  672.5 v _31622_/Y (NAND4xp25_ASAP7_75t_R)
+         1    1.9  231.7  166.7  839.2 ^ _31627_/Y (NOR5xp2_ASAP7_75t_R)
+                   111.0   15.7 1341.7 ^ g_bank[6].u_bank_q.g_entry[1].entry_wait_slot[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                          190.0 1301.0   clock network delay (propagated)
+                               -114.4   slack (VIOLATED)
+
+  The NAND4's slew is over the 320 ps limit. The slow session's slew repair
+  found 44 violations; whether this net was among those it mended, and the
+  path after the ECO, were not read.
 * Fast session: hold -44.55 ps at FF at its start, 24 hold buffers, +10.05 ps
   on the estimate; 117 nets changed.
 * The first route attempt stopped on a pin without an access point
