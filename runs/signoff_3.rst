@@ -74,12 +74,16 @@ from the routed database each time.
   data pin this time rather than a scan pin as in runs signoff_1 and
   signoff_2. The make rule's retry routes that pin's net afresh in the
   next attempt.
+* The second attempt's fast session started again from the routed
+  database. Its detailed route began at about 02:00 UTC and ended its first
+  pass with 3,320 violations (3,322 in run signoff_2's third attempt),
+  with no stop.
 
 Status at the time of this record
 =================================
 
-At 02:05 UTC the ECO's second route attempt was in its first pass, and the
-end of the working session ends it. The partition's routed database and
+At 02:30 UTC the ECO's second route attempt was in its second pass, and
+the end of the working session ends it. The partition's routed database and
 every stage before it stay in the run's build folder, so a later session
 that finds the folder takes the ECO up with ``make chan-eco`` there. Then:
 
