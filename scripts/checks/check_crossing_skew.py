@@ -23,6 +23,14 @@ def worst_pair(rows):
     return max(rows, key=lambda row: abs(row["skew"])) if rows else None
 
 
+def check_pair(verdict, text, group, worst, limit):
+    """Judge the worst pair of a group against one limit."""
+    pairs = sum(row["pairs"] for row in group)
+    verdict.check(abs(worst["skew"]) <= limit,
+                  f"{text} {worst['skew']:.1f} ps over {pairs} pairs, {worst['launch']} -> "
+                  f"{worst['capture']}, at most {limit}")
+
+
 def short(name):
     """Register name for a table, without the cell-type suffix that synthesis adds."""
     return name.split("$")[0]
@@ -72,10 +80,7 @@ def main():
                         else:
                             verdict.note(f"{text}: no register pair")
                         continue
-                    pairs = sum(row["pairs"] for row in group)
-                    verdict.check(abs(worst["skew"]) <= limits[level],
-                                  f"{text} {worst['skew']:.1f} ps over {pairs} pairs, {worst['launch']} -> "
-                                  f"{worst['capture']}, at most {limits[level]}")
+                    check_pair(verdict, text, group, worst, limits[level])
 
     # The register front end on clk_reg and the register file on clk_core
     # exchange data both ways at the top, so each direction must have pairs.
@@ -94,10 +99,7 @@ def main():
             if worst is None:
                 verdict.fail(f"{text}: no register pair")
                 continue
-            pairs = sum(row["pairs"] for row in group)
-            verdict.check(abs(worst["skew"]) <= limits["hierarchy"],
-                          f"{text} {worst['skew']:.1f} ps over {pairs} pairs, {worst['launch']} -> "
-                          f"{worst['capture']}, at most {limits['hierarchy']}")
+            check_pair(verdict, text, group, worst, limits["hierarchy"])
         figures[(corner, "top", "clk_reg", "hierarchy")] = worst_pair(rows)
 
     # ------------------------------------------------------------------------
