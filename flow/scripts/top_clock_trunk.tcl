@@ -665,6 +665,91 @@ if {$offset > 10.0} {
 utl::info FLW 751 [format "top clock trunk: %d delay buffers, final offset %.1f ps" $delay_count $offset]
 
 # ------------------------------------------------------------------------------
+# Column branches
+# ------------------------------------------------------------------------------
+
+# The tree builder's deepest branch points on the east side stood at about
+# x 397 um in run signoff_3, and 31 leaves at x 520 to 530 um, which clock
+# the up-bus merge registers of column 3 (top_spine_place.tcl), hung on
+# leaves and level-5 buffers there through nets of about 130 um. The tree
+# step left the latest sink at 683.3 ps against a window ending at 475.1 ps
+# at SS, and on the global routes the trim left the latest registers 207 ps
+# after the partitions' mean. The late-leaf step above cannot mend such a
+# leaf, since it judges a net by the arrival at its driver, 130 um away. A
+# free leaf still more than late_limit after the mean is therefore fed from
+# a branch buffer of its own column, one for each side of the middle line,
+# at its leaves' centre and fed from the column's trunk tap, which is
+# earlier than any register. Delay buffers in front of each branch bring its
+# leaves back to the mean. This runs after the balance, which delays the
+# register tree but not the trunk.
+set branch_cell  BUFx12f_ASAP7_75t_SL
+set branch_leaves [dict create]
+set register_mean [top_register_mean clk_core $slow_corner]
+dict for {leaf mean} [top_leaf_means $slow_corner] {
+  if {$mean - $register_mean <= $late_limit || ![dict exists $free_nets $leaf]} continue
+  set driver [top_leaf_buffer $block $leaf]
+  if {$driver eq ""} continue
+  lassign [top_centre [$driver getBBox]] x y
+  set column  0
+  set nearest 1e9
+  dict for {candidate tap_x} $column_x {
+    if {abs($tap_x - $x) < $nearest} {
+      set column  $candidate
+      set nearest [expr {abs($tap_x - $x)}]
+    }
+  }
+  set side [expr {$y >= $spine_y ? "n" : "s"}]
+  dict lappend branch_leaves $column$side $driver
+}
+set branch_delays 0
+dict for {branch drivers} $branch_leaves {
+  set column [string index $branch 0]
+  set xs [lmap driver $drivers {lindex [top_centre [$driver getBBox]] 0}]
+  set ys [lmap driver $drivers {lindex [top_centre [$driver getBBox]] 1}]
+  set point [top_free_point [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $macro_boxes $macro_halo]
+  set tap_net    [[[$block findInst clk_trunk_tap$column] findITerm Y] getNet]
+  set branch_net [top_clock_buffer $block clk_branch$branch $branch_cell $point $tap_net]
+  foreach driver $drivers {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $branch_net
+  }
+}
+proc top_branch_lateness {block branch corner} {
+  estimate_parasitics -placement
+  set means [top_leaf_means $corner]
+  set values {}
+  foreach iterm [[[[$block findInst clk_branch$branch] findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set leaf [[[$iterm getInst] findITerm Y] getNet]
+    if {$leaf ne "NULL" && [dict exists $means [$leaf getName]]} {
+      lappend values [dict get $means [$leaf getName]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [top_register_mean clk_core $corner]}]
+}
+set branch_text {}
+dict for {branch drivers} $branch_leaves {
+  set lateness [top_branch_lateness $block $branch $slow_corner]
+  set before   $lateness
+  set count    [expr {int(round(-$lateness / $early_step))}]
+  if {$count > 0} {
+    top_delay_gate $block clk_branch$branch $count A
+    set lateness [top_branch_lateness $block $branch $slow_corner]
+    while {$lateness < -$early_step / 2.0 && $count < 20} {
+      top_delay_gate $block clk_branch$branch 1 A
+      incr count
+      set lateness [top_branch_lateness $block $branch $slow_corner]
+    }
+  }
+  incr branch_delays [expr {max($count, 0)}]
+  lappend branch_text [format "%s %d leaves %.1f to %.1f ps" $branch [llength $drivers] $before $lateness]
+}
+utl::info FLW 769 [format "top clock trunk: %d column branches from the trunk taps, %d delay buffers; leaves' mean against the registers' %s" \
+  [dict size $branch_leaves] $branch_delays [join $branch_text ", "]]
+
+# ------------------------------------------------------------------------------
 # clk_reg against clk_core
 # ------------------------------------------------------------------------------
 
