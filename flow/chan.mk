@@ -223,9 +223,13 @@ chan-abstract-routed:
 CHAN_ECO_PINS := $(CHAN_ECO_RESULTS)/6_0_eco_pins.txt
 CHAN_ECO_LOG  := $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_fast.log
 
+# The routed result of the ECO and its extraction, kept for the swap stage.
+CHAN_ECO_ROUTED      := $(CHAN_ECO_RESULTS)/6_eco_routed.odb
+CHAN_ECO_ROUTED_SPEF := $(CHAN_ECO_RESULTS)/6_eco_routed.spef
+
 chan-eco: $(CHAN_ECO_RESULTS)/6_final.gds
 
-$(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_FINAL_ODB)
+$(CHAN_ECO_ROUTED): $(CHAN_FINAL_ODB)
 	mkdir -p $(CHAN_ECO_RESULTS)
 	rm -f $(CHAN_ECO_PINS) $(CHAN_ECO_RESULTS)/6_1_fill.odb
 	touch $(CHAN_ECO_PINS)
@@ -247,6 +251,27 @@ $(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_FINAL_ODB)
 		> $(CHAN_WORK)/eco_route_check.log; \
 	status=$$?; tail -21 $(CHAN_WORK)/eco_route_check.log; test $$status -eq 0
 	cp $(CHAN_RESULTS)/6_1_fill.sdc $(CHAN_ECO_RESULTS)/6_1_fill.sdc
+	$(CHAN_ORFS) FLOW_VARIANT=eco do-6_report
+	cp $(CHAN_ECO_RESULTS)/6_final.spef $(CHAN_ECO_ROUTED_SPEF)
+	cp $(CHAN_ECO_RESULTS)/6_final.odb $@
+
+# Threshold swaps on the paths that the routed result still leaves under
+# CHAN_ECO_SWAP_MARGIN at SS on its own extraction, with hold read again at
+# FF; a swap keeps the cell's outline and pins, so the wires stand. The slow
+# session's repair works partly on the placement estimate, and its 5 ps
+# were not enough in run signoff_3: sign-off read -1.9 ps at SS on one path
+# (dn_kind[1] to mask[579]) of the routed ECO. The flow's final report and
+# GDS steps then run again on the swapped database.
+CHAN_ECO_SWAP_MARGIN ?= 10
+
+$(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_ECO_ROUTED)
+	for phase in swap swap_check; do \
+		CHAN_ECO_PHASE=$$phase CHAN_ECO_START=$(CHAN_ECO_ROUTED) CHAN_ECO_SPEF=$(CHAN_ECO_ROUTED_SPEF) \
+			CHAN_ECO_SWAP_MARGIN=$(CHAN_ECO_SWAP_MARGIN) \
+			CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_$$phase run || exit 1; \
+	done
+	grep -h 'FLW-077[45]' $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap.log $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap_check.log
 	$(CHAN_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The routed base with the wire into scan_out[0]'s port buffer taken away, as

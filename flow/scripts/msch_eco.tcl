@@ -8,23 +8,23 @@
 # CHAN_ECO_PHASE slow makes the setup and slew fixes on CHAN_ECO_START, and
 # fast checks hold and routes whatever changed. The fast session writes
 # 6_1_fill.odb of the eco variant, from which the flow's final report and GDS
-# steps run as usual.
+# steps run as usual. On the routed result and its own extraction, swap makes
+# threshold swaps on the paths still under CHAN_ECO_SWAP_MARGIN at the slow
+# corner, and swap_check reads hold at the fast corner and writes
+# 6_1_fill.odb again (flow/chan.mk gives the reason).
 
 # ------------------------------------------------------------------------------
 # Libraries, database, constraints and parasitics
 # ------------------------------------------------------------------------------
 
 set phase $::env(CHAN_ECO_PHASE)
-set corner_libs [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $phase]
+set corner_libs [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES swap SLOW_LIB_FILES swap_check FAST_LIB_FILES} $phase]
 foreach lib $::env($corner_libs) {
   read_liberty $lib
 }
 
-if {$phase eq "slow"} {
-  read_db $::env(CHAN_ECO_START)
-} else {
-  read_db $::env(RESULTS_DIR)/6_0_eco_slow.odb
-}
+read_db [dict get [list slow $::env(CHAN_ECO_START) fast $::env(RESULTS_DIR)/6_0_eco_slow.odb \
+  swap $::env(CHAN_ECO_START) swap_check $::env(RESULTS_DIR)/6_0_eco_swap.odb] $phase]
 set block [ord::get_db_block]
 
 # The functional SDC holds test_mode, so the divided clocks take the counter
@@ -102,37 +102,12 @@ proc eco_split_far_loads {limit_ps min_loads cell} {
   return $split
 }
 
-if {$phase eq "slow"} {
-  # Far loads on the routed extraction, with the margin of repair_design
-  # below (272 ps): sign-off's fast corner read 1.11 times this session's
-  # slow figure on net3327.
-  utl::info FLW 788 "eco: [eco_split_far_loads 272.0 8 BUFx6f_ASAP7_75t_R] nets split at their far loads"
-
-  # Slew next: some pins cannot be brought under the limit by a swap, such
-  # as the 95 loads of a net whose driver is SLVT already, which sign-off read
-  # 20 ps over the limit in the rebuild from a clean checkout. repair_design
-  # splits or sizes such nets, with a margin for the difference between the
-  # flow's extraction and sign-off's, and the fast session routes what
-  # changed. It runs ahead of the swaps, since after a swap by odb it stopped
-  # on EST-0104 (inconsistent parasitics state).
-  #
-  # Both modes hold scan_en constant, and repair_design passes over a net
-  # that a case analysis holds, while sign-off still checks its pins: the
-  # scan_en branches read 314.8 ps at SS and 324.0 ps at FF against 320 ps in
-  # the rebuild. The case is lifted for the repair alone. The margin also
-  # covers the fast corner, which this session does not load: no pin over
-  # 150 ps at SS read more than 1.05 times its SS slew at FF in the rebuild,
-  # so 272 ps at SS stays under 290 ps at FF.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 15 -cap_margin 15 -verbose
-  set_case_analysis 0 [get_ports scan_en]
-
-  set setup_margin 5.0
+# Every data cell on each path under the margin (ps), from the launch
+# register on, except the capture register and the hold buffers, whose delay
+# the fast corner needs, swapped to SLVT in up to four rounds. Returns the
+# number of cells swapped.
+proc eco_setup_swaps {setup_margin} {
   set swaps 0
-
-  # Every data cell on each path under the margin, from the launch register
-  # on, except the capture register and the hold buffers, whose delay the
-  # fast corner needs.
   for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
     if {![llength $ends]} {
@@ -160,6 +135,62 @@ if {$phase eq "slow"} {
       break
     }
   }
+  return $swaps
+}
+
+# ------------------------------------------------------------------------------
+# Threshold swaps on the routed result
+# ------------------------------------------------------------------------------
+
+if {$phase eq "swap"} {
+  set margin [expr {[info exists ::env(CHAN_ECO_SWAP_MARGIN)] ? $::env(CHAN_ECO_SWAP_MARGIN) : 10.0}]
+  set swaps  [eco_setup_swaps $margin]
+  utl::info FLW 774 "eco: $swaps cells swapped to SLVT on paths under $margin ps"
+  report_worst_slack -max
+  write_db $::env(RESULTS_DIR)/6_0_eco_swap.odb
+  exit
+}
+
+# A swap speeds the cell at the fast corner too, so hold is read again there
+# before the result becomes the ECO's database, in functional mode only; a
+# swapped launch register also drives its scan path faster, and the shift
+# mode's hold is left to sign-off.
+if {$phase eq "swap_check"} {
+  set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
+  utl::info FLW 775 [format "eco: worst hold slack %.2f ps at the fast corner after the swaps" $hold_slack]
+  if {$hold_slack < 0.0} {
+    utl::error FLW 776 [format "eco: the swaps leave hold at %.2f ps at the fast corner" $hold_slack]
+  }
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+if {$phase eq "slow"} {
+  # Far loads on the routed extraction, with the margin of repair_design
+  # below (272 ps): sign-off's fast corner read 1.11 times this session's
+  # slow figure on net3327.
+  utl::info FLW 788 "eco: [eco_split_far_loads 272.0 8 BUFx6f_ASAP7_75t_R] nets split at their far loads"
+
+  # Slew next: some pins cannot be brought under the limit by a swap, such
+  # as the 95 loads of a net whose driver is SLVT already, which sign-off read
+  # 20 ps over the limit in the rebuild from a clean checkout. repair_design
+  # splits or sizes such nets, with a margin for the difference between the
+  # flow's extraction and sign-off's, and the fast session routes what
+  # changed. It runs ahead of the swaps, since after a swap by odb it stopped
+  # on EST-0104 (inconsistent parasitics state).
+  #
+  # Both modes hold scan_en constant, and repair_design passes over a net
+  # that a case analysis holds, while sign-off still checks its pins: the
+  # scan_en branches read 314.8 ps at SS and 324.0 ps at FF against 320 ps in
+  # the rebuild. The case is lifted for the repair alone. The margin also
+  # covers the fast corner, which this session does not load: no pin over
+  # 150 ps at SS read more than 1.05 times its SS slew at FF in the rebuild,
+  # so 272 ps at SS stays under 290 ps at FF.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
+  set swaps [eco_setup_swaps 5.0]
 
   # The driver of each pin over its slew limit.
   tee -variable slew_report -quiet {report_check_types -max_slew -violators}
