@@ -2,18 +2,18 @@ name,figure,value
 msch_chan,bench_cycles_per_line,2
 msch_chan,bench_held_cycles_per_line,2.286
 msch_chan,bench_read_latency_cycles,10
-msch_chan,cell_area_um2,4840.6
+msch_chan,cell_area_um2,4894.01
 msch_chan,core_area_um2,8200.07
 msch_chan,die_area_um2,8611.57
 msch_chan,excepted_endpoints,0
 msch_chan,exceptions,4
-msch_chan,hold_slack_ns,0.00681
+msch_chan,hold_slack_ns,0.009887
 msch_chan,period_ns,1.111
-msch_chan,power_mw,5.83514
-msch_chan,setup_slack_ns,0.019087
-msch_chan,synth_cells,27975
-msch_chan,timed_endpoints,29508
-msch_chan,wire_length_um,216220
+msch_chan,power_mw,5.87495
+msch_chan,setup_slack_ns,0.014365
+msch_chan,synth_cells,28013
+msch_chan,timed_endpoints,29544
+msch_chan,wire_length_um,215550
 yuma_msch,bench_cycles_per_line,2
 yuma_msch,bench_held_cycles_per_line,2.286
 yuma_msch,bench_read_latency_cycles,10

@@ -79,6 +79,173 @@ from the routed database each time.
   pass with 3,320 violations (3,322 in run signoff_2's third attempt),
   with no stop.
 
+Partition ECO, second working session
+=====================================
+
+The build folder survived the end of the first working session. The ECO was
+started again at 03:27 UTC on 28 December with ``make chan-eco`` at the make
+default (``CHAN_CORES=8``), so that the top's flow could run beside it; the
+rule starts from the routed database, and the routed base was kept.
+
+* Slow and fast sessions: the same figures as at 14 threads (setup
+  -114.39 to +7.98 ps, 2 far-load splits, 45 slew buffers, 13 cells resized,
+  40 cells swapped to SLVT; hold -44.55 to +10.05 ps, 24 hold buffers,
+  117 nets changed).
+* Detailed route: the first attempt stopped on DRT-1231 at the same data pin
+  as at 14 threads (``u_in.g_write[20].tag[6]$_DFF_P_/D``). The second ran
+  3,320, 917, 793, 48, 8, 5, 5 and 0 violations; its last pass, on the
+  router's stubborn tiles with 5 violations left, took about 35 minutes.
+* ``msch_route_check.py``: 0 of 31,739 signal nets open. The ECO's rule
+  ended at 06:42 UTC, 3 h 15 min after its start.
+* The layout picture of the routed ECO (before the swaps below, which change
+  no wire) is runs/images/msch_chan_signoff_3.png.
+
+Partition sign-off, first run
+-----------------------------
+
+``signoff run signoff/msch_chan.toml --record -j 6`` on that database
+(06:44 UTC): ``slack`` failed on one path, setup -1.9 ps at SS in
+functional mode, ``dn_kind[1]`` to ``mask[579]/D`` (1 of 14,383 endpoints).
+The path passes a port buffer, seven gates of the down-bus decode and a hold
+buffer (``hold6014``, HB4xp67, 119.4 ps) in front of the register, whose
+hold at FF through its D pin was +99.6 ps. The flow's own extraction of the
+same database read +6.49 ps for the worst setup path at SS, so sign-off's
+extraction read this path about 8 ps slower. Every other check that had run
+passed (placement, grid, size, structure, design, lvs, electrical,
+parasitics, corners, equiv); the run was stopped at 06:55 UTC, before its
+remaining checks, since the fix below changes the database.
+
+Fix (commit 9491295): the ECO's rule now keeps its routed result and first
+extraction (``6_eco_routed.odb`` and ``.spef``), and a second stage swaps
+to SLVT the cells of every path still under 10 ps at SS on that extraction,
+reads hold at FF in functional mode, and writes the database again for the
+final report and GDS. For this build the routed result was taken from the
+files of the first report (``6_final.odb`` and ``6_final.spef`` copied to
+``6_eco_routed.*``, the same files that the new rule writes), and ``make
+chan-eco`` ran the second stage alone (06:55 to 07:01 UTC)::
+
+  [INFO FLW-0782] eco: setup round 1, 4 endpoints under 10 ps, 22 swaps
+  [INFO FLW-0774] eco: 22 cells swapped to SLVT on paths under 10 ps
+  [INFO FLW-0775] eco: worst hold slack 9.89 ps at the fast corner after the swaps
+
+Setup at SS on the flow's extraction went from +6.49 to +14.37 ps.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/msch_chan.toml --record -j 6 --out
+build/signoff/msch_chan_record`` on the swapped database (07:03 to 07:32
+UTC, 6 threads): SIGNOFF PASS, 27 checks passed (``record`` not applicable
+while it records). ``runs/signoff.csv`` holds its figures, so the
+partition's ``record`` check is renewed for this partition. Excerpts of the
+run's report (``build/signoff/msch_chan_record/report.json``):
+
+* Setup at SS +14.4 ps, ``u_in.in_bank[2]`` to
+  ``g_bank[6].u_bank_q.wait_on[2]/D`` (the intake's bank register into a
+  bank queue, the path class of the worst path before the ECO); hold at FF
+  +9.9 ps, ``g_bank[1].u_bank_q.g_entry[1].entry_wait_slot[4]`` to the next
+  entry's scan input, in both modes; hold at SS +24.7 ps (functional) and
+  +29.5 ps (shift); output hold at FF +10.9 ps (``phy_wdata[7]``).
+* Clocks: 7,139 clock pins; ``clk_core`` mean arrival 211.5 ps at SS and
+  138.8 ps at FF; port-register skew 16.2 ps at SS (limit 55.6 ps); clock
+  skew 31.3 ps; clock slew 29.0 ps at TT (limit 60 ps).
+* Electrical: no pin over; worst slew 304.1 ps at SS (``_42414_/B``, limit
+  320 ps), worst load 16.47 fF at FF (limit 23.04 fF).
+* Routing: 0 of 31,739 signal nets open, 0 rule violations, 0 shorts;
+  LVS (the kit has no deck: metal and vias traced to the cells' pins) 0 of
+  31,741 nets open.
+* DRC: the deck's 258 rules, 0 violations (17,595 markers in the rules
+  that stock blocks break too are not judged); IR drop 0.29% (VDD) and
+  0.28% (VSS); 5.875 mW on the workload at TT.
+* Cell area 4,894.0 um2 on a core of 8,200.1 um2 (59.7%; the report's
+  utilisation figure reads 60.0%). Synthesis 28,013 cells, 7,139
+  registers.
+* Equivalence with the synthesised netlist and with the RTL (383 outputs,
+  7,141 registers, ``scan_en`` = 0), bench 15 of 15, gate-level simulation
+  24 of 24, coverage 99.76% of lines and 99.68% of branches, mutants 28 of
+  30 and 20 of 20 (survivors 14 and 21, as documented in the plan).
+
+
+The top beside the partition's ECO
+==================================
+
+The top's flow was started at 03:26 UTC in the same clone with
+``make top-grt TOP_CORES=4`` and ``TOP_CHAN_ODB`` and ``TOP_CHAN_SPEF`` set
+to the routed partition before its ECO (``base/6_final.odb`` and its
+extraction), so that its views came from a partition with the same outline,
+pins and clock tree as the ECO's. ``make signoff`` writes the views again
+from the ECO's database (step ``top-chan-views``) before the top's ECO, which
+then reads the final views; the stages before it keep the earlier ones.
+
+First tree (commit 2bfa6cc)
+---------------------------
+
+* Synthesis to placement: 03:26 to 03:57 UTC.
+* The tree step left the top's sinks at 362.5 to 683.3 ps at SS on the
+  placement estimate, 561 of 9,687 outside the window of 394.3 to 475.1 ps
+  (``FLW-0759``); the partition pins stood at 298.2 to 299.0 ps.
+* Hold repair after the tree at FF: 5,985 buffers in functional mode (from
+  -144.51 ps, 1,731 endpoints) and 508 in shift mode, against 2,975 and 561
+  in run top_grt_10.
+* Global route: no overflow. The trim found the top's registers at -39.5 to
+  397.3 ps from the partitions' mean before it, and left them at -41.9 to
+  207.0 ps, 298 over 30 ps (run top_grt_10: -43.7 to 59.7 ps, 205 over
+  30 ps). ``clk_reg`` against the middle of its 63 partners after the trim:
+  -69.0 ps at SS (pairs up to 86.5 ps) and +56.5 ps at FF (pairs up to
+  74.0 ps).
+* Setup at SS on the global routes before repair: -240.0 ps, 1,805 failing
+  ``clk_core`` endpoints, TNS -148.7 ns (``top_timing.tcl`` on the trimmed
+  database). The worst path runs from the down bus's ``east_kind[1]``,
+  clocked at 499.9 ps, through two hold buffers and the down-bus decode into
+  ``u_chan2/dn_data[241]``, clocked at 265.9 ps at the pin.
+
+Cause. The late registers sit in column 3 of the spine. In ``4_1_cts.odb``
+the 31 leaves at x 520 to 530 um that clock column 3's up-bus merge
+registers (``u_spine_up.merge_data`` and the like, placed there by
+``top_spine_place.tcl``) hang on two leaves (``clkbuf_leaf_206`` and
+``_213``) and a level-5 buffer at x 379 to 397 um, through nets of about
+130 um: the tree builder's deepest branch points on the east side stood
+there. The tree step's late-leaf feed cannot mend them, since it judges a
+candidate net by the arrival at its driver, 130 um away. This first tree
+was stopped in its setup repair on the global routes at 05:03 UTC.
+
+Fix (commit c74b853): after the balance, each free leaf still more than
+25 ps after the registers' mean at SS is fed from a branch buffer of its
+column and side of the middle line, fed from the column's trunk tap, with
+delay buffers in front of it for its leaves' mean.
+
+Second tree (commit c74b853)
+----------------------------
+
+The stages from the tree step on were run again from the same placement at
+05:04 UTC (``4_cts.odb`` and the global-route files moved out of the way;
+the placement's inputs are unchanged). The tree step's figures::
+
+  [INFO FLW-0769] top clock trunk: 4 column branches from the trunk taps, 17 delay buffers; leaves' mean against the registers' 3n 17 leaves -85.5 to 2.6 ps, 2n 9 leaves -107.1 to 1.9 ps, 2s 10 leaves -94.2 to -5.3 ps, 3s 15 leaves -96.1 to -8.7 ps
+  [INFO FLW-0759] top clock trunk: pins 298.2 to 299.0 ps, window 394.3 to 475.1 ps, top sinks 362.5 to 482.6 ps, 59 of 9687 outside
+
+* Hold repair after the tree at FF: 3,081 buffers in functional mode (from
+  -143.89 ps, 1,432 endpoints) and 509 in shift mode.
+* Global route: no overflow after 10 extra iterations, 2,008,363 um.
+* The trim on the global routes (mean of SS and FF, from the partitions'
+  mean)::
+
+    [INFO FLW-0810] top clock trim: before trim, registers -46.4 to 60.9 ps about -14.9 ps from the partitions' mean (slow -2.3, fast -27.5), 1 over 30 ps, SRAMs -44.2 to 27.2 ps
+    [INFO FLW-0810] top clock trim: whole tree, registers -42.2 to 76.9 ps about 0.3 ps from the partitions' mean (slow 16.4, fast -15.7), 255 over 30 ps, SRAMs -28.2 to 43.2 ps
+    [INFO FLW-0810] top clock trim: after trim, registers -27.3 to 41.5 ps about -0.5 ps from the partitions' mean (slow 15.8, fast -16.8), 4 over 30 ps, SRAMs -28.2 to 24.4 ps
+    [INFO FLW-0816] top clock trim: clk_reg registers against the middle of their 63 partners slow -102.6 ps (pairs up to 115.2 ps), fast 32.3 ps (pairs up to 43.2 ps), 2 delay buffers added
+    [INFO FLW-0816] top clock trim: clk_reg registers now slow -67.4 ps (pairs up to 80.0 ps), fast 67.5 ps (pairs up to 78.3 ps)
+
+* Repair on the global routes, each session with one corner loaded: slew
+  and capacitance at SS, 370 buffers on 246 nets; setup in functional mode
+  at SS from -239.36 to -5.36 ps (67 buffers, 13 clones, 35 pin swaps);
+  hold at FF, 635 buffers in functional mode (from -32.60 ps, 448
+  endpoints) and 2 in shift mode; shift-mode hold at SS met (+18.55 ps).
+  Run top_grt_10 had gone from -176.7 to +0.54 ps. The stage ended at
+  06:31 UTC.
+* Detailed route (``make top-final TOP_ROUTE_CORES=7``, 7 threads beside the
+  partition's ECO route) started at 06:31 UTC.
+
 Status at the time of this record
 =================================
 
