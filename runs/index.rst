@@ -522,14 +522,14 @@ before the clock tree.
      - 4,840.6 (partition, sign-off cell area)
    * - signoff_3
      - both
-     - a218701, clean clone, make chan-eco (running at the record's time)
-     - partition routed (0 violations), ECO started
-     - -114.39 (partition, routed, flow extraction, SS)
-     - not recorded
-     - +22.31 (partition, routed, flow extraction, SS)
-     - not recorded
-     - 0 (partition, router)
-     - 4,917 (partition, routed)
+     - clean clone of a218701, taken up at 2bfa6cc, c74b853 and 9491295
+     - partition signed off (ECO and swap stage, SIGNOFF PASS with --record); top through global route, detailed route running
+     - +14.4 (partition, sign-off, SS); -6.3 (top, global route after repair, SS)
+     - 0 (partition); -16.1 (top, global route, all clocks)
+     - +9.9 (partition, sign-off, FF); top +5.04 (global route, FF, after its hold repair)
+     - 0 (top, global route, 10 extra iterations)
+     - 0 (partition, sign-off)
+     - 4,894.0 (partition, final)
    * - top_clock_2
      - yuma_msch
      - e4bfc76, 09ad741

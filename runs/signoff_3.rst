@@ -249,18 +249,18 @@ the placement's inputs are unchanged). The tree step's figures::
 Status at the time of this record
 =================================
 
-At 02:30 UTC the ECO's second route attempt was in its second pass, and
-the end of the working session ends it. The partition's routed database and
-every stage before it stay in the run's build folder, so a later session
-that finds the folder takes the ECO up with ``make chan-eco`` there. Then:
+At 07:40 UTC on 28 December the top's detailed route (7 threads) was in its
+second pass after a first pass of 26,585 violations. The end of the working
+session ends it. The build folder keeps the signed-off partition (its ECO
+with the swap stage), the partition's views of its routed base, and the
+top's stages through global route. A later session that finds the folder
+takes the chain up with ``make signoff`` at the commit that holds this
+record: the partition's stages are kept, ``top-chan-views`` writes the
+views again from the partition's ECO, the top's route and ECO rounds
+follow, and then the sign-off at both levels, the views, the checks and the
+simulations.
 
-* ``signoff run signoff/msch_chan.toml --record`` on the new partition, since
-  ``runs/signoff.csv`` still holds run signoff_2's partition figures, and the
-  renewed record committed;
-* ``make signoff`` in the same folder at the commit that holds it. The
-  partition's stages are kept, and the top's flow, its ECO rounds, the
-  sign-off at both levels, the views, the checks and the simulations
-  follow.
-
-Not run: the partition's ECO route to its end, its route check and
-sign-off, and every stage of the top.
+Not run: the top's detailed route to its end, its ECO rounds and sign-off,
+``make views``, ``make checks`` and the project's simulations on the new
+layout, and the flat checks (crossing skew, flat timing) through both
+levels.

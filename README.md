@@ -35,11 +35,17 @@ findings 38 to 41):
   registers joined to them, and the top's tree balances `clk_reg` against
   those partners.
 
-Every layout figure below comes from runs before these changes. Run
-signoff_3, from a clean clone of commit a218701, routed the new partition
-with no violation (60% of the core). Its ECO was routing at the end of the
-working session, after one stop on a pin without an access point. No part
-of the new layout has been signed off.
+Run signoff_3 (runs/signoff_3.rst), from a clean clone, lays out these
+changes. Its partition is signed off: after its ECO and a stage of threshold
+swaps on the routed result (commit 9491295), its sign-off run with
+`--record` gave SIGNOFF PASS, 27 checks (setup +14.4 ps at SS, hold +9.9 ps
+at FF, 59.7% of the core in the final layout), and runs/signoff.csv holds
+its figures. Its top reached global route with setup at -6.3 ps after
+repair, once its clock tree fed column 3's late leaves from the trunk
+(commit c74b853); its detailed route was running at the time of this
+README, and its ECO rounds and sign-off have not run. The top is therefore
+not signed off with the new partition. Figures below that name runs before
+signoff_3 are of the earlier RTL and constraints.
 The bench, coverage and mutant figures are of the present RTL.
 
 Before the changes, each level passed its own whole sign-off run, but the
@@ -89,31 +95,31 @@ constraints before review findings 38 to 41.
 | Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | `make function` (sign-off bench on RTL), e4d4fc5 |
 | Idle-bank read latency | at most 12 clk_core cycles | 10 | `make function` (sign-off bench on RTL), e4d4fc5 |
 | VERIFY after its PULSE under reads | at most 19 + `T_PULSE` clk_ca cycles (specification, section "Issue priority") | at most 23 clk_ca cycles in `test=write_under_reads` (bound 27 at the reset `T_PULSE` of 8); the die model checks the bound in every bench run | `make function`, e4d4fc5 |
-| Partition cells | about 25,000 (ceiling 50,000) | 29,840 at synthesis, 32,777 in the final layout | chan_eco_3, 6fe1b50 |
-| Partition utilization | 58% at placement entry | signed-off partition: 59.1% at entry (chan_clock_1), 64.6% final (with 3,110 hold buffers); with the `xp` gates free: 52.0% at entry, 52.9% placed, 59.0% routed before the ECO (1,909 hold buffers), 59.4% in the final layout; its sign-off run passes every check but `record` (the older partition's figures), and SIGNOFF PASS with `--record` on an equal database | `make check-utilization`, chan_clock_1 and chan_eco_3; floorplan and routed logs, chan_xp_1 and signoff_1 (e8a5759); sign-off, signoff_2 (5123bba) |
-| Partition setup and hold, extracted | no negative slack | setup +19.7 ps (SS), hold +9.4 ps (FF) | chan_eco_3, 6fe1b50 |
-| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 32.6 ps, 222.9 ps mean at SS (partition alone, sign-off extraction) | chan_eco_3, 6fe1b50 |
+| Partition cells | about 25,000 (ceiling 50,000) | 28,013 at synthesis, 31,765 placed in the final layout | signoff_3 (sign-off report) |
+| Partition utilization | 58% at placement entry | 52% at entry (4,302 um2), 60% routed before the ECO (1,904 hold buffers), 59.7% in the final layout (4,894.0 um2); not yet read by `make check-utilization` at the end of a `make signoff` run | floorplan and routed logs and sign-off, signoff_3 |
+| Partition setup and hold, extracted | no negative slack | setup +14.4 ps (SS), hold +9.9 ps (FF), both modes (sign-off) | signoff_3, sign-off at 9491295 |
+| Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 31.3 ps, 211.5 ps mean at SS (partition alone, sign-off extraction) | signoff_3, sign-off at 9491295 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF, `u_chan0`) and 58.6 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); eighth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_6 with chan_eco_3 (doc/tables/crossing_skew.rst) |
-| Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | not read on a routed top; 67.3 ps at SS and 75.7 ps at FF at global route after the `clk_reg` trim (estimate; 106.2 and 119.9 ps at the tree step before it) | `make check-crossing-skew`, top_clock_2 (09ad741) |
+| Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | not read on a routed top; at global route after the `clk_reg` trim (trim's own reading, flow parasitics) 80.0 ps at SS and 78.3 ps at FF in run signoff_3 (c74b853), 67.3 and 75.7 ps in run top_clock_2 | top_clock_trim.tcl, signoff_3; `make check-crossing-skew`, top_clock_2 (09ad741) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 245.6 to 252.3 ps at SS, 178.3 to 184.5 ps at FF on the signed-off top (flow extraction; 298.9 to 299.7 ps at the tree step of run top_route_7) | `top_clocks.tcl`, top_eco_6 (eighth round) |
 | Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.6 ps at SS, 88.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction), over the budget at SS by 0.6 ps | `make check-clocks`, top_eco_6 with chan_eco_3 |
 | Flat timing through both levels, both modes, SS and FF | no negative slack | pass: setup +9.1 ps at SS (`u_chan7/mask[808]`), hold +2.3 ps at FF (`u_spine_up.merge_data[410]`) in both modes, +7.3 ps at SS; the sixth round had failed hold at FF by -2.2 and -8.5 ps | `make check-flat-timing`, top_eco_6 (eighth round) with chan_eco_3 |
-| Top setup at global route | no negative slack | +0.54 ps at SS after repair | top_grt_10, 9c48d84 |
+| Top setup at global route | no negative slack | -6.3 ps at SS after repair (5 `clk_core` endpoints, TNS -9.8 ps, and one `clk_pass` endpoint at -6.3 ps); run top_grt_10 at 9c48d84, with the earlier RTL, +0.54 ps | signoff_3, c74b853 |
 | Top detailed route | no violation | 0 after 29 passes (43.1 min, 8 threads), trunk at 96 nm | top_route_8, 72e05db |
 | Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -44.4 ps at SS (43 endpoints), hold -21.5 ps at FF (356 endpoints) | top_route_8, 72e05db |
 | Top setup and hold, sign-off, after eight ECO rounds | no negative slack | setup +22.0 ps at SS (`u_spine_dn.west_data[195]` to `u_chan1/dn_data[195]`), hold +4.1 ps at FF (`u_spine_dn.stage1_data[33]` to `u_spine_dn.west_data[33]`), both modes, SS, TT and FF | top_eco_6 (rounds 7 at 7edebce and 8 at bbd0fa3 on top_eco_4's sixth), sign-off at bbd0fa3 |
 | Top electrical and clocks, sign-off | Liberty's and the SDC's limits (partition inputs 150 ps in the views); clock slew 60 ps at TT, port registers within 55.6 ps of the mean | pass, every item (slew at most 122.6 ps at a partition input, `u_chan4/test_mode` at SS, limit 150 ps; capacitance at most 9.65 fF against 23.04 fF; clock slew 48.8 ps at TT; port registers at most 34.5 ps from the mean) | top_eco_6, eighth round |
 | Top routing and DRC, sign-off | clean | routing passes (the sixth round had 25 M6 spacing violations at the trunk, the seventh 16); DRC passes in 366 of 1,830 windows; LVS passes | top_eco_6, eighth round |
-| Partition DRC and LVS | clean | clean | chan_eco_3, 6fe1b50 |
-| Partition power and IR drop | IR at most 1% | 6.22 mW on the workload, 0.27% | chan_eco_3, 6fe1b50 |
+| Partition DRC and LVS | clean | clean | signoff_3, sign-off at 9491295 |
+| Partition power and IR drop | IR at most 1% | 5.875 mW on the workload, 0.29% | signoff_3, sign-off at 9491295 |
 | Scan flush, final netlists | every chain | partition 8 of 8 (17 items), top 73 chains (148 items) | `make sim-scan`, chan_eco_1 and top_route_2 |
 | SLVT share | at most 32% of cells | partition 9.7% (3,165 of 32,777 cells), top 3.9% (2,406 of 62,285), final layouts, read by check_areas.tcl | `make check-vt`, chan_eco_3 and top_eco_6 |
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis | top_route_2, 96ee7c7 |
 | Top utilization | 52% at placement entry | 51.3% at entry, 53.5% in the final layout of the eighth ECO round | `make check-utilization`, top_eco_6 (entry: the floorplan of top_route_8's build) |
 | clk_core insertion through both levels | 595 ps | 518.5 ps at SS, 364.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction) | `make check-clocks`, top_eco_6 with chan_eco_3 |
-| Top global route | no overflow | no overflow, 9 extra iterations | top_grt_10, 9c48d84 |
+| Top global route | no overflow | no overflow, 10 extra iterations | signoff_3, c74b853 |
 | Four-state reset, divider phase (RTL) | no unknown control output, nine dividers in phase | pass | `make sim-rtl`, d0b1253 |
 | Divider phase with the internal divided clocks, each reset alone, random scan entry | nine dividers in phase at the pins and inside | RTL 42 of 42; with run top_route_7's routed top netlist (before its ECO) and chan_eco_3 42 of 42; with run top_grt_5's top netlist 39 of 42 (fails at scan exit, fixed since) | `make sim-dividers`, 1e34ac6; top_route_7 with chan_eco_3 (runs/top_route_7.rst) |
 | Four-state reset, divider phase (final netlists of the last signed-off pair) | as above | 22 of 22, 24 of 24 | `make sim-reset sim-dividers SIM_DESIGNS=netlist`, top_route_2 with chan_eco_1 |
@@ -134,31 +140,38 @@ fails on its case under tests/cases.
 
 Open (the items in signoff/pending, and the rest below):
 - The layout of the RTL and constraints of review findings 38 to 41 is
-  not finished. Run signoff_3 routed the partition, and its ECO had not
-  ended (runs/signoff_3.rst). Its slow session started from -114.39 ps
-  of setup at SS (-78.85 ps in run signoff_2) and reached only +7.98 ps on
-  its estimate, and its first route attempt stopped on a data pin
-  (DRT-1231). The partition's sign-off record in runs/signoff.csv is still
-  that of run signoff_2's partition, so the next partition sign-off fails
-  `record` until a run with `--record` on the new partition is committed.
-  The top has not been laid out with the new partition.
+  not finished at the top. In run signoff_3 the partition is signed off
+  (its record renewed), and the top reached detailed route with views of
+  the routed partition before its ECO; `make signoff` writes the views
+  again from the ECO's database before the top's ECO rounds, which have not
+  run, nor has the top's sign-off. The top's first tree left column 3's
+  up-bus merge registers up to 207 ps late on the global routes; the
+  column branches of commit c74b853 mended that at the tree step (sinks
+  362.5 to 482.6 ps against a window to 475.1 ps), and the trim left the
+  registers -27.3 to 41.5 ps from the partitions' mean. Setup at global
+  route after repair is -6.3 ps (run top_grt_10 with the earlier RTL:
+  +0.54 ps), on paths from the down bus's east stage into `u_chan6` and
+  `u_chan2`, whose launch clock stands at 514 ps.
+- The partition's ECO needed a second stage: the slow session's 5 ps
+  margin, partly on the placement estimate, left one path at -1.9 ps in
+  sign-off, which read about 8 ps slower than the flow's extraction. The
+  swap stage now takes every path under 10 ps on the routed result's own
+  extraction.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves about 60 ps
-  either way (67.3 ps at SS and 75.7 ps at FF at global route in run
-  top_clock_2, against 100 ps). Feeding the `clk_reg` gate from its
-  partners' branch would remove that spread; it has not been tried.
-- Utilization at placement entry: the signed-off partition reads 59.1%
-  against 58% (64.6% final, run chan_eco_3); the top passes with 51.3%
-  (53.5% in the eighth ECO round's layout, run top_eco_6). The partition's
-  synthesis had grown from 4,229 um2 at RTL freeze to 4,325 um2; with the
-  kit's `xp` gates free it maps to 3,743 um2, 52.0% at entry and 59.0%
-  routed with 1,909 hold buffers instead of 3,073 (runs chan_xp_1 and
-  signoff_1). In run signoff_2 that partition passed
-  every check of its sign-off run but `record`, and its run with
-  `--record` on an equal database gave SIGNOFF PASS; the row
+  either way (80.0 ps at SS and 78.3 ps at FF at global route in run
+  signoff_3, 67.3 and 75.7 ps in run top_clock_2, against 100 ps). Feeding
+  the `clk_reg` gate from its partners' branch would remove that spread; it
+  has not been tried.
+- Utilization at placement entry: the partition of run signoff_3 enters
+  placement at 52% (4,302 um2 with the scan swap, the kit's `xp` gates
+  free), is 60% of the core routed before its ECO and 59.7% in its
+  signed-off final layout. The partition signed off before review findings
+  38 to 41 (run chan_eco_3) read 59.1% against 58%. The top passes with
+  51.3% (53.5% in the eighth ECO round's layout, run top_eco_6). The row
   stays in signoff/pending until `make check-utilization` reads it at the
-  end of a `make signoff` run.
+  end of a `make signoff` run, which no run has reached yet.
   The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
 - After scan exit the partition's internal `clk_media` pulses on the three
   `clk_core` edges that `div_clear` still holds its counter at zero, since
