@@ -1342,7 +1342,12 @@ on its reserved tracks keeps its estimate. The tree builder's own padding in
 front of the clock gates is kept. Clock gates whose registers come early get
 delay buffers in front of their clock pin, leaves that come more than 25 ps
 late are fed from an earlier tree net, and leaves more than 30 ps early get
-delay buffers. Each SRAM clock pin has its own buffer, fed from the tree net
+delay buffers. A leaf still more than 25 ps late after the balance is fed
+from a branch buffer of its column and side of the middle line, which hangs
+on that column's trunk tap behind delay buffers for its leaves' mean: the
+tree builder's deepest east branch points stood near x 397 um, and column
+3's up-bus merge registers at x 528 um came up to 207 ps late on the global
+routes without it (run signoff_3). Each SRAM clock pin has its own buffer, fed from the tree net
 that brings it 25 ps before the registers' mean, and then trimmed with delay
 buffers. This keeps it inside the window and meets part of the SRAM inputs'
 50 ps of hold. The register tree's own branch nets across the spine are not
