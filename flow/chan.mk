@@ -274,6 +274,22 @@ $(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_ECO_ROUTED)
 	grep -h 'FLW-077[45]' $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap.log $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap_check.log
 	$(CHAN_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# The routed base before the ECO, whose hold at FF is negative (-44.55 ps on
+# its extraction in run signoff_3), must stop the swap stage's hold check.
+.PHONY: chan-eco-swap-check-bad
+
+CHAN_SWAP_BAD_RESULTS := $(CHAN_WORK)/results/asap7/msch_chan/eco_swap_bad
+CHAN_SWAP_BAD_LOG     := $(CHAN_WORK)/logs/asap7/msch_chan/eco_swap_bad/6_0_eco_swap_check.log
+
+chan-eco-swap-check-bad: $(CHAN_FINAL_ODB)
+	mkdir -p $(CHAN_SWAP_BAD_RESULTS)
+	cp $(CHAN_FINAL_ODB) $(CHAN_SWAP_BAD_RESULTS)/6_0_eco_swap.odb
+	CHAN_ECO_PHASE=swap_check CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
+		CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco_swap_bad RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_swap_check run > /dev/null 2>&1; \
+	status=$$?; grep -h 'FLW-077[56]' $(CHAN_SWAP_BAD_LOG); \
+	test $$status -ne 0 && grep -q 'FLW-0776' $(CHAN_SWAP_BAD_LOG) && test ! -f $(CHAN_SWAP_BAD_RESULTS)/6_1_fill.odb
+
 # The routed base with the wire into scan_out[0]'s port buffer taken away, as
 # the rebuild's ECO left it, must fail the route check.
 .PHONY: chan-route-check-bad
