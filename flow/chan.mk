@@ -274,16 +274,19 @@ $(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_ECO_ROUTED)
 	grep -h 'FLW-077[45]' $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap.log $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap_check.log
 	$(CHAN_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# The routed base before the ECO, whose hold at FF is negative (-44.55 ps on
-# its extraction in run signoff_3), must stop the swap stage's hold check.
+# The ECO's slow-session database, before its hold repair, read with the
+# routed base's extraction as the fast session reads it (hold -44.55 ps at FF
+# in run signoff_3), must stop the swap stage's hold check. The routed base
+# itself reads +4.50 ps there.
 .PHONY: chan-eco-swap-check-bad
 
 CHAN_SWAP_BAD_RESULTS := $(CHAN_WORK)/results/asap7/msch_chan/eco_swap_bad
 CHAN_SWAP_BAD_LOG     := $(CHAN_WORK)/logs/asap7/msch_chan/eco_swap_bad/6_0_eco_swap_check.log
 
-chan-eco-swap-check-bad: $(CHAN_FINAL_ODB)
+chan-eco-swap-check-bad: $(CHAN_ECO_ROUTED)
 	mkdir -p $(CHAN_SWAP_BAD_RESULTS)
-	cp $(CHAN_FINAL_ODB) $(CHAN_SWAP_BAD_RESULTS)/6_0_eco_swap.odb
+	rm -f $(CHAN_SWAP_BAD_RESULTS)/6_1_fill.odb
+	cp $(CHAN_ECO_RESULTS)/6_0_eco_slow.odb $(CHAN_SWAP_BAD_RESULTS)/6_0_eco_swap.odb
 	CHAN_ECO_PHASE=swap_check CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
 		CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco_swap_bad RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_swap_check run > /dev/null 2>&1; \
