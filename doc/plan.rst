@@ -2332,8 +2332,10 @@ repairs slew with ``repair_design``, setup by threshold swaps and hold with
 10 ps of margin, and routes what changed; a second stage then swaps to SLVT
 the cells of every path still under 10 ps at SS on the routed result's own
 extraction, reads hold at FF again, and writes the final database (a swap
-keeps every wire). In run signoff_3 the first stage's 5 ps, taken partly on
-the placement estimate, left one path at -1.9 ps in sign-off. The top's (``make top-eco``) runs
+keeps every wire); ``make chan-eco-swap-check-bad`` shows that hold check
+stopping on the first stage's database before its hold repair. In run
+signoff_3 the first stage's 5 ps, taken partly on the placement estimate,
+left one path at -1.9 ps in sign-off. The top's (``make top-eco``) runs
 in rounds (``TOP_ECO_ROUNDS``, six by default), each on the last one's
 routed database and its own extraction, since the repairs estimate the nets
 that they make from placement: on run top_route_7 the first round's setup
