@@ -129,6 +129,15 @@ chan-eco`` ran the second stage alone (06:55 to 07:01 UTC)::
   [INFO FLW-0775] eco: worst hold slack 9.89 ps at the fast corner after the swaps
 
 Setup at SS on the flow's extraction went from +6.49 to +14.37 ps.
+``make chan-eco-swap-check-bad`` (commit 50fff53) in the same build reads
+the first stage's slow-session database with the routed base's extraction,
+as the fast session does, and stopped as it should::
+
+  [INFO FLW-0775] eco: worst hold slack -44.55 ps at the fast corner after the swaps
+  [ERROR FLW-0776] eco: the swaps leave hold at -44.55 ps at the fast corner
+
+The routed base itself reads +4.50 ps there, so a first form of the target
+on the routed base passed the check; it was changed before it landed.
 
 Partition sign-off
 ------------------
