@@ -523,7 +523,7 @@ before the clock tree.
    * - signoff_3
      - both
      - clean clone of a218701, taken up at 2bfa6cc, c74b853 and 9491295
-     - partition signed off (ECO and swap stage, SIGNOFF PASS with --record); top through global route, detailed route running
+     - partition signed off (ECO and swap stage, SIGNOFF PASS with --record); top routed (0 violations), no ECO round
      - +14.4 (partition, sign-off, SS); -6.3 (top, global route after repair, SS)
      - 0 (partition); -16.1 (top, global route, all clocks)
      - +9.9 (partition, sign-off, FF); top +5.04 (global route, FF, after its hold repair)

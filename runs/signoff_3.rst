@@ -253,23 +253,35 @@ the placement's inputs are unchanged). The tree step's figures::
   Run top_grt_10 had gone from -176.7 to +0.54 ps. The stage ended at
   06:31 UTC.
 * Detailed route (``make top-final TOP_ROUTE_CORES=7``, 7 threads beside the
-  partition's ECO route) started at 06:31 UTC.
+  partition's ECO, its sign-off and the project's CI) from 06:31 UTC:
+  26,585, 6,188, 4,606, 652, 254, 210, 193, 111, 94, 94, 32, 24, 3, 3, 1,
+  1 and 0 violations in 17 passes, 1,870,880 um of wire, 1 h 51 min
+  (run top_route_7: 43.1 min at 8 threads; the first pass alone took
+  33.5 min here). Fill, extraction and the final report followed (the
+  flow's static IR drop read 1.03% on VDD and 1.78% on VSS, with its
+  own supply points; the top's sign-off has not run).
+* ``top_timing.tcl`` on the routed top (flow extraction, functional mode,
+  partition views of the routed base): setup -72.3 ps at SS (475 of 25,463
+  ``clk_core`` endpoints, TNS -7.37 ns), hold -34.5 ps at FF (254
+  endpoints). The paths were not read; they are for the ECO rounds.
+* The layout picture of the routed top before its ECO is
+  runs/images/yuma_msch_signoff_3.png.
 
 Status at the time of this record
 =================================
 
-At 07:40 UTC on 28 December the top's detailed route (7 threads) was in its
-second pass after a first pass of 26,585 violations. The end of the working
-session ends it. The build folder keeps the signed-off partition (its ECO
+At 09:00 UTC on 28 December the top was routed with no violation and its
+final report and GDS had been written; no ECO round has run. The build
+folder keeps the signed-off partition (its ECO
 with the swap stage), the partition's views of its routed base, and the
-top's stages through global route. A later session that finds the folder
+top's stages through its routed database. A later session that finds the folder
 takes the chain up with ``make signoff`` at the commit that holds this
 record: the partition's stages are kept, ``top-chan-views`` writes the
 views again from the partition's ECO, the top's route and ECO rounds
 follow, and then the sign-off at both levels, the views, the checks and the
 simulations.
 
-Not run: the top's detailed route to its end, its ECO rounds and sign-off,
+Not run: the top's ECO rounds and sign-off,
 ``make views``, ``make checks`` and the project's simulations on the new
 layout, and the flat checks (crossing skew, flat timing) through both
 levels.

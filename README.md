@@ -42,8 +42,9 @@ swaps on the routed result (commit 9491295), its sign-off run with
 at FF, 59.7% of the core in the final layout), and runs/signoff.csv holds
 its figures. Its top reached global route with setup at -6.3 ps after
 repair, once its clock tree fed column 3's late leaves from the trunk
-(commit c74b853); its detailed route was running at the time of this
-README, and its ECO rounds and sign-off have not run. The top is therefore
+(commit c74b853), and routed with no violation (setup -72.3 ps at SS and
+hold -34.5 ps at FF on the flow's extraction before any ECO round); its ECO
+rounds and sign-off have not run. The top is therefore
 not signed off with the new partition. Figures below that name runs before
 signoff_3 are of the earlier RTL and constraints.
 The bench, coverage and mutant figures are of the present RTL.
@@ -141,7 +142,7 @@ fails on its case under tests/cases.
 Open (the items in signoff/pending, and the rest below):
 - The layout of the RTL and constraints of review findings 38 to 41 is
   not finished at the top. In run signoff_3 the partition is signed off
-  (its record renewed), and the top reached detailed route with views of
+  (its record renewed), and the top is routed with views of
   the routed partition before its ECO; `make signoff` writes the views
   again from the ECO's database before the top's ECO rounds, which have not
   run, nor has the top's sign-off. The top's first tree left column 3's
