@@ -223,6 +223,10 @@ chan-abstract-routed:
 CHAN_ECO_PINS := $(CHAN_ECO_RESULTS)/6_0_eco_pins.txt
 CHAN_ECO_LOG  := $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_fast.log
 
+# One session of msch_eco.tcl in a flow variant. Arguments: variant, log name.
+chan_eco_session = CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
+	RUN_LOG_NAME_STEM=$(2) run
+
 # The routed result of the ECO and its extraction, kept for the swap stage.
 CHAN_ECO_ROUTED      := $(CHAN_ECO_RESULTS)/6_eco_routed.odb
 CHAN_ECO_ROUTED_SPEF := $(CHAN_ECO_RESULTS)/6_eco_routed.spef
@@ -234,13 +238,10 @@ $(CHAN_ECO_ROUTED): $(CHAN_FINAL_ODB)
 	rm -f $(CHAN_ECO_PINS) $(CHAN_ECO_RESULTS)/6_1_fill.odb
 	touch $(CHAN_ECO_PINS)
 	CHAN_ECO_PHASE=slow CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
-		CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_slow run
+		$(call chan_eco_session,eco,6_0_eco_slow)
 	for attempt in 1 2 3 4 5 6; do \
 		CHAN_ECO_PHASE=fast CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
-			CHAN_ECO_PINS=$(CHAN_ECO_PINS) \
-			CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco_fast run && break; \
+			CHAN_ECO_PINS=$(CHAN_ECO_PINS) $(call chan_eco_session,eco,6_0_eco_fast) && break; \
 		grep -q 'DRT-1231' $(CHAN_ECO_LOG) || exit 1; \
 		test $$attempt -lt 6 || exit 1; \
 		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(CHAN_ECO_LOG) >> $(CHAN_ECO_PINS); \
@@ -267,9 +268,7 @@ CHAN_ECO_SWAP_MARGIN ?= 10
 $(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_ECO_ROUTED)
 	for phase in swap swap_check; do \
 		CHAN_ECO_PHASE=$$phase CHAN_ECO_START=$(CHAN_ECO_ROUTED) CHAN_ECO_SPEF=$(CHAN_ECO_ROUTED_SPEF) \
-			CHAN_ECO_SWAP_MARGIN=$(CHAN_ECO_SWAP_MARGIN) \
-			CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco_$$phase run || exit 1; \
+			CHAN_ECO_SWAP_MARGIN=$(CHAN_ECO_SWAP_MARGIN) $(call chan_eco_session,eco,6_0_eco_$$phase) || exit 1; \
 	done
 	grep -h 'FLW-077[45]' $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap.log $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_swap_check.log
 	$(CHAN_ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -288,8 +287,7 @@ chan-eco-swap-check-bad: $(CHAN_ECO_ROUTED)
 	rm -f $(CHAN_SWAP_BAD_RESULTS)/6_1_fill.odb
 	cp $(CHAN_ECO_RESULTS)/6_0_eco_slow.odb $(CHAN_SWAP_BAD_RESULTS)/6_0_eco_swap.odb
 	CHAN_ECO_PHASE=swap_check CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
-		CHAN_ROOT=$(CHAN_ROOT) $(CHAN_ORFS) FLOW_VARIANT=eco_swap_bad RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/msch_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_swap_check run > /dev/null 2>&1; \
+		$(call chan_eco_session,eco_swap_bad,6_0_eco_swap_check) > /dev/null 2>&1; \
 	status=$$?; grep -h 'FLW-077[56]' $(CHAN_SWAP_BAD_LOG); \
 	test $$status -ne 0 && grep -q 'FLW-0776' $(CHAN_SWAP_BAD_LOG) && test ! -f $(CHAN_SWAP_BAD_RESULTS)/6_1_fill.odb
 

@@ -143,7 +143,7 @@ proc eco_setup_swaps {setup_margin} {
 # ------------------------------------------------------------------------------
 
 if {$phase eq "swap"} {
-  set margin [expr {[info exists ::env(CHAN_ECO_SWAP_MARGIN)] ? $::env(CHAN_ECO_SWAP_MARGIN) : 10.0}]
+  set margin $::env(CHAN_ECO_SWAP_MARGIN)
   set swaps  [eco_setup_swaps $margin]
   utl::info FLW 774 "eco: $swaps cells swapped to SLVT on paths under $margin ps"
   report_worst_slack -max
