@@ -406,7 +406,9 @@ After a core reset alone, ``host_in_reset`` falls 389 to 392 ``clk_core``
 edges after ``rst_core_n`` rises, where edge 1 is the first rising edge after
 the rise. The figure depends on the ``clk_ca`` phase at the release. After a
 power-on reset it falls on edge 410 of the power-on release (specification,
-section 2.4).
+section 2.4). A core reset whose ``rst_core_n`` rises before edge 20 of a
+power-on release ends with that power-on, and ``host_in_reset`` then falls on
+edge 410 of the power-on release.
 
 Register port
 =============
