@@ -203,15 +203,15 @@ top-final: $(TOP_RESULTS)/6_final.gds
 .PHONY: top-eco
 
 # The last slew, setup and hold fixes on the routed database (top_eco.tcl),
-# as a flow variant of its own, whose final report and GDS the flow then
-# writes. The repair sessions run one after another, each on the last one's
-# database, and the route session routes again only the nets of the cells
-# that they added, changed, moved or joined to other nets, among the standing
-# wires of all others (TOP_ECO_WIRES=touched; "all" routes the whole top
-# again, which did not converge in run top_eco_1). The ECO's database is the
-# top's final one: sign-off, views, checks and simulations read it.
+# in rounds, each a flow variant of its own, whose final report and GDS the
+# flow then writes. The repair sessions run one after another, each on the
+# last one's database, and the route session routes again only the nets of
+# the cells that they added, changed, moved or joined to other nets, among
+# the standing wires of all others (TOP_ECO_WIRES=touched; "all" routes the
+# whole top again, which did not converge in run top_eco_1). The last round's
+# database is the top's final one: sign-off, views, checks and simulations
+# read it through the variant eco (below).
 TOP_ECO_RESULTS      = $(TOP_BUILD)/work/results/asap7/yuma_msch/eco
-TOP_ECO_LOGS         = $(TOP_BUILD)/work/logs/asap7/yuma_msch/eco
 TOP_ECO_PHASES       = slow_func slow_shift fast_func fast_shift
 # Setup margin of the ECO's repair, taken on the extraction with the placement
 # estimate for the nets that it makes: the routes of those nets came out
@@ -247,8 +247,9 @@ TOP_ECO_CROSS_CELL   ?= BUFx16f_ASAP7_75t_R
 # Rounds of the ECO, each on the last one's routed database and extraction.
 # The repair sessions work from the extraction of the database they start
 # from, and estimate only the nets that they make or change; a second round
-# repairs again on the first round's own extraction. The last round is the
-# flow variant eco, earlier ones eco_1, eco_2 and so on. Run top_route_7 took
+# repairs again on the first round's own extraction. Round N is the flow
+# variant eco_N, and eco is a link to the last round's folders, so that a
+# run with more rounds starts from the rounds that stand. Run top_route_7 took
 # four rounds (runs/top_eco_3.rst). Run top_route_8 took eight at five
 # commits (runs top_eco_4 and top_eco_6): timing held from the fourth, and
 # rounds 5 to 8 mended partition-input slew, hold through the partitions'
@@ -310,10 +311,23 @@ cp $(TOP_RESULTS)/6_1_fill.sdc $(call top_eco_results,$(1))/6_1_fill.sdc
 $(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
-top_eco_variants = $(foreach round,$(shell seq 1 $(TOP_ECO_ROUNDS)),$(if $(filter $(round),$(TOP_ECO_ROUNDS)),eco,eco_$(round)))
+top_eco_variants = $(foreach round,$(shell seq 1 $(TOP_ECO_ROUNDS)),eco_$(round))
 $(foreach round,$(shell seq 1 $(TOP_ECO_ROUNDS)),$(eval $(call top_eco_round,$(word $(round),$(top_eco_variants)),$(if $(filter 1,$(round)),base,$(word $(shell expr $(round) - 1),$(top_eco_variants))))))
 
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+# The variant eco links the results, logs, reports and objects of the last
+# round, set again at each top-eco, so that it names the round that
+# TOP_ECO_ROUNDS asks for, fewer included. An eco that is not a link (a folder
+# of an earlier scheme) stops the rule.
+TOP_ECO_LAST = eco_$(TOP_ECO_ROUNDS)
+
+top-eco: $(TOP_BUILD)/work/results/asap7/yuma_msch/$(TOP_ECO_LAST)/6_final.gds
+	for kind in results logs reports objects; do \
+	  dir=$(TOP_BUILD)/work/$$kind/asap7/yuma_msch; \
+	  test -e $$dir/$(TOP_ECO_LAST) || continue; \
+	  if test -e $$dir/eco && test ! -L $$dir/eco; then echo "top-eco: $$dir/eco is not a link"; exit 1; fi; \
+	  ln -sfn $(TOP_ECO_LAST) $$dir/eco || exit 1; \
+	done
+	echo "top-eco: eco is round $(TOP_ECO_ROUNDS) ($(TOP_ECO_LAST))"
 
 # Slack per clock in both modes, setup at SS and hold at FF, on the latest
 # database with its best parasitics.
@@ -351,11 +365,11 @@ top-clocks:
 
 # The flow's congestion picture of the ECO's final database, scaled down for
 # the run records (ImageMagick's convert).
-top-image-congestion: $(TOP_ECO_RESULTS)/6_final.gds
+top-image-congestion: top-eco
 	convert $(TOP_BUILD)/work/reports/asap7/yuma_msch/eco/final_congestion.webp.png -resize 1000x -colors 64 -strip \
 	  $(TOP_BUILD)/routed_congestion.png
 
-top-image-routed: $(TOP_ECO_RESULTS)/6_final.gds
+top-image-routed: top-eco
 	cd $(TOP_HOME) && TOP_BUILD=$(TOP_BUILD) TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_OUTLINES=routed_outlines.txt \
 	  openroad -no_splash -exit flow/scripts/top_picture.tcl
 	$(PYTHON_EXE) $(TOP_HOME)/flow/scripts/top_picture.py $(TOP_BUILD)/routed_outlines.txt $(TOP_BUILD)/routed.png
