@@ -2373,7 +2373,9 @@ after the route and names any net left within 72 nm; a database's trunk
 rule with another spacing is set to the flow's. Routing the whole top again
 did not converge (run top_eco_1). It is
 part of ``make signoff``, and its last round's database is the top's final
-one. Its first session also makes plain any scan flop behind a divider
+one: round N is the flow variant ``eco_N``, and ``eco``, which sign-off and
+the checks read, links the last round, so that a run with more rounds keeps
+the rounds that stand. Its first session also makes plain any scan flop behind a divider
 gate's enable, for databases built before the scan swap kept the
 ``clk_reg`` counter plain.
 

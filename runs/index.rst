@@ -522,13 +522,13 @@ before the clock tree.
      - 4,840.6 (partition, sign-off cell area)
    * - signoff_3
      - both
-     - clean clone of a218701, taken up at 2bfa6cc, c74b853 and 9491295
-     - partition signed off (ECO and swap stage, SIGNOFF PASS with --record); top routed (0 violations), no ECO round
-     - +14.4 (partition, sign-off, SS); -6.3 (top, global route after repair, SS)
-     - 0 (partition); -16.1 (top, global route, all clocks)
-     - +9.9 (partition, sign-off, FF); top +5.04 (global route, FF, after its hold repair)
+     - clean clone of a218701, taken up at 2bfa6cc, c74b853, 9491295, 8af187c and 4b59705
+     - partition signed off (ECO and swap stage, SIGNOFF PASS with --record); top routed (0 violations) and two ECO rounds; round 2's sign-off fails slack, electrical, routing and record
+     - +14.4 (partition, sign-off, SS); -77.4 (top, round 2, sign-off, SS)
+     - 0 (partition); -155.2 (top, round 2, sign-off, 5 endpoints)
+     - +9.9 (partition, sign-off, FF); +1.3 (top, round 2, sign-off, FF)
      - 0 (top, global route, 10 extra iterations)
-     - 0 (partition, sign-off)
+     - 0 (partition, sign-off); top round 2: DRC passes, 2 M7 spacing violations in routing
      - 4,894.0 (partition, final)
    * - top_clock_2
      - yuma_msch

@@ -267,21 +267,139 @@ the placement's inputs are unchanged). The tree step's figures::
 * The layout picture of the routed top before its ECO is
   runs/images/yuma_msch_signoff_3.png.
 
+Top ECO rounds and sign-off, third working session
+===================================================
+
+The build folder survived again. At 15:05 UTC on 28 December ``make
+signoff`` was started in the clone at commit 8af187c (``git pull`` brought
+nothing new; the partition's inputs are those of its sign-off above):
+
+* ``chan-final`` and ``chan-eco``: nothing to do.
+* ``signoff-chan`` beside the next steps (``signoff run
+  signoff/msch_chan.toml -j 6``, no ``--record``): SIGNOFF PASS, 28 passed,
+  with the figures of the recorded run (setup +14.365 ps, hold +9.887 ps,
+  5.875 mW, 4,894 um2 of cells); DRC took 27 min on 36 of 104 windows.
+* ``top-chan-views`` (15:05 to 15:10 UTC) wrote the views from the
+  partition's ECO database and its extraction, one session a corner: the
+  three Liberty views and the three insertion files changed, the LEF did
+  not.
+* ``top-final``: nothing to do (the top's stages through its routed database
+  keep the views of the routed base, as above).
+* ``top-eco`` from 15:10 UTC, six rounds at the make defaults (repair
+  sessions at 4 threads, route sessions at 6).
+
+Round 1 (variant ``eco_1``, 15:10 to 16:51 UTC), on the routed base with
+the final views:
+
+* slow_func: start setup -73.14 ps at SS; 8 clock repeaters for 6 register
+  clock pins over 60 ps of slew; 48 repeaters for 43 loads and 124
+  crossings (BUFx16f); repair_design 228 buffers on 214 nets (215 slew
+  violations); setup repair removed 65 buffers, added 9 and resized 605
+  cells (587 threshold swaps): +20.20 ps on the estimate of the changed
+  nets.
+* slow_shift: no hold violation. fast_func: hold -34.24 ps at FF with the
+  partition outputs' margin, 333 endpoints, 523 hold buffers, +5.01 ps.
+  fast_shift: 13 and then 2 hold buffers (``scan_en`` margin), +5.01 ps.
+* route: 2,274 cells added, changed or moved, 1,953 nets routed again;
+  13,068, 691, 418, 49, 5 and 0 violations, 52.6 min in the router (the
+  route session 68 min). Final report and GDS to 16:51 UTC.
+
+Round 2 (variant ``eco_2``, 16:51 to 18:05 UTC), on round 1's extraction:
+
+* slow_func: start setup -74.86 ps at SS, 27 failing ``clk_core``
+  endpoints, all down-bus data inputs of ``u_chan1`` and ``u_chan5``
+  (``top_timing.tcl`` on round 1: ``u_spine_dn.west_data[149]`` to
+  ``u_chan1/dn_data[149]``, where a BUFx3 took 150.8 ps into 33.5 fF and
+  the BUFx5 after it 180.0 ps). 20 repeaters for 17 loads and 20
+  crossings; 40 buffers on 58 nets; 55 threshold swaps: +20.56 ps on the
+  estimate.
+* fast_func: hold -0.23 ps at FF, 33 hold buffers, +5.03 ps; fast_shift:
+  1 hold buffer.
+* route: 230 cells, 235 nets; 2,548, 66, 19 and 0 violations, 39.2 min in
+  the router.
+
+Change (commit 4b59705): every round is now the variant ``eco_N`` and
+``eco`` a link to the last round's folders, set at each ``top-eco``, so
+that a run with another ``TOP_ECO_ROUNDS`` keeps the rounds that stand.
+At about 1 h 40 min a round on this machine, six rounds and the sign-off do
+not fit one working session. ``make signoff`` was stopped at 18:05 UTC as
+round 3 began; the clone was brought to 4b59705 and ``make top-eco
+TOP_ECO_ROUNDS=2`` (with ``TOP_CHAN_ODB`` and ``TOP_CHAN_SPEF`` as
+``make signoff`` sets them) set ``eco`` to round 2. The rules of rounds 1
+and 2 are the same at both commits. From 18:06 UTC ``make signoff-top`` and
+``make sim`` ran with the same variables, beside each other.
+
+Sign-off of round 2
+-------------------
+
+``signoff run signoff/yuma_msch.toml -j 12`` (no ``--record``), 18:06 to
+19:25 UTC: SIGNOFF FAIL, 26 passed; failed routing, slack, electrical and
+record.
+
+.. list-table:: Sign-off of round 2
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - fail: setup -77.4 ps at SS in functional mode,
+       ``u_spine_dn.west_data[65]`` to ``u_chan5/dn_data[65]``, 5 of 26,365
+       endpoints, -155.2 ps in all; setup +142.0 ps at TT and +188.3 ps
+       at FF; shift mode +942.7 ps at SS; hold +1.3 ps at FF, +11.3 ps at
+       TT and +17.8 ps at SS in both modes
+   * - electrical
+     - fail: slew, 10 pins over 320 ps at SS (9 at TT, 8 at FF) in both
+       modes, worst ``place34132/A`` 438.1 ps
+   * - routing
+     - fail: 2 M7 spacing violations between ``clk_trunk_tap0_out`` and
+       ``net38056`` at (132.960, 155.435) um; the keep-out round the trunk
+       covers M6 alone
+   * - record
+     - fail: setup -0.077 ns against the recorded 0.022 ns (the recorded
+       figures are of run top_eco_6's top)
+   * - clocks, drc, lvs, ir, power, crossings, equiv, rtl, gatesim,
+       bench, coverage, mutants and the rest
+     - pass; DRC in 366 of 1,830 windows (71 min), 141,540 stock markers not
+       judged; 140.28 mW
+
+Cause read on round 2's database (OpenROAD, not committed): the four nets
+behind the worst slew and setup pins are each driven by one crossing
+repeater, a BUFx16f that the ECO places where a load's line from its
+driver crosses an SRAM (``eco_cross_rep_111``, ``_114``, ``_84`` and
+``_108``), over 122 to 207 um of half-perimeter to their loads at x about
+250 um (``place34132``, ``place34059``, ``_42351_``, ``wire52041``). On
+the path above, ``eco_cross_rep_114`` drives 38.5 fF and the next stage
+reads 255.2 ps, wire included. The repair sessions judged those nets on
+the placement estimate (+20 ps); the routed wires came out far slower.
+Round 1's worst path had the same form. Round 3 found setup -77.43 ps at
+SS on round 2's own extraction (as sign-off read) and repeated or resized
+13 crossings again. The wires' layers and routes were not read.
+
+Simulations on round 2's netlists (``make sim``, beside the sign-off, pass):
+four-state reset 22 of 22 on the RTL and on the netlists; divider phase 66
+of 66 on both (80 ``clk_media`` pulses in reset at power-on, 24 after scan
+exit as expected, 0 bits changed at power-on); scan flush 17 of 17 in the
+partition and 148 of 148 at the top.
+
+Round 3 (variant ``eco_3``) was started at 18:31 UTC with ``make
+.../eco_3/6_final.gds TOP_ECO_ROUNDS=3``, beside the sign-off: setup
+-77.43 ps at SS at its start, +20.04 ps on the estimate after 5
+repeaters, 13 crossings, 9 buffers and 11 swaps; 6 hold buffers at FF;
+48 cells and 60 nets to route again (669 violations after the first
+pass). It was still routing when this record was written.
+
+Not run on this layout: ``make views``, ``make checks`` (flat timing,
+crossing skew with the ``clk_reg`` pairs, clocks through both levels,
+utilization), ``make checks-bad`` and ``make sim-scan-bad``. The layout
+picture of round 2 is runs/images/yuma_msch_signoff_3_eco_2.png.
+
 Status at the time of this record
 =================================
 
-At 09:00 UTC on 28 December the top was routed with no violation and its
-final report and GDS had been written; no ECO round has run. The build
-folder keeps the signed-off partition (its ECO
-with the swap stage), the partition's views of its routed base, and the
-top's stages through its routed database. A later session that finds the folder
-takes the chain up with ``make signoff`` at the commit that holds this
-record: the partition's stages are kept, ``top-chan-views`` writes the
-views again from the partition's ECO, the top's route and ECO rounds
-follow, and then the sign-off at both levels, the views, the checks and the
-simulations.
-
-Not run: the top's ECO rounds and sign-off,
-``make views``, ``make checks`` and the project's simulations on the new
-layout, and the flat checks (crossing skew, flat timing) through both
-levels.
+At 19:30 UTC on 28 December the partition is signed off and the top is not:
+its second ECO round fails sign-off on five setup endpoints and ten slew
+pins behind crossing repeaters, and on two M7 spacing violations at the
+trunk. The build folder keeps rounds 1 and 2, with ``eco`` linked to
+round 2, and round 3 in progress. The crossing repeaters' wires are the
+first thing to mend; a later round, its sign-off, the views, the checks and
+the simulations follow.

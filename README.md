@@ -13,6 +13,8 @@ egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
 ![Routed top after its ECO, run top_eco_6 (eighth round; RTL and constraints before review findings 38 to 41)](runs/images/yuma_msch_eco_6.png)
 
+![Routed top after its second ECO round on the present RTL, run signoff_3 (fails its sign-off)](runs/images/yuma_msch_signoff_3_eco_2.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes
@@ -43,9 +45,15 @@ at FF, 59.7% of the core in the final layout), and runs/signoff.csv holds
 its figures. Its top reached global route with setup at -6.3 ps after
 repair, once its clock tree fed column 3's late leaves from the trunk
 (commit c74b853), and routed with no violation (setup -72.3 ps at SS and
-hold -34.5 ps at FF on the flow's extraction before any ECO round); its ECO
-rounds and sign-off have not run. The top is therefore
-not signed off with the new partition. Figures below that name runs before
+hold -34.5 ps at FF on the flow's extraction before any ECO round). Two ECO
+rounds ran on the partition's final views, and the sign-off run on the
+second gave SIGNOFF FAIL (26 passed): setup -77.4 ps at SS on 5 down-bus
+inputs of `u_chan5`, 10 pins over the 320 ps slew limit, 2 M7 spacing
+violations beside the clock trunk, and the record check; hold +1.3 ps at
+FF, DRC, LVS, clocks, IR drop and the rest pass. Each failing pin lies
+behind one of the ECO's crossing repeaters, whose routed wires came out far
+slower than the placement estimate that the repair judged them on. The top
+is therefore not signed off with the new partition. Figures below that name runs before
 signoff_3 are of the earlier RTL and constraints.
 The bench, coverage and mutant figures are of the present RTL.
 
@@ -110,6 +118,9 @@ constraints before review findings 38 to 41.
 | Top setup at global route | no negative slack | -6.3 ps at SS after repair (5 `clk_core` endpoints, TNS -9.8 ps, and one `clk_pass` endpoint at -6.3 ps); run top_grt_10 at 9c48d84, with the earlier RTL, +0.54 ps | signoff_3, c74b853 |
 | Top detailed route | no violation | 0 after 29 passes (43.1 min, 8 threads), trunk at 96 nm | top_route_8, 72e05db |
 | Top setup and hold on the routed top, flow extraction, before the ECO | no negative slack | setup -44.4 ps at SS (43 endpoints), hold -21.5 ps at FF (356 endpoints) | top_route_8, 72e05db |
+| Top setup and hold, sign-off, present RTL and constraints, second ECO round | no negative slack | fail: setup -77.4 ps at SS (`u_spine_dn.west_data[65]` to `u_chan5/dn_data[65]`, 5 of 26,365 endpoints), +142.0 ps at TT; hold +1.3 ps at FF, both modes | signoff_3 (round 2 at 8af187c), sign-off at 4b59705 |
+| Top electrical, routing and DRC, sign-off, second ECO round | Liberty's and the SDC's limits; clean | fail: 10 pins over the 320 ps slew limit at SS (worst 438.1 ps); routing fails on 2 M7 spacing violations at the trunk; clocks pass; DRC passes in 366 of 1,830 windows; LVS passes | signoff_3 (round 2) |
+| Four-state reset, divider phase and scan flush, second ECO round's netlists | as the rows below | 22 of 22, 66 of 66, partition 17 of 17 and top 148 of 148 | `make sim`, signoff_3 (round 2) |
 | Top setup and hold, sign-off, after eight ECO rounds | no negative slack | setup +22.0 ps at SS (`u_spine_dn.west_data[195]` to `u_chan1/dn_data[195]`), hold +4.1 ps at FF (`u_spine_dn.stage1_data[33]` to `u_spine_dn.west_data[33]`), both modes, SS, TT and FF | top_eco_6 (rounds 7 at 7edebce and 8 at bbd0fa3 on top_eco_4's sixth), sign-off at bbd0fa3 |
 | Top electrical and clocks, sign-off | Liberty's and the SDC's limits (partition inputs 150 ps in the views); clock slew 60 ps at TT, port registers within 55.6 ps of the mean | pass, every item (slew at most 122.6 ps at a partition input, `u_chan4/test_mode` at SS, limit 150 ps; capacitance at most 9.65 fF against 23.04 fF; clock slew 48.8 ps at TT; port registers at most 34.5 ps from the mean) | top_eco_6, eighth round |
 | Top routing and DRC, sign-off | clean | routing passes (the sixth round had 25 M6 spacing violations at the trunk, the seventh 16); DRC passes in 366 of 1,830 windows; LVS passes | top_eco_6, eighth round |
@@ -143,9 +154,19 @@ Open (the items in signoff/pending, and the rest below):
 - The layout of the RTL and constraints of review findings 38 to 41 is
   not finished at the top. In run signoff_3 the partition is signed off
   (its record renewed), and the top is routed with views of
-  the routed partition before its ECO; `make signoff` writes the views
-  again from the ECO's database before the top's ECO rounds, which have not
-  run, nor has the top's sign-off. The top's first tree left column 3's
+  the routed partition before its ECO. Its ECO rounds read the views
+  written again from the partition's ECO. Round 2's sign-off fails on
+  setup (-77.4 ps at SS, 5 endpoints), slew (10 pins) and routing (2 M7
+  spacing violations at `clk_trunk_tap0_out`, where the route sessions' keep-out
+  covers M6 alone). The failing pins hang on the ECO's crossing repeaters
+  (one BUFx16f driving 122 to 207 um across an SRAM); their wires' layers
+  and routes have not been read. A round takes about 1 h 40 min on this
+  machine, so the rounds are now kept as `eco_1`, `eco_2` and so on, with
+  `eco` linked to the last (commit 4b59705). A third round was routing at
+  the end of the working session. `make views`, `make checks` (flat timing,
+  crossing skew with the `clk_reg` pairs) and the checks' failing cases
+  have not run on this layout; the simulations passed on round 2's
+  netlists. The top's first tree left column 3's
   up-bus merge registers up to 207 ps late on the global routes; the
   column branches of commit c74b853 mended that at the tree step (sinks
   362.5 to 482.6 ps against a window to 475.1 ps), and the trim left the
