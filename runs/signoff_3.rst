@@ -385,21 +385,46 @@ Round 3 (variant ``eco_3``) was started at 18:31 UTC with ``make
 .../eco_3/6_final.gds TOP_ECO_ROUNDS=3``, beside the sign-off: setup
 -77.43 ps at SS at its start, +20.04 ps on the estimate after 5
 repeaters, 13 crossings, 9 buffers and 11 swaps; 6 hold buffers at FF;
-48 cells and 60 nets to route again (669 violations after the first
-pass). It was still routing when this record was written.
+48 cells and 60 nets to route again; 669, 22, 11, 1, 1 and 0 violations,
+46.3 min in the router; final report and GDS at 19:53 UTC. ``eco`` still
+links round 2, and round 3 has no sign-off run. ``top_timing.tcl`` on round
+3 (flow extraction, which read round 2 at -77.43 ps where sign-off read
+-77.4 ps): setup -26.0 ps at SS in functional mode, 1 of 25,463
+``clk_core`` endpoints, on the same path as sign-off's worst of round 2;
+``eco_cross_rep_114`` drives 38.6 fF and the next stage, now an SLVT
+BUFx5, reads 207.3 ps with its wire. Slew was not read on round 3.
 
-Not run on this layout: ``make views``, ``make checks`` (flat timing,
-crossing skew with the ``clk_reg`` pairs, clocks through both levels,
-utilization), ``make checks-bad`` and ``make sim-scan-bad``. The layout
+Flat timing on round 2 (``make checks`` with the same variables, from
+19:32 UTC, beside round 3 and the project's CI; functional mode at SS, on
+sign-off's extraction of both levels), the one corner done at the time of
+this record:
+
+* setup -93.1 ps (``u_chan5/mask[321]``, behind the failing input above),
+  TNS -935.8 ps; hold +17.8 ps.
+* ``clk_reg`` crossing pairs at the top, first read on a routed top: 608
+  pairs from ``clk_reg`` to ``clk_core`` within 19.4 ps and 68 from
+  ``clk_core`` to ``clk_reg`` within 5.5 ps, against 100 ps (``clk_reg``
+  registers at 459.6 to 461.3 ps, the top's ``clk_core`` registers at
+  400.2 to 493.5 ps).
+* The partitions' pairs: at most 21.6 ps inside a partition and 63.8 ps
+  through the hierarchy (``u_chan7``, ``clk_core`` to ``clk_media``).
+* ``clk_core`` at the partitions' registers 421.8 to 472.2 ps.
+
+The fast corner, shift mode, the checks' verdicts and the rest of ``make
+checks`` had not ended.
+
+Not run on this layout: ``make views``, ``make checks-bad`` and ``make
+sim-scan-bad``; ``make checks`` in part, above. The layout
 picture of round 2 is runs/images/yuma_msch_signoff_3_eco_2.png.
 
 Status at the time of this record
 =================================
 
-At 19:30 UTC on 28 December the partition is signed off and the top is not:
+At 20:00 UTC on 28 December the partition is signed off and the top is not:
 its second ECO round fails sign-off on five setup endpoints and ten slew
 pins behind crossing repeaters, and on two M7 spacing violations at the
-trunk. The build folder keeps rounds 1 and 2, with ``eco`` linked to
-round 2, and round 3 in progress. The crossing repeaters' wires are the
-first thing to mend; a later round, its sign-off, the views, the checks and
-the simulations follow.
+trunk; its third round reads -26.0 ps on one of those paths with the flow's
+extraction. The build folder keeps rounds 1 to 3, with ``eco`` linked to
+round 2. The crossing repeaters' wires and the trunk's M7 neighbours are
+the first things to mend; a later round, its sign-off, the views, the
+checks and the simulations follow.
