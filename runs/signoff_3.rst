@@ -396,8 +396,7 @@ BUFx5, reads 207.3 ps with its wire. Slew was not read on round 3.
 
 Flat timing on round 2 (``make checks`` with the same variables, from
 19:32 UTC, beside round 3 and the project's CI; functional mode at SS, on
-sign-off's extraction of both levels), the one corner done at the time of
-this record:
+sign-off's extraction of both levels). Functional mode at SS:
 
 * setup -93.1 ps (``u_chan5/mask[321]``, behind the failing input above),
   TNS -935.8 ps; hold +17.8 ps.
@@ -410,8 +409,12 @@ this record:
   through the hierarchy (``u_chan7``, ``clk_core`` to ``clk_media``).
 * ``clk_core`` at the partitions' registers 421.8 to 472.2 ps.
 
-The fast corner, shift mode, the checks' verdicts and the rest of ``make
-checks`` had not ended.
+Functional mode at FF: setup +188.3 ps, hold +1.2 ps (``phy3_wdata[7]``);
+``clk_reg`` pairs within 25.1 ps (608 pairs from ``clk_reg``, worst
+``u_regs.fe_addr[2]`` to ``u_regs.core_rdata[28]``) and 24.5 ps (68 pairs
+to ``clk_reg``); the partitions' pairs at most 26.7 ps inside a partition
+and 48.5 ps through the hierarchy. Shift mode, the checks' verdicts and
+the rest of ``make checks`` had not ended at the time of this record.
 
 Not run on this layout: ``make views``, ``make checks-bad`` and ``make
 sim-scan-bad``; ``make checks`` in part, above. The layout
