@@ -166,10 +166,9 @@ Open (the items in signoff/pending, and the rest below):
   -26.0 ps at SS on one of those endpoints with the flow's extraction
   (which read round 2 as sign-off did); it has no sign-off run. On round 2
   `make views` and the checks' failing cases have not run, and `make
-  checks` had ended only its functional-mode flat timing at SS (setup
-  -93.1 ps behind the failing input; `clk_reg` pairs within 25.1 ps at SS
-  and FF); the
-  simulations passed on round 2's netlists. The top's first tree left column 3's
+  checks` had ended only its functional-mode flat timing at SS and FF
+  (setup -93.1 ps at SS behind the failing input; `clk_reg` pairs within
+  25.1 ps); the simulations passed on round 2's netlists. The top's first tree left column 3's
   up-bus merge registers up to 207 ps late on the global routes; the
   column branches of commit c74b853 mended that at the tree step (sinks
   362.5 to 482.6 ps against a window to 475.1 ps), and the trim left the
