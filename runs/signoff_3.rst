@@ -413,11 +413,30 @@ Functional mode at FF: setup +188.3 ps, hold +1.2 ps (``phy3_wdata[7]``);
 ``clk_reg`` pairs within 25.1 ps (608 pairs from ``clk_reg``, worst
 ``u_regs.fe_addr[2]`` to ``u_regs.core_rdata[28]``) and 24.5 ps (68 pairs
 to ``clk_reg``); the partitions' pairs at most 26.7 ps inside a partition
-and 48.5 ps through the hierarchy. Shift mode, the checks' verdicts and
-the rest of ``make checks`` had not ended at the time of this record.
+and 48.5 ps through the hierarchy.
 
-Not run on this layout: ``make views``, ``make checks-bad`` and ``make
-sim-scan-bad``; ``make checks`` in part, above. The layout
+``make checks`` stopped on ``check-flat-timing``, which fails on the
+setup above (shift mode: hold +15.6 ps at SS and +1.3 ps at FF, setup
+met). ``make -k checks`` then ran the rest on the same figures:
+
+* ``check-clocks`` passes: ``clk_core`` insertion 493.5 ps at SS and
+  348.8 ps at FF (at most 595 ps), skew through the hierarchy 93.3 ps at SS
+  and 69.6 ps at FF (at most 100 ps), ``clk_reg`` 461.3 ps, each
+  partition's skew at most 29.0 ps.
+* ``check-crossing-skew`` passes, the top's ``clk_reg`` pairs included
+  (figures above).
+* ``check-vt`` passes (SLVT 12.6% of the partition's cells, 3.7% of the
+  top's), ``check-ir`` passes (0.291% + 1.102% = 1.393%, at most 3%),
+  ``check-clock-slew`` and the divider structure pass.
+* ``check-utilization`` stopped on a missing input, ``eco/2_floorplan.odb``:
+  it read the top's placement entry from the ECO's variant, which holds no
+  floorplan. Fix (commit e6f80be): it reads ``base/2_floorplan.odb``. Run
+  again: partition 52.1% at entry (at most 58%), top 51.3% (at most 52%),
+  53.6% in round 2's layout; both pass, and ``check-utilization-bad``
+  still fails on its case. The utilization row left signoff/pending.
+
+Not run on this layout: ``make views``, ``make checks-bad`` (but
+``check-utilization-bad``) and ``make sim-scan-bad``. The layout
 picture of round 2 is runs/images/yuma_msch_signoff_3_eco_2.png.
 
 Status at the time of this record

@@ -105,7 +105,7 @@ constraints before review findings 38 to 41.
 | Idle-bank read latency | at most 12 clk_core cycles | 10 | `make function` (sign-off bench on RTL), e4d4fc5 |
 | VERIFY after its PULSE under reads | at most 19 + `T_PULSE` clk_ca cycles (specification, section "Issue priority") | at most 23 clk_ca cycles in `test=write_under_reads` (bound 27 at the reset `T_PULSE` of 8); the die model checks the bound in every bench run | `make function`, e4d4fc5 |
 | Partition cells | about 25,000 (ceiling 50,000) | 28,013 at synthesis, 31,765 placed in the final layout | signoff_3 (sign-off report) |
-| Partition utilization | 58% at placement entry | 52% at entry (4,302 um2), 60% routed before the ECO (1,904 hold buffers), 59.7% in the final layout (4,894.0 um2); not yet read by `make check-utilization` at the end of a `make signoff` run | floorplan and routed logs and sign-off, signoff_3 |
+| Partition utilization | 58% at placement entry | 52% at entry (4,302 um2), 60% routed before the ECO (1,904 hold buffers), 59.7% in the final layout (4,894.0 um2); `make check-utilization` 52.1% at entry | floorplan and routed logs and sign-off, signoff_3; `make check-utilization` on run signoff_3's build (round 2) |
 | Partition setup and hold, extracted | no negative slack | setup +14.4 ps (SS), hold +9.9 ps (FF), both modes (sign-off) | signoff_3, sign-off at 9491295 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 31.3 ps, 211.5 ps mean at SS (partition alone, sign-off extraction) | signoff_3, sign-off at 9491295 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
@@ -150,7 +150,7 @@ with scan chains ordered by clock leaf, the top flow to GDS, and the
 project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
-Open (the items in signoff/pending, and the rest below):
+Open (signoff/pending holds no row):
 - The layout of the RTL and constraints of review findings 38 to 41 is
   not finished at the top. In run signoff_3 the partition is signed off
   (its record renewed), and the top is routed with views of
@@ -192,11 +192,11 @@ Open (the items in signoff/pending, and the rest below):
   placement at 52% (4,302 um2 with the scan swap, the kit's `xp` gates
   free), is 60% of the core routed before its ECO and 59.7% in its
   signed-off final layout. The partition signed off before review findings
-  38 to 41 (run chan_eco_3) read 59.1% against 58%. The top passes with
-  51.3% (53.5% in the eighth ECO round's layout, run top_eco_6). The row
-  stays in signoff/pending until `make check-utilization` reads it at the
-  end of a `make signoff` run, which no run has reached yet.
-  The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
+  38 to 41 (run chan_eco_3) read 59.1% against 58%. On run signoff_3's
+  build `make check-utilization` passes at both levels (partition 52.1%,
+  top 51.3% at entry and 53.6% in round 2's layout), once it read the top's
+  entry from the base flow (commit e6f80be); the row left
+  signoff/pending. The hold buffers behind the growth are classed in runs/hold_classes_1.rst.
 - After scan exit the partition's internal `clk_media` pulses on the three
   `clk_core` edges that `div_clear` still holds its counter at zero, since
   the media gate's enable is the counter's inverted bit 0, and its registers
