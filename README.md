@@ -110,7 +110,7 @@ constraints before review findings 38 to 41.
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 31.3 ps, 211.5 ps mean at SS (partition alone, sign-off extraction) | signoff_3, sign-off at 9491295 |
 | Partition crossing skew | 80 ps within the partition | 24.2 ps worst (partition alone, FF, flow extraction) | `make chan-clocks`, chan_eco_3 |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 pass at SS and FF; worst 25.1 ps in the partition (FF, `u_chan0`) and 58.6 ps through the hierarchy (SS, `u_chan3`, `clk_core` to `clk_ca`); eighth ECO round, sign-off extraction | `make check-crossing-skew doc-tables`, top_eco_6 with chan_eco_3 (doc/tables/crossing_skew.rst) |
-| Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | 19.4 ps (608 pairs from `clk_reg`, worst `u_regs.fe_addr[7]` to `cfg_resume_wait[7]`) and 5.5 ps (68 pairs to `clk_reg`) at SS, 25.1 and 24.5 ps at FF, on round 2 of run signoff_3 (flat, sign-off extraction; the check's verdict not run); at global route after the `clk_reg` trim (trim's own reading, flow parasitics) 80.0 ps at SS and 78.3 ps at FF in run signoff_3 (c74b853), 67.3 and 75.7 ps in run top_clock_2 | flat timing of `make checks` (check_flat_timing.tcl), signoff_3 round 2 at 4b59705; top_clock_trim.tcl, signoff_3; `make check-crossing-skew`, top_clock_2 (09ad741) |
+| Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | 19.4 ps (608 pairs from `clk_reg`, worst `u_regs.fe_addr[7]` to `cfg_resume_wait[7]`) and 5.5 ps (68 pairs to `clk_reg`) at SS, 25.1 and 24.5 ps at FF, on round 2 of run signoff_3 (flat, sign-off extraction; `make check-crossing-skew` passes); at global route after the `clk_reg` trim (trim's own reading, flow parasitics) 80.0 ps at SS and 78.3 ps at FF in run signoff_3 (c74b853), 67.3 and 75.7 ps in run top_clock_2 | flat timing of `make checks` (check_flat_timing.tcl), signoff_3 round 2 at 4b59705; top_clock_trim.tcl, signoff_3; `make check-crossing-skew`, top_clock_2 (09ad741) |
 | Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 205.3 to 232.5 ps at SS, 131.6 to 158.3 ps at FF (flow extraction) | `make chan-clocks`, chan_eco_3, 6fe1b50 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 245.6 to 252.3 ps at SS, 178.3 to 184.5 ps at FF on the signed-off top (flow extraction; 298.9 to 299.7 ps at the tree step of run top_route_7) | `top_clocks.tcl`, top_eco_6 (eighth round) |
 | Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 95.6 ps at SS, 88.8 ps at FF in the flat check of the eighth ECO round (sign-off extraction), over the budget at SS by 0.6 ps | `make check-clocks`, top_eco_6 with chan_eco_3 |
@@ -165,10 +165,12 @@ Open (signoff/pending holds no row):
   `eco` linked to the last (commit 4b59705). A third round reads setup
   -26.0 ps at SS on one of those endpoints with the flow's extraction
   (which read round 2 as sign-off did); it has no sign-off run. On round 2
-  `make views` and the checks' failing cases have not run, and `make
-  checks` had ended only its functional-mode flat timing at SS and FF
-  (setup -93.1 ps at SS behind the failing input; `clk_reg` pairs within
-  25.1 ps); the simulations passed on round 2's netlists. The top's first tree left column 3's
+  `make checks` fails only on flat timing (setup -93.1 ps at SS behind the
+  failing input); clocks, crossing skew with the `clk_reg` pairs (within
+  25.1 ps), Vt, IR drop, clock slew and utilization pass; `make views`,
+  `make sim-scan-bad` and the checks' failing cases but utilization's have
+  not run; the simulations passed on round 2's netlists. The top's first
+  tree left column 3's
   up-bus merge registers up to 207 ps late on the global routes; the
   column branches of commit c74b853 mended that at the tree step (sinks
   362.5 to 482.6 ps against a window to 475.1 ps), and the trim left the
