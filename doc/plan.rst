@@ -2375,9 +2375,9 @@ did not converge (run top_eco_1). It is
 part of ``make signoff``, and its last round's database is the top's final
 one: round N is the flow variant ``eco_N``, and ``eco``, which sign-off and
 the checks read, links the last round, so that a run with more rounds keeps
-the rounds that stand. Its first session also makes plain any scan flop behind a divider
-gate's enable, for databases built before the scan swap kept the
-``clk_reg`` counter plain.
+the rounds that stand. Its first session also makes plain any scan flop
+behind a divider gate's enable, for databases built before the scan swap
+kept the ``clk_reg`` counter plain.
 
 RTL freeze
 ----------

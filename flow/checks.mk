@@ -62,7 +62,7 @@ CHECK_SDCS := $(wildcard $(CHECK_ROOT)/constraints/yuma_msch_*.sdc)
 # Utilization is judged at placement entry, after the scan swap, on each
 # level's base flow (the top's ECO rounds hold no floorplan).
 CHECK_CHAN_ENTRY_ODB ?= $(CHECK_CHAN_RESULTS)/2_floorplan.odb
-CHECK_TOP_ENTRY_ODB  ?= $(CHECK_ROOT)/build/yuma_msch/work/results/asap7/yuma_msch/base/2_floorplan.odb
+CHECK_TOP_ENTRY_ODB  ?= $(dir $(CHECK_TOP_RESULTS))base/2_floorplan.odb
 
 # An input that no rule makes stops its check with a plain message.
 CHECK_INPUTS := $(sort $(CHECK_CHAN_ODB) $(CHECK_TOP_ODB) $(CHECK_CHAN_ENTRY_ODB) $(CHECK_TOP_ENTRY_ODB) $(if $(filter 1,$(CHECK_ESTIMATE)),, \

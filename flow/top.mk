@@ -320,7 +320,7 @@ $(foreach round,$(shell seq 1 $(TOP_ECO_ROUNDS)),$(eval $(call top_eco_round,$(w
 # of an earlier scheme) stops the rule.
 TOP_ECO_LAST = eco_$(TOP_ECO_ROUNDS)
 
-top-eco: $(TOP_BUILD)/work/results/asap7/yuma_msch/$(TOP_ECO_LAST)/6_final.gds
+top-eco: $(call top_eco_results,$(TOP_ECO_LAST))/6_final.gds
 	for kind in results logs reports objects; do \
 	  dir=$(TOP_BUILD)/work/$$kind/asap7/yuma_msch; \
 	  test -e $$dir/$(TOP_ECO_LAST) || continue; \
