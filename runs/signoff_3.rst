@@ -433,7 +433,9 @@ met). ``make -k checks`` then ran the rest on the same figures:
   floorplan. Fix (commit e6f80be): it reads ``base/2_floorplan.odb``. Run
   again: partition 52.1% at entry (at most 58%), top 51.3% (at most 52%),
   53.6% in round 2's layout; both pass, and ``check-utilization-bad``
-  still fails on its case. The utilization row left signoff/pending.
+  still fails on its case. The utilization row left signoff/pending, and
+  the top's misses above (slack, electrical, routing, record and the flat
+  timing) each have a row there.
 
 Not run on this layout: ``make views``, ``make checks-bad`` (but
 ``check-utilization-bad``) and ``make sim-scan-bad``. The layout

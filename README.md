@@ -150,7 +150,7 @@ with scan chains ordered by clock leaf, the top flow to GDS, and the
 project's own checks and simulations (`make checks`, `make sim`), each of which
 fails on its case under tests/cases.
 
-Open (signoff/pending holds no row):
+Open (the items in signoff/pending, one row for each of the top's misses, and the rest below):
 - The layout of the RTL and constraints of review findings 38 to 41 is
   not finished at the top. In run signoff_3 the partition is signed off
   (its record renewed), and the top is routed with views of
