@@ -17,17 +17,17 @@ msch_chan,wire_length_um,215550
 yuma_msch,bench_cycles_per_line,2
 yuma_msch,bench_held_cycles_per_line,2.286
 yuma_msch,bench_read_latency_cycles,10
-yuma_msch,cell_area_um2,9898.86
+yuma_msch,cell_area_um2,9999.43
 yuma_msch,core_area_um2,176987
 yuma_msch,die_area_um2,180870
 yuma_msch,excepted_endpoints,2784
 yuma_msch,exceptions,18
-yuma_msch,hold_slack_ns,0.004053
+yuma_msch,hold_slack_ns,0.002228
 yuma_msch,max_delays_ns,1
 yuma_msch,multicycles,29
 yuma_msch,period_ns,1.111
-yuma_msch,power_mw,142.76
-yuma_msch,setup_slack_ns,0.021951
+yuma_msch,power_mw,140.264
+yuma_msch,setup_slack_ns,0.022658
 yuma_msch,synth_cells,34679
 yuma_msch,timed_endpoints,55537
-yuma_msch,wire_length_um,1.88203e+06
+yuma_msch,wire_length_um,1.88076e+06

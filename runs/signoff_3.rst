@@ -558,14 +558,80 @@ beside it. At 02:58 UTC:
   passed, 1 failed in the partition, as the rule expects).
 * ``make -k checks`` was in its shift-mode flat timing.
 
+Fifth working session: round 5 and the top's sign-off
+======================================================
+
+The build folder survived again, with rounds 1 to 4 and ``eco`` linked to
+round 4. Round 4's sign-off run of the fourth session had in fact ended its
+routing check before the stop: it passed every item and failed only on its
+pending row, so that row and the slack and record rows left signoff/pending
+ahead of round 5's sign-off run (commit be912f3).
+
+Round 5 (variant ``eco_5``, ``make top-eco TOP_ECO_ROUNDS=5`` with the same
+partition database, 03:49 to 05:34 UTC on 29 December, at commit 23124c3):
+
+* slow_func: start setup -17.03 ps at SS on round 4's extraction; 1 clock
+  repeater (``dn_tag[25]``, 68.2 ps of clock slew), 2 crossings, 12 slew
+  buffers on 16 nets, 3 threshold swaps: +21.37 ps on the estimate. 47 nets
+  listed (45 on 316 paths under 60 ps, 2 over 250 ps of slew).
+* Hold: 2 hold buffers at FF in functional mode (+5.04 ps with the
+  margins); none in the other sessions.
+* route: 39 cells added, changed or moved; 102 nets routed again (47
+  listed, 12 beside the trunk on M6 and 2 on M7, 311 keep-out
+  obstructions). Detailed route 1,805, 68, 24, 1, 1 and 0 violations,
+  55.8 min in the router at 6 threads; after it, no net within the trunk
+  rule's spacing on M6 or M7, and the listed nets' wires are 3,963 um,
+  398 um of them on M1 to M3.
+* The layout picture of round 5 is
+  runs/images/yuma_msch_signoff_3_eco_5.png.
+
+``signoff run signoff/yuma_msch.toml --record -j 11`` on round 5 was started
+at 05:39 UTC at commit be912f3, with ``make sim``, ``make -k checks``,
+``make views`` and ``make sim-scan-bad`` beside it:
+
+* slack passes, 42 of 42 items: setup +22.7 ps at SS
+  (``u_spine_dn.west_data[251]`` to ``u_chan1``), +145.6 ps at TT and
+  +192.0 ps at FF in functional mode; hold +2.2 ps at FF
+  (``u_spine_dn.west_data[130]`` to ``u_wbuf4.u_sram.u_ram``), +16.6 ps at
+  SS, both modes.
+* electrical passes every item (13 of 13); parasitics, corners, macros,
+  equivalence, RTL, mutants, power, LVS, gate-level simulation, bench,
+  coverage, crossings, grid, placement, structure, design and size pass;
+  static IR drop 0.99% on VDD.
+* routing passes every item (no M6 or M7 spacing violation at the trunk),
+  DRC passes (3 of 3 items, all windows, 4,312 s), clocks, exceptions,
+  constrained and sdc pass. The record check wrote 17 figures to
+  runs/signoff.csv. The run ended with SIGNOFF PASS, 29 passed (not
+  applicable: frozen, antenna, rebuilt, faults, record).
+* ``make sim`` passes on round 5's netlists: four-state reset 22 of 22 on
+  the RTL and the netlists, divider phase 66 of 66 on both, scan flush
+  17 of 17 in the partition and 148 of 148 at the top.
+* ``make sim-scan-bad`` passes: the partition's scan flush fails on its
+  case (16 passed, 1 failed), as the rule expects.
+* ``make views`` passes: 37 items, every view present and whole.
+* ``make -k checks`` (run again once sign-off had written its report, which
+  check-ir reads) fails on flat timing alone: setup -1.2 ps at SS in
+  functional mode (total -2.4 ps) at ``u_chan1/mask[251]``, the path from
+  ``u_spine_dn.west_data[251]`` whose partition input the sign-off reads at
+  +22.7 ps. Flat, the launching register's clock arrives at 488.7 ps and
+  the capturing one at 395.8 ps; the path holds three top hold buffers
+  (98.5 ps) and one in the partition (``hold7682``, 115.7 ps). Hold +16.6 ps
+  at SS and +1.2 ps at FF, shift mode +15.6 and +1.3 ps. Clocks pass
+  (``clk_core`` through the hierarchy 93.6 ps at SS and 70.1 ps at FF,
+  insertion 493.4 ps), crossing skew passes in all eight partitions (worst
+  63.8 ps through the hierarchy at ``u_chan7``) and for the top's
+  ``clk_reg`` pairs (-18.2 and -7.2 ps at SS, 25.8 and -25.2 ps at FF),
+  Vt (top 3.8% SLVT), IR drop (0.291% + 1.102%), clock slew and
+  utilization (51.3% at entry) pass.
+* ``make -k checks-bad`` passes: each check fails on its case.
+
 Status at the time of this record
 =================================
 
-At 03:00 UTC on 29 December the partition is signed off and the top is not.
-Round 4 routes the long nets near the setup limit from M4 up and rings the
-trunk on M7; its sign-off fails setup by 17.0 ps at SS on one configuration
-path, its slew misses are gone, and its routing, DRC, clocks and record
-checks had not ended. The build folder keeps rounds 1 to 4, with ``eco``
-linked to round 4. A fifth round on the BUFx2 chain above and its sign-off
-remain; ``make views`` and ``make checks-bad`` have not run on round 4, and
-``make checks`` had not ended.
+At 07:45 UTC on 29 December both levels are signed off on the present RTL
+and constraints: the partition by its run of the third session and the top
+by round 5's run (SIGNOFF PASS, 29 checks, with ``--record``). The
+project's flat timing misses by 1.2 ps at SS on one down-bus path into
+``u_chan1``, and stays in signoff/pending. ``make signoff`` has not run
+from one commit to its end: the top's rounds ran at commits 4b59705 to
+23124c3 in one build folder.
