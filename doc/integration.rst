@@ -15,19 +15,20 @@ protocols and registers are specified in the interface specification
 (Yuma-MSCH Interface Specification), and its clocking and floorplan in the
 specification (Yuma-MSCH Specification).
 
-The block is not signed off (section 11): each level passes its whole
-sign-off run, and one item of the specification (the partition's utilization
-at placement entry) stays open. Every figure in this document names the run
-that produced it. Partition figures come from run chan_eco_3 (the routed
-partition of run chan_clock_1 after its ECO), whose whole sign-off run passed
-and is the source of the partition's timing, clock, power and IR figures.
-The top's sign-off, flat-check and clock-through-both-levels figures come
-from the eighth ECO round of run top_eco_6 (run top_route_8's routed top
-after eight ECO rounds), whose whole sign-off run passed. Older routed top
-figures come from the fourth ECO round of run top_eco_3 (run top_route_7),
-whose sign-off run failed (section 11), and are named as such; the others
-come from runs top_grt_4 and top_grt_5 at global route, timed through the
-partition views, and are estimates.
+Both levels are signed off on the present RTL and constraints in run
+signoff_3 (section 11): the partition passed its whole sign-off run with the
+record (27 checks), and the top its whole run with the record on its fifth
+ECO round (29 checks). The project's flat timing through both levels misses
+by 1.2 ps at SS on one path of that layout and stays open, so the block has
+no release yet. Every figure in this document names the run that produced
+it. Figures that name run signoff_3 are of the signed-off layout. Figures
+that name runs chan_eco_3, top_eco_3, top_eco_6, top_route_* and top_grt_*
+are of the last layouts before review findings 38 to 41 (the up FIFO that
+keeps a read's halves together, the aged VERIFY at rank 1, the divided and
+forwarded clocks one ``clk_core`` cycle after ``clk_media``, and the top's
+``clk_reg`` pairs); they were not measured again on run signoff_3, whose
+build folder was lost with its machine after the sign-off runs. Figures at
+global route and through the partition views are estimates.
 
 Hand-off views
 ==============
@@ -806,8 +807,8 @@ edge in four. That chip-level form has not been used or checked.
 Status and estimates
 ====================
 
-Each level passes its whole sign-off run; the block is not signed off while
-the partition's utilization at placement entry stays open. The status of
+Both levels pass their whole sign-off runs on the present RTL and
+constraints; the project's flat timing misses by 1.2 ps at SS. The status of
 each level is given in the following table.
 
 .. list-table:: Sign-off status
@@ -817,17 +818,14 @@ each level is given in the following table.
    * - Level
      - Status
    * - ``msch_chan``
-     - Signed off: SIGNOFF PASS in run chan_eco_3 (26 checks). The first
-       finished ECO of run chan_clock_1 had failed on ``electrical`` (22 pins
-       over the 320 ps slew limit at FF, worst 333.4 ps), which the far-load
-       buffers of the ECO now remove.
+     - Signed off: SIGNOFF PASS with the record in run signoff_3 at commit
+       9491295 (27 checks; setup +14.4 ps at SS, hold +9.9 ps at FF).
    * - ``yuma_msch``
-     - SIGNOFF PASS on the eighth ECO round of run top_eco_6 (29 checks; run
-       top_route_8 with ECO rounds at five commits). Earlier whole runs: the
-       fourth round of run top_eco_3 failed on one setup endpoint and on
-       routing, the sixth round of run top_eco_4 on electrical (2 pins) and
-       routing (25 spacing violations at the trunk), the seventh on routing
-       (16).
+     - Signed off: SIGNOFF PASS with the record on the fifth ECO round of
+       run signoff_3, at commit be912f3 (29 checks; setup +22.7 ps at SS,
+       hold +2.2 ps at FF, routing and DRC clean). The flat timing of
+       ``make checks`` on that round fails setup by 1.2 ps at SS at
+       ``u_chan1/mask[251]``; hold passes (+1.2 ps at FF).
 
 The partition's fast Liberty view holds one clock-to-output arc per edge,
 taken from the partition's latest path, so hold at a top register behind a

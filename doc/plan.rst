@@ -2305,26 +2305,13 @@ Sign-off is ``signoff run`` on ``signoff/msch_chan.toml`` and
 mutant checks, the early checks of each level, and the flow through global placement of the
 partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
 and runs the command and the scripts above. The design is signed off when one
-such run passes at both levels and the scripts pass. The partition passed
-its whole run after an ECO on its routed database (run chan_eco_1, and on
-its gated dividers run chan_eco_3); the top passed its whole run on the
-eighth ECO round of its routed database (run top_route_8 with the rounds of
-runs top_eco_4 and top_eco_6, at five commits; runs/top_eco_6.rst), and the
-project's flat checks and simulations pass on that database. The
-partition's utilization at placement entry stays open. The first clean
-``make signoff`` with the partition's ``xp`` gates free (run signoff_1)
-stopped in the partition's ECO on one open net, whose cause was mended
-(runs/signoff_1.rst). The second (run signoff_2, 5123bba) built that
-partition through its ECO with no open net, and its sign-off run passed
-every check but ``record``, whose figures have since been renewed; the top
-of that run had not reached its ECO when its record was written
-(runs/signoff_2.rst).
-A rebuild from a clean checkout (runs rebuild_1 and rebuild_2) has not yet
-reached the end of the chain. Rebuild 2 gave the signed-off partition's
-synthesis, placement and tree again, and showed that ``chan-final`` ran the
-flow's tree step without the partition's hold repair; the tree database is
-now a file target with its hold repair. Each open item stands in
-``signoff/pending``.
+such run passes at both levels and the scripts pass. On the present RTL
+and constraints both levels passed their whole runs with the record in run
+signoff_3 (runs/signoff_3.rst): the partition after its ECO and swap stage,
+the top on its fifth ECO round. That run's stages ran in one build folder at
+several commits, not as one ``make signoff`` at one commit, and the
+project's flat timing on its top misses by 1.2 ps at SS. Each open item
+stands in ``signoff/pending`` or in the README's list of open items.
 
 Each level has an ECO stage on its routed database, with one corner and one
 mode loaded in each repair session. The partition's (``make chan-eco``)

@@ -522,14 +522,14 @@ before the clock tree.
      - 4,840.6 (partition, sign-off cell area)
    * - signoff_3
      - both
-     - clean clone of a218701, taken up at 2bfa6cc, c74b853, 9491295, 8af187c, 4b59705 and 7bec150
-     - partition signed off (ECO and swap stage, SIGNOFF PASS with --record); top routed (0 violations) and four ECO rounds; round 2's sign-off fails slack, electrical, routing and record; round 4 (long nets from M4 up, trunk ringed on M7) reads setup -17.0 ps at SS on the flow's extraction, its sign-off not ended at the time of the record
-     - +14.4 (partition, sign-off, SS); -77.4 (top, round 2, sign-off, SS)
-     - 0 (partition); -155.2 (top, round 2, sign-off, 5 endpoints)
-     - +9.9 (partition, sign-off, FF); +1.3 (top, round 2, sign-off, FF)
+     - clean clone of a218701, taken up at 2bfa6cc, c74b853, 9491295, 8af187c, 4b59705, 7bec150, 23124c3 and be912f3
+     - both levels signed off: partition (ECO and swap stage, SIGNOFF PASS with --record at 9491295); top routed (0 violations) and five ECO rounds, round 5 SIGNOFF PASS with --record at be912f3 (29 checks); make checks fails flat timing alone (setup -1.2 ps at SS); the build folder was lost with the machine after the runs
+     - +14.4 (partition, sign-off, SS); +22.7 (top, round 5, sign-off, SS)
+     - 0 (partition); 0 (top, round 5, sign-off)
+     - +9.9 (partition, sign-off, FF); +2.2 (top, round 5, sign-off, FF)
      - 0 (top, global route, 10 extra iterations)
-     - 0 (partition, sign-off); top round 2: DRC passes, 2 M7 spacing violations in routing
-     - 4,894.0 (partition, final)
+     - 0 (partition, sign-off); 0 (top, round 5, sign-off; routing passes)
+     - 4,894.0 (partition, final); 9,999.4 (top's own cells, round 5, sign-off)
    * - top_clock_2
      - yuma_msch
      - e4bfc76, 09ad741
@@ -543,7 +543,7 @@ before the clock tree.
 
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
 top_eco_4's from its run on the sixth, run top_eco_6's from its run on the
-eighth.
+eighth, run signoff_3's top figures from its run on the fifth.
 Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
 its routed database. The other figures before routing rest on placement
