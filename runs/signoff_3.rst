@@ -635,3 +635,13 @@ project's flat timing misses by 1.2 ps at SS on one down-bus path into
 ``u_chan1``, and stays in signoff/pending. ``make signoff`` has not run
 from one commit to its end: the top's rounds ran at commits 4b59705 to
 23124c3 in one build folder.
+
+Sixth working session
+=====================
+
+The machine was replaced before the sixth working session, and the build
+folder did not come back: the databases of both levels, rounds 1 to 5, the
+extractions, the sign-off reports and the hand-off views written from
+round 5 are gone, with the logs. What stands of this run is this record,
+its pictures, and the figures that the two sign-off runs with ``--record``
+wrote to runs/signoff.csv. Nothing above was measured again.
