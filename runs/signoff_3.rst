@@ -645,3 +645,16 @@ extractions, the sign-off reports and the hand-off views written from
 round 5 are gone, with the logs. What stands of this run is this record,
 its pictures, and the figures that the two sign-off runs with ``--record``
 wrote to runs/signoff.csv. Nothing above was measured again.
+
+The two bench runs of the mends were run once more on the RTL before each
+mend, with the present bench (``signoff run signoff/yuma_msch.toml --only
+bench -j 2`` in two copies of commit 89e6931, each with one file taken back
+to the parent of its mend's commit):
+
+* ``rtl/msch_sched.sv`` as before commit 9351f43: bench fails, 6 of 16
+  runs pass. ``test=write_under_reads`` fails with "channel 2: no VERIFY of
+  bank 7 within 27 clk_ca cycles of its PULSE"; the die model's bound stops
+  nine other runs in the same way, ``test=read_halves`` among them.
+* ``rtl/msch_chan_out.sv`` as before commit e2e84b9: bench fails, 15 of 16
+  runs pass. ``test=read_halves`` alone fails with "channel 3: write tag 112
+  kind 2 left between the two halves of read tag 115".

@@ -65,6 +65,8 @@ the first to carry:
 `test=read_halves` and `test=write_under_reads` are runs of both levels'
 bench, which the sign-off command runs on the synthesis netlist and on the
 final netlist as well as on the RTL; both sign-off runs above passed them.
+Each fails on the RTL before its mend (runs/signoff_3.rst, sixth working
+session).
 
 The RTL is frozen (see below).
 
