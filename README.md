@@ -181,6 +181,16 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   for, where the RTL's own assertion stops the run.
 - The top's own logic is 33,949 cells against an estimate of 15,000 (the size
   check allows 1.5 times the ceiling of 30,000). Nothing was padded or cut.
+- OpenSTA's `check_setup` on the top lists its 17 forwarded-clock outputs
+  (`phyN_clk_media`, `phyN_clk_ca` and `reg_clk`) as unconstrained
+  endpoints: each carries the generated clock against which the PHY and
+  register ports are timed, and no output delay of its own. The sign-off's
+  constrained and early checks pass.
+- The top's tree scripts work out the registers' mean twice
+  (`trim_reg_differences` in top_clock_trim.tcl and `top_register_mean` in
+  top_clock_trunk.tcl), and top_clock_trunk.tcl reads the `clk_reg` mean and
+  the partner span again for its report line; the duplicates were left,
+  since they change no result and the tree step could not be run again.
 - A segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
   stopped one trial ECO round in run top_eco_3 and has not recurred; it is
   not explained.
