@@ -189,8 +189,9 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
 - The top's tree scripts work out the registers' mean twice
   (`trim_reg_differences` in top_clock_trim.tcl and `top_register_mean` in
   top_clock_trunk.tcl), and top_clock_trunk.tcl reads the `clk_reg` mean and
-  the partner span again for its report line; the duplicates were left,
-  since they change no result and the tree step could not be run again.
+  the partner span again for its report line. The duplicates change no
+  figure, and a change to the tree step calls for the top's layout to be
+  built again, so they stand.
 - A segmentation fault in the setup repair (`grt::GlobalRouter::addDirtyNet`)
   stopped one trial ECO round in run top_eco_3 and has not recurred; it is
   not explained.
