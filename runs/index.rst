@@ -340,6 +340,16 @@ before the clock tree.
      - 0
      - 0 router violations
      - not recorded
+   * - rebuild_4
+     - msch_chan
+     - be912f3, clean clone
+     - route, ECO and swap stage the same pass by pass as run signoff_3's partition; sign-off SIGNOFF PASS with --record (27 checks), runs/signoff.csv unchanged; the top's flow started, not ended
+     - +14.4 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4,894.0 (sign-off cell area)
    * - top_grt_7
      - yuma_msch
      - 0a64670 (spine start at 75%)
@@ -544,7 +554,7 @@ before the clock tree.
 Run top_eco_3's figures are from sign-off's run on the fourth round, run
 top_eco_4's from its run on the sixth, run top_eco_6's from its run on the
 eighth, run signoff_3's top figures from its run on the fifth.
-Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2 and rebuild_1 figures are from the sign-off runs
+Run chan_route_3, chan_route_4, chan_route_5, chan_eco_1, chan_eco_3, top_route_1, top_route_2, rebuild_1 and rebuild_4 figures are from the sign-off runs
 (extracted, SS setup and the worst hold), and run chan_clock_1's from the flow's own extraction of
 its routed database. The other figures before routing rest on placement
 parasitics, and the top's on partition views, so they are estimates.

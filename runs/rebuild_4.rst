@@ -1,0 +1,98 @@
+=====================================================
+Run record: rebuild 4, the partition from one commit
+=====================================================
+
+The build folder of run signoff_3 was lost with its machine. The partition
+was built again, ECO and swap stage included, from a fresh clone of commit
+be912f3 in a build folder of its own, and signed off again with the record.
+Between a218701 and 9491295, where run signoff_3's partition was built, and
+be912f3, nothing changed under ``rtl/``, in the partition's SDCs,
+``flow/msch_chan/``, ``flow/chan.mk`` or the partition's flow scripts; from
+be912f3 to the commit that adds this record only documents, run records
+and signoff/pending changed.
+
+Steps, 30 December (UTC):
+
+* 00:05: ``make signoff`` was started, and its chain stopped by hand during
+  ``chan-final``'s placement, whose make went on to its end, so that the
+  partition's ECO could run at 14 threads with nothing beside it (the ECO
+  gave the same figures at 8 and 14 threads in run signoff_3).
+* ``chan-final`` at the make default (``CHAN_CORES=8``), ended 02:03.
+* ``make chan-eco CHAN_CORES=14``, 02:03 to 03:11.
+* ``signoff run signoff/msch_chan.toml --record -j 12``, 03:11 to 03:20,
+  without ``../shared`` beside the clone (lock not applicable, 26 passed),
+  and again with it, 03:24 to 03:33.
+* ``make chan-clocks`` and ``make sim-scan SIM_SCAN_LEVELS=chan`` on the
+  result.
+
+Against run signoff_3's partition
+=================================
+
+.. list-table:: Rebuild 4 against the partition of run signoff_3 (figures of
+   run signoff_3 from its record and from runs/signoff.csv)
+   :header-rows: 1
+
+   * - Stage
+     - Rebuild 4
+     - Run signoff_3
+   * - Hold repair after the tree (func FF, shift FF, func SS, shift SS)
+     - 1,778, 119, 7 and 0 buffers
+     - the same
+   * - Detailed route, violations by pass
+     - 13,911, 2,795, 2,222, 166, 22, 10, 3, 3 and 0; 215,362 um
+     - the same
+   * - ECO, slow and fast sessions
+     - 2 far-load splits, 40 cells swapped to SLVT; hold -44.55 ps at FF
+       at the fast session's start, 117 nets changed
+     - the same
+   * - ECO route
+     - first attempt stopped on DRT-1231 at
+       ``u_in.g_write[20].tag[6]$_DFF_P_/D``; second attempt 3,320, 917,
+       793, 48, 8, 5, 5 and 0 violations; 0 of 31,739 signal nets open
+     - the same
+   * - Swap stage
+     - 4 endpoints under 10 ps, 22 swaps; hold +9.89 ps at FF
+     - the same
+   * - Sign-off with ``--record``
+     - SIGNOFF PASS, 27 checks; the 15 figures it wrote leave
+       runs/signoff.csv unchanged (setup +14.365 ps, hold +9.887 ps,
+       5.875 mW, 4,894 um2 of cells, 215,550 um of wire)
+     - SIGNOFF PASS, 27 checks, at 9491295
+
+The sign-off run's DRC read 36 of the die's 104 windows, as in run
+signoff_3.
+
+Checks on the rebuilt partition
+===============================
+
+``make chan-clocks`` (``msch_chan_clocks.tcl`` on the final database and
+its extraction, functional mode):
+
+.. list-table:: Partition clocks, rebuild 4
+   :header-rows: 1
+
+   * - Corner
+     - Clock pins, pin to register
+     - Window (limit 260 ps, spread 60 ps)
+     - Worst crossing skew (limit 80 ps)
+   * - SS
+     - 198.8 to 227.8 ps (``clk_core`` mean 211.5 ps)
+     - pass, spread 29.0 ps
+     - 21.6 ps, ``clk_core`` to ``clk_media``
+   * - FF
+     - 128.1 to 155.2 ps (``clk_core`` mean 138.8 ps)
+     - pass, spread 27.1 ps
+     - 24.5 ps, ``clk_media`` to ``clk_core``
+
+``make sim-scan SIM_SCAN_LEVELS=chan``: scan flush 17 of 17, every chain.
+
+Not done
+========
+
+The top was not built again in this working session: its flow to the
+routed database, its five ECO rounds and its sign-off take longer than the
+session. ``make top-final`` with the views of the rebuilt partition's
+routed base (as in run signoff_3) was started at 03:37 UTC in the same
+build folder and had not ended when this record was written. The top's
+sign-off, ``make checks``, ``make sim`` and ``make views`` did not run on
+this build.

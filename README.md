@@ -43,8 +43,13 @@ stage of 9491295; the top's flow to its routed database ran at c74b853, and
 its ECO rounds, each on the one before, at 8af187c (rounds 1 and 2), 4b59705
 (round 3), 7bec150 (round 4) and 23124c3 (round 5), all in one build folder.
 That folder, with every database of the run and the hand-off views written
-from round 5, was lost with the machine after the runs above; the layout
-stands as its run record, its pictures and its recorded figures.
+from round 5, was lost with the machine after the runs above; the top's
+layout stands as its run record, its pictures and its recorded figures. The
+partition was built again from one commit (be912f3) in rebuild 4
+(runs/rebuild_4.rst): its route, ECO and swap stage gave the same figures
+pass by pass, and its sign-off run with `--record` gave SIGNOFF PASS,
+27 checks, and left runs/signoff.csv unchanged. The top has not been built
+again.
 
 The RTL and constraints of review findings 38 to 41, which this layout is
 the first to carry:
@@ -85,9 +90,10 @@ coverage and mutant figures are of the present RTL.
 | VERIFY after its PULSE under reads | at most 19 + `T_PULSE` clk_ca cycles (specification, section "Issue priority") | at most 23 clk_ca cycles in `test=write_under_reads` (bound 27 at the reset `T_PULSE` of 8); the die model checks the bound in every bench run | `make function`, e4d4fc5 |
 | Partition cells | about 25,000 (ceiling 50,000) | 28,013 at synthesis, 31,765 placed in the final layout | signoff_3 (sign-off report) |
 | Partition utilization | 58% at placement entry | 52% at entry (4,302 um2), 60% routed before the ECO (1,904 hold buffers), 59.7% in the final layout (4,894.0 um2); `make check-utilization` 52.1% at entry | signoff_3 (floorplan, routed log, sign-off; `make checks` on round 5) |
-| Partition setup and hold, extracted | no negative slack | setup +14.4 ps (SS), hold +9.9 ps (FF), both modes (sign-off) | signoff_3, sign-off at 9491295 |
+| Partition setup and hold, extracted | no negative slack | setup +14.4 ps (SS), hold +9.9 ps (FF), both modes (sign-off) | signoff_3, sign-off at 9491295; the same in rebuild_4 at be912f3 |
 | Partition clock skew and insertion | 80 ps; 595 / 714 ps through both levels | 31.3 ps, 211.5 ps mean at SS (partition alone, sign-off extraction) | signoff_3, sign-off at 9491295 |
-| Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | not read on the signed-off partition (`make chan-clocks` did not run in signoff_3); its sign-off clocks check passes | signoff_3, sign-off at 9491295 |
+| Partition clock window, pin to every register | at most 260 ps, spread at most 60 ps | 198.8 to 227.8 ps at SS (spread 29.0 ps), 128.1 to 155.2 ps at FF (spread 27.1 ps), flow extraction | `make chan-clocks`, rebuild_4 (be912f3) |
+| Partition crossing skew | 80 ps within the partition | 21.6 ps at SS (`clk_core` to `clk_media`), 24.5 ps at FF (`clk_media` to `clk_core`), partition alone, flow extraction | `make chan-clocks`, rebuild_4 (be912f3) |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 instances pass at SS and FF; worst 63.8 ps through the hierarchy (`u_chan7`) | `make checks` (check-crossing-skew), signoff_3 round 5 |
 | Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | -18.2 and -7.2 ps at SS, 25.8 and -25.2 ps at FF (pairs from and to `clk_reg`) | `make checks` (flat timing), signoff_3 round 5 |
 | Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 298.2 to 299.0 ps at the tree step (placement parasitics); not read on the routed rounds | `top_clock_trunk.tcl`, signoff_3 at c74b853 |
@@ -108,7 +114,7 @@ coverage and mutant figures are of the present RTL.
 | Top cells of its own logic | about 15,000 (ceiling 30,000) | 33,949 at synthesis (run top_route_2, 96ee7c7); 34,679 in the sign-off record of round 5 | top_route_2; signoff_3 round 5, sign-off at be912f3 |
 | Top utilization | 52% at placement entry | 51.3% at entry | `make checks` (check-utilization), signoff_3 round 5 |
 | Four-state reset, divider phase, divided-clock pulses under `div_clear` | no unknown control output; nine dividers in phase at the pins and inside; at power-on each pulse in reset and no register changed | RTL and round 5's netlists: reset 22 of 22, dividers 66 of 66 | `make sim`, signoff_3 round 5 |
-| Scan flush, final netlists | every chain | partition 17 of 17, top 148 of 148 (73 chains), round 5's netlists; `make sim-scan-bad` fails on its case | `make sim`, `make sim-scan-bad`, signoff_3 round 5 |
+| Scan flush, final netlists | every chain | partition 17 of 17, top 148 of 148 (73 chains), round 5's netlists; `make sim-scan-bad` fails on its case; partition 17 of 17 again in rebuild_4 | `make sim`, `make sim-scan-bad`, signoff_3 round 5; `make sim-scan SIM_SCAN_LEVELS=chan`, rebuild_4 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 100%, top 100% and 100% | `make mutants`, cc150ec |
 | Hand-off views | every view present and whole, partition views equal to the top's | 37 items pass on round 5 (the views were lost with the build folder) | `make views` (with `make check-views`), signoff_3 round 5 |
 
@@ -131,8 +137,9 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   partition (`hold7682`, 115.7 ps). Where the 24 ps between the views and
   the flat check arise on this path was not read before the databases were
   lost.
-- No database of the signed-off layout remains (see Status), and `make
-  signoff` has not run from one commit to the end. A rebuild of both levels
+- No database of the signed-off top remains (see Status), and `make
+  signoff` has not run from one commit to the end; rebuild 4 built the
+  partition again from one commit, not the top. A rebuild of both levels
   takes longer than one working session: the partition took 4 h 25 min
   (run signoff_2) and about 7 h (run signoff_3, with other runs beside it)
   to the end of its ECO, and the top about 3 h to its routed database and about
