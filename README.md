@@ -135,8 +135,17 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   register's clock arrives at 488.7 ps and the capturing one at 395.8 ps;
   the path holds three of the top's hold buffers (98.5 ps) and one in the
   partition (`hold7682`, 115.7 ps). Where the 24 ps between the views and
-  the flat check arise on this path was not read before the databases were
-  lost.
+  the flat check arise on this path was not read before the top's databases
+  were lost. The partition's half, read on rebuild 4's equal database (flow
+  extraction, SS, an OpenROAD probe not kept in the repository): from the
+  `dn_data[251]` pin the path takes 296.8 ps, of which `hold7682` 97.1 ps
+  and the port's input buffer `input211` 104.4 ps (fanout 6, 111 ps of
+  slew), and `mask[251]` is clocked 186.7 ps after the `clk_core` pin; it
+  meets the partition's 450 ps input budget by 262.3 ps.
+- The flow's port buffering gives every partition input and output an
+  HB3xp67 cell, a hold buffer (397 inputs and 383 outputs in rebuild 4's
+  floorplan log); on the path above it is the slowest stage. The plan does
+  not name this choice, and it has not been changed.
 - No database of the signed-off top remains (see Status), and `make
   signoff` has not run from one commit to the end; rebuild 4 built the
   partition again from one commit, not the top. A rebuild of both levels
