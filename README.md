@@ -144,7 +144,7 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   meets the partition's 450 ps input budget by 262.3 ps.
 - The flow's port buffering gives every partition input and output an
   HB3xp67 cell, a hold buffer (397 inputs and 383 outputs in rebuild 4's
-  floorplan log); on the path above it is the slowest stage. The plan does
+  global placement log); on the path above it is the slowest stage. The plan does
   not name this choice, and it has not been changed.
 - No database of the signed-off top remains (see Status), and `make
   signoff` has not run from one commit to the end; rebuild 4 built the
