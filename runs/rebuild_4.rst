@@ -86,6 +86,30 @@ its extraction, functional mode):
 
 ``make sim-scan SIM_SCAN_LEVELS=chan``: scan flush 17 of 17, every chain.
 
+The partition's half of the flat-timing miss
+============================================
+
+The top's flat timing on run signoff_3's fifth round fails setup by 1.2 ps
+at SS at ``u_chan1/mask[251]``. On this build's final database, which
+equals that run's partition, an OpenROAD probe (not kept in the repository:
+the SS libraries, ``msch_chan_func.sdc``, the flow's extraction,
+``report_checks -through hold7682/A``) reads the partition's part of that
+path::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+                      450.0  670.8 ^ input external delay
+         1    2.2   18.7    5.4  676.2 ^ dn_data[251] (in)
+         1    1.9   59.4   97.1  773.3 ^ hold7682/Y (HB4xp67_ASAP7_75t_R)
+         6    5.7  111.0  104.4  877.7 ^ input211/Y (HB3xp67_ASAP7_75t_L)
+         1    0.5   44.6   49.1  926.7 v _35679_/Y (NOR2xp33_ASAP7_75t_R)
+         1    0.6   72.1   40.9  967.6 ^ _35680_/Y (AOI311xp33_ASAP7_75t_R)
+                      186.7 1297.7   clock network delay (propagated)
+                             262.3   slack (MET)
+
+The input buffer ``input211`` is an HB3xp67 hold cell: the flow's port
+buffering put 397 such input buffers and 383 output buffers in the
+partition (global placement log).
+
 Not done
 ========
 
