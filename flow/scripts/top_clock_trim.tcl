@@ -182,15 +182,20 @@ proc trim_delay_pin {iterm count} {
 }
 
 # The delay buffers directly in front of a pin, nearest first: buffers that
-# the tree step or this script added, each driving nothing but the next.
+# the tree step or this script added, each driving nothing but the next. A
+# buffer fed from a net that may not change (the trunk, whose taps feed the
+# column branches' delay chains) ends the chain, since taking it out would
+# join the pin to that net (run rebuild_4 stopped on ODB-0373 there).
 proc trim_delay_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
   while {[llength [$net getITerms]] == 2} {
     set driver [top_net_driver $net]
     if {$driver eq "NULL" || ![regexp {^clk_(gate|trim)_delay} [$driver getName]]} break
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [$input isDoNotTouch]} break
     lappend chain $driver
-    set net [[$driver findITerm A] getNet]
+    set net $input
   }
   return $chain
 }
