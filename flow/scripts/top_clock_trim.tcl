@@ -467,6 +467,9 @@ foreach round {1 2 3 4} {
     set latest   [tcl::mathfunc::max {*}$errors]
     set earliest [tcl::mathfunc::min {*}$errors]
     set pin      [trim_head_pin [$block findInst $name]]
+    # A head fed from a net that may not change (a column branch on its
+    # trunk tap) stays: any edit there would join or leave the trunk.
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] isDoNotTouch]} continue
     set shift    0.0
     if {$average > $late_limit} {
       set shift $average
