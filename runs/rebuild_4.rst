@@ -110,13 +110,44 @@ The input buffer ``input211`` is an HB3xp67 hold cell: the flow's port
 buffering put 397 such input buffers and 383 output buffers in the
 partition (global placement log).
 
+The top
+=======
+
+``make top-final`` was started at 03:37 UTC with the views of the rebuilt
+partition's routed base (``base/6_final.odb`` and its extraction), as in run
+signoff_3, at ``TOP_CORES=4`` and ``TOP_ROUTE_CORES=7``. No flow file of
+the top's stages before its ECO changed between c74b853, where run
+signoff_3 built its top's tree, and be912f3.
+
+* The tree step did not repeat run signoff_3's (``FLW-0769`` and
+  ``FLW-0759``)::
+
+    rebuild 4:  2 column branches, 4 delay buffers; pins 298.0 to 338.7 ps,
+                window 394.1 to 514.8 ps, top sinks 362.4 to 480.8 ps, 57 of 9687 outside
+    signoff_3:  4 column branches, 17 delay buffers; pins 298.2 to 299.0 ps,
+                window 394.3 to 475.1 ps, top sinks 362.5 to 482.6 ps, 59 of 9687 outside
+
+  The partition pins spread 40.7 ps at the tree step against the
+  specification's 15 ps for the trunk. Where the two runs part (synthesis,
+  placement or the tree step) was not read: run signoff_3's logs were lost
+  with its build folder.
+* Global route: no overflow.
+* The trim on the global routes (``top_clock_trim.tcl``) stopped twice on
+  ``ODB-0373 Attempt to connect iterm to dont_touch net
+  clk_trunk_tap0_out``: a column branch fed straight from its trunk tap was
+  a subtree head to be moved. Fixes: a delay chain ends at a buffer fed from
+  a net that may not change (commit e1fc926; the run stopped again the same
+  way), and a subtree head fed from such a net is not moved (commit
+  74dbe00). With both, in the clone pulled to 74dbe00, the trim ended:
+  registers -44.3 to 47.6 ps from the partitions' mean (2 over 30 ps),
+  SRAMs -25.8 to 26.8 ps; ``clk_reg`` pairs up to 73.0 ps at SS and 76.9 ps
+  at FF after 2 delay buffers (limit 100 ps). ``make top-final`` went on
+  into the repair on the global routes at 05:04 UTC.
+
 Not done
 ========
 
-The top was not built again in this working session: its flow to the
-routed database, its five ECO rounds and its sign-off take longer than the
-session. ``make top-final`` with the views of the rebuilt partition's
-routed base (as in run signoff_3) was started at 03:37 UTC in the same
-build folder and had not ended when this record was written. The top's
+The top's flow had not reached its detailed route when this record was
+written, and the end of the working session stops it. Its ECO rounds, its
 sign-off, ``make checks``, ``make sim`` and ``make views`` did not run on
 this build.

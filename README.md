@@ -49,7 +49,7 @@ partition was built again from one commit (be912f3) in rebuild 4
 (runs/rebuild_4.rst): its route, ECO and swap stage gave the same figures
 pass by pass, and its sign-off run with `--record` gave SIGNOFF PASS,
 27 checks, and left runs/signoff.csv unchanged. The top has not been built
-again.
+again to its end.
 
 The RTL and constraints of review findings 38 to 41, which this layout is
 the first to carry:
@@ -96,7 +96,7 @@ coverage and mutant figures are of the present RTL.
 | Partition crossing skew | 80 ps within the partition | 21.6 ps at SS (`clk_core` to `clk_media`), 24.5 ps at FF (`clk_media` to `clk_core`), partition alone, flow extraction | `make chan-clocks`, rebuild_4 (be912f3) |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 instances pass at SS and FF; worst 63.8 ps through the hierarchy (`u_chan7`) | `make checks` (check-crossing-skew), signoff_3 round 5 |
 | Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | -18.2 and -7.2 ps at SS, 25.8 and -25.2 ps at FF (pairs from and to `clk_reg`) | `make checks` (flat timing), signoff_3 round 5 |
-| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 298.2 to 299.0 ps at the tree step (placement parasitics); not read on the routed rounds | `top_clock_trunk.tcl`, signoff_3 at c74b853 |
+| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 298.2 to 299.0 ps at the tree step of run signoff_3 (placement parasitics), not read on its routed rounds; **miss** in rebuild 4's tree step at be912f3: 298.0 to 338.7 ps | `top_clock_trunk.tcl`, signoff_3 at c74b853; rebuild_4 |
 | Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 93.6 ps at SS, 70.1 ps at FF (flat, sign-off extraction) | `make checks` (check-clocks), signoff_3 round 5 |
 | clk_core insertion through both levels | 595 ps | 493.4 ps at SS (flat, sign-off extraction) | `make checks` (check-clocks), signoff_3 round 5 |
 | Flat timing through both levels, both modes, SS and FF | no negative slack | **fail**: setup -1.2 ps at SS in functional mode (total -2.4 ps) at `u_chan1/mask[251]`; hold +16.6 ps at SS and +1.2 ps at FF in functional mode, +15.6 and +1.3 ps in shift mode | `make checks` (check-flat-timing), signoff_3 round 5 |
@@ -164,6 +164,14 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   sign-off's worst path on round 5 is elsewhere; which of its changes acted
   on that path, and why the path lost slack from round 3 to round 4, were
   not established.
+- The top's tree step did not repeat itself: in rebuild 4, from the same
+  partition and the same top flow files as run signoff_3, it built 2
+  column branches where run signoff_3 built 4, and left the partition pins
+  at 298.0 to 338.7 ps, 40.7 ps apart against 15 ps. Where the two runs
+  part was not read. The trim after it stopped on a column branch fed
+  straight from its trunk tap, which is now left in place (commits e1fc926
+  and 74dbe00); the rebuild's top had not reached its detailed route when
+  the working session ended.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves a spread at the
