@@ -143,11 +143,16 @@ signoff_3 built its top's tree, and be912f3.
   SRAMs -25.8 to 26.8 ps; ``clk_reg`` pairs up to 73.0 ps at SS and 76.9 ps
   at FF after 2 delay buffers (limit 100 ps). ``make top-final`` went on
   into the repair on the global routes at 05:04 UTC.
+* Repair on the global routes at SS: setup -232.93 ps before it (1,914
+  endpoints) and -35.63 ps after it (19 endpoints, worst
+  ``u_chan6/dn_half``), against -6.3 ps in run signoff_3; 600 hold buffers
+  in functional mode at FF, hold +5.02 ps after them. The paths were not
+  read. Detailed route began at about 05:18 UTC.
 
 Not done
 ========
 
-The top's flow had not reached its detailed route when this record was
-written, and the end of the working session stops it. Its ECO rounds, its
+The top's flow was in its detailed route when this record was written,
+and the end of the working session stops it. Its ECO rounds, its
 sign-off, ``make checks``, ``make sim`` and ``make views`` did not run on
 this build.

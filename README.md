@@ -170,8 +170,10 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   at 298.0 to 338.7 ps, 40.7 ps apart against 15 ps. Where the two runs
   part was not read. The trim after it stopped on a column branch fed
   straight from its trunk tap, which is now left in place (commits e1fc926
-  and 74dbe00); the rebuild's top had not reached its detailed route when
-  the working session ended.
+  and 74dbe00). After the repair on the global routes the rebuilt top
+  reads setup -35.6 ps at SS (19 endpoints; run signoff_3: -6.3 ps); its
+  detailed route had begun when the working session ended, which stops
+  it.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves a spread at the
