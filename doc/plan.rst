@@ -1347,10 +1347,10 @@ from a branch buffer of its column and side of the middle line, which hangs
 on that column's trunk tap behind delay buffers for its leaves' mean: the
 tree builder's deepest east branch points stood near x 397 um, and column
 3's up-bus merge registers at x 528 um came up to 207 ps late on the global
-routes without it (run signoff_3). The trim on the global routes leaves a
-column branch that hangs straight on its trunk tap, and the delay buffers
-between a tap and its branch, in place, since the trunk's nets may not change
-(run rebuild_4). Each SRAM clock pin has its own buffer, fed from the tree net
+routes without it (run signoff_3). The trim on the global routes leaves in
+place a column branch that hangs straight on its trunk tap, and the delay
+buffer that hangs on the tap in front of a branch, since the trunk's nets may
+not change (run rebuild_4). Each SRAM clock pin has its own buffer, fed from the tree net
 that brings it 25 ps before the registers' mean, and then trimmed with delay
 buffers. This keeps it inside the window and meets part of the SRAM inputs'
 50 ps of hold. The register tree's own branch nets across the spine are not

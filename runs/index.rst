@@ -341,7 +341,7 @@ before the clock tree.
      - 0 router violations
      - not recorded
    * - rebuild_4
-     - msch_chan
+     - both
      - be912f3, clean clone
      - route, ECO and swap stage the same pass by pass as run signoff_3's partition; sign-off SIGNOFF PASS with --record (27 checks), runs/signoff.csv unchanged; the top's tree step did not repeat run signoff_3's (partition pins 298.0 to 338.7 ps), its trim stopped on the trunk twice until commit 74dbe00, setup -35.6 ps at SS after the repair on the global routes (run signoff_3: -6.3 ps), detailed route stopped by the end of the session
      - +14.4 (sign-off, SS)

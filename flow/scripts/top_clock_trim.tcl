@@ -185,7 +185,7 @@ proc trim_delay_pin {iterm count} {
 # the tree step or this script added, each driving nothing but the next. A
 # buffer fed from a net that may not change (the trunk, whose taps feed the
 # column branches' delay chains) ends the chain, since taking it out would
-# join the pin to that net (run rebuild_4 stopped on ODB-0373 there).
+# join the pin to that net, which odb refuses (ODB-0373).
 proc trim_delay_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
