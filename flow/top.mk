@@ -295,6 +295,12 @@ top_eco_run     = TOP_HOME=$(TOP_HOME) CHAN_ABSTRACT=$(CHAN_ABSTRACT) \
   TOP_ECO_DRC=$(TOP_BUILD)/work/reports/asap7/yuma_msch/$(1)/6_eco_drc.rpt \
   TOP_ROUTE_DRC=$(call top_eco_drc,$(2))
 
+# A session's output goes to its log alone. On a failed session the recipe
+# names the log and prints its error lines and its last lines, so that the
+# cause stands in the output of make (make signoff among others).
+top_eco_failed = { log=$(call top_eco_logs,$(1))/$(2).log; echo "top-eco: $(1): session $(2) failed, log $$log"; \
+  grep -h '^\[ERROR\|^Error' $$log; echo "top-eco: last lines of $$log:"; tail -n 15 $$log; exit 1; }
+
 define top_eco_recipe
 mkdir -p $(call top_eco_results,$(1))
 rm -f $(call top_eco_results,$(1))/6_1_fill.odb $(call top_eco_results,$(1))/6_0_eco_pins.txt \
@@ -305,7 +311,7 @@ for phase in $(TOP_ECO_PHASES); do \
   out=$(call top_eco_results,$(1))/6_0_eco_$$phase.odb; \
   $(call top_eco_run,$(1),$(2)) TOP_ECO_PHASE=$$phase TOP_ECO_IN=$$in TOP_ECO_OUT=$$out \
     $(TOP_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
-    RUN_LOG_NAME_STEM=6_0_eco_$$phase run > /dev/null || exit 1; \
+    RUN_LOG_NAME_STEM=6_0_eco_$$phase run > /dev/null || $(call top_eco_failed,$(1),6_0_eco_$$phase); \
   grep -h 'worst slack\|RSZ-00[34]\|Inserted\|Resized\|FLW-0864' $(call top_eco_logs,$(1))/6_0_eco_$$phase.log; \
   in=$$out; \
 done; \
@@ -314,8 +320,8 @@ for attempt in 1 2 3 4 5 6; do \
     TOP_ECO_PINS=$(call top_eco_results,$(1))/6_0_eco_pins.txt \
     $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_HOME)/flow/scripts/top_eco.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null && break; \
-  grep -q 'DRT-1231' $(call top_eco_logs,$(1))/6_0_eco_route.log || exit 1; \
-  test $$attempt -lt 6 || exit 1; \
+  grep -q 'DRT-1231' $(call top_eco_logs,$(1))/6_0_eco_route.log || $(call top_eco_failed,$(1),6_0_eco_route); \
+  test $$attempt -lt 6 || $(call top_eco_failed,$(1),6_0_eco_route); \
   sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(call top_eco_logs,$(1))/6_0_eco_route.log \
     >> $(call top_eco_results,$(1))/6_0_eco_pins.txt; \
   echo "top-eco: route attempt $$attempt stopped on $$(wc -l < $(call top_eco_results,$(1))/6_0_eco_pins.txt) pins without access"; \
