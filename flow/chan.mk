@@ -108,11 +108,12 @@ chan-check-floorplan-bad: chan-place
 		--odb $(CHAN_RESULTS)/3_place.odb \
 		--targets $(CHAN_ROOT)/tests/cases/floorplan_targets_bad.toml \
 		> $(CHAN_WORK)/check_floorplan_bad.log; \
-	status=$$?; cat $(CHAN_WORK)/check_floorplan_bad.log; \
+	status=$$?; $(call bad_case_output,chan-check-floorplan-bad,$(CHAN_WORK)/check_floorplan_bad.log); \
 	test $$status -eq 1 && \
 	grep -q '^FAIL .*on the north edge' $(CHAN_WORK)/check_floorplan_bad.log && \
 	grep -q '^FAIL .*9 wanted' $(CHAN_WORK)/check_floorplan_bad.log && \
-	grep -q '^FAIL  utilization' $(CHAN_WORK)/check_floorplan_bad.log
+	grep -q '^FAIL  utilization' $(CHAN_WORK)/check_floorplan_bad.log \
+	$(call bad_case_verdict,chan-check-floorplan-bad)
 
 chan-report: chan-place
 	cd $(CHAN_ROOT) && CHAN_ODB=$(CHAN_RESULTS)/3_place.odb CHAN_CORNER=slow \
@@ -178,10 +179,12 @@ chan-clocks: chan-clocks-cts
 chan-clocks-bad:
 	cd $(CHAN_ROOT) && CHAN_ODB=$(CHAN_RESULTS)/4_cts.odb CHAN_CORNER=slow CHAN_REPORT=$(CHAN_WORK)/cts_clocks_bad.txt \
 		CHAN_WINDOW_PS=150 CHAN_SPREAD_PS=10 $(CHAN_CLOCKS) > $(CHAN_WORK)/cts_clocks_bad.log; \
-	status=$$?; grep '^FAIL' $(CHAN_WORK)/cts_clocks_bad.txt; \
+	status=$$?; echo "chan-clocks-bad: FAIL lines of the check on its bad case, which must fail:"; \
+	grep '^FAIL' $(CHAN_WORK)/cts_clocks_bad.txt | sed 's/^/    /'; \
 	test $$status -ne 0 && \
 	grep -q '^FAIL  window: latest register .* over 150.0 ps' $(CHAN_WORK)/cts_clocks_bad.txt && \
-	grep -q '^FAIL  window: spread .* over 10.0 ps' $(CHAN_WORK)/cts_clocks_bad.txt
+	grep -q '^FAIL  window: spread .* over 10.0 ps' $(CHAN_WORK)/cts_clocks_bad.txt \
+	$(call bad_case_verdict,chan-clocks-bad)
 
 chan-report-routed:
 	for corner in slow fast; do \
@@ -289,7 +292,8 @@ chan-eco-swap-check-bad: $(CHAN_ECO_ROUTED)
 	CHAN_ECO_PHASE=swap_check CHAN_ECO_START=$(CHAN_FINAL_ODB) CHAN_ECO_SPEF=$(CHAN_FINAL_SPEF) \
 		$(call chan_eco_session,eco_swap_bad,6_0_eco_swap_check) > /dev/null 2>&1; \
 	status=$$?; grep -h 'FLW-077[56]' $(CHAN_SWAP_BAD_LOG); \
-	test $$status -ne 0 && grep -q 'FLW-0776' $(CHAN_SWAP_BAD_LOG) && test ! -f $(CHAN_SWAP_BAD_RESULTS)/6_1_fill.odb
+	test $$status -ne 0 && grep -q 'FLW-0776' $(CHAN_SWAP_BAD_LOG) && test ! -f $(CHAN_SWAP_BAD_RESULTS)/6_1_fill.odb \
+	$(call bad_case_verdict,chan-eco-swap-check-bad)
 
 # The routed base with the wire into scan_out[0]'s port buffer taken away, as
 # the rebuild's ECO left it, must fail the route check.
@@ -303,4 +307,5 @@ chan-route-check-bad: $(CHAN_FINAL_ODB)
 	openroad -python -exit -no_init $(CHAN_ROOT)/flow/scripts/msch_route_check.py $(CHAN_ROUTE_BAD_ODB) \
 		> $(CHAN_WORK)/route_check_bad.log 2>&1; \
 	status=$$?; tail -2 $(CHAN_WORK)/route_check_bad.log; \
-	test $$status -eq 1 && grep -q '^route check: 1 of' $(CHAN_WORK)/route_check_bad.log
+	test $$status -eq 1 && grep -q '^route check: 1 of' $(CHAN_WORK)/route_check_bad.log \
+	$(call bad_case_verdict,chan-route-check-bad)

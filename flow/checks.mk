@@ -81,11 +81,13 @@ CHECK_AREA_FIGURES  := $(CHECK_OUT)/areas_msch_chan.txt $(CHECK_OUT)/areas_yuma_
 CHECK_ENTRY_FIGURES := $(CHECK_OUT)/areas_msch_chan_entry.txt $(CHECK_OUT)/areas_yuma_msch_entry.txt
 CHECK_UTILIZATION_FIGURES = --partition-final $(CHECK_OUT)/areas_msch_chan.txt --top-final $(CHECK_OUT)/areas_yuma_msch.txt
 
-# Runs a check that must fail: exit status 1 and the FAIL line given.
+# Runs a check that must fail: exit status 1 and the FAIL line given. Its
+# output is shown indented, with a verdict line (bad_case_output and
+# bad_case_verdict, Makefile), under the name of its log.
 # Arguments: command, log, pattern of the expected FAIL line.
 define check_expect_failure
-	$(1) > $(2) 2>&1; status=$$?; cat $(2); \
-	test $$status -eq 1 && grep -q '$(3)' $(2)
+	@$(1) > $(2) 2>&1; status=$$?; $(call bad_case_output,$(notdir $(basename $(2))),$(2)); \
+	test $$status -eq 1 && grep -q '$(3)' $(2) $(call bad_case_verdict,$(notdir $(basename $(2))))
 endef
 
 # ------------------------------------------------------------------------------

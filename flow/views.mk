@@ -158,8 +158,9 @@ check-views-bad:
 	touch $(VIEWS_BAD)/msch_chan/msch_chan.lef
 	$(VIEWS_PYTHON) $(VIEWS_ROOT)/scripts/checks/check_views.py --design msch_chan $(VIEWS_BAD)/msch_chan \
 	  > $(VIEWS_BAD)/check.log 2>&1; \
-	status=$$?; cat $(VIEWS_BAD)/check.log; \
+	status=$$?; $(call bad_case_output,check-views-bad,$(VIEWS_BAD)/check.log); \
 	test $$status -eq 1 && \
 	grep -q '^FAIL  msch_chan msch_chan_slow.lib: cut short' $(VIEWS_BAD)/check.log && \
 	grep -q '^FAIL  msch_chan msch_chan.lef: empty' $(VIEWS_BAD)/check.log && \
-	grep -q '^FAIL  msch_chan msch_chan.gds: missing' $(VIEWS_BAD)/check.log
+	grep -q '^FAIL  msch_chan msch_chan.gds: missing' $(VIEWS_BAD)/check.log \
+	$(call bad_case_verdict,check-views-bad)
