@@ -2307,14 +2307,21 @@ Sign-off is ``signoff run`` on ``signoff/msch_chan.toml`` and
 ``signoff/yuma_msch.toml``. CI runs the lock, design, bench, coverage and
 mutant checks, the early checks of each level, and the flow through global placement of the
 partition. ``make signoff`` rebuilds both levels from a clean checkout to GDS
-and runs the command and the scripts above. The design is signed off when one
-such run passes at both levels and the scripts pass. On the present RTL
-and constraints both levels passed their whole runs with the record in run
-signoff_3 (runs/signoff_3.rst): the partition after its ECO and swap stage,
-the top on its fifth ECO round. That run's stages ran in one build folder at
-several commits, not as one ``make signoff`` at one commit, and the
-project's flat timing on its top misses by 1.2 ps at SS. Each open item
-stands in ``signoff/pending`` or in the README's list of open items.
+and runs the command and the scripts above. Each of its steps runs with
+``make -k``; once a layout step or the top's sign-off fails, the later ones
+are reported as not run, since their prerequisites would run the failed
+stage again, and the views, checks and simulations run once the partition's
+layout has ended. The design is signed off when one such run passes at both
+levels and the scripts pass, and none has: from a clean checkout of ae7c1c5
+``make signoff`` stopped in the top's fourth ECO round, in a repair or
+route session that exited with an error whose cause has not been read. On
+the present RTL and constraints both levels passed their whole sign-off
+runs with the record in run signoff_3 (runs/signoff_3.rst): the partition
+after its ECO and swap stage, the top on its fifth ECO round. That run's
+stages ran in one build folder at several commits, not as one ``make
+signoff`` at one commit, and the project's flat timing on its top misses by
+1.2 ps at SS. Each open item stands in ``signoff/pending`` or in the
+README's list of open items.
 
 Each level has an ECO stage on its routed database, with one corner and one
 mode loaded in each repair session. The partition's (``make chan-eco``)

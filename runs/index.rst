@@ -350,6 +350,16 @@ before the clock tree.
      - 0
      - 0 (sign-off)
      - 4,894.0 (sign-off cell area)
+   * - rebuild_5
+     - both
+     - ae7c1c5, clean clone
+     - ``make signoff`` again at the make defaults, to reach the top's fourth ECO round, where the same run stopped on two machines with an error not read; in progress (runs/rebuild_5.rst)
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
    * - top_grt_7
      - yuma_msch
      - 0a64670 (spine start at 75%)

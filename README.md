@@ -9,9 +9,9 @@ hardened levels: the channel partition `msch_chan`, placed eight times, and the
 top `yuma_msch` with the host interface, write buffers, checkpoint store,
 egress, register port, a 288-bit pass-through and ten 64x256 SRAMs.
 
-![Routed partition after its ECO, run signoff_3 (signed off)](runs/images/msch_chan_signoff_3.png)
+![Routed partition after its ECO, run signoff_3 (its sign-off run passed)](runs/images/msch_chan_signoff_3.png)
 
-![Routed top after its fifth ECO round, run signoff_3 (signed off)](runs/images/yuma_msch_signoff_3_eco_5.png)
+![Routed top after its fifth ECO round, run signoff_3 (its sign-off run passed; the flat timing fails)](runs/images/yuma_msch_signoff_3_eco_5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
@@ -20,24 +20,36 @@ description [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-Both levels are signed off on the present RTL and constraints in run
-signoff_3 (runs/signoff_3.rst):
+The design is not signed off. The requirements count it signed off when one
+`make signoff` from a clean checkout gives SIGNOFF PASS at both levels and
+the project's checks pass; no such run has ended.
 
-- the partition by `signoff run signoff/msch_chan.toml --record` at commit
-  9491295: SIGNOFF PASS, 27 checks (setup +14.4 ps at SS, hold +9.9 ps at
-  FF);
-- the top on its fifth ECO round by `signoff run signoff/yuma_msch.toml
-  --record` at commit be912f3: SIGNOFF PASS, 29 checks (setup +22.7 ps at
-  SS, hold +2.2 ps at FF, routing and DRC clean in every window).
+- `make signoff` from a clean checkout of ae7c1c5 stopped, on two machines,
+  in the top's fourth ECO round (flow variant `eco_4`): one session of
+  top_eco.tcl exited with an error. The top had no sign-off run from that
+  build, and `make sim` and `make checks-bad` failed on the missing top
+  netlist and figures. The session's log is not at hand, so the cause of
+  the stop has not been read (signoff/pending, row `make-signoff`). Run
+  rebuild_5 (runs/rebuild_5.rst) runs `make signoff` at ae7c1c5 with the
+  same thread counts, to reach that round again.
+- The last finished layout of the present RTL and constraints is run
+  signoff_3's (runs/signoff_3.rst). Its partition passed
+  `signoff run signoff/msch_chan.toml --record` at commit 9491295 (SIGNOFF
+  PASS, 27 checks; setup +14.4 ps at SS, hold +9.9 ps at FF), and again when
+  built from one commit in rebuild 4 at be912f3. Its top, on the fifth ECO
+  round (ECO at 23124c3), passed `signoff run signoff/yuma_msch.toml
+  --record` at be912f3 (SIGNOFF PASS, 29 checks; setup +22.7 ps at SS, hold
+  +2.2 ps at FF, routing and DRC clean in every window). On that layout the
+  project's own flat timing through both levels fails setup by 1.2 ps at SS
+  on one path (signoff/pending, row `check-flat-timing`); `make sim`,
+  `make sim-scan-bad`, `make views` (with `make check-views`), `make
+  checks-bad` and every other check of `make checks` passed on it.
+- runs/signoff.csv holds the figures that those two sign-off runs recorded.
+  The top's figures there are of that layout, not of a clean build.
 
-runs/signoff.csv holds the figures that both runs recorded. On the same
-layout the project's own flat timing through both levels fails setup by
-1.2 ps at SS on one path (signoff/pending); `make sim`, `make sim-scan-bad`,
-`make views` (with `make check-views`), `make checks-bad` and every other
-check of `make checks` pass on it. Release 1.0 waits for a design with
-nothing open.
+Release 1.0 waits for a design with nothing open.
 
-The signed-off layout did not come from one `make signoff` at one commit.
+Run signoff_3's layout did not come from one `make signoff` at one commit.
 The partition's stages ran from a clean clone of a218701, with the swap
 stage of 9491295; the top's flow to its routed database ran at c74b853, and
 its ECO rounds, each on the one before, at 8af187c (rounds 1 and 2), 4b59705
@@ -48,8 +60,7 @@ layout stands as its run record, its pictures and its recorded figures. The
 partition was built again from one commit (be912f3) in rebuild 4
 (runs/rebuild_4.rst): its route, ECO and swap stage gave the same figures
 pass by pass, and its sign-off run with `--record` gave SIGNOFF PASS,
-27 checks, and left runs/signoff.csv unchanged. The top has not been built
-again to its end.
+27 checks, and left runs/signoff.csv unchanged.
 
 The RTL and constraints of review findings 38 to 41, which this layout is
 the first to carry:
@@ -79,12 +90,14 @@ The RTL is frozen (see below).
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names the run record under [runs/](runs/) that made it.
-"Round 5" is the fifth ECO round of the top in run signoff_3, the signed-off
-top; its partition is run signoff_3's signed-off partition. The bench,
+"Round 5" is the fifth ECO round of the top in run signoff_3, whose sign-off
+run passed; its partition is run signoff_3's partition, whose sign-off run
+passed too (see Status for why the design is not signed off). The bench,
 coverage and mutant figures are of the present RTL.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
+| Both levels from one clean build | one `make signoff` with SIGNOFF PASS at both levels and the scripts passing | **fail**: from a clean checkout it stopped in the top's fourth ECO round (`eco_4`), on two machines; no sign-off of the top | `make signoff`, ae7c1c5 |
 | Sustained read throughput | at most 2.0 clk_core cycles per line | 2.000 | `make function` (sign-off bench on RTL), e4d4fc5 |
 | Idle-bank read latency | at most 12 clk_core cycles | 10 | `make function` (sign-off bench on RTL), e4d4fc5 |
 | VERIFY after its PULSE under reads | at most 19 + `T_PULSE` clk_ca cycles (specification, section "Issue priority") | at most 23 clk_ca cycles in `test=write_under_reads` (bound 27 at the reset `T_PULSE` of 8); the die model checks the bound in every bench run | `make function`, e4d4fc5 |
@@ -127,7 +140,14 @@ with scan chains ordered by clock leaf, the top flow to GDS, the ECO rounds
 and the project's own checks and simulations (`make checks`, `make sim`),
 each of which fails on its case under tests/cases.
 
-Open (signoff/pending holds one row, the flat-timing miss; the rest below):
+Open (signoff/pending holds two rows, the stop of `make signoff` and the
+flat-timing miss; the rest below):
+- `make signoff` from a clean checkout of ae7c1c5 stopped in the top's
+  fourth ECO round (`eco_4`) on two machines, in a session of top_eco.tcl
+  that exited with an error; the cause has not been read (see Status).
+  The round's recipe now names a failed session's log and prints its error
+  lines and last lines. Until the cause is found and mended, `make signoff`
+  at the present commit is expected to stop at the same place.
 - Flat timing fails setup by 1.2 ps at SS in functional mode on round 5
   (total -2.4 ps), at `u_chan1/mask[251]`, on the path from
   `u_spine_dn.west_data[251]` whose partition input the top's sign-off,
@@ -146,7 +166,7 @@ Open (signoff/pending holds one row, the flat-timing miss; the rest below):
   HB3xp67 cell, a hold buffer (397 inputs and 383 outputs in rebuild 4's
   global placement log); on the path above it is the slowest stage. The plan does
   not name this choice, and it has not been changed.
-- No database of the signed-off top remains (see Status), and `make
+- No database of run signoff_3's top remains (see Status), and `make
   signoff` has not run from one commit to the end; rebuild 4 built the
   partition again from one commit, not the top. A rebuild of both levels
   takes longer than one working session: the partition took 4 h 25 min
@@ -264,7 +284,14 @@ top, under build/views; a check fails on a missing, empty or cut-short view
 and on partition views that differ from the ones the top was built with, and
 `make check-views-bad` shows it failing) and runs the own checks (`make checks`, `make checks-bad`) and
 simulations (`make sim`, beside the checks; steps run beside others log to
-build/signoff_logs). Other targets: `make model` (protocol models,
+build/signoff_logs). Each step runs with `make -k`, and the target fails at
+the end if any step failed. Once a layout step (or the top's sign-off) fails,
+the later ones print `signoff: NOT RUN make X, since make Y failed` instead
+of running the failed stage again; the views, checks and simulations run
+once the partition's layout has ended, and fail on the top's files where the
+top's layout is missing. A bad-case target prints the check's output
+indented under a heading and ends with its own `PASS` or `FAIL` line, so the
+`FAIL` lines that its case must give are not the build's. Other targets: `make model` (protocol models,
 outside CI), `make chan-cts` (with `chan-hold`), `make chan-route`,
 `make chan-final`, `make chan-eco`,
 `make top-cts`, `make top-final`, `make top-eco`.
