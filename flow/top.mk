@@ -275,7 +275,9 @@ endef
 
 # Pins on which the route session stopped without an access point (DRT-1231);
 # the session then runs again with their nets routed afresh, up to six times
-# (flow/chan.mk gives the reason).
+# (flow/chan.mk gives the reason). An attempt that stops again on a pin
+# already listed ends the round: the next attempt would start from the same
+# database and list and stop on the same pin.
 # The route session also routes again the nets that the starting database's
 # last detailed-route report names (5_route_drc.rpt after the flow's route,
 # 6_eco_drc.rpt after an ECO round).
@@ -322,8 +324,11 @@ for attempt in 1 2 3 4 5 6; do \
     RUN_LOG_NAME_STEM=6_0_eco_route run > /dev/null && break; \
   grep -q 'DRT-1231' $(call top_eco_logs,$(1))/6_0_eco_route.log || $(call top_eco_failed,$(1),6_0_eco_route); \
   test $$attempt -lt 6 || $(call top_eco_failed,$(1),6_0_eco_route); \
-  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(call top_eco_logs,$(1))/6_0_eco_route.log \
-    >> $(call top_eco_results,$(1))/6_0_eco_pins.txt; \
+  stops=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(call top_eco_logs,$(1))/6_0_eco_route.log | \
+    grep -vxF -f $(call top_eco_results,$(1))/6_0_eco_pins.txt); \
+  test -n "$$stops" || { echo "top-eco: route attempt $$attempt stopped again on a pin whose net this attempt had routed afresh"; \
+    $(call top_eco_failed,$(1),6_0_eco_route); }; \
+  echo "$$stops" >> $(call top_eco_results,$(1))/6_0_eco_pins.txt; \
   echo "top-eco: route attempt $$attempt stopped on $$(wc -l < $(call top_eco_results,$(1))/6_0_eco_pins.txt) pins without access"; \
 done
 grep -h 'FLW-079[03]\|FLW-08[67][0-9]\|DRT-0199' $(call top_eco_logs,$(1))/6_0_eco_route.log
