@@ -353,7 +353,7 @@ before the clock tree.
    * - rebuild_5
      - both
      - ae7c1c5, clean clone
-     - ``make signoff`` again at the make defaults, to reach the top's fourth ECO round, where the same run stopped on two machines with an error not read; in progress (runs/rebuild_5.rst)
+     - ``make signoff`` again at the make defaults (partition ECO at 14 threads), to reach the top's fourth ECO round, where the same run stopped on two machines with an error not read; partition route and ECO so far the same pass by pass as rebuild 4's; stopped in the partition's ECO route by the end of the session (runs/rebuild_5.rst)
      - not yet
      - not yet
      - not yet

@@ -30,8 +30,10 @@ the project's checks pass; no such run has ended.
   build, and `make sim` and `make checks-bad` failed on the missing top
   netlist and figures. The session's log is not at hand, so the cause of
   the stop has not been read (signoff/pending, row `make-signoff`). Run
-  rebuild_5 (runs/rebuild_5.rst) runs `make signoff` at ae7c1c5 with the
-  same thread counts, to reach that round again.
+  rebuild_5 (runs/rebuild_5.rst) began the same `make signoff` to reach
+  that round again; its partition's route and ECO repeat rebuild 4's pass
+  by pass so far, and it had not reached the top's steps when its record
+  was written.
 - The last finished layout of the present RTL and constraints is run
   signoff_3's (runs/signoff_3.rst). Its partition passed
   `signoff run signoff/msch_chan.toml --record` at commit 9491295 (SIGNOFF
