@@ -31,7 +31,7 @@ Steps, 30 December (UTC):
   The clone was then pulled to f75bf99 (no change under ``rtl/``,
   ``constraints/``, ``flow/scripts``, ``flow/msch_chan`` or
   ``flow/yuma_msch``; the make files changed only in what they print and in
-  the order of ``make signoff``'s steps), with ``make chan-eco
+  which of ``make signoff``'s steps run after a failed one), with ``make chan-eco
   CHAN_CORES=14`` and then ``make signoff`` chained after ``chan-final``.
   The partition's ECO gave the same figures at 8 and 14 threads in run
   signoff_3, and ``make signoff`` takes ``chan-final`` and ``chan-eco`` as
@@ -45,9 +45,10 @@ Figures so far, against rebuild 4 (runs/rebuild_4.rst):
 
 * Detailed route of the partition's base, violations by pass: 13,911,
   2,795, 2,222, 166, 22, 10, 3, 3 and 0, as in rebuild 4.
-* Partition ECO, slow session: setup -114.39 ps at its start, 2 nets split
-  at their far loads (``net5546``, ``net5506``), 40 cells swapped to SLVT,
-  as in rebuild 4.
+* Partition ECO, slow session: 2 nets split at their far loads
+  (``net5546``, ``net5506``) and 40 cells swapped to SLVT, as in rebuild 4;
+  setup -114.39 ps at its start (rebuild 4's record does not give that
+  figure).
 * Partition ECO route: the first attempt stopped on DRT-1231 at
   ``u_in.g_write[20].tag[6]$_DFF_P_/D``, as in rebuild 4; the second
   attempt read 3,320, 917 and 793 violations in its first three passes, as
