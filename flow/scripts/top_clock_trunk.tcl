@@ -678,10 +678,17 @@ utl::info FLW 751 [format "top clock trunk: %d delay buffers, final offset %.1f 
 # leaf, since it judges a net by the arrival at its driver, 130 um away. A
 # free leaf still more than late_limit after the mean is therefore fed from
 # a branch buffer of its own column, one for each side of the middle line,
-# at its leaves' centre and fed from the column's trunk tap, which is
-# earlier than any register. Delay buffers in front of each branch bring its
-# leaves back to the mean. This runs after the balance, which delays the
-# register tree but not the trunk.
+# fed from the column's trunk tap, which is earlier than any register. Delay
+# buffers in front of each branch bring its leaves back to the mean. This
+# runs after the balance, which delays the register tree but not the trunk.
+#
+# The branch buffer and its delay buffers stand beside the tap, 3 um to the
+# branch's side of the middle line, and the branch buffer drives the wire to
+# its leaves. The tap's net, which also drives the column's two partition
+# clock pins, so gains one short stub: a branch buffer at its leaves' centre
+# would hang that whole wire on the tap's net and make the column's pins
+# later than the other columns' (the plan's trunk budgets: at most 300 ps
+# from the port, and 15 ps between pins).
 set branch_cell  BUFx12f_ASAP7_75t_SL
 set branch_leaves [dict create]
 set register_mean [top_register_mean clk_core $slow_corner]
@@ -704,11 +711,11 @@ dict for {leaf mean} [top_leaf_means $slow_corner] {
 set branch_delays 0
 dict for {branch drivers} $branch_leaves {
   set column [string index $branch 0]
-  set xs [lmap driver $drivers {lindex [top_centre [$driver getBBox]] 0}]
-  set ys [lmap driver $drivers {lindex [top_centre [$driver getBBox]] 1}]
-  set point [top_free_point [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $macro_boxes $macro_halo]
-  set tap_net    [[[$block findInst clk_trunk_tap$column] findITerm Y] getNet]
+  set tap    [$block findInst clk_trunk_tap$column]
+  lassign [top_centre [$tap getBBox]] tap_x tap_y
+  set offset [expr {[string index $branch 1] eq "n" ? 3.0 : -3.0}]
+  set point  [top_free_point $tap_x [expr {$tap_y + $offset}] $macro_boxes $macro_halo]
+  set tap_net    [[$tap findITerm Y] getNet]
   set branch_net [top_clock_buffer $block clk_branch$branch $branch_cell $point $tap_net]
   foreach driver $drivers {
     set input [$driver findITerm A]
