@@ -36,23 +36,26 @@ TOP_RESULTS = $(TOP_BUILD)/work/results/asap7/yuma_msch/base
 
 .PHONY: top-chan-views top-synth top-floorplan top-place top-report top-congestion top-picture top-clean
 
-# Partition views, one session a corner. The LEF is written in the slow
-# session. TOP_CHAN_ODB may be the placed or the routed partition, the latter
-# with its extracted TOP_CHAN_SPEF. The views are written apart and a file
-# replaces its copy only where its content differs, so that the top's stages
-# see a new date only on a new view.
+# Partition views, one session a corner, the three side by side. The LEF is
+# written in the slow session. TOP_CHAN_ODB may be the placed or the routed
+# partition, the latter with its extracted TOP_CHAN_SPEF. The views are
+# written apart and a file replaces its copy only where its content differs,
+# so that the top's stages see a new date only on a new view.
 TOP_VIEW_STAMP = $(CHAN_ABSTRACT)/views.stamp
 
 $(TOP_VIEW_STAMP): $(TOP_CHAN_ODB) $(TOP_CHAN_SPEF) $(TOP_HOME)/flow/scripts/top_chan_views.tcl \
     $(TOP_HOME)/constraints/msch_chan_func.sdc $(TOP_HOME)/constraints/msch_chan_flow.sdc
 	rm -rf $(CHAN_ABSTRACT)/new
 	mkdir -p $(CHAN_ABSTRACT)/new
-	for corner in fast typical slow; do \
-	  cd $(TOP_HOME) && CHAN_ODB=$(TOP_CHAN_ODB) CHAN_SPEF=$(TOP_CHAN_SPEF) CHAN_CORNER=$$corner \
+	pids=; for corner in fast typical slow; do \
+	  (cd $(TOP_HOME) && CHAN_ODB=$(TOP_CHAN_ODB) CHAN_SPEF=$(TOP_CHAN_SPEF) CHAN_CORNER=$$corner \
 	    CHAN_VIEWS=$(CHAN_ABSTRACT)/new \
 	    openroad -no_splash -exit -no_init -threads $(TOP_CORES) flow/scripts/top_chan_views.tcl \
-	    > $(CHAN_ABSTRACT)/views_$$corner.log || exit 1; \
-	done
+	    > $(CHAN_ABSTRACT)/views_$$corner.log) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { echo "top-chan-views: a corner's session failed, logs $(CHAN_ABSTRACT)/views_*.log"; exit 1; }
+	grep -h 'OCV added' $(CHAN_ABSTRACT)/views_*.log
 	for file in $(CHAN_ABSTRACT)/new/*; do \
 	  cmp -s $$file $(CHAN_ABSTRACT)/$$(basename $$file) && continue; \
 	  echo "top-chan-views: $$(basename $$file) changed"; \

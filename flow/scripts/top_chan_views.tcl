@@ -162,3 +162,109 @@ if {$tree_built} {
   puts $insertion [format "clk_core %.1f" [mean_clock_arrival clk_core]]
   close $insertion
 }
+
+# ------------------------------------------------------------------------------
+# OCV on the input checks
+# ------------------------------------------------------------------------------
+
+# write_timing_model sets the SDC's timing derates aside while it builds the
+# model (OpenSTA, MakeTimingModel::saveSdc), so each input's setup and hold
+# value holds the partition's data path and register clock without the 5% OCV
+# that the partition's SDC, the top's sign-off and the flat check apply. The
+# top derates the view's delay arcs but cannot derate a check value, so it
+# would read an input's slack above the flat check by 5% of the data and clock
+# paths inside the partition (24 ps on a path of 283 ps of data and 197 ps of
+# clock). A check value is the worst over the input's endpoints of one
+# capturing clock, so for each input and each such clock the worst setup and
+# hold slack is read with the derates and again without them, and the largest
+# difference over the clocks is added to the input's setup and hold values in
+# the view. Paths to the partition's outputs are left out: the view holds them
+# as delay arcs, which the top derates. This runs last, since it takes the
+# derates off.
+proc input_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    foreach side {max min} {
+      set worst [dict create]
+      foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 100000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
+        if {[[get_property $path endpoint] is_top_level_port]} continue
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+          dict set worst $clock $slack
+        }
+      }
+      dict set slacks [get_full_name $port] $side $worst
+    }
+  }
+  return $slacks
+}
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "clk_core"} {
+    lappend data_inputs $port
+  }
+}
+set derated [input_slacks $data_inputs]
+unset_timing_derate
+set plain [input_slacks $data_inputs]
+
+set losses [dict create]
+set worst  {max {0.0 -} min {0.0 -}}
+dict for {port sides} $derated {
+  foreach side {max min} {
+    set loss ""
+    dict for {clock slack} [dict get $sides $side] {
+      if {![dict exists $plain $port $side $clock]} {
+        error "top_chan_views: $port to $clock is timed with the derates and not without them"
+      }
+      set value [expr {[dict get $plain $port $side $clock] - $slack}]
+      if {$loss eq "" || $value > $loss} {
+        set loss $value
+      }
+    }
+    if {$loss ne "" && $loss > 0.0} {
+      dict set losses $port $side $loss
+      if {$loss > [lindex [dict get $worst $side] 0]} {
+        dict set worst $side [list $loss $port]
+      }
+    }
+  }
+}
+set handle [open $out/msch_chan_$corner.lib]
+set lines  [split [read $handle] "\n"]
+close $handle
+set kept    {}
+set header  ""
+set side    ""
+set changed [dict create max 0 min 0]
+foreach line $lines {
+  if {[regexp {^    (pin|bus)\("([^"]+)"\) \{$} $line -> kind name]} {
+    set header $name
+  }
+  if {[regexp {^        timing_type : (setup|hold)_(rising|falling);$} $line -> check edge]} {
+    set side [dict get {setup max hold min} $check]
+  } elseif {[regexp {^      \}$} $line]} {
+    set side ""
+  }
+  if {$side ne "" && [dict exists $losses $header $side] && [string match *values(* $line]} {
+    if {![regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> before value after]} {
+      error "top_chan_views: check value of $header not a scalar: $line"
+    }
+    set line [format "%s%.5f%s" $before [expr {$value + [dict get $losses $header $side]}] $after]
+    dict incr changed $side
+  }
+  lappend kept $line
+}
+set handle [open $out/msch_chan_$corner.lib w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+foreach {side check} {max setup min hold} {
+  lassign [dict get $worst $side] loss port
+  puts [format "top_chan_views: %s OCV added on %d inputs, %d values, largest %.1f ps at %s" $check \
+    [llength [lmap {port sides} $losses {if {![dict exists $sides $side]} continue; set port}]] \
+    [dict get $changed $side] $loss $port]
+}
