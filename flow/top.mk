@@ -226,7 +226,9 @@ TOP_ECO_HOLD_MARGIN  ?= 5
 # 9.3 and 19.4 ps less slack than the views (top_eco.tcl).
 TOP_ECO_CHAN_HOLD_EXTRA    ?= 15
 TOP_ECO_SCAN_EN_HOLD_EXTRA ?= 20
-TOP_ECO_ROUTE_CORES  ?= 6
+# The route sessions of the rounds run with nothing beside them in make
+# signoff, whose partition sign-off ends during the top's flow.
+TOP_ECO_ROUTE_CORES  ?= 12
 TOP_ECO_WIRES        ?= touched
 # Register clock pins over sign-off's clock slew limit (60 ps at TT) at SS
 # get repeaters every TOP_ECO_CLOCK_SPAN um from their driver.
