@@ -218,7 +218,8 @@ chan-abstract-routed:
 # A fast session that stops on pins without access (DRT-1231) is run again
 # with those pins' nets routed afresh, up to six times: in run signoff_1 the
 # partition's ECO stopped twice on scan-flop pins (SI, SE) and routed on its
-# third attempt. Routing again beforehand the nets of every scan flop within
+# third attempt. An attempt that stops only on pins already listed ends the
+# ECO, since the next would start from the same database and list. Routing again beforehand the nets of every scan flop within
 # 2 um and two rows of a changed cell was tried and left out: a trial round
 # of the top's ECO still stopped, on a flop with no changed cell within 4 um
 # and five rows (runs/signoff_1.rst). The routed database
@@ -247,7 +248,11 @@ $(CHAN_ECO_ROUTED): $(CHAN_FINAL_ODB)
 			CHAN_ECO_PINS=$(CHAN_ECO_PINS) $(call chan_eco_session,eco,6_0_eco_fast) && break; \
 		grep -q 'DRT-1231' $(CHAN_ECO_LOG) || exit 1; \
 		test $$attempt -lt 6 || exit 1; \
-		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(CHAN_ECO_LOG) >> $(CHAN_ECO_PINS); \
+		stops=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(CHAN_ECO_LOG) | \
+			grep -vxF -f $(CHAN_ECO_PINS)); \
+		test -n "$$stops" || { echo "chan-eco: attempt $$attempt stopped again on a pin whose net this attempt had routed afresh"; \
+			grep 'DRT-1231' $(CHAN_ECO_LOG); exit 1; }; \
+		echo "$$stops" >> $(CHAN_ECO_PINS); \
 		echo "chan-eco: attempt $$attempt stopped on $$(wc -l < $(CHAN_ECO_PINS)) pins without access"; \
 	done
 	test -f $(CHAN_ECO_RESULTS)/6_1_fill.odb

@@ -251,8 +251,10 @@ proc find_reported {block kind name} {
 
 # The nets of the pins listed one per line (INSTANCE/PIN) in path, such as
 # the pins on which a detailed route stopped without an access point
-# (DRT-1231). An unknown instance stops the session with message id of the
-# caller.
+# (DRT-1231). The pin's name, like the instance's, may carry the
+# backslashes of escaped brackets (a partition's bus pin). An unknown
+# instance or pin, or a pin on no net, stops the session with message id of
+# the caller.
 proc pin_file_nets {block path id who} {
   set nets {}
   set handle [open $path]
@@ -263,7 +265,19 @@ proc pin_file_nets {block path id who} {
     if {$inst eq "NULL"} {
       utl::error FLW $id "$who: no instance for pin $pin"
     }
-    lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set name  [string range $pin [expr {$slash + 1}] end]
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      utl::error FLW $id "$who: no pin $name on [$inst getName] for pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW $id "$who: pin $pin is on no net"
+    }
+    lappend nets $net
   }
   close $handle
   return $nets
