@@ -1344,7 +1344,9 @@ delay buffers in front of their clock pin, leaves that come more than 25 ps
 late are fed from an earlier tree net, and leaves more than 30 ps early get
 delay buffers. A leaf still more than 25 ps late after the balance is fed
 from a branch buffer of its column and side of the middle line, which hangs
-on that column's trunk tap behind delay buffers for its leaves' mean: the
+on that column's trunk tap behind delay buffers for its leaves' mean and
+stands beside the tap with them, so that the wire to its leaves is on its
+own net and not on the tap's, which drives the column's partition pins: the
 tree builder's deepest east branch points stood near x 397 um, and column
 3's up-bus merge registers at x 528 um came up to 207 ps late on the global
 routes without it (run signoff_3). The trim on the global routes leaves in
@@ -1680,6 +1682,12 @@ clocks, setup 2 and 4 and hold 1 and 3 with ``-start``, and from ``clk_media``
 to ``clk_core``, setup 2 and hold 1 with ``-end``. Their reason is the common
 divider phase, which the divider-phase simulation shows, and flat timing with
 the partitions' netlists confirms them.
+
+The timing model is written without the SDC's 5% derates, which the top
+applies to the view's delay arcs but cannot apply to a check value. Each
+input's setup and hold value in the view therefore gets the difference
+between the partition's worst slack from that input with the derates and
+without them, the largest over its capturing clocks.
 
 Test and verification
 =====================

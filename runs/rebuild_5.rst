@@ -1,66 +1,127 @@
 =====================================================================
-Run record: rebuild 5, make signoff from a clean checkout of ae7c1c5
+Run record: rebuild 5, make signoff from a clean checkout
 =====================================================================
 
 ``make signoff`` from a clean checkout of ae7c1c5 stopped, on two machines,
 in the top's fourth ECO round (flow variant ``eco_4``): one session of
 top_eco.tcl exited with an error (``make[2]: *** [Makefile:839: run] Error
 1`` from the flow's ``run`` target, then the round's rule). The round's
-recipe sent each session's output to its log alone and printed nothing of
-it, and that log is not at hand, so the cause of the stop has not been read.
-After the stop ``make sim`` failed at ``sim-reset`` on the missing top
-netlist, so its other parts did not run, ``make checks-bad`` failed on the
-missing top figures, and ``make sim-scan-bad`` printed ``FAIL  chain 2:
-... pattern never arrived (1275 unknown output bits)`` and ``FAIL  scan
-flush, chan: 16 passed, 1 failed``, the lines that its case must give (the
-lines at hand do not say whether that step passed).
+recipe at ae7c1c5 sent each session's output to its log alone and printed
+nothing of it, and that log is not at hand, so the cause of the stop has
+not been read. After the stop ``make sim`` failed at ``sim-reset`` on the
+missing top netlist, so its other parts did not run, ``make checks-bad``
+failed on the missing top figures, and ``make sim-scan-bad`` printed
+``FAIL  chain 2: ... pattern never arrived (1275 unknown output bits)`` and
+``FAIL  scan flush, chan: 16 passed, 1 failed``, the lines that its case
+must give.
 
-This run is ``make signoff`` again from a fresh clone of ae7c1c5, in a build
-folder of its own, at the make defaults but for the partition's ECO
-(below) (``CHAN_CORES=8``,
-``TOP_CORES=4``, ``TOP_ROUTE_CORES=10``, ``TOP_ECO_ROUTE_CORES=6``,
-``SIGNOFF_CORES=6``), to reach that round and read the session's log. A
-whole ``make signoff`` takes longer than one working session (the
-partition about 3 h 20 min to its ECO, the top about 3 h 30 min to its
-routed database and about 1 h 40 min for each ECO round), so the run spans
-sessions where its build folder survives.
+This run is ``make signoff`` again in a build folder of its own: the
+partition from a fresh clone of ae7c1c5, and the top, in the same clone
+pulled to f681c33, with the mends below of the top's tree step and of the
+partition views. A whole ``make signoff`` takes longer than one working
+session (the partition about 7 h to the end of its ECO on this
+machine, the top about 3 h 30 min to its routed database and up to six ECO
+rounds after it), so the run spans sessions where its build folder
+survives.
 
-Steps, 30 December (UTC):
+Steps (UTC)
+===========
 
-* 21:05: ``make chan-final CHAN_CORES=8`` from the clean clone of ae7c1c5.
-  The clone was then pulled to f75bf99 (no change under ``rtl/``,
-  ``constraints/``, ``flow/scripts``, ``flow/msch_chan`` or
-  ``flow/yuma_msch``; the make files changed only in what they print and in
-  which of ``make signoff``'s steps run after a failed one), with ``make chan-eco
-  CHAN_CORES=14`` and then ``make signoff`` chained after ``chan-final``.
-  The partition's ECO gave the same figures at 8 and 14 threads in run
-  signoff_3, and ``make signoff`` takes ``chan-final`` and ``chan-eco`` as
-  done.
-* ``chan-final`` ended at 01:14 on 31 December (4 h 9 min; its detailed
-  route took about 3 h at 8 threads, where rebuild 4's took about 1 h 35
-  min on another machine of the same kind).
-* ``make chan-eco CHAN_CORES=14`` from 01:15.
+30 and 31 December:
 
-Figures so far, against rebuild 4 (runs/rebuild_4.rst):
+* 21:05: ``make chan-final CHAN_CORES=8`` from the clean clone of ae7c1c5,
+  ended 01:14 (4 h 9 min; its detailed route took about 3 h at 8 threads).
+* 01:15: ``make chan-eco CHAN_CORES=14``. The end of the working session
+  stopped it in its route's second attempt.
 
-* Detailed route of the partition's base, violations by pass: 13,911,
-  2,795, 2,222, 166, 22, 10, 3, 3 and 0, as in rebuild 4.
-* Partition ECO, slow session: 2 nets split at their far loads
-  (``net5546``, ``net5506``) and 40 cells swapped to SLVT, as in rebuild 4;
-  setup -114.39 ps at its start (rebuild 4's record does not give that
-  figure).
-* Partition ECO route: the first attempt stopped on DRT-1231 at
-  ``u_in.g_write[20].tag[6]$_DFF_P_/D``, as in rebuild 4; the second
-  attempt read 3,320, 917 and 793 violations in its first three passes, as
-  in rebuild 4, and was routing when this record was written (02:45).
+31 December:
+
+* 03:54: ``make chan-eco CHAN_CORES=14`` again (the rule starts over from
+  the routed base), ended 06:40 (2 h 46 min, with a scratch build of the
+  top beside it at 2 threads, below).
+* 06:40: the clone pulled to f681c33 and ``make signoff`` started at the
+  make defaults (``TOP_CORES=4``, ``TOP_ROUTE_CORES=10``,
+  ``TOP_ECO_ROUTE_CORES=12``, ``SIGNOFF_CORES=6``). Between ae7c1c5 and
+  f681c33 nothing changed under ``rtl/``, ``constraints/`` or
+  ``flow/msch_chan``; of the partition's flow, only the ECO's handling of a
+  route attempt that stops on DRT-1231 changed (``flow/chan.mk``,
+  ``msch_util.tcl``), after the partition's ECO had run. ``make -n
+  chan-final chan-eco`` in the pulled clone had nothing to do.
+
+The partition
+=============
+
+Against rebuild 4 (runs/rebuild_4.rst), whose partition equals run
+signoff_3's:
+
+* Detailed route of the base, violations by pass: 13,911, 2,795, 2,222,
+  166, 22, 10, 3, 3 and 0, as in rebuild 4.
+* ECO, slow session: 2 nets split at their far loads (``net5546``,
+  ``net5506``) and 40 cells swapped to SLVT (``FLW-0782``: 51 endpoints
+  under 5.0 ps), as in rebuild 4; setup -114.39 ps at its start.
+* ECO route: the first attempt stopped on DRT-1231 at
+  ``u_in.g_write[20].tag[6]$_DFF_P_/D``; the second read 3,320, 917, 793,
+  48, 8, 5, 5 and 0 violations; 0 of 31,739 signal nets open; as in
+  rebuild 4.
+* Swap stage: 4 endpoints under 10 ps, 22 swaps; hold +9.89 ps at FF, as in
+  rebuild 4.
+* ``make signoff``'s ``signoff-chan`` (without ``--record``): SIGNOFF PASS
+  msch_chan, 28 passed; setup +14.365 ps, hold +9.887 ps, 5.875 mW,
+  4,894 um2 of cells, 215,550 um of wire, as runs/signoff.csv holds.
+
+The top's tree step
+===================
+
+A scratch build of the top (its own clone at f1d83c3, whose top flow equals
+ae7c1c5's, ``TOP_CORES=2``, with views of this run's routed partition base,
+as rebuild 4 and run signoff_3 built their tops) was run to the tree step to
+find where rebuild 4's partition pins spread. Its tree step (``FLW-0759``,
+``FLW-0769``, ``FLW-0755``; placement parasitics, SS)::
+
+    5 column branches, 17 delay buffers; ... 0n 15 leaves 34.7 to 34.7 ps ...
+    pins 298.0 to 349.5 ps, window 394.1 to 525.6 ps, 57 of 9687 outside
+    clk_trunk_tap0 output 257.2 ps, taps 1 to 3 252.2 to 253.3 ps
+
+Branch ``0n`` came late even fed straight from its tap, got no delay
+buffer, and its buffer stood at its leaves' centre, so the wire to it hung
+on ``clk_trunk_tap0_out``, which also drives the clock pins of ``u_chan0``
+and ``u_chan4``. Rebuild 4's trim stopped on that same kind of branch (a
+branch fed straight from tap 0). Commit b5c9898 puts each branch's buffer
+and its delay buffers beside the tap, so that the branch buffer drives the
+wire. The same tree step again, from the same placement, with that change::
+
+    5 column branches, 24 delay buffers; ... 0n 15 leaves -13.2 to 12.4 ps ...
+    pins 298.3 to 299.0 ps, window 394.4 to 475.1 ps, 58 of 9687 outside
+
+The scratch build went on through global route (views without the OCV of
+the next section): no overflow; setup -174.49 ps at SS before the repair on
+the global routes and -17.14 ps after it (rebuild 4: -35.63 ps; run
+signoff_3: -6.3 ps); hold +5.01 ps in functional and +5.02 ps in shift
+mode at FF after the hold repairs, and +27.95 ps at SS in shift mode.
+
+The top at f681c33
+==================
+
+* Partition views (``top-chan-views``, 8 min, the three corners side by
+  side): the OCV added to the inputs' check values (commit 2b36ed8) is at
+  most 42.5 ps on setup and 33.7 ps on hold at SS (``up_ready``), 33.0 and
+  24.5 ps at TT, 28.3 and 19.8 ps at FF, on 338 inputs.
+* Tree step (placement parasitics, SS): pins 299.0 to 300.1 ps, window
+  394.2 to 475.3 ps, top sinks 362.8 to 475.9 ps, 115 of 9687 outside; 5
+  column branches, 19 delay buffers; taps 253.7 to 254.9 ps. The pins lie
+  within 1.1 ps of each other, and the latest is 0.1 ps over the plan's
+  300 ps, which the plan sets at SS on the extracted layout; that figure is
+  read by ``make top-clocks`` on the routed rounds, which this session did
+  not reach.
+* ``clk_reg`` registers 1.0 ps from the middle of their 63 partners, largest
+  pair skew 12.2 ps; SRAM clocks 416.3 to 475.9 ps against 415.5 ps.
 
 Not done
 ========
 
-When this record was written the partition's ECO was in its route, and
-``make signoff`` had not begun its steps after it (the partition's
-sign-off, the top's views, flow and ECO rounds). The top's fourth ECO
-round, where the run on two machines stopped, lies about 10 h further on
-at this machine's pace, beyond this working session, whose end stops every
-run. Where the build folder survives, ``make signoff`` in the clone takes
-up its steps from the files that stand.
+When this record was written the top's flow was past its tree step, and
+its ECO rounds, its sign-off, ``make views``, ``make checks``, ``make sim``,
+``make checks-bad`` and ``make sim-scan-bad`` had not run on this build.
+The end of the working session stops the run; where the build folder
+survives, ``make signoff`` in the clone takes up its steps from the files
+that stand.

@@ -29,11 +29,16 @@ the project's checks pass; no such run has ended.
   top_eco.tcl exited with an error. The top had no sign-off run from that
   build, and `make sim` and `make checks-bad` failed on the missing top
   netlist and figures. The session's log is not at hand, so the cause of
-  the stop has not been read (signoff/pending, row `make-signoff`). Run
-  rebuild_5 (runs/rebuild_5.rst) began the same `make signoff` to reach
-  that round again; its partition's route and ECO repeat rebuild 4's pass
-  by pass so far, and it had not reached the top's steps when its record
-  was written.
+  the stop has not been read (signoff/pending, row `make-signoff`). Since
+  then the top's tree step keeps its column branches off the trunk taps'
+  nets (the partition pins had spread by up to 51.5 ps), the partition views
+  carry the 5% OCV in their inputs' check values (the gap behind the
+  flat-timing miss below), and an ECO route retry finds a listed partition
+  pin written with escaped brackets. Run rebuild_5 (runs/rebuild_5.rst)
+  runs `make signoff` with them: its partition, from a clean clone of
+  ae7c1c5, passes sign-off with the figures of runs/signoff.csv, and its
+  top, at f681c33, was past its tree step when this was written; its ECO
+  rounds have not run.
 - The last finished layout of the present RTL and constraints is run
   signoff_3's (runs/signoff_3.rst). Its partition passed
   `signoff run signoff/msch_chan.toml --record` at commit 9491295 (SIGNOFF
@@ -111,7 +116,7 @@ coverage and mutant figures are of the present RTL.
 | Partition crossing skew | 80 ps within the partition | 21.6 ps at SS (`clk_core` to `clk_media`), 24.5 ps at FF (`clk_media` to `clk_core`), partition alone, flow extraction | `make chan-clocks`, rebuild_4 (be912f3) |
 | Crossing skew per partition instance, flat | 80 ps in the partition, 100 ps through the hierarchy | all 8 instances pass at SS and FF; worst 63.8 ps through the hierarchy (`u_chan7`) | `make checks` (check-crossing-skew), signoff_3 round 5 |
 | Crossing skew of the top's `clk_reg` registers against their `clk_core` partners | 100 ps | -18.2 and -7.2 ps at SS, 25.8 and -25.2 ps at FF (pairs from and to `clk_reg`) | `make checks` (flat timing), signoff_3 round 5 |
-| Top trunk, port to the eight partition pins | at most 300 ps, within 15 ps | 298.2 to 299.0 ps at the tree step of run signoff_3 (placement parasitics), not read on its routed rounds; **miss** in rebuild 4's tree step at be912f3: 298.0 to 338.7 ps | `top_clock_trunk.tcl`, signoff_3 at c74b853; rebuild_4 |
+| Top trunk, port to the eight partition pins | at most 300 ps at SS, extracted; within 15 ps | 299.0 to 300.1 ps at the tree step (placement parasitics), not yet read extracted; 298.2 to 299.0 ps at the tree step of run signoff_3, not read on its routed rounds | `top_clock_trunk.tcl`, rebuild_5 at f681c33; signoff_3 at c74b853 |
 | Skew through the hierarchy, clk_core | at most 100 ps (budget 95 ps) | 93.6 ps at SS, 70.1 ps at FF (flat, sign-off extraction) | `make checks` (check-clocks), signoff_3 round 5 |
 | clk_core insertion through both levels | 595 ps | 493.4 ps at SS (flat, sign-off extraction) | `make checks` (check-clocks), signoff_3 round 5 |
 | Flat timing through both levels, both modes, SS and FF | no negative slack | **fail**: setup -1.2 ps at SS in functional mode (total -2.4 ps) at `u_chan1/mask[251]`; hold +16.6 ps at SS and +1.2 ps at FF in functional mode, +15.6 and +1.3 ps in shift mode | `make checks` (check-flat-timing), signoff_3 round 5 |
@@ -148,8 +153,9 @@ flat-timing miss; the rest below):
   fourth ECO round (`eco_4`) on two machines, in a session of top_eco.tcl
   that exited with an error; the cause has not been read (see Status).
   The round's recipe now names a failed session's log and prints its error
-  lines and last lines. Until the cause is found and mended, `make signoff`
-  at the present commit is expected to stop at the same place.
+  lines and last lines. Run rebuild_5 runs `make signoff` at f681c33, whose
+  top flow differs from ae7c1c5's (tree step, views, ECO route threads), so
+  its rounds are not the same rounds.
 - Flat timing fails setup by 1.2 ps at SS in functional mode on round 5
   (total -2.4 ps), at `u_chan1/mask[251]`, on the path from
   `u_spine_dn.west_data[251]` whose partition input the top's sign-off,
@@ -158,8 +164,12 @@ flat-timing miss; the rest below):
   the path holds three of the top's hold buffers (98.5 ps) and one in the
   partition (`hold7682`, 115.7 ps). Where the 24 ps between the views and
   the flat check arise on this path was not read before the top's databases
-  were lost. The partition's half, read on rebuild 4's equal database (flow
-  extraction, SS, an OpenROAD probe not kept in the repository): from the
+  were lost. The gap matches the OCV that write_timing_model left out of
+  the views' check values (5% of the 283 ps of data and 197 ps of clock
+  inside the partition); the views now carry it (top_chan_views.tcl,
+  "OCV on the input checks"), and whether flat timing then passes is known
+  only once rebuild_5's layout is finished. The partition's half, read on
+  rebuild 4's equal database (flow extraction, SS, an OpenROAD probe not kept in the repository): from the
   `dn_data[251]` pin the path takes 296.8 ps, of which `hold7682` 97.1 ps
   and the port's input buffer `input211` 104.4 ps (fanout 6, 111 ps of
   slew), and `mask[251]` is clocked 186.7 ps after the `clk_core` pin; it
@@ -186,16 +196,16 @@ flat-timing miss; the rest below):
   sign-off's worst path on round 5 is elsewhere; which of its changes acted
   on that path, and why the path lost slack from round 3 to round 4, were
   not established.
-- The top's tree step did not repeat itself: in rebuild 4, from the same
-  partition and the same top flow files as run signoff_3, it built 2
-  column branches where run signoff_3 built 4, and left the partition pins
-  at 298.0 to 338.7 ps, 40.7 ps apart against 15 ps. Where the two runs
-  part was not read. The trim after it stopped on a column branch fed
-  straight from its trunk tap, which is now left in place (commits e1fc926
-  and 74dbe00). After the repair on the global routes the rebuilt top
-  reads setup -35.6 ps at SS (19 endpoints; run signoff_3: -6.3 ps); its
-  detailed route had begun when the working session ended, which stops
-  it.
+- At the tree step of rebuild_5 (f681c33) the latest partition pin stands
+  0.1 ps over the plan's 300 ps on placement parasitics (299.0 to
+  300.1 ps); the plan sets the budget on the extracted layout, where it has
+  not been read yet. Rebuild 4's pins (298.0 to 338.7 ps) and a scratch
+  tree step at ae7c1c5's flow (298.0 to 349.5 ps) spread because a column
+  branch fed straight from its trunk tap hung its wire on the tap's net;
+  the branch buffers now stand beside their taps (runs/rebuild_5.rst). A
+  scratch build with that change read setup -17.1 ps at SS after the
+  repair on the global routes (run signoff_3: -6.3 ps), which the ECO
+  rounds are left to mend.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves a spread at the
