@@ -115,11 +115,34 @@ The top at f681c33
   not reach.
 * ``clk_reg`` registers 1.0 ps from the middle of their 63 partners, largest
   pair skew 12.2 ps; SRAM clocks 416.3 to 475.9 ps against 415.5 ps.
+* Hold repair after the tree: -183.30 ps (functional) and -181.38 ps (shift)
+  at FF before it, +5.00 ps after it in both modes.
+* Global route: no overflow (M2 31.60%, M3 27.34%, M6 21.16% used). Trim on
+  the global routes (``FLW-0810``): registers -58.9 to 28.0 ps from the
+  partitions' mean before it, -23.8 to 30.8 ps after it (2 over 30 ps),
+  SRAMs -35.4 to -4.0 ps; it did not stop.
+* Repair on the global routes: 293 slew violations before, 10 after;
+  setup at SS -290.43 ps before the setup repair and -51.14 ps after it;
+  hold at FF -27.73 ps (functional) and -4.86 ps (shift) before its repair,
+  +5.00 ps after it, and +9.67 ps at SS in shift mode.
+* ``top_timing.tcl`` on a copy of the repaired database (global-route
+  parasitics, functional mode, SS): worst -48.8 ps, total -644.1 ps, 53 of
+  25,463 ``clk_core`` endpoints failing, the 20 worst all at ``u_chan1``
+  inputs (``dn_data[16]`` -48.8 ps, ``dn_half`` -20.4 ps). The worst path
+  starts at ``u_spine_dn.west_valid`` (clock at 529.5 ps, against 266.4 ps
+  at the capturing ``u_chan1/clk_core`` pin, no common path beyond the
+  port), takes 674 ps to the pin, 135.6 ps of it at the first gate after a
+  buffer of fanout 34 (``place31926``, 36.0 fF), and meets the view's
+  setup value of 189.2 ps, which now holds the partition's OCV. The
+  partition pins read 301.7 to 302.3 ps there (launch, late derate
+  included). The top's ECO rounds repair setup again with SLVT cells and
+  route long nets from M4 up.
+* Detailed route began at 08:47.
 
 Not done
 ========
 
-When this record was written the top's flow was past its tree step, and
+When this record was written the top's flow was in its detailed route, and
 its ECO rounds, its sign-off, ``make views``, ``make checks``, ``make sim``,
 ``make checks-bad`` and ``make sim-scan-bad`` had not run on this build.
 The end of the working session stops the run; where the build folder

@@ -37,7 +37,7 @@ the project's checks pass; no such run has ended.
   pin written with escaped brackets. Run rebuild_5 (runs/rebuild_5.rst)
   runs `make signoff` with them: its partition, from a clean clone of
   ae7c1c5, passes sign-off with the figures of runs/signoff.csv, and its
-  top, at f681c33, was past its tree step when this was written; its ECO
+  top, at f681c33, was in its detailed route when this was written; its ECO
   rounds have not run.
 - The last finished layout of the present RTL and constraints is run
   signoff_3's (runs/signoff_3.rst). Its partition passed
@@ -202,10 +202,13 @@ flat-timing miss; the rest below):
   not been read yet. Rebuild 4's pins (298.0 to 338.7 ps) and a scratch
   tree step at ae7c1c5's flow (298.0 to 349.5 ps) spread because a column
   branch fed straight from its trunk tap hung its wire on the tap's net;
-  the branch buffers now stand beside their taps (runs/rebuild_5.rst). A
-  scratch build with that change read setup -17.1 ps at SS after the
-  repair on the global routes (run signoff_3: -6.3 ps), which the ECO
-  rounds are left to mend.
+  the branch buffers now stand beside their taps (runs/rebuild_5.rst). On
+  the global routes the pins read 301.7 to 302.3 ps (late derate included).
+- Rebuild_5's top reads setup -51.1 ps at SS after the repair on the global
+  routes (run signoff_3: -6.3 ps; a scratch build with views without the
+  OCV: -17.1 ps), all 20 worst endpoints at `u_chan1` inputs behind a
+  fanout-34 decode net from `u_spine_dn.west_valid`; the ECO rounds are
+  left to mend it, and have not run.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves a spread at the
