@@ -219,11 +219,12 @@ chan-abstract-routed:
 # with those pins' nets routed afresh, up to six times: in run signoff_1 the
 # partition's ECO stopped twice on scan-flop pins (SI, SE) and routed on its
 # third attempt. An attempt that stops only on pins already listed ends the
-# ECO, since the next would start from the same database and list. Routing again beforehand the nets of every scan flop within
-# 2 um and two rows of a changed cell was tried and left out: a trial round
-# of the top's ECO still stopped, on a flop with no changed cell within 4 um
-# and five rows (runs/signoff_1.rst). The routed database
-# must then join every pin of every signal net through its wires.
+# ECO, since the next would start from the same database and list. Routing
+# again beforehand the nets of every scan flop within 2 um and two rows of a
+# changed cell was tried and left out: a trial round of the top's ECO still
+# stopped, on a flop with no changed cell within 4 um and five rows
+# (runs/signoff_1.rst). The routed database must then join every pin of
+# every signal net through its wires.
 CHAN_ECO_PINS := $(CHAN_ECO_RESULTS)/6_0_eco_pins.txt
 CHAN_ECO_LOG  := $(CHAN_WORK)/logs/asap7/msch_chan/eco/6_0_eco_fast.log
 
