@@ -353,7 +353,17 @@ before the clock tree.
    * - rebuild_5
      - both
      - ae7c1c5 (partition) and f681c33 (top), clean clone
-     - ``make signoff``, partition from ae7c1c5 (ECO at 14 threads), top at f681c33 with the tree step's branch buffers beside their taps and OCV in the views' input checks; partition as rebuild 4's pass by pass, sign-off PASS; a scratch tree step at ae7c1c5's flow found the partition pins' spread (298.0 to 349.5 ps) in a branch wire on a tap's net; top at f681c33 in its detailed route (tree-step pins 299.0 to 300.1 ps, setup -51.1 ps after the global-route repair), ECO rounds not reached (runs/rebuild_5.rst)
+     - ``make signoff``, partition from ae7c1c5 (ECO at 14 threads), top at f681c33 with the tree step's branch buffers beside their taps and OCV in the views' input checks; partition as rebuild 4's pass by pass, sign-off PASS; a scratch tree step at ae7c1c5's flow found the partition pins' spread (298.0 to 349.5 ps) in a branch wire on a tap's net; top at f681c33 in its detailed route (tree-step pins 299.0 to 300.1 ps, setup -51.1 ps after the global-route repair) when the session ended; the build folder was lost, ECO rounds never run (runs/rebuild_5.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rebuild_6
+     - both
+     - 733bcdf, clean clone
+     - ``make signoff CHAN_CORES=14``; partition route and ECO as rebuilds 4 and 5 pass by pass so far; in the partition's ECO route when recorded (runs/rebuild_6.rst)
      - not yet
      - not yet
      - not yet

@@ -139,12 +139,12 @@ The top at f681c33
   route long nets from M4 up.
 * Detailed route began at 08:47.
 
-Not done
-========
+End of the run
+==============
 
-When this record was written the top's flow was in its detailed route, and
-its ECO rounds, its sign-off, ``make views``, ``make checks``, ``make sim``,
-``make checks-bad`` and ``make sim-scan-bad`` had not run on this build.
-The end of the working session stops the run; where the build folder
-survives, ``make signoff`` in the clone takes up its steps from the files
-that stand.
+The end of the working session on 31 December stopped the top's detailed
+route. The build folder was not on the machine of the next working
+session, so this build's top never reached its routed database, its ECO
+rounds, its sign-off, ``make views``, ``make checks``, ``make sim``, ``make
+checks-bad`` or ``make sim-scan-bad``. Run rebuild_6 (runs/rebuild_6.rst)
+starts ``make signoff`` again from a clean clone of one commit.

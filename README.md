@@ -35,10 +35,14 @@ the project's checks pass; no such run has ended.
   carry the 5% OCV in their inputs' check values (the gap behind the
   flat-timing miss below), and an ECO route retry finds a listed partition
   pin written with escaped brackets. Run rebuild_5 (runs/rebuild_5.rst)
-  runs `make signoff` with them: its partition, from a clean clone of
-  ae7c1c5, passes sign-off with the figures of runs/signoff.csv, and its
-  top, at f681c33, was in its detailed route when this was written; its ECO
-  rounds have not run.
+  ran `make signoff` with them, its partition at ae7c1c5 (sign-off passed
+  with the figures of runs/signoff.csv) and its top at f681c33; the end of a
+  working session stopped the top in its detailed route, and the build
+  folder was lost, so no top layout came from it. Run rebuild_6
+  (runs/rebuild_6.rst) runs `make signoff` from a clean clone of 733bcdf;
+  when this was written its partition had repeated rebuilds 4 and 5 pass by
+  pass through its detailed route and into its ECO route, and its top had
+  not started.
 - The last finished layout of the present RTL and constraints is run
   signoff_3's (runs/signoff_3.rst). Its partition passed
   `signoff run signoff/msch_chan.toml --record` at commit 9491295 (SIGNOFF
@@ -153,9 +157,9 @@ flat-timing miss; the rest below):
   fourth ECO round (`eco_4`) on two machines, in a session of top_eco.tcl
   that exited with an error; the cause has not been read (see Status).
   The round's recipe now names a failed session's log and prints its error
-  lines and last lines. Run rebuild_5 runs `make signoff` at f681c33, whose
-  top flow differs from ae7c1c5's (tree step, views, ECO route threads), so
-  its rounds are not the same rounds.
+  lines and last lines. Run rebuild_6 runs `make signoff` at 733bcdf, whose
+  top flow differs from ae7c1c5's (tree step, views, ECO route threads and
+  pin lists), so its rounds are not the same rounds.
 - Flat timing fails setup by 1.2 ps at SS in functional mode on round 5
   (total -2.4 ps), at `u_chan1/mask[251]`, on the path from
   `u_spine_dn.west_data[251]` whose partition input the top's sign-off,
@@ -168,7 +172,7 @@ flat-timing miss; the rest below):
   the views' check values (5% of the 283 ps of data and 197 ps of clock
   inside the partition); the views now carry it (top_chan_views.tcl,
   "OCV on the input checks"), and whether flat timing then passes is known
-  only once rebuild_5's layout is finished. The partition's half, read on
+  only once a layout with these views is finished. The partition's half, read on
   rebuild 4's equal database (flow extraction, SS, an OpenROAD probe not kept in the repository): from the
   `dn_data[251]` pin the path takes 296.8 ps, of which `hold7682` 97.1 ps
   and the port's input buffer `input211` 104.4 ps (fanout 6, 111 ps of
@@ -208,7 +212,15 @@ flat-timing miss; the rest below):
   routes (run signoff_3: -6.3 ps; a scratch build with views without the
   OCV: -17.1 ps), all 20 worst endpoints at `u_chan1` inputs behind a
   fanout-34 decode net from `u_spine_dn.west_valid`; the ECO rounds are
-  left to mend it, and have not run.
+  left to mend it, and did not run on that build. A scratch top at 733bcdf
+  with views of the routed partition base read -56.4 ps there
+  (runs/rebuild_6.rst).
+- In that scratch top the trim on the global routes left the `clk_reg`
+  registers -71.6 ps from the middle of their `clk_core` partners at SS
+  (pairs up to 102.1 ps) and +70.1 ps at FF, against -5.1 ps at the tree
+  step, and 68 `clk_core` registers over 30 ps from the partitions' mean;
+  the cause was not read, and the top's sign-off and `make checks` judge
+  these skews only on a finished layout.
 - The top's `clk_reg` branch comes from the clock port through delay buffers
   of its own and shrinks about 124 ps less from SS to FF than the leaves of
   its `clk_core` partners, so a balance at one corner leaves a spread at the
