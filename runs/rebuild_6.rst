@@ -37,8 +37,8 @@ partitions equal run signoff_3's:
   SLVT, as in both.
 * ECO route: the first attempt stopped on DRT-1231 at
   ``u_in.g_write[20].tag[6]$_DFF_P_/D``, as in both; the second attempt
-  read 3,320, 917, 793, 48, 8, 5 and 5 violations in its first seven
-  passes, as in both.
+  read 3,320, 917, 793, 48, 8, 5, 5 and 0 violations, as in both (its
+  last pass ended at about 12:35).
 
 The thread count of the partition's flow (14 here, 8 in rebuilds 4 and 5
 to the end of their detailed route) did not change any figure above.
@@ -74,7 +74,8 @@ not of the layout that this run builds:
 Not done
 ========
 
-When this record was written (12:15) the partition's ECO was in the last
-passes of its route's second attempt. The partition's sign-off, the top's whole flow, its ECO rounds, its
+When this record was written (12:36) the partition's ECO had ended its
+route and was in the steps after it (the swap stage and the GDS); the end
+of the working session stops the run there. The partition's sign-off, the top's whole flow, its ECO rounds, its
 sign-off, ``make views``, ``make checks``, ``make sim``, ``make checks-bad``
 and ``make sim-scan-bad`` had not run on this build.

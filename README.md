@@ -41,8 +41,8 @@ the project's checks pass; no such run has ended.
   folder was lost, so no top layout came from it. Run rebuild_6
   (runs/rebuild_6.rst) runs `make signoff` from a clean clone of 733bcdf;
   when this was written its partition had repeated rebuilds 4 and 5 pass by
-  pass through its detailed route and into its ECO route, and its top had
-  not started.
+  pass through its detailed route and its ECO route, and its top had not
+  started.
 - The last finished layout of the present RTL and constraints is run
   signoff_3's (runs/signoff_3.rst). Its partition passed
   `signoff run signoff/msch_chan.toml --record` at commit 9491295 (SIGNOFF
