@@ -363,7 +363,7 @@ before the clock tree.
    * - rebuild_6
      - both
      - 733bcdf, clean clone
-     - ``make signoff CHAN_CORES=14``; partition route and ECO as rebuilds 4 and 5 pass by pass so far; in the partition's ECO route when recorded (runs/rebuild_6.rst)
+     - ``make signoff CHAN_CORES=14``; partition route and ECO route as rebuilds 4 and 5 pass by pass; in the steps after the partition's ECO route when recorded, top not started (runs/rebuild_6.rst)
      - not yet
      - not yet
      - not yet

@@ -76,6 +76,7 @@ Not done
 
 When this record was written (12:36) the partition's ECO had ended its
 route and was in the steps after it (the swap stage and the GDS); the end
-of the working session stops the run there. The partition's sign-off, the top's whole flow, its ECO rounds, its
-sign-off, ``make views``, ``make checks``, ``make sim``, ``make checks-bad``
-and ``make sim-scan-bad`` had not run on this build.
+of the working session stops the run there. The partition's sign-off, the
+top's whole flow, its ECO rounds, its sign-off, ``make views``, ``make
+checks``, ``make sim``, ``make checks-bad`` and ``make sim-scan-bad`` had
+not run on this build.
